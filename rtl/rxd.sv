@@ -186,6 +186,7 @@ module rxd
     .clk(clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .init_done(init_done),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
     .lookup(lookup),

@@ -97,7 +97,7 @@ package rxd_pkg;
   // Datagram with its lookup verdict
   typedef struct packed {
     datagram_t datagram;
-    qp_context_t context;
+    qp_context_t qp_context;
     drop_t drop;
   } lookup_t;
 

@@ -5,6 +5,7 @@ module rxd_srq_prefetch
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic init_done,
   input  logic lookup_valid,
   output logic lookup_ready,
   input  lookup_t lookup,
