@@ -1,0 +1,102 @@
+# DESIGN
+set design rxd
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rxd"}]
+set report_dir $build_dir/reports
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# LIBRARIES
+# The first flavour gives the flops and the clock buffers.
+set vt_flavours {L R SL}
+set vt_names {L LVT R RVT SL SLVT}
+set lib_groups {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_64x256}
+
+foreach {corner process} {slow SS fast FF} {
+  set lib_files($corner) {}
+  foreach flavour $vt_flavours {
+    set vt [dict get $vt_names $flavour]
+    foreach {group date} $lib_groups {
+      set name asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib
+      if {[file exists $platform_dir/lib/NLDM/$name]} {
+        lappend lib_files($corner) $platform_dir/lib/NLDM/$name
+      } else {
+        lappend lib_files($corner) $build_dir/lib/$name     ;# unzipped by make
+      }
+    }
+  }
+
+  # The SRAMs have a typical view only, so both corners share it.
+  foreach master $macro_masters {
+    lappend lib_files($corner) $platform_dir/lib/NLDM/$master.lib
+  }
+}
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach flavour $vt_flavours {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$master.lef
+}
+set rc_file $platform_dir/setRC.tcl
+
+# Platform bars plus DFFHQx4, which has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# SYNTHESIS
+set abc_script $::env(FLOW_HOME)/scripts/abc_area.script   ;# maps for delay despite its name
+set abc_driver BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set clock_period 943
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# FLOORPLAN
+# Outline estimate from the architecture's Floorplan section, rederived at RTL freeze.
+set die_width 160.0
+set die_height 256.0
+set core_margin 2.16                            ;# row height and M4 pitch both divide it
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set macro_pitch_y 2.16                          ;# keeps macro M4 pins on track and on rows
+
+# Macro field, west to east, and the bands around it
+set west_band 11.0
+set south_strip 28.0
+set pin_keepout(fakeram7_64x256) 3.0
+set pin_keepout(fakeram_256x64) 2.0
+set pin_keepout(fakeram7_128x64) 2.0
+set side_keepout 0.5
+set channel_width 15.0
+
+set pin_file flow/rxd.pins
+set pin_layer(west) M4
+set pin_layer(east) M4
+set pin_layer(north) M5
+set pin_layer(south) M5
+
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# SCAN
+set scan_chains 16
+set scan_reg_chain 15                           ;# reg_clk flops alone
+
+# POWER GRID
+set power_net VDD
+set ground_net VSS
+
+# PLACEMENT
+set place_density 0.62
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# UTILIZATION WINDOW
+set utilization_min 0.45
+set utilization_max 0.60

@@ -1,0 +1,66 @@
+yosys -import
+source flow/settings.tcl
+set rtl_files $::env(RTL_FILES)
+
+# LIBRARIES
+# Cells and SRAMs come in as black boxes, so the wrappers bind to the macros.
+foreach lib $lib_files(slow) {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+set lib_args {}
+foreach lib $lib_files(slow) {
+  lappend lib_args -liberty $lib
+}
+set dont_use_args {}
+foreach pattern $dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# ELABORATION
+read_slang -D SYNTHESIS --top $design {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+
+# The gates that rxd_clock_gate instantiates stay even where their enable is constant.
+setattr -set keep 1 t:ICG*
+
+# GENERIC SYNTHESIS
+synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# FLOPS
+# Name each flop after its register before mapping, so equivalence can pair them.
+splitnets
+yosys rename -wire t:*DFF*
+set flop_lib [lindex [lsearch -all -inline $lib_files(slow) *SEQ*] 0]
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# LOGIC
+setundef -zero
+set constraint_file $build_dir/abc.constr
+set constraint [open $constraint_file w]
+puts $constraint "set_driving_cell $abc_driver"
+puts $constraint "set_load $abc_load_ff"
+close $constraint
+abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file -D $clock_period
+
+# NETLIST CLEAN-UP
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+check -assert -mapped
+
+# REPORTS
+file mkdir $report_dir
+tee -o $report_dir/synth_stat.txt stat {*}$lib_args
+
+set total [llength [split [string trim [tee -q -s result.string select -list t:*]] "\n"]]
+set buffers [llength [lsearch -all -regexp [split [tee -q -s result.string select -list t:*] "\n"] {\$?(BUF|HB|TIE)[^/]*$}]]
+puts "cells $total"
+
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

@@ -1,0 +1,27 @@
+include = "signoff/rxd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rxd/synth.v"
+odb = "build/rxd/final.odb"
+gds = "build/rxd/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
