@@ -1,0 +1,142 @@
+Wimereux-RXD design review
+==========================
+
+The plan was reviewed before design work started, by reviewers who had no part in writing it and
+who had only the block specification and the plan. They worked concrete cases through it step by
+step and recomputed its budgets. Each row below is a fault that was shown with a failing case,
+together with its fix and the test or run that covers it. Runs named ``test=...`` are runs of the
+top-level testbench listed in the plan under Verification plan.
+
+Rows R1 to R11 come from the first review. Rows S1 to S6 come from a second review of the same plan.
+Every one of those cases held for the plan as written, and all are now settled in the interface
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - IPv4 with a 76-byte payload (two ingress beats) into a buffer 16 bytes into its line needs
+       three W beats. The W channel would need 1.5 beats a cycle and staging would fill in about
+       500 cycles.
+     - high
+     - The rate is stated for buffers at most 12 bytes into a line, because the GRH is 12 bytes
+       shorter than the IPv4 headers and ICRC. Further in, ``rx_tready`` throttles without loss.
+     - ``test=workload`` at offsets 0 and 12, ``test=offsets`` at offset 40
+   * - R2
+     - IPv4 with 64 bytes of payload at buffer offset 40 needs a rotation of +32 for the payload and
+       +60 for the GRH. One rotator with the GRH merged after it from an unrotated header can't do
+       both.
+     - high
+     - The parse stage writes the GRH into staged beat 0 directly ahead of the payload, so one
+       rotation places both and the merge stage is gone.
+     - ``test=offsets`` (IPv4 and IPv6 at every offset 0 to 63, byte for byte)
+   * - R3
+     - For IPv6 the first W beat needs staged beat 1, which the latency table never read. With
+       writes given priority, later datagrams made both reads retry and the first W beat reached
+       the pins in cycle 17.
+     - high
+     - Beats 0 and 1 are read together in cycle 6 from different banks. Reads have priority, the
+       write queue drains to two banks a cycle, and the read queue is bypassed when empty. The
+       first W beat is in cycle 11.
+     - ``test=latency``
+   * - R4
+     - ``rst_n`` falls while ``cq0_ready`` is low. The producer indices and ``cq0_valid`` sit
+       behind clock gates enabled by load conditions, so their synchronous reset never sees an
+       edge and a false completion appears.
+     - high
+     - The enable of every clock gate includes the domain's synchronized reset.
+     - ``test=core_reset`` with every ready low through reset, four-state reset simulation
+   * - R5
+     - A core reset in mid-traffic while the host and fetch peers keep running. A W burst is cut
+       short and the next datagram's beats complete it, and a fetch response in flight fills
+       slots that were just cleared.
+     - high
+     - ``rst_n`` resets the whole core clock domain, and the peers on the ``clk`` interfaces are
+       reset with it. The bench resets its models with the block.
+     - ``test=core_reset``
+   * - R6
+     - ``rx_tvalid`` and ``rx_tready`` are high when ``rst_n`` falls between two edges. A ready
+       from a synchronously reset flop is still high at the next edge, so the peer counts a beat
+       that the block loses. ``df_rsp_ready`` and ``hw_bready`` behave the same.
+     - medium
+     - Every valid and ready output comes from a flop with an asynchronous reset from the reset
+       synchronizer, kept out of the scan chains.
+     - ``test=core_reset`` and ``test=reg_reset`` (no handshake output high at an edge in reset)
+   * - R7
+     - ``hw_wready`` taken straight into a flop. Beat 0 stays on the pins for a second cycle and
+       the host takes it twice.
+     - medium
+     - On the interfaces that the block drives, ready feeds only the load enable of the output
+       slice through one hold mux, timed against the port budget. These slices are not
+       clock-gated on ready.
+     - ``test=random`` (random ready on every output interface)
+   * - R8
+     - A B response returns SLVERR after the completion has been presented, and software reads a
+       stale buffer as data.
+     - medium
+     - A completion waits for the B of the last burst of its datagram and carries the response in
+       its status. The queue holds 16 datagrams, enough for a B latency of 32 cycles.
+     - ``test=errors``, ``test=workload`` with B latency of 32 cycles
+   * - R9
+     - With ``NUM_CQ`` at 96 the drop grows to about 6,000 cells, and an outline sized for the
+       base at 52% puts the drop at 58%.
+     - high
+     - ``NUM_CQ`` is fixed before the outline, and the outline is sized so that the base plus the
+       cells per CQ of the drop lands at 56%.
+     - outline derivation in the plan
+   * - R10
+     - SRAM clock pins 50 ps ahead at SS are only 28 ps ahead at FF, and pins spread over 150 um
+       arrive up to 70 ps apart. Staging inputs miss hold by up to 55 ps and need 4,000 to 8,000
+       buffers that no budget carried.
+     - medium
+     - The 20 SRAM clock pins hang on one balanced branch at least 45 ps ahead of the flop mean at
+       FF and within 15 ps of each other. About 2,000 hold buffers are budgeted.
+     - clock tree report per corner, hold at FF in sign-off
+   * - R11
+     - A 158 x 253 um die left 1,635 um² for keep-outs that need about 2,400 um², so the base sat
+       at 54% and the drop at 58.5%.
+     - medium
+     - Keep-outs are counted in the macro field (about 126 x 191 um) and in the outline
+       derivation.
+     - floorplan check in CI, outline derivation in the plan
+   * - S1
+     - After a source pause or a host stall, a staging read could overtake the write of the same
+       beat and send stale data.
+     - high
+     - A beat is read only after it has been written.
+     - ``test=random`` with source pauses, and a directed pause right after the header
+   * - S2
+     - A datagram whose SRQ had no prefetched descriptor had no defined outcome.
+     - high
+     - A fetch answer may be empty. The datagram waits while a fetch is outstanding, and it is
+       dropped and counted when the answer is empty.
+     - ``test=srq``
+   * - S3
+     - A datagram longer than its buffer either lost the descriptor or blocked the completion
+       queue.
+     - high
+     - The datagram gets a length-error completion. Nothing is written and no B is awaited.
+     - ``test=errors``
+   * - S4
+     - An error in an earlier burst of a datagram was reported as success when the last burst
+       returned OKAY.
+     - medium
+     - The status accumulates over all bursts of the datagram.
+     - ``test=errors`` with a 4 KB split
+   * - S5
+     - SEND Only with Immediate shifted the payload by four bytes.
+     - high
+     - Opcode 0x65 is decoded, the GRH start moves by 4, and the immediate is returned in the
+       completion with its valid flag.
+     - ``test=offsets``, ``test=random``
+   * - S6
+     - In the event-moderation revision, an event could reach the driver before its completion.
+     - medium
+     - A completion counts toward an event only after its port has accepted it.
+     - a run with a stalled completion port in the bench of the drop (not built in the base)

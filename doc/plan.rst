@@ -1,0 +1,434 @@
+Wimereux-RXD plan
+=================
+
+Wimereux-RXD is the datagram receive demultiplexer of one port of a 400G RDMA NIC. It takes
+validated RoCEv2 unreliable-datagram packets from a 512-bit AXI4-Stream, looks up the destination
+QP, takes a receive descriptor from the QP's shared receive queue (SRQ), and writes a 40-byte GRH
+followed by the message into the host buffer over a 512-bit AXI4 write channel. Each datagram that
+is written, or that fails for a short buffer, ends with a 32-byte completion on one of two
+completion ports. The block runs at 1.06 GHz (943 ps) in ASAP7 with about 48,000 cells and 20 SRAM
+macros, and it sustains one beat per cycle and one datagram every two cycles. Ports, registers and
+the outcome of every case are given in the interface specification. This note covers how the
+block is built and why its sizes are what they are.
+
+Each revision is implemented flat as one level. The base revision is ``rxd``. The revision with
+CQ event moderation (``rxd_em``) has the same top module and pins and is described under
+`Final RTL drop`_.
+
+Units
+-----
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers sit behind the wrappers
+``rxd_sram_256x64``, ``rxd_sram_128x64``, ``rxd_sram_64x256``, ``rxd_clock_gate``, ``rxd_sync`` and
+``rxd_reset_sync``. Shared sizes and records are in ``rxd_pkg``.
+
+===================== ============================================================== ============
+Unit                  Function                                                       Cells (est.)
+===================== ============================================================== ============
+``rxd_ingress``       ingress register slice, beat numbering, staging write requests 2,500
+``rxd_parser``        IP, UDP, BTH and DETH fields, message length, GRH placement    3,500
+                      in beat 0
+``rxd_qp_lookup``     four context banks, P_Key table (16 x 16 flops), Q_Key, P_Key  3,000
+                      and state checks, drop decision, context writes, clear after
+                      reset
+``rxd_srq_prefetch``  head and count of each SRQ in flops, descriptor banks, refill  5,000
+                      requests and responses
+``rxd_steer``         staging buffer, write queue, read scheduler, two-stage byte    17,000
+                      rotator, AXI4 AW, W and B
+``rxd_cq_writer``     completion queue (16 datagrams held until B), two completion   12,000
+                      ports, ``NUM_CQ`` producer indices with their incrementers
+``rxd_regs``          register port, clock-domain crossing, register file, counters  3,000
+wrappers and glue                                                                    2,000
+===================== ============================================================== ============
+
+The total is about 48,000 cells, of which about 14,000 are flops. Hold buffers at the SRAM inputs
+(about 2,000) and the clock tree are added in placement and are carried in the area budget below.
+
+Every data and valid input goes straight to a flop and every output comes straight from one. The
+interfaces that bring data in (ingress, fetch response and B) have a full register slice, so their
+ready outputs are registered. On the interfaces that the block drives (AW, W, the completion ports,
+the event port and the fetch request) the ready input drives only the load enable of that
+interface's output slice, through one hold mux. These slices are not clock-gated on ready, because
+a gated slice would hold a beat on the pins for a second cycle.
+
+Pipeline and latency
+--------------------
+
+The parse stage writes the IP header into staged beat 0 directly ahead of the payload, so the
+staged copy is the GRH followed by the payload and one rotation places both. For IPv4 the header
+goes to bytes 28 to 47 and bytes 8 to 27 are zeroed. For IPv6 it goes to bytes 28 to 67, the last
+four in beat 1. With ImmDt the payload starts four bytes later, and the GRH moves with it. Because
+the staged copy overwrites the UDP, BTH and DETH fields, the parser takes them from the ingress
+register. The rotate amount is the GRH start (8 for IPv4 and 28 for IPv6, plus 4 with ImmDt) less
+the buffer offset in its 64-byte line, modulo 64.
+
+Latency is counted from the edge that accepts the header beat at the ``rx_`` pins (cycle 0) to the
+edge after which ``hw_wvalid`` is high with the first W beat.
+
+===== ===============================================================================
+Cycle Stage
+===== ===============================================================================
+1     ingress register
+2     parse and GRH placement, beat 0 to the staging write register, QPN to the lookup
+3     context address registered at the QP banks, beat 0 written to staging
+4     context read data registered, beat 1 written to staging
+5     Q_Key, P_Key and state checks, accept or drop registered
+6     SRQ head read, increment and write-back (flops), descriptor address registered,
+      staging reads of beats 0 and 1 issued together
+7     descriptor and staging read data registered
+8     host address, 4 KB split, length check and rotate amount, AW register loaded
+9     rotator, amount[5:3]
+10    rotator, amount[2:0]
+11    W register and write strobes, ``hw_wvalid`` at the pins
+===== ===============================================================================
+
+The limit is 16 cycles, so we keep 5 cycles of margin for the register slices and a retry. The
+first W beat needs staged beat 1 for IPv6, and for IPv4 with more than 16 bytes of payload, so both
+beats are read in cycle 6. They always sit in different banks. Reads have priority over writes in
+the staging banks, and the read queue is bypassed when it is empty, so the first two reads of a
+datagram never wait. A datagram that waits for a descriptor fetch is outside this count.
+
+Two loops must close in one cycle:
+
+* The SRQ head read, increment and write-back. The heads and counts live in flops, so back-to-back
+  datagrams to one SRQ see the new head without a bypass.
+* The producer index of a CQ that takes two completions in one cycle. Each CQ has its own
+  incrementer fed by both ports (+0, +1 or +2), so the read mux is not inside the loop.
+
+A completion waits in the completion queue for the B responses of all bursts of its datagram and
+carries the worst response in its status. A completion therefore never overtakes its data.
+
+Memories
+--------
+
+=================== ================ ============ ===== ================================ ===============
+Use                 Macro            Size (um)    Count Organisation                     Bank select
+=================== ================ ============ ===== ================================ ===============
+QP context          fakeram_256x64   16.72 x 42.0 4     1,024 x 64 in 4 banks            QPN[1:0]
+SRQ descriptors     fakeram7_128x64  16.72 x 21.6 8     4 banks of 128 x 128, two macros slot[1:0]
+                                                        side by side (64 SRQs x 8 slots)
+Payload staging     fakeram7_64x256  33.25 x 46.8 8     4 banks of 64 x 512, two macros  beat address
+                                                        side by side (16 KB)             [1:0]
+=================== ================ ============ ===== ================================ ===============
+
+All three are single-port, with a 218 ps read and 50 ps setup and hold. Every read is registered
+straight after the macro. The macros have a typical view only, which sign-off derates by 10%. Every
+figure below that depends on macro timing (the SRAM clock offset, the hold buffer count and the
+keep-out widths) is therefore an estimate.
+
+The staging buffer takes one write and one read per cycle from single-port banks. Reads have
+priority. A write that meets a read in its bank waits in the write queue, which can drain to two
+banks in one cycle, so the writes catch up. A beat is read only after it has been written, also
+when the source pauses or the host stalls. The read side runs ahead through a small beat queue so
+that the W channel keeps up.
+
+The context banks power up with random contents. After ``rst_n`` is released the lookup unit clears
+all 1,024 entries in 256 cycles, and ``rx_tready`` stays low until it is done.
+
+Clocks, resets and scan
+-----------------------
+
+=============== ========= ================================================================
+Clock           Period    Use
+=============== ========= ================================================================
+``clk``         943 ps    core, every port except the register port
+``reg_clk``     5.0 ns    ``rxd_regs`` only, asynchronous to ``clk``
+=============== ========= ================================================================
+
+``clk`` enters at the middle of the south edge. The tree is built for the flops first. The 20 SRAM
+clock pins then hang on one balanced branch of their own, at least 45 ps ahead of the flop mean at
+the fast corner (about 80 ps at the slow one) and within 15 ps of each other. The reason is given in
+`SRAM clock offset`_.
+
+A register access crosses from ``reg_clk`` to ``clk`` by a four-phase handshake. Request and
+acknowledge each pass through ``rxd_sync``, and address and data are held stable while the request
+is up, so they need no synchronizer. A reset of either domain returns the handshake to idle on both
+sides, and a context write is applied whole or not at all. While the core is in reset or clearing
+the contexts, ``reg_ack`` stays low and the request waits.
+
+Each reset is asserted asynchronously and released through its own ``rxd_reset_sync``. The flops
+behind it use a synchronous reset, because the ASAP7 scan flops have no asynchronous reset. Apart
+from the synchronizers, the only flops with an asynchronous reset are the valid and ready outputs
+of the handshakes. They take it from the synchronizer, so that no port completes a handshake at the
+first edge of a reset.
+``rst_n`` resets the whole core clock domain, and the peers on the ``clk`` interfaces are reset with
+it. ``reg_rst_n`` alone leaves the core running.
+
+Wide registers with an enable (the staging write register, the rotator stages, the per-CQ state
+and the completion queue) are gated through ``rxd_clock_gate``. The enable of every gate includes
+the domain's synchronized reset, because a gate that stays closed through reset would leave its
+flops unreset. ``scan_en`` is the test enable of every gate.
+
+The ``shift`` mode runs both clocks at 10 ns with ``scan_en`` high. There are 16 chains. The
+``reg_clk`` flops form one chain on their own and the core flops are spread over the other 15, so no
+chain mixes clock domains. The reset synchronizer flops and the asynchronously reset handshake
+flops stay out of the chains. The scan ports exist in the RTL from the start, with ``scan_out``
+tied low until the chains are stitched, so the pin list never changes.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 tall to 1 wide. Utilization is the standard-cell area (clock tree,
+buffers and taps included, fill and decap excluded) over the core area left free by the macros and
+their keep-outs. The specification gives 52% for the base and 56% with the drop. The derivation is
+under `Outline`_.
+
+The macros form one field in the middle, about 126 um wide and 191 um tall with keep-outs. From
+west to east:
+
+* staging low column (bytes 0 to 31), 4 macros in R0 with pins west
+* QP context column, 4 macros in MY with pins east, back to back with the staging low column
+* a channel of about 15 um for the lookup, the SRQ head logic and repeaters on the buses that
+  cross the field
+* SRQ descriptor column, 8 macros in R0 with pins west, the two halves of each bank adjacent
+* staging high column (bytes 32 to 63), 4 macros in MY with pins east, back to back with the SRQ
+  column
+
+The two halves of each staging bank sit in one row. Macros stay in R0 or MY so that their M4 pins
+meet horizontal tracks.
+
+The cells go around the field:
+
+* The west band holds the ingress slice, the parser and the low half of the staging write and
+  read.
+* The east band holds the high half, the rotator and the AXI4 write registers.
+* The north strip holds the SRQ refill logic beside the fetch pins and the per-CQ state of the
+  completion writer at its east end.
+* The south strip holds the register port, the crossing logic and the QP write path.
+
+The write data of bytes 32 to 63 and the read data of bytes 0 to 31 cross the field on M5 to M7,
+which the macros leave free. The vertical fanout of each data bit to the four banks of a column is
+the densest routing in the block, so the bands are judged first in the congestion map.
+
+===================================== ======= =======
+Pins                                  Edge    Layer
+===================================== ======= =======
+``rx_``                               west    M4
+``hw_``, ``cq0_``, ``cq1_``, ``ev_``  east    M4
+``df_``                               north   M5
+``reg_``, clocks, resets, ``scan_``   south   M5
+===================================== ======= =======
+
+Each macro has a keep-out on its pin edge (3 um on a staging macro, 2 um on the others) and 0.5 um
+on the other edges. Signal routing uses M1 to M7.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core with the macros included, and
+M7 straps that carry the supply pins of the block. Sign-off feeds the grid only where the M8 straps
+of the chip cross the M7 straps. Static IR drop must stay within 3% on each rail, with 3 mW for each
+active SRAM. Threshold flavours are chosen by slack, and SLVT must stay at or below 35% of cells.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+We size the outline from the cell area of the base at 52%.
+
+============================================ =================
+Item                                         Area (um²)
+============================================ =================
+cells, tree, hold buffers and taps (est.)    10,500
+free core at 52% (10,500 / 0.52)             20,190
+QP context macros, 4 x 16.72 x 42.0          2,809
+SRQ descriptor macros, 8 x 16.72 x 21.6      2,889
+staging macros, 8 x 33.25 x 46.8             12,449
+keep-outs (see `Keep-outs`_)                 2,400
+core                                         about 40,740
+============================================ =================
+
+At 1.6 to 1 a core of 40,740 um² is about 160 x 256 um. The die adds a core margin of 2.16 um on
+each side (a multiple of both the row height and the M4 pitch), so the die that keeps 1.6 to 1 is
+about 163 x 261 um. Note that the margin must not be taken out of a 160 x 256 um die. That would
+leave a core of about 39,180 um² and put the base estimate at 56%, which is the figure reserved for
+the drop.
+
+The drop adds about 4,000 cells at 64 CQs, which is about 62.5 cells a CQ. At the mean cell area of
+the base (10,500 um² over about 50,000 cells, or 0.21 um²) that is about 840 um², and the drop
+lands at 11,340 / 20,190 = 56%. Because the drop scales with ``NUM_CQ``, the parameter is fixed
+before the outline. At RTL freeze the free core is recomputed as the routed base cell area plus
+``NUM_CQ`` x 62.5 x the mean cell area, divided by 0.56. The drop keeps that outline.
+
+The core is about 159 um wide, so the two bands beside the 126 um field share about 33 um. We give
+about 12 um to the west band and about 21 um to the east band, which holds the rotator. The core is
+about 256 um tall, which leaves about 65 um above and below the 191 um field for the two strips. The bands are narrower than a first sketch of 15 and 28 um.
+That sketch would need a die about 173 um wide and would bring the base near 41%.
+
+Keep-outs
+~~~~~~~~~
+
+The pin-edge keep-out reserves room for hold buffers at the macro inputs. We size it for about five
+buffers on every signal input. A ``BUFx2`` at the fast corner takes about 13 ps at light load, so
+five cover about 65 ps. That is more than the largest miss we expect (about 55 ps) if the SRAM
+branch loses its offset, and it lets the repair succeed without moving a macro. The buffer is
+0.27 x 0.27 um (0.073 um²), and we allow 70% use of the rows in the keep-out.
+
+================== ======== ======= ======== ========= ======== ========
+Macro              Inputs   Buffers Area     Pin edge  Width    Keep-out
+                   (signal)         (um²)    (um)      (um)     (um)
+================== ======== ======= ======== ========= ======== ========
+fakeram7_64x256    264      1,320   96       46.8      2.9      3
+fakeram_256x64     74       370     27       42.0      0.9      2
+fakeram7_128x64    73       365     27       21.6      1.8      2
+================== ======== ======= ======== ========= ======== ========
+
+We round the context macros up to 2 um to keep one value for both 64-bit macros. The pin-edge
+keep-outs take 8 x 3 x 46.8 + 4 x 2 x 42.0 + 8 x 2 x 21.6 = 1,805 um². The 0.5 um on the other
+edges, partly shared between neighbours, adds about 600 um², which gives the 2,400 um² above.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the port registers must sit
+close to the mean, which our port-register skew script checks. What a budget leaves inside the
+block is the period less the 30 ps setup uncertainty and the budget, and a 5% late derate takes a
+further share of the path.
+
+===================================== ======== ======== ========== ================
+Interface                             Budget   Period   Left (ps)  After 5% derate
+===================================== ======== ======== ========== ================
+``rx_``                               380 ps   943 ps   533        508
+``df_``                               425 ps   943 ps   488        465
+``hw_``, ``cq0_``, ``cq1_``, ``ev_``  470 ps   943 ps   443        422
+``reg_``                              2.0 ns   5.0 ns   2,970      2,829
+``scan_`` (``shift``)                 2.5 ns   10 ns    7,470      7,114
+===================================== ======== ======== ========== ================
+
+The figures below are for RVT cells at the slow corner.
+
+* An input path is the port buffer (about 40 ps) and the setup of the first flop (about 25 ps). On
+  ``rx_`` that leaves about 440 ps for wire from the west pins into the west band.
+* An output path is the clock-to-output of the flop (about 110 ps) and the port buffer (about
+  40 ps). On the east edge that leaves about 270 ps, so the output registers are placed in the east
+  band next to their pins.
+* The ready paths of the output slices are the tightest. ``hw_wready`` drives the hold mux of 578
+  flops (``wdata``, ``wstrb``, ``wlast`` and ``wvalid``). The port buffer, three levels of
+  ``BUFx4f`` at about 50 ps, the mux (about 40 ps) and setup (about 25 ps) use about 265 ps of the
+  422 ps, which leaves about 155 ps for wire. ``cq0_ready`` and ``cq1_ready`` each drive about 280 flops and the
+  AW slice about 80, so they have more room.
+
+These paths are timed against the budgets with no exception.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+A macro input must hold for 50 ps after the macro clock, 55 ps with the 10% derate, plus 8 ps of
+hold uncertainty. A flop at the mean launches its data about 33 ps after its clock at the fast
+corner (clock-to-output with the early derate). If the macro clock arrived with the flops, every
+one of the 2,992 macro inputs (8 x 264 + 4 x 74 + 8 x 73) would miss hold by about 30 ps and need
+two or three buffers, or about 7,500 in all.
+
+With the macro pins at least 45 ps ahead of the flop mean, the data must arrive 63 - 45 = 18 ps
+after the flop clock, and a flop at the mean meets that with about 15 ps to spare. Only flops whose
+clock is early, or which sit right at a macro pin, still need buffers, and we budget about 2,000 for
+them. The 15 ps spread between macro pins keeps every macro inside that window. The price is setup
+on the write paths into the macros. At the slow corner the offset of about 80 ps and the derated
+setup of 55 ps leave 943 - 30 - 80 - 55 = 778 ps, which is ample for paths one register deep. The
+read side gains the same 80 ps.
+
+Completion queue depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+A datagram stays in the completion queue from its first AW until the B of its last burst returns.
+At one datagram every two cycles, a B latency of 32 cycles keeps 32 / 2 = 16 datagrams in flight,
+so the queue holds 16. Longer datagrams arrive less often and need fewer entries. A slower B fills
+the queue and throttles ``rx_tready`` without loss.
+
+Staging size
+~~~~~~~~~~~~
+
+The largest datagram is 4,096 payload bytes behind 72 bytes of IPv6 headers and ImmDt, plus the
+4-byte ICRC, which is 4,172 bytes or 66 beats. The staging buffer holds 16 KB, which is 256 beats.
+Three of the largest datagrams (198 beats) fit whole, so one can arrive while one is written out and
+a third waits for its descriptor, and 58 beats are left over for the pipeline between header and
+first W beat.
+
+Buffer offset and rate
+~~~~~~~~~~~~~~~~~~~~~~
+
+A datagram with header bytes ``h`` (IP, UDP, BTH, DETH and ICRC) and message ``m`` arrives in
+ceil((h + m) / 64) beats. Written at offset ``o`` into a line, its GRH and message take
+ceil((o + 40 + m) / 64) beats. The output never needs more beats than the input, for every ``m``,
+exactly when ``o + 40 <= h``.
+
+====== ========= =========== ================
+IP     Headers   ``h``       Largest ``o``
+====== ========= =========== ================
+IPv4   48 + 4    52 bytes    12 bytes
+IPv6   68 + 4    72 bytes    32 bytes
+====== ========= =========== ================
+
+The rate therefore holds for buffers that start at most 12 bytes into a 64-byte line. ImmDt and pad
+bytes only add to ``h``. A buffer further in can need one more W beat than input beats, and then
+``rx_tready`` throttles the input without loss.
+
+Sizing parameter
+----------------
+
+``NUM_CQ`` in ``rxd_pkg`` sets the number of CQs and scales the per-CQ state and incrementers by
+about 80 cells a CQ. It is calibrated at the first synthesis to the value that comes nearest to
+48,000 synthesized cells, within 48 to 96. The rate does not depend on it.
+
+=========== ========== =========================
+Value       ``NUM_CQ`` Synthesized cells
+=========== ========== =========================
+planned     64         about 48,000 (estimate)
+=========== ========== =========================
+
+Final RTL drop
+--------------
+
+The final RTL adds CQ event moderation in a new unit ``rxd_cq_moderation`` inside the completion
+writer. Each CQ gets an 8-bit completion count and an 8-bit timer, and the unit raises an event for
+the CQ on the ``ev_`` port by count or by timer. This is about 4,000 cells at 64 CQs. The
+event decision sits on the completion write path. A completion counts toward an event only after
+its completion port has accepted it, so an event never reaches the driver ahead of its completion.
+
+The drop keeps the outline, the macro placement and every pin. The ``ev_`` port already exists in
+the base, tied off. The drop is a patch in ``eco/`` that make applies to a copy of the frozen RTL,
+and it is rebuilt and signed off at the same targets. The base RTL and scripts stay unchanged, so
+make can still rebuild the base database. This section is a plan until the drop arrives.
+
+Verification plan
+-----------------
+
+The self-checking top-level testbench compares every port against the reference model. Its runs
+are selected with ``+test=``.
+
+================ ======================================================================
+Run              Checks
+================ ======================================================================
+``workload``     sustained traffic at buffer offsets 0 and 12, with B latency of 32
+                 cycles, giving the rate figures and the activity for power
+``latency``      header-to-write latency for IPv4 and IPv6, alone and with short
+                 datagrams arriving behind
+``core_reset``   ``rst_n`` alone in mid-traffic with every ready low through reset, then
+                 traffic and a register access in the first cycle after it ends
+``reg_reset``    ``reg_rst_n`` alone in mid-traffic and mid-access, then an access in the
+                 first cycle after it ends
+``drops``        every drop reason in order of precedence, with its counter
+``srq``          empty SRQs, outstanding fetches, empty answers and interleaved answers
+``random``       random traffic with source pauses and random ready on every output
+``offsets``      IPv4 and IPv6 at every offset 0 to 63, checked byte for byte, and
+                 throttling without loss at offset 40
+``errors``       SLVERR and DECERR in any burst, 4 KB splits and length errors
+``cq_pair``      two completions to one CQ in one cycle
+================ ======================================================================
+
+This list will be edited to match the bench as built. In the reset runs the bench asserts that no
+handshake output is high at an edge where its domain's reset is asserted.
+
+Our own scripts cover what sign-off does not measure:
+
+* scan shift simulation through every chain in ``shift`` mode
+* four-state reset simulation in Icarus, in which no control output may be unknown after reset
+* utilization
+* SLVT share of cells
+* port-register skew and clock insertion delay
+* header-to-write latency, from the bench
+
+Everything else, from the bench on RTL and netlists to timing, power grid, DRC and LVS, is checked
+by the sign-off tool ``signoff``, once for the base and once for the drop.
