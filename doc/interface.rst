@@ -211,8 +211,8 @@ arrival order. An AW is presented no later than the first W beat of its burst, a
 each burst follow in order with ``hw_wlast`` on the last.
 
 A datagram's completion waits for the B responses of all its bursts. Its status is DECERR if any
-burst returned DECERR, else SLVERR if any returned SLVERR, else success. The block holds up to 16
-datagrams between their first AW and their completion. At one datagram every two cycles this covers
+burst returned DECERR, else SLVERR if any returned SLVERR, else success. The block holds up to 20
+datagrams between their completion entry and their completion. At one datagram every two cycles this covers
 a B latency of up to 32 cycles from the burst's last W beat; a longer latency slows the block
 through ``rx_tready`` and loses nothing.
 

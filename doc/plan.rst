@@ -35,7 +35,7 @@ Unit                  Function                                                  
                       requests and responses
 ``rxd_steer``         staging buffer, write queue, read scheduler, two-stage byte    17,000
                       rotator, AXI4 AW, W and B
-``rxd_cq_writer``     completion queue (16 datagrams held until B), two completion   12,000
+``rxd_cq_writer``     completion queue (20 datagrams held until B), two completion   12,000
                       ports, ``NUM_CQ`` producer indices with their incrementers
 ``rxd_regs``          register port, clock-domain crossing, register file, counters  3,000
 wrappers and glue                                                                    2,000
@@ -332,10 +332,14 @@ read side gains the same 80 ps.
 Completion queue depth
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A datagram stays in the completion queue from its first AW until the B of its last burst returns.
-At one datagram every two cycles, a B latency of 32 cycles keeps 32 / 2 = 16 datagrams in flight,
-so the queue holds 16. Longer datagrams arrive less often and need fewer entries. A slower B fills
-the queue and throttles ``rx_tready`` without loss.
+A datagram stays in the completion queue from its entry, which is written no later than its first
+AW, until the B of its last burst returns and the completion leaves. At one datagram every two
+cycles, a B latency of 32 cycles alone keeps 32 / 2 = 16 datagrams in flight. The entry is written
+up to three cycles ahead of the W beat at the pins, and the B input slice, the registered queue
+ready and the output stage add about three more, so the round trip is about 38 cycles and needs 19
+entries. The queue holds 20, four more than
+the first plan's 16, which left out these stages. Longer datagrams arrive less often and need fewer entries.
+A slower B fills the queue and throttles ``rx_tready`` without loss.
 
 Staging size
 ~~~~~~~~~~~~

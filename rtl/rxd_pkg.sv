@@ -11,7 +11,7 @@ package rxd_pkg;
   localparam int SRQ_SLOTS = 8;
   localparam int STAGE_BEATS = 256;          // 16 KB of 64-byte beats
   localparam int STAGE_AW = 8;
-  localparam int CQ_DEPTH = 16;              // datagrams held until their last B
+  localparam int CQ_DEPTH = 20;              // datagrams held until their last B
   localparam int PKEY_ENTRIES = 16;
   localparam int SCAN_CHAINS = 16;
 
