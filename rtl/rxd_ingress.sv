@@ -4,7 +4,10 @@ module rxd_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  // The slice is not clock-gated, so there is no gate to take the scan enable.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic init_done,
   input  logic rx_tvalid,
   output logic rx_tready,
@@ -17,4 +20,39 @@ module rxd_ingress
   output logic [63:0] beat_keep,
   output logic beat_last
 );
+
+  logic rx_accept;
+  logic rx_first;                            // next beat starts a packet
+  logic accept_enable;
+
+  assign rx_accept = rx_tvalid & rx_tready;
+
+  // HEADER SPACING
+  // A one-beat packet closes rx_tready for the next cycle, so headers are
+  // at least two cycles apart at the pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_first <= 1'b1;
+    end else if (rx_accept) begin
+      rx_first <= rx_tlast;
+    end
+  end
+
+  assign accept_enable = init_done & ~(rx_accept & rx_first & rx_tlast);
+
+  // SLICE
+  rxd_slice #(
+    .WIDTH(512 + 64 + 1)
+  ) u_slice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_enable(accept_enable),
+    .in_valid(rx_tvalid),
+    .in_ready(rx_tready),
+    .in_data({rx_tdata, rx_tkeep, rx_tlast}),
+    .out_valid(beat_valid),
+    .out_ready(beat_ready),
+    .out_data({beat_data, beat_keep, beat_last})
+  );
+
 endmodule

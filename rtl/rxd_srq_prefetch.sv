@@ -8,7 +8,10 @@ module rxd_srq_prefetch
   input  logic init_done,
   input  logic lookup_valid,
   output logic lookup_ready,
+  // Only the SRQ and CQ of the context are needed past the checks.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  lookup_t lookup,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic job_valid,
   input  logic job_ready,
   output job_t job,
@@ -24,4 +27,453 @@ module rxd_srq_prefetch
   input  logic df_rsp_last,
   output logic [DROP_NO_BUFFER:DROP_HEADER] drop_events
 );
+
+  // Datagram fields that travel with the job
+  typedef struct packed {
+    datagram_t datagram;
+    logic [CQN_W-1:0] cqn;
+    logic [SRQ_W-1:0] srq;
+  } entry_t;
+
+  logic accept;
+  logic lookup_pass;
+  logic [SRQ_W-1:0] lookup_srq;
+
+  assign accept = lookup_valid & lookup_ready;
+  assign lookup_pass = lookup.drop == DROP_NONE;
+  assign lookup_srq = lookup.qp_context.srq;
+
+  // FETCH RESPONSE SLICE
+  logic response_valid;
+  logic response_ready;
+  logic [SRQ_W-1:0] response_srq;
+  logic [127:0] response_descriptor;
+  logic response_empty;
+  logic response_last;
+
+  rxd_slice #(
+    .WIDTH(SRQ_W + 128 + 2)
+  ) u_response_slice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_enable(1'b1),
+    .in_valid(df_rsp_valid),
+    .in_ready(df_rsp_ready),
+    .in_data({df_rsp_srq, df_rsp_desc, df_rsp_empty, df_rsp_last}),
+    .out_valid(response_valid),
+    .out_ready(response_ready),
+    .out_data({response_srq, response_descriptor, response_empty, response_last})
+  );
+
+  // SRQ STATE
+  logic [NUM_SRQ-1:0][2:0] head;
+  logic [NUM_SRQ-1:0][3:0] count;            // descriptors held, 0 to 8
+  logic [NUM_SRQ-1:0] need;                  // request wanted, not yet selected
+  logic [NUM_SRQ-1:0] outstanding;           // request selected, answer not ended
+  logic [NUM_SRQ-1:0] nonempty;
+
+  // CONSUME AND REFILL
+  // A datagram that finds its SRQ empty waits here and closes lookup_ready.
+  // It reads its descriptor once one has been written for its SRQ.
+  logic pending;
+  logic pending_filled;
+  logic [SRQ_W-1:0] pending_srq;
+  logic consume_accept;
+  logic consume_retry;
+  logic consume;
+  logic [SRQ_W-1:0] consume_srq;
+  logic [2:0] consume_head;
+  logic [1:0] consume_bank;
+  logic refill;
+  logic refill_lag;
+  logic [2:0] refill_slot;
+  logic [1:0] refill_bank;
+  logic response_take;
+  logic event_valid;                         // response transfer taken in the last cycle
+  logic event_refill;
+  logic event_empty;
+  logic event_last;
+  logic [SRQ_W-1:0] event_srq;
+  logic no_buffer;
+  logic pending_next;
+
+  assign consume_accept = accept & lookup_pass & nonempty[lookup_srq];
+  assign consume_retry = pending & pending_filled;
+  assign consume = consume_accept | consume_retry;
+  assign consume_srq = pending ? pending_srq : lookup_srq;
+  assign consume_head = head[consume_srq];
+  assign consume_bank = consume_head[1:0];
+
+  // The count of an SRQ takes a written descriptor one cycle late, which
+  // keeps the refill decision out of the head and count loop. The slot of
+  // a refill right behind one to the same SRQ is one further on.
+  assign refill_lag = event_refill & (event_srq == response_srq);
+  assign refill_slot = head[response_srq] + 3'(count[response_srq]) + {2'd0, refill_lag};
+  assign refill_bank = refill_slot[1:0];
+
+  // A read has its bank first. A descriptor for the same bank waits in the
+  // response slice.
+  assign refill = response_valid & ~response_empty & ~(consume & (consume_bank == refill_bank));
+  assign response_ready = response_empty | refill;
+  assign response_take = response_valid & response_ready;
+
+  assign no_buffer = pending & ~pending_filled & event_valid & event_empty & (event_srq == pending_srq);
+  assign pending_next = (pending & ~consume_retry & ~no_buffer)
+                      | (accept & lookup_pass & ~nonempty[lookup_srq]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      event_refill <= 1'b0;
+      pending <= 1'b0;
+      pending_filled <= 1'b0;
+    end else begin
+      event_valid <= response_take;
+      event_refill <= refill;
+      pending <= pending_next;
+      pending_filled <= pending_next & (pending_filled | (event_refill & (event_srq == consume_srq)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_srq <= response_srq;
+    event_empty <= response_empty;
+    event_last <= response_last;
+    if (accept) begin
+      pending_srq <= lookup_srq;
+    end
+  end
+
+  // REQUEST SELECTION
+  // Lowest SRQ first, so the requests after init_done go out in order.
+  logic [NUM_SRQ-1:0] select_onehot;
+  logic [SRQ_W-1:0] select_srq;
+  localparam int GROUPS = NUM_SRQ / 8;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-1:0] group_first;
+  logic select;
+  logic request_valid;
+  logic request_in_ready;
+  logic request_push;
+  logic [SRQ_W-1:0] request_srq;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [7:0] members;
+    logic [7:0] lowest;
+
+    assign members = need[8*g +: 8];
+    assign lowest = members & (~members + 8'd1);
+    assign group_any[g] = |members;
+    assign select_onehot[8*g +: 8] = lowest & {8{group_first[g]}};
+  end
+
+  assign group_first = group_any & (~group_any + GROUPS'(1));
+
+  always_comb begin
+    select_srq = '0;
+    for (int s = 0; s < NUM_SRQ; s++) begin
+      select_srq = select_srq | ({SRQ_W{select_onehot[s]}} & SRQ_W'(s));
+    end
+  end
+
+  assign request_push = request_valid & request_in_ready;
+  assign select = init_done & (|group_any) & (~request_valid | request_push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= select | (request_valid & ~request_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      request_srq <= select_srq;
+    end
+  end
+
+  // The count is taken at the push. Only consumes can lower it since the
+  // selection, so the request never exceeds the free places.
+  rxd_slice #(
+    .WIDTH(SRQ_W + 4)
+  ) u_request_slice (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_enable(1'b1),
+    .in_valid(request_valid),
+    .in_ready(request_in_ready),
+    .in_data({request_srq, 4'd8 - count[request_srq]}),
+    .out_valid(df_req_valid),
+    .out_ready(df_req_ready),
+    .out_data({df_req_srq, df_req_count})
+  );
+
+  // SRQ UPDATE
+  for (genvar s = 0; s < NUM_SRQ; s++) begin : g_srq
+    logic consume_hit;
+    logic refill_hit;
+    logic end_hit;
+    logic wait_hit;
+    logic select_hit;
+    logic still_outstanding;
+    logic trigger;
+    logic [3:0] count_next;
+
+    assign nonempty[s] = count[s] != 4'd0;
+    assign consume_hit = (consume_srq == SRQ_W'(s)) & ((accept & lookup_pass & nonempty[s]) | consume_retry);
+    assign refill_hit = event_refill & (event_srq == SRQ_W'(s));
+    assign end_hit = event_valid & event_last & (event_srq == SRQ_W'(s));
+    assign wait_hit = (consume_srq == SRQ_W'(s)) & accept & lookup_pass & ~nonempty[s];
+    assign select_hit = select & select_onehot[s];
+    assign count_next = count[s] + {3'd0, refill_hit} - {3'd0, consume_hit};
+    assign still_outstanding = outstanding[s] & ~end_hit;
+    assign trigger = (consume_hit & (count_next <= 4'd4)) | wait_hit;
+
+    // Every SRQ starts with a request pending, sent once init_done rises
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head[s] <= '0;
+        count[s] <= '0;
+        need[s] <= 1'b1;
+        outstanding[s] <= 1'b0;
+      end else begin
+        head[s] <= head[s] + {2'd0, consume_hit};
+        count[s] <= count_next;
+        need[s] <= ~select_hit & (need[s] | (trigger & ~still_outstanding));
+        outstanding[s] <= still_outstanding | select_hit;
+      end
+    end
+  end
+
+  // DESCRIPTOR BANKS
+  logic [6:0] consume_row;
+  logic [6:0] refill_row;
+  logic [3:0][127:0] bank_descriptor;
+
+  assign consume_row = {consume_srq, consume_head[2]};
+  assign refill_row = {response_srq, refill_slot[2]};
+
+  for (genvar b = 0; b < 4; b++) begin : g_descriptor_bank
+    logic bank_consume;
+    logic bank_refill;
+    logic bank_loaded;                       // read data arrives at this edge
+    logic [127:0] read_data;
+    logic descriptor_clk;
+    logic [127:0] descriptor;
+
+    assign bank_consume = consume & (consume_bank == 2'(b));
+    assign bank_refill = refill & (refill_bank == 2'(b));
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      rxd_sram_128x64 u_sram (
+        .clk(clk),
+        .enable(bank_consume | bank_refill),
+        .write(bank_refill),
+        .address(bank_consume ? consume_row : refill_row),
+        .write_data(response_descriptor[64*h +: 64]),
+        .read_data(read_data[64*h +: 64])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_loaded <= 1'b0;
+      end else begin
+        bank_loaded <= bank_consume;
+      end
+    end
+
+    rxd_clock_gate u_descriptor_gate (
+      .clk(clk),
+      .enable(bank_loaded | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      descriptor <= read_data;
+    end
+
+    assign bank_descriptor[b] = descriptor;
+  end
+
+  // JOB ENTRIES
+  // The front entry is the job output and the back entry lets lookup_ready
+  // be a flop. A descriptor stays in its bank register until the job leaves.
+  entry_t arrival;
+  logic arrival_ready;
+  logic [1:0] arrival_bank;
+
+  assign arrival.datagram = lookup.datagram;
+  assign arrival.cqn = lookup.qp_context.cqn[CQN_W-1:0];
+  assign arrival.srq = lookup_srq;
+  assign arrival_ready = ~lookup_pass;
+  assign arrival_bank = consume_head[1:0];
+
+  entry_t front;
+  logic front_used;
+  logic front_ready;
+  logic front_reading;                       // descriptor arrives at this edge
+  logic front_hold;                          // descriptor moved to the hold register
+  logic [1:0] front_bank;
+  drop_t front_drop;
+  entry_t back;
+  logic back_used;
+  logic back_ready;
+  logic back_reading;
+  logic [1:0] back_bank;
+  drop_t back_drop;
+
+  logic take;
+  logic promote;
+  logic arrival_to_front;
+  logic arrival_to_back;
+  logic front_pending;
+  logic back_pending;
+  logic hold_copy;
+  logic front_used_next;
+  logic back_used_next;
+
+  assign take = front_ready & job_ready;
+  assign promote = take & back_used;
+  assign arrival_to_front = accept & (~front_used | take);
+  assign arrival_to_back = accept & front_used & ~take;
+  assign front_pending = pending & ~back_used;
+  assign back_pending = pending & back_used;
+  assign front_used_next = promote | arrival_to_front | (front_used & ~take);
+  assign back_used_next = arrival_to_back | (back_used & ~promote);
+
+  // A back read into the bank that still holds the front descriptor
+  // would overwrite it, so the front descriptor is copied aside first.
+  assign hold_copy = back_reading & front_ready & ~take & (front_bank == back_bank);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_used <= 1'b0;
+      front_ready <= 1'b0;
+      front_reading <= 1'b0;
+      front_hold <= 1'b0;
+      back_used <= 1'b0;
+      back_ready <= 1'b0;
+      back_reading <= 1'b0;
+      lookup_ready <= 1'b0;
+    end else begin
+      front_used <= front_used_next;
+      back_used <= back_used_next;
+      if (promote) begin
+        front_ready <= back_ready | back_reading | (back_pending & no_buffer);
+        front_reading <= back_pending & consume_retry;
+        front_hold <= 1'b0;
+      end else if (arrival_to_front) begin
+        front_ready <= arrival_ready;
+        front_reading <= consume_accept;
+        front_hold <= 1'b0;
+      end else begin
+        front_ready <= front_used & ~take & (front_ready | front_reading | (front_pending & no_buffer));
+        front_reading <= front_pending & consume_retry;
+        front_hold <= front_hold | hold_copy;
+      end
+      if (arrival_to_back) begin
+        back_ready <= arrival_ready;
+        back_reading <= consume_accept;
+      end else begin
+        back_ready <= back_used & ~promote & (back_ready | back_reading | (back_pending & no_buffer));
+        back_reading <= back_pending & consume_retry;
+      end
+      lookup_ready <= ~pending_next & ~(front_used_next & back_used_next);
+    end
+  end
+
+  // Bank and drop reason of the entries, with the changes of a waiting one
+  logic [1:0] front_bank_update;
+  logic [1:0] back_bank_update;
+  drop_t front_drop_update;
+  drop_t back_drop_update;
+
+  assign front_bank_update = (front_pending & consume_retry) ? consume_bank : front_bank;
+  assign back_bank_update = (back_pending & consume_retry) ? consume_bank : back_bank;
+  assign front_drop_update = drop_t'((front_pending & no_buffer) ? DROP_NO_BUFFER : front_drop);
+  assign back_drop_update = drop_t'((back_pending & no_buffer) ? DROP_NO_BUFFER : back_drop);
+
+  always_ff @(posedge clk) begin
+    if (promote) begin
+      front_bank <= back_bank_update;
+      front_drop <= back_drop_update;
+    end else if (arrival_to_front) begin
+      front_bank <= arrival_bank;
+      front_drop <= lookup.drop;
+    end else begin
+      front_bank <= front_bank_update;
+      front_drop <= front_drop_update;
+    end
+    if (arrival_to_back) begin
+      back_bank <= arrival_bank;
+      back_drop <= lookup.drop;
+    end else begin
+      back_bank <= back_bank_update;
+      back_drop <= back_drop_update;
+    end
+  end
+
+  logic front_clk;
+  logic back_clk;
+
+  rxd_clock_gate u_front_gate (
+    .clk(clk),
+    .enable(promote | arrival_to_front | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(front_clk)
+  );
+
+  always_ff @(posedge front_clk) begin
+    front <= promote ? back : arrival;
+  end
+
+  rxd_clock_gate u_back_gate (
+    .clk(clk),
+    .enable(arrival_to_back | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back <= arrival;
+  end
+
+  // HOLD REGISTER
+  logic [127:0] hold;
+  logic hold_clk;
+
+  rxd_clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_copy | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold <= bank_descriptor[front_bank];
+  end
+
+  // JOB
+  assign job_valid = front_ready;
+
+  assign job.datagram = front.datagram;
+  assign job.cqn = front.cqn;
+  assign job.srq = front.srq;
+  assign job.drop = front_drop;
+  assign job.descriptor = front_hold ? hold : bank_descriptor[front_bank];
+
+  // DROP EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_events <= '0;
+    end else begin
+      for (int reason = int'(DROP_HEADER); reason <= int'(DROP_NO_BUFFER); reason++) begin
+        drop_events[reason] <= take & (front_drop == drop_t'(reason));
+      end
+    end
+  end
+
 endmodule
