@@ -144,23 +144,27 @@ Port                Dir   Description
 ``df_rsp_last``     in    last transfer of the answer to one request
 =================== ===== ===================================================================
 
-The block has at most one request outstanding for each SRQ. The peer answers a request with 1 to
-``df_req_count`` transfers that each carry one descriptor, the last with ``df_rsp_last`` set, or with
-a single transfer that has both ``df_rsp_empty`` and ``df_rsp_last`` set when the SRQ has no posted
-buffer. The peer never sends more descriptors than requested. Answers to different SRQs may be
-interleaved, and the transfers of one answer arrive in order.
+The block has at most two requests outstanding for each SRQ, and the peer answers the requests of
+one SRQ in the order it took them. The peer answers a request with 1 to ``df_req_count`` transfers
+that each carry one descriptor, the last with ``df_rsp_last`` set, or with a single transfer that
+has both ``df_rsp_empty`` and ``df_rsp_last`` set when the SRQ has no posted buffer. The peer never
+sends more descriptors than requested. Answers to different SRQs may be interleaved, and the
+transfers of one answer arrive in order.
 
+A place of an SRQ is free when it neither holds a descriptor nor waits for one that was requested.
 The block requests descriptors in these cases:
 
 * for every SRQ, in order 0 to 63, once the context clear after reset is done, with a count of 8;
-* when a consumed descriptor leaves an SRQ with 4 or fewer, for the free places;
-* when a datagram finds its SRQ empty and no request is outstanding for it.
+* whenever four or more places of an SRQ are free and fewer than two requests are outstanding for
+  it, for all of its free places.
 
-An SRQ whose last answer was empty is not requested again until a datagram for it arrives. A
-datagram that finds its SRQ empty waits, and the datagrams behind it wait with it, until the
-outstanding answer ends. It then takes the first delivered descriptor, or, if the answer was empty,
-it is dropped with the no-buffer reason. A single idle application can therefore hold the port for
-no longer than one fetch round trip.
+An answer that ends empty marks its SRQ dry. A dry SRQ is not requested again until a datagram for
+it arrives, which removes the mark. A datagram that finds its SRQ empty waits, and the datagrams
+behind it wait with it, until an answer for that SRQ delivers a descriptor, which it then takes, or
+until an answer ends empty while the SRQ still holds none, and then it is dropped with the
+no-buffer reason. A single idle application can therefore hold the port for no longer than one
+fetch round trip. Two requests in flight keep a single SRQ at full rate when answers start within
+4 cycles, because eight descriptors last 16 cycles at one datagram every two cycles.
 
 Receive descriptor:
 
