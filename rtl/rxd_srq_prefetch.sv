@@ -68,9 +68,12 @@ module rxd_srq_prefetch
   // SRQ STATE
   logic [NUM_SRQ-1:0][2:0] head;
   logic [NUM_SRQ-1:0][3:0] count;            // descriptors held, 0 to 8
-  logic [NUM_SRQ-1:0] need;                  // request wanted, not yet selected
-  logic [NUM_SRQ-1:0] outstanding;           // request selected, answer not ended
-  logic [NUM_SRQ-1:0] nonempty;
+  logic [NUM_SRQ-1:0][3:0] oldest_left;      // still due from the oldest request
+  logic [NUM_SRQ-1:0][3:0] younger_size;     // second request, 0 when none
+  logic [NUM_SRQ-1:0] dry;                   // last answer was empty
+  logic [NUM_SRQ-1:0][3:0] used;             // held and awaited places
+  logic [NUM_SRQ-1:0] available;
+  logic [NUM_SRQ-1:0] candidate;
 
   // CONSUME AND REFILL
   // A datagram that finds its SRQ empty waits here and closes lookup_ready.
@@ -97,7 +100,7 @@ module rxd_srq_prefetch
   logic no_buffer;
   logic pending_next;
 
-  assign consume_accept = accept & lookup_pass & nonempty[lookup_srq];
+  assign consume_accept = accept & lookup_pass & available[lookup_srq];
   assign consume_retry = pending & pending_filled;
   assign consume = consume_accept | consume_retry;
   assign consume_srq = pending ? pending_srq : lookup_srq;
@@ -105,8 +108,9 @@ module rxd_srq_prefetch
   assign consume_bank = consume_head[1:0];
 
   // The count of an SRQ takes a written descriptor one cycle late, which
-  // keeps the refill decision out of the head and count loop. The slot of
-  // a refill right behind one to the same SRQ is one further on.
+  // keeps the refill decision out of the head and count loop. The SRQ is
+  // available in that cycle all the same, and a refill right behind one to
+  // the same SRQ goes one slot further on.
   assign refill_lag = event_refill & (event_srq == response_srq);
   assign refill_slot = head[response_srq] + 3'(count[response_srq]) + {2'd0, refill_lag};
   assign refill_bank = refill_slot[1:0];
@@ -119,7 +123,7 @@ module rxd_srq_prefetch
 
   assign no_buffer = pending & ~pending_filled & event_valid & event_empty & (event_srq == pending_srq);
   assign pending_next = (pending & ~consume_retry & ~no_buffer)
-                      | (accept & lookup_pass & ~nonempty[lookup_srq]);
+                      | (accept & lookup_pass & ~available[lookup_srq]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -145,56 +149,61 @@ module rxd_srq_prefetch
   end
 
   // REQUEST SELECTION
-  // Lowest SRQ first, so the requests after init_done go out in order.
-  logic [NUM_SRQ-1:0] select_onehot;
+  // Round robin from the SRQ last selected. The SRQ in the request register
+  // is left out until its places are reserved at the push.
+  logic [NUM_SRQ-1:0] eligible;
+  logic [NUM_SRQ-1:0] eligible_above;
   logic [SRQ_W-1:0] select_srq;
-  localparam int GROUPS = NUM_SRQ / 8;
-  logic [GROUPS-1:0] group_any;
-  logic [GROUPS-1:0] group_first;
   logic select;
   logic request_valid;
   logic request_in_ready;
   logic request_push;
   logic [SRQ_W-1:0] request_srq;
+  logic [3:0] request_count;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [7:0] members;
-    logic [7:0] lowest;
-
-    assign members = need[8*g +: 8];
-    assign lowest = members & (~members + 8'd1);
-    assign group_any[g] = |members;
-    assign select_onehot[8*g +: 8] = lowest & {8{group_first[g]}};
-  end
-
-  assign group_first = group_any & (~group_any + GROUPS'(1));
-
-  always_comb begin
-    select_srq = '0;
-    for (int s = 0; s < NUM_SRQ; s++) begin
-      select_srq = select_srq | ({SRQ_W{select_onehot[s]}} & SRQ_W'(s));
+  // Index of the lowest set bit, found by a tree of 2:1 choices. The last
+  // choice is between the two halves and adds no index bit.
+  function automatic logic [SRQ_W-1:0] lowest_index(input logic [2*NUM_SRQ-1:0] vector);
+    logic [2*NUM_SRQ-1:0] present;
+    logic [2*NUM_SRQ-1:0][SRQ_W-1:0] index;
+    present = vector;
+    index = '0;
+    for (int level = 0; level <= SRQ_W; level++) begin
+      for (int node = 0; node < (NUM_SRQ >> level); node++) begin
+        index[node] = present[2*node] ? index[2*node] : (index[2*node+1] | SRQ_W'(1 << level));
+        present[node] = present[2*node] | present[2*node+1];
+      end
     end
+    return index[0];
+  endfunction
+
+  for (genvar s = 0; s < NUM_SRQ; s++) begin : g_eligible
+    assign eligible[s] = candidate[s] & ~(request_valid & (request_srq == SRQ_W'(s)));
   end
 
+  // The shifted ones cover SRQ 0 up to the one last selected
+  assign eligible_above = candidate & ~({NUM_SRQ{1'b1}} >> ~request_srq);
+
+  assign select_srq = lowest_index({eligible, eligible_above});
   assign request_push = request_valid & request_in_ready;
-  assign select = init_done & (|group_any) & (~request_valid | request_push);
+  assign select = init_done & (|eligible) & (~request_valid | request_push);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
+      request_srq <= '1;                     // first pick is SRQ 0
     end else begin
       request_valid <= select | (request_valid & ~request_push);
+      if (select) begin
+        request_srq <= select_srq;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select) begin
-      request_srq <= select_srq;
-    end
-  end
+  // The request takes every free place at the push. Places only come free
+  // between the selection and the push, so four or more are left.
+  assign request_count = 4'd8 - used[request_srq];
 
-  // The count is taken at the push. Only consumes can lower it since the
-  // selection, so the request never exceeds the free places.
   rxd_slice #(
     .WIDTH(SRQ_W + 4)
   ) u_request_slice (
@@ -203,7 +212,7 @@ module rxd_srq_prefetch
     .in_enable(1'b1),
     .in_valid(request_valid),
     .in_ready(request_in_ready),
-    .in_data({request_srq, 4'd8 - count[request_srq]}),
+    .in_data({request_srq, request_count}),
     .out_valid(df_req_valid),
     .out_ready(df_req_ready),
     .out_data({df_req_srq, df_req_count})
@@ -212,36 +221,46 @@ module rxd_srq_prefetch
   // SRQ UPDATE
   for (genvar s = 0; s < NUM_SRQ; s++) begin : g_srq
     logic consume_hit;
-    logic refill_hit;
-    logic end_hit;
-    logic wait_hit;
-    logic select_hit;
-    logic still_outstanding;
-    logic trigger;
-    logic [3:0] count_next;
+    logic delivered;
+    logic answer_end;
+    logic reserve;
+    logic wake;
+    logic [3:0] left_after;
 
-    assign nonempty[s] = count[s] != 4'd0;
-    assign consume_hit = (consume_srq == SRQ_W'(s)) & ((accept & lookup_pass & nonempty[s]) | consume_retry);
-    assign refill_hit = event_refill & (event_srq == SRQ_W'(s));
-    assign end_hit = event_valid & event_last & (event_srq == SRQ_W'(s));
-    assign wait_hit = (consume_srq == SRQ_W'(s)) & accept & lookup_pass & ~nonempty[s];
-    assign select_hit = select & select_onehot[s];
-    assign count_next = count[s] + {3'd0, refill_hit} - {3'd0, consume_hit};
-    assign still_outstanding = outstanding[s] & ~end_hit;
-    assign trigger = (consume_hit & (count_next <= 4'd4)) | wait_hit;
+    assign delivered = event_refill & (event_srq == SRQ_W'(s));
+    assign answer_end = event_valid & event_last & (event_srq == SRQ_W'(s));
+    assign available[s] = (count[s] != 4'd0) | delivered;
+    assign consume_hit = (consume_srq == SRQ_W'(s)) & ((accept & lookup_pass & available[s]) | consume_retry);
+    assign reserve = request_push & (request_srq == SRQ_W'(s));
+    assign wake = accept & lookup_pass & (lookup_srq == SRQ_W'(s));
 
-    // Every SRQ starts with a request pending, sent once init_done rises
+    // An answer that ends hands its unused places back
+    assign left_after = answer_end ? younger_size[s] : oldest_left[s] - {3'd0, delivered};
+
+    // A request asks for four or more, so a size of zero means none is
+    // outstanding. A second request can only be made with none younger.
+    assign used[s] = count[s] + oldest_left[s];
+    assign candidate[s] = ~dry[s] & (younger_size[s] == 4'd0) & (used[s] <= 4'd4);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head[s] <= '0;
         count[s] <= '0;
-        need[s] <= 1'b1;
-        outstanding[s] <= 1'b0;
+        oldest_left[s] <= '0;
+        younger_size[s] <= '0;
+        dry[s] <= 1'b0;
       end else begin
         head[s] <= head[s] + {2'd0, consume_hit};
-        count[s] <= count_next;
-        need[s] <= ~select_hit & (need[s] | (trigger & ~still_outstanding));
-        outstanding[s] <= still_outstanding | select_hit;
+        count[s] <= count[s] + {3'd0, delivered} - {3'd0, consume_hit};
+        oldest_left[s] <= (reserve & (left_after == 4'd0)) ? request_count : left_after;
+        if (reserve & (left_after != 4'd0)) begin
+          younger_size[s] <= request_count;
+        end else if (answer_end) begin
+          younger_size[s] <= '0;
+        end
+        // A datagram arriving in the cycle of an empty answer end clears the
+        // mark, so one that waits always has a request to come.
+        dry[s] <= ~wake & (dry[s] | (answer_end & event_empty));
       end
     end
   end
