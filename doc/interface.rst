@@ -364,6 +364,10 @@ Context write and lookup of the same QP              the lookup sees the whole o
                                                      context; which one is free unless the write
                                                      was acked before the header arrived
 P_Key write and lookup                               as for a context write
+Empty answer and a datagram for the same SRQ         a datagram that reaches its SRQ within two
+within two cycles                                    cycles after an empty answer was accepted may
+                                                     be dropped by that answer or may wait for a
+                                                     new request; either is correct
 Staging read and write in one bank                   the read goes first and the write waits; no
                                                      beat is lost or reordered, and a beat is read
                                                      only after it has been written
