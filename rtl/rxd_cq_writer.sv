@@ -51,6 +51,7 @@ module rxd_cq_writer
   ) u_response_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(hw_bvalid),
     .in_ready(hw_bready),
@@ -308,6 +309,7 @@ module rxd_cq_writer
   ) u_port0_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(first_done),
     .in_ready(port0_ready),
@@ -322,6 +324,7 @@ module rxd_cq_writer
   ) u_port1_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(port1_valid),
     .in_ready(port1_ready),

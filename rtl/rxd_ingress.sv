@@ -42,10 +42,12 @@ module rxd_ingress
 
   // SLICE
   rxd_slice #(
-    .WIDTH(512 + 64 + 1)
+    .WIDTH(512 + 64 + 1),
+    .GATED(1'b1)
   ) u_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(accept_enable),
     .in_valid(rx_tvalid),
     .in_ready(rx_tready),

@@ -6,10 +6,7 @@ package rxd_pkg;
   localparam int CQN_W = $clog2(NUM_CQ);
   localparam int NUM_SRQ = 64;
   localparam int SRQ_W = 6;
-  localparam int NUM_QP = 1024;
   localparam int QPN_W = 10;
-  localparam int SRQ_SLOTS = 8;
-  localparam int STAGE_BEATS = 256;          // 16 KB of 64-byte beats
   localparam int STAGE_AW = 8;
   localparam int CQ_DEPTH = 20;              // datagrams held until their last B
   localparam int PKEY_ENTRIES = 16;
@@ -26,7 +23,6 @@ package rxd_pkg;
   localparam logic [7:0] STATUS_DECERR = 8'h03;
 
   // QP CONTEXT STATES
-  localparam logic [1:0] QP_STATE_RESET = 2'd0;
   localparam logic [1:0] QP_STATE_READY = 2'd1;
 
   // DROP REASONS

@@ -1,9 +1,11 @@
 // Full-throughput register slice with a registered ready on its input side.
 module rxd_slice #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit GATED = 1'b0                 // clock-gate the data registers
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic in_enable,                    // low: stop accepting from the next cycle
   input  logic in_valid,
   output logic in_ready,
@@ -17,10 +19,12 @@ module rxd_slice #(
   logic [WIDTH-1:0] hold_data;
   logic accept;
   logic load_out;
+  logic load_hold;
   logic hold_valid_next;
 
   assign accept = in_valid & in_ready;
   assign load_out = out_ready | ~out_valid;
+  assign load_hold = ~load_out & accept;
   assign hold_valid_next = load_out ? 1'b0 : (hold_valid | accept);
 
   // HANDSHAKE FLOPS
@@ -39,12 +43,40 @@ module rxd_slice #(
   end
 
   // DATA
-  always_ff @(posedge clk) begin
-    if (load_out) begin
+  if (GATED) begin : g_gated
+    logic out_clk;
+    logic hold_clk;
+
+    // Used only where the downstream ready is an internal flop, never on a port.
+    rxd_clock_gate u_out_gate (
+      .clk(clk),
+      .enable(load_out & (hold_valid | accept)),
+      .test_enable(test_enable),
+      .gated_clk(out_clk)
+    );
+
+    rxd_clock_gate u_hold_gate (
+      .clk(clk),
+      .enable(load_hold),
+      .test_enable(test_enable),
+      .gated_clk(hold_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
       out_data <= hold_valid ? hold_data : in_data;
     end
-    if (!load_out && accept) begin
+
+    always_ff @(posedge hold_clk) begin
       hold_data <= in_data;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (load_out) begin
+        out_data <= hold_valid ? hold_data : in_data;
+      end
+      if (load_hold) begin
+        hold_data <= in_data;
+      end
     end
   end
 

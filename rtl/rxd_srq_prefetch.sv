@@ -52,10 +52,12 @@ module rxd_srq_prefetch
   logic response_last;
 
   rxd_slice #(
-    .WIDTH(SRQ_W + 128 + 2)
+    .WIDTH(SRQ_W + 128 + 2),
+    .GATED(1'b1)
   ) u_response_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(df_rsp_valid),
     .in_ready(df_rsp_ready),
@@ -209,6 +211,7 @@ module rxd_srq_prefetch
   ) u_request_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(request_valid),
     .in_ready(request_in_ready),

@@ -106,10 +106,12 @@ module rxd_steer
                                job.descriptor.reserved};
 
   rxd_slice #(
-    .WIDTH($bits(held_job_t))
+    .WIDTH($bits(held_job_t)),
+    .GATED(1'b1)
   ) u_job_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(job_valid),
     .in_ready(job_ready),
@@ -618,6 +620,7 @@ module rxd_steer
   ) u_w_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(s1_valid),
     .in_ready(w_in_ready),
@@ -745,6 +748,7 @@ module rxd_steer
   ) u_aw_slice (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(scan_en),
     .in_enable(1'b1),
     .in_valid(aw_valid),
     .in_ready(aw_in_ready),
