@@ -372,15 +372,27 @@ bytes only add to ``h``. A buffer further in can need one more W beat than input
 Sizing parameter
 ----------------
 
-``NUM_CQ`` in ``rxd_pkg`` sets the number of CQs and scales the per-CQ state and incrementers by
-about 80 cells a CQ. It is calibrated at the first synthesis to the value that comes nearest to
-48,000 synthesized cells, within 48 to 96. The rate does not depend on it.
+``NUM_CQ`` in ``rxd_pkg`` sets the number of CQs and scales the per-CQ state and incrementers. It
+is calibrated at the first synthesis to the value that comes nearest to 48,000 synthesized cells,
+within 48 to 96. The rate does not depend on it.
 
-=========== ========== =========================
-Value       ``NUM_CQ`` Synthesized cells
-=========== ========== =========================
-planned     64         about 48,000 (estimate)
-=========== ========== =========================
+The first synthesis of the full RTL (``make synth``, ASAP7 at the slow corner, macros as black
+boxes) gave far more cells than the plan's estimate, so the smallest allowed value is taken.
+
+=========== ========== ================= ===================================
+Value       ``NUM_CQ`` Synthesized cells Cells without buffers and ties
+=========== ========== ================= ===================================
+planned     64         about 48,000      estimate
+measured    64         93,161            86,106
+measured    48         90,062            83,106
+chosen      48         90,062            83,106
+=========== ========== ================= ===================================
+
+Each CQ costs about 190 synthesized cells, against the 80 of the estimate. Most of the excess over
+48,000 sits in the steerer (the 512-bit rotator and the W output slice, about 35,000 cells) and the
+completion writer (queue entries and two 278-bit output slices, about 24,000), because ASAP7 has
+no 2:1 multiplexer cell and every wide register with a hold path costs a gate a bit. The outline is
+derived from the measured cell area, so the excess widens the die and not the utilization.
 
 Final RTL drop
 --------------

@@ -2,7 +2,7 @@
 package rxd_pkg;
 
   // SIZES
-  localparam int NUM_CQ = 64;                // sizing parameter, 48 to 96
+  localparam int NUM_CQ = 48;                // sizing parameter, 48 to 96
   localparam int CQN_W = $clog2(NUM_CQ);
   localparam int NUM_SRQ = 64;
   localparam int SRQ_W = 6;
