@@ -10,6 +10,7 @@
     "rtl/rxd_qp_lookup.sv",
     "rtl/rxd_regs.sv",
     "rtl/rxd_reset_sync.sv",
+    "rtl/rxd_rotator.sv",
     "rtl/rxd_slice.sv",
     "rtl/rxd_sram_128x64.sv",
     "rtl/rxd_sram_256x64.sv",
@@ -54,7 +55,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=offsets",
+      "+test=drops",
+      "+test=srq",
+      "+test=errors",
+      "+test=completions",
+      "+test=queues",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=core_reset",
+      "+test=register_reset"
     ]
   },
   "spec": "doc/interface.rst",
