@@ -182,6 +182,7 @@ module rxd_tb;
   int fetch_gap_percent = 0;
   bit fetch_partial = 1'b0;
   bit fetch_interleave = 1'b0;
+  int fetch_held_srq = -1;                      // answers for this SRQ wait
   int b_latency_min = 12;
   int b_latency_max = 12;
   bit traffic_since_reset = 1'b0;
@@ -611,7 +612,8 @@ module rxd_tb;
             candidates.push_back(i);
             break;
           end
-          if (fetch_jobs[i].start <= cycle && fetch_job_of(fetch_jobs[i].srq) == i) begin
+          if (fetch_jobs[i].start <= cycle && fetch_job_of(fetch_jobs[i].srq) == i &&
+              fetch_jobs[i].srq != fetch_held_srq) begin
             candidates.push_back(i);
           end
         end
@@ -842,9 +844,9 @@ module rxd_tb;
     return qpn;
   endfunction
 
-  function automatic int add_pair(int srq, int cqn, logic [1:0] state);
+  function automatic int add_pair(int srq, int cqn, logic [1:0] state, int qpn = -1);
     queue_pair_t pair;
-    pair.qpn = unused_qpn();
+    pair.qpn = qpn < 0 ? unused_qpn() : qpn;
     pair.qkey = $urandom;
     pair.pkey_index = int'($urandom % LAST_PKEY);
     pair.srq = srq;
@@ -1264,6 +1266,27 @@ module rxd_tb;
     drain();
   endtask
 
+  // Gaps at the source, with noise on the idle pins, must not cost a long datagram a single cycle.
+  task automatic gap_window();
+    rxd_packet packet;
+    set_ideal_behaviour(12);
+    source_hold = 1'b1;
+    for (int i = 0; i < 60; i++) begin
+      packet = datagram(ready_pairs[$urandom % ready_pairs.size()], chance(50), chance(25), between(200, MAX_PAYLOAD));
+      post_for(packet, between(0, 64), between(0, 12));
+      send(packet);
+    end
+    throttle_cycles = 0;
+    source_gap_percent = 30;
+    source_hold = 1'b0;
+    drain();
+    source_gap_percent = 0;
+    $display("long datagrams with source gaps: rx_tready low in %0d cycles with a beat offered", throttle_cycles);
+    if (throttle_cycles != 0) begin
+      fail($sformatf("long datagrams with source gaps throttled in %0d cycles", throttle_cycles));
+    end
+  endtask
+
   task automatic run_workload();
     real rate;
     real beat_rate;
@@ -1290,6 +1313,7 @@ module rxd_tb;
     rate_window("single-beat datagrams, offset 0, B latency 32", 1'b0, 0, 32, 1'b1, 1'b1, rate);
     datagram_rate = rate < datagram_rate ? rate : datagram_rate;
     rate_window("single-beat datagrams over four SRQs, offset 0, B latency 12", 1'b0, 0, 12, 1'b0, 1'b0, rate);
+    gap_window();
 
     check_counters();
     $display("FIGURE rx_beats_per_cycle %0.4f", beat_rate);
@@ -1526,6 +1550,113 @@ module rxd_tb;
   endtask
 
   // DESCRIPTOR FETCH
+  // Held completions back the datagrams up to the SRQ stage, and the last one waits there for an empty
+  // SRQ. The completion ports and the empty answer are then released at a range of offsets. Twenty queue
+  // places, two completion ports and the stages between them hold about 24 to 28 datagrams, so at one
+  // depth and offset the answer lands in the cycle the datagram ahead is handed on.
+  task automatic handoff_sweep();
+    rxd_packet packet;
+    int starved;
+    int srq;
+    int earlier;
+    int waited;
+    set_ideal_behaviour(8);
+    starved = add_pair(free_srq(), pairs[ready_pairs[0]].cqn, 2'd1);
+    load_pair(starved);
+    srq = pairs[starved].srq;
+    for (int ahead = 24; ahead <= 28; ahead++) begin
+      for (int answer = 0; answer < 16; answer++) begin
+        cq_ready_percent[0] = 0;
+        cq_ready_percent[1] = 0;
+        fetch_held_srq = srq;
+        earlier = requests_per_srq[srq];
+        for (int i = 0; i < ahead; i++) begin
+          packet = datagram(ready_pairs[i % ready_pairs.size()], 1'b0, 1'b0, between(0, 12));
+          post_for(packet, 8, 0);
+          send(packet);
+        end
+        send(datagram(starved, 1'b0, 1'b0, 8));
+        waited = 0;
+        while (requests_per_srq[srq] == earlier) begin
+          @(posedge clk);
+          if (++waited > 4000) begin
+            fail($sformatf("no fetch request for SRQ %0d behind %0d held datagrams", srq, ahead));
+            break;
+          end
+        end
+        wait_cycles(40);
+        for (int step = 0; step < 16; step++) begin
+          if (step == 4) begin
+            cq_ready_percent[0] = 100;
+            cq_ready_percent[1] = 100;
+          end
+          if (step == answer) begin
+            fetch_held_srq = -1;
+          end
+          @(posedge clk);
+        end
+        drain();
+      end
+    end
+  endtask
+
+  // A datagram for an empty SRQ whose answer is held stops the datagrams behind it, and the second of
+  // them waits with its context already read. Contexts of eight other QPs are then written, and the
+  // waiting datagram must still be checked against its own. Four pairs on consecutive QPNs take turns
+  // as the waiting one.
+  task automatic held_lookup_writes();
+    rxd_packet packet;
+    int starved;
+    int srq;
+    int base;
+    int earlier;
+    int waited;
+    int neighbours[$];
+    bit clash;
+    set_ideal_behaviour(8);
+    starved = add_pair(free_srq(), pairs[ready_pairs[0]].cqn, 2'd1);
+    load_pair(starved);
+    srq = pairs[starved].srq;
+
+    do begin
+      base = between(0, NUM_QP - 12);
+      clash = 1'b0;
+      for (int q = base; q < base + 12; q++) begin
+        clash |= pair_of_qpn.exists(q);
+      end
+    end while (clash);
+    for (int i = 0; i < 4; i++) begin
+      neighbours.push_back(add_pair(srq_list[i % 4], cq_list[i % 3], 2'd1, base + i));
+      load_pair(neighbours[i]);
+    end
+
+    foreach (neighbours[i]) begin
+      fetch_held_srq = srq;
+      earlier = requests_per_srq[srq];
+      send(datagram(starved, 1'b0, 1'b0, 8));
+      packet = datagram(ready_pairs[0], 1'b0, 1'b0, 20);
+      post_for(packet, 8, 0);
+      send(packet);
+      packet = datagram(neighbours[i], i % 2 == 1, 1'b0, 20);
+      post_for(packet, 8, 0);
+      send(packet);
+      waited = 0;
+      while (requests_per_srq[srq] == earlier) begin
+        @(posedge clk);
+        if (++waited > 4000) begin
+          fail($sformatf("no fetch request for SRQ %0d with a lookup waiting", srq));
+          break;
+        end
+      end
+      wait_cycles(40);
+      for (int q = base + 4; q < base + 12; q++) begin
+        write_context(q, context_word($urandom, 4'($urandom % LAST_PKEY), 6'(srq_list[0]), 7'(cq_list[0]), 2'd1));
+      end
+      fetch_held_srq = -1;
+      drain();
+    end
+  endtask
+
   task automatic run_srq();
     rxd_packet packet;
     rxd_packet planned[$];
@@ -1643,6 +1774,12 @@ module rxd_tb;
     drain();
     check_counters();
 
+    // empty answer as the datagram ahead is handed on
+    handoff_sweep();
+
+    // context writes to other QPs while a lookup waits
+    held_lookup_writes();
+
     // Core reset with every ready low. Descriptors posted before the release arrive with the first fetches.
     @(posedge clk);
     assert_core_reset();
@@ -1707,6 +1844,23 @@ module rxd_tb;
       send(random_datagram(30, 3, 25));
     end
     drain();
+
+    // Completions are held so that failed writes finish at every place of a filling queue, and the last
+    // datagrams get their B responses while the queue is full.
+    set_ideal_behaviour(6);
+    cq_ready_percent[0] = 0;
+    cq_ready_percent[1] = 0;
+    for (int i = 0; i < 26; i++) begin
+      packet = datagram(ready_pairs[i % ready_pairs.size()], i % 2 == 1, i % 5 == 2, between(0, 12));
+      packet.responses.push_back(i % 3 == 0 ? RESP_DECERR : RESP_SLVERR);
+      post_for(packet, 0, 0);
+      send(packet);
+    end
+    wait_cycles(400);
+    cq_ready_percent[0] = 100;
+    cq_ready_percent[1] = 100;
+    drain();
+    check_counters();
 
     // B latency beyond 32 cycles
     for (int latency = 32; latency <= 64; latency += 32) begin
