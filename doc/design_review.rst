@@ -5,7 +5,7 @@ The plan was reviewed before design work started, by reviewers who had no part i
 who had only the block specification and the plan. They worked concrete cases through it step by
 step and recomputed its budgets. Each row below is a fault that was shown with a failing case,
 together with its fix and the test or run that covers it. Runs named ``test=...`` are runs of the
-top-level testbench listed in the plan under Verification plan.
+top-level testbench as built, listed in the plan under Verification plan.
 
 Rows R1 to R11 come from the first review. Rows S1 to S6 come from a second review of the same plan.
 Every one of those cases held for the plan as written, and all are now settled in the interface
@@ -41,17 +41,19 @@ specification.
        writes given priority, later datagrams made both reads retry and the first W beat reached
        the pins in cycle 17.
      - high
-     - Beats 0 and 1 are read together in cycle 6 from different banks. Reads have priority, the
-       write queue drains to two banks a cycle, and the read queue is bypassed when empty. The
-       first W beat is in cycle 11.
-     - ``test=latency``
+     - Beats 0 and 1 are read together from adjacent banks, two edges after the steerer takes the
+       job. Reads have priority, each bank has its own write register, and the read command queue is
+       bypassed when empty. As built, ``hw_wvalid`` is high with the first W beat after edge 14 for
+       IPv4 and edge 15 for IPv6.
+     - ``test=latency`` (IPv4 and IPv6, alone and with eight datagrams behind)
    * - R4
      - ``rst_n`` falls while ``cq0_ready`` is low. The producer indices and ``cq0_valid`` sit
        behind clock gates enabled by load conditions, so their synchronous reset never sees an
        edge and a false completion appears.
      - high
      - The enable of every clock gate includes the domain's synchronized reset.
-     - ``test=core_reset`` with every ready low through reset, four-state reset simulation
+     - ``test=core_reset`` and ``test=queues`` with every ready low through reset (indices
+       start again at 0), four-state reset simulation
    * - R5
      - A core reset in mid-traffic while the host and fetch peers keep running. A W burst is cut
        short and the next datagram's beats complete it, and a fetch response in flight fills
@@ -67,7 +69,8 @@ specification.
      - medium
      - Every valid and ready output comes from a flop with an asynchronous reset from the reset
        synchronizer, kept out of the scan chains.
-     - ``test=core_reset`` and ``test=reg_reset`` (no handshake output high at an edge in reset)
+     - ``test=core_reset`` and ``test=register_reset`` (the check that no handshake output is
+       high at an edge in reset runs in every run)
    * - R7
      - ``hw_wready`` taken straight into a flop. Beat 0 stays on the pins for a second cycle and
        the host takes it twice.
@@ -75,14 +78,16 @@ specification.
      - On the interfaces that the block drives, ready feeds only the load enable of the output
        slice through one hold mux, timed against the port budget. These slices are not
        clock-gated on ready.
-     - ``test=random`` (random ready on every output interface)
+     - ``test=random`` and ``test=queues`` (random ready on every output interface)
    * - R8
      - A B response returns SLVERR after the completion has been presented, and software reads a
        stale buffer as data.
      - medium
      - A completion waits for the B of the last burst of its datagram and carries the response in
-       its status. The queue holds 16 datagrams, enough for a B latency of 32 cycles.
-     - ``test=errors``, ``test=workload`` with B latency of 32 cycles
+       its status. The queue holds 20 datagrams, which covers a B latency of 32 cycles at one
+       datagram every two cycles.
+     - ``test=errors`` (failed writes in a full queue, B latency of 32 and 64 cycles),
+       ``test=workload`` with B latency of 32 cycles
    * - R9
      - With ``NUM_CQ`` at 96 the drop grows to about 6,000 cells, and an outline sized for the
        base at 52% puts the drop at 58%.
@@ -116,13 +121,13 @@ specification.
      - high
      - A fetch answer may be empty. The datagram waits while a fetch is outstanding, and it is
        dropped and counted when the answer is empty.
-     - ``test=srq``
+     - ``test=srq``, ``test=drops`` (an SRQ with no descriptors)
    * - S3
      - A datagram longer than its buffer either lost the descriptor or blocked the completion
        queue.
      - high
      - The datagram gets a length-error completion. Nothing is written and no B is awaited.
-     - ``test=errors``
+     - ``test=drops`` (buffers too short), ``test=errors``, ``test=completions``
    * - S4
      - An error in an earlier burst of a datagram was reported as success when the last burst
        returned OKAY.

@@ -6,10 +6,10 @@ validated RoCEv2 unreliable-datagram packets from a 512-bit AXI4-Stream, looks u
 QP, takes a receive descriptor from the QP's shared receive queue (SRQ), and writes a 40-byte GRH
 followed by the message into the host buffer over a 512-bit AXI4 write channel. Each datagram that
 is written, or that fails for a short buffer, ends with a 32-byte completion on one of two
-completion ports. The block runs at 1.06 GHz (943 ps) in ASAP7 with about 48,000 cells and 20 SRAM
-macros, and it sustains one beat per cycle and one datagram every two cycles. Ports, registers and
-the outcome of every case are given in the interface specification. This note covers how the
-block is built and why its sizes are what they are.
+completion ports. The block runs at 1.06 GHz (943 ps) in ASAP7 with about 90,000 synthesized cells
+and 20 SRAM macros, and it sustains one beat per cycle and one datagram every two cycles. Ports,
+registers and the outcome of every case are given in the interface specification. This note covers
+how the block is built and why its sizes are what they are.
 
 Each revision is implemented flat as one level. The base revision is ``rxd``. The revision with
 CQ event moderation (``rxd_em``) has the same top module and pins and is described under
@@ -22,27 +22,32 @@ The RTL has one module per file. SRAMs, clock gates and synchronizers sit behind
 ``rxd_sram_256x64``, ``rxd_sram_128x64``, ``rxd_sram_64x256``, ``rxd_clock_gate``, ``rxd_sync`` and
 ``rxd_reset_sync``. Shared sizes and records are in ``rxd_pkg``.
 
-===================== ============================================================== ============
-Unit                  Function                                                       Cells (est.)
-===================== ============================================================== ============
-``rxd_ingress``       ingress register slice, beat numbering, staging write requests 2,500
-``rxd_parser``        IP, UDP, BTH and DETH fields, message length, GRH placement    3,500
-                      in beat 0
-``rxd_qp_lookup``     four context banks, P_Key table (16 x 16 flops), Q_Key, P_Key  3,000
+===================== ============================================================== ========== ==============
+Unit                  Function                                                       Estimate   As synthesized
+===================== ============================================================== ========== ==============
+``rxd_ingress``       ingress register slice, header spacing                         2,500      4,600
+``rxd_parser``        IP, UDP, BTH and DETH fields, message length, GRH placement    3,500      4,600
+                      in beat 0, staging write register
+``rxd_qp_lookup``     four context banks, P_Key table (16 x 16 flops), Q_Key, P_Key  3,000      2,700
                       and state checks, drop decision, context writes, clear after
                       reset
-``rxd_srq_prefetch``  head and count of each SRQ in flops, descriptor banks, refill  5,000
-                      requests and responses
-``rxd_steer``         staging buffer, write queue, read scheduler, two-stage byte    17,000
-                      rotator, AXI4 AW, W and B
-``rxd_cq_writer``     completion queue (20 datagrams held until B), two completion   12,000
-                      ports, ``NUM_CQ`` producer indices with their incrementers
-``rxd_regs``          register port, clock-domain crossing, register file, counters  3,000
+``rxd_srq_prefetch``  head, count and fetch state of each SRQ in flops, descriptor   5,000      about 12,000
+                      banks, refill requests and responses, job entries
+``rxd_steer``         staging banks with their write registers, read scheduler,      17,000     about 35,000
+                      two-stage byte rotator, AXI4 AW and W
+``rxd_cq_writer``     completion queue (20 datagrams held until B), B input, two     12,000     about 24,000
+                      completion ports, ``NUM_CQ`` producer indices
+``rxd_regs``          register port, clock-domain crossing, register file, counters  3,000      2,400
 wrappers and glue                                                                    2,000
-===================== ============================================================== ============
+===================== ============================================================== ========== ==============
 
-The total is about 48,000 cells, of which about 14,000 are flops. Hold buffers at the SRAM inputs
-(about 2,000) and the clock tree are added in placement and are carried in the area budget below.
+The estimate was about 48,000 cells with about 14,000 flops. The flat synthesis (``make synth`` at
+``NUM_CQ`` = 48) gives 90,062 cells, of which 20,890 are flops, plus the 32 handshake flops with an
+asynchronous reset. The unit figures come from separate Yosys runs of each unit, so they do not add
+up exactly to the flat total, and the glue has no figure of its own. Most of the excess sits in the
+steerer and the completion writer, for the reason given under `Sizing parameter`_. Hold buffers at
+the SRAM inputs (about 2,000) and the clock tree are added in placement and are carried in the area
+budget below.
 
 Every data and valid input goes straight to a flop and every output comes straight from one. The
 interfaces that bring data in (ingress, fetch response and B) have a full register slice, so their
@@ -62,38 +67,60 @@ the staged copy overwrites the UDP, BTH and DETH fields, the parser takes them f
 register. The rotate amount is the GRH start (8 for IPv4 and 28 for IPv6, plus 4 with ImmDt) less
 the buffer offset in its 64-byte line, modulo 64.
 
-Latency is counted from the edge that accepts the header beat at the ``rx_`` pins (cycle 0) to the
-edge after which ``hw_wvalid`` is high with the first W beat.
+Latency is counted from the edge that accepts the header beat at the ``rx_`` pins (edge 0) to the
+edge after which ``hw_wvalid`` is high with the first W beat. The table gives the edge at which each
+stage is registered, as built. An IPv6 record waits for beat 1, which carries SrcQP and ImmDt, so
+every stage from the record on is one edge later for IPv6.
 
-===== ===============================================================================
-Cycle Stage
-===== ===============================================================================
-1     ingress register
-2     parse and GRH placement, beat 0 to the staging write register, QPN to the lookup
-3     context address registered at the QP banks, beat 0 written to staging
-4     context read data registered, beat 1 written to staging
-5     Q_Key, P_Key and state checks, accept or drop registered
-6     SRQ head read, increment and write-back (flops), descriptor address registered,
-      staging reads of beats 0 and 1 issued together
-7     descriptor and staging read data registered
-8     host address, 4 KB split, length check and rotate amount, AW register loaded
-9     rotator, amount[5:3]
-10    rotator, amount[2:0]
-11    W register and write strobes, ``hw_wvalid`` at the pins
-===== ===============================================================================
+==== ==== =============================================================================
+IPv4 IPv6 Registered at the edge
+==== ==== =============================================================================
+0    0    header beat into the ingress slice
+1    1    header fields in the parser, beat 0 with the GRH placed into the staging write
+          register
+2    3    datagram record (IPv6 takes beat 1 at edge 2)
+3    4    record into the lookup, context address sampled by its bank
+4    5    context read data, P_Key compare against all 16 entries
+5    6    Q_Key, P_Key and state checks, drop reason
+6    7    SRQ head read, incremented and written back, descriptor address sampled by its
+          bank
+7    8    descriptor read data, ``job_valid``
+8    9    job into the job slice of the steerer (edge J)
+9    10   J+1: plan (length check, beats, rotate amount, 4 KB split, completion entry)
+10   11   J+2: staging read enables for beats 0 and 1
+11   12   J+3: staging banks read, AW at the pins
+12   13   J+4: staging read data
+13   14   J+5: bank select and rotation by amount[5:3]
+14   15   J+6: rotation by amount[2:0] into the W slice, ``hw_wvalid`` at the pins
+==== ==== =============================================================================
 
-The limit is 16 cycles, so we keep 5 cycles of margin for the register slices and a retry. The
-first W beat needs staged beat 1 for IPv6, and for IPv4 with more than 16 bytes of payload, so both
-beats are read in cycle 6. They always sit in different banks. Reads have priority over writes in
-the staging banks, and the read queue is bypassed when it is empty, so the first two reads of a
-datagram never wait. A datagram that waits for a descriptor fetch is outside this count.
+The job handshake costs one edge. ``job_valid`` comes from a flop of the prefetcher that rises at
+the edge that registers the descriptor, and the job slice of the steerer takes the job at the next
+edge. The plan is computed from the slice output, so J is 8 for IPv4 and 9 for IPv6. Beat 0 reaches
+its bank write register at edge 2 and its macro at edge 3, well ahead of the read.
+
+``test=latency`` measures 14 cycles for every IPv4 case and 15 for every IPv6 case, alone and with
+eight short datagrams behind, and ``signoff run signoff/rxd.toml --only design,bench`` reports
+``bench_header_to_write_cycles`` = 15. The limit is 16 cycles, so the margin is 1 cycle for IPv6
+and 2 for IPv4. The first plan counted 11 cycles and kept 5 of margin. Up to the descriptor read the
+pipeline is as planned. The job handshake adds one edge, the staging reads start after the plan
+instead of beside the SRQ stage, which adds two, and the record of an IPv6 datagram waits one edge
+for beat 1. Any stage added between the ingress pins and the W slice must therefore be taken out
+somewhere else on this path.
+
+When the GRH start is at or above the buffer offset, the first W beat takes bytes from staged beats
+0 and 1, so the read enables of both are set together at J+2. They always sit in adjacent banks.
+Reads have priority over writes in the staging banks, and the read command queue is bypassed when it
+is empty, so on an otherwise idle block the first two reads of a datagram never wait. A datagram
+that waits for a descriptor fetch is outside this count.
 
 Two loops must close in one cycle:
 
 * The SRQ head read, increment and write-back. The heads and counts live in flops, so back-to-back
   datagrams to one SRQ see the new head without a bypass.
-* The producer index of a CQ that takes two completions in one cycle. Each CQ has its own
-  incrementer fed by both ports (+0, +1 or +2), so the read mux is not inside the loop.
+* The producer index of a CQ that takes two completions in one cycle. Each CQ has one incrementer
+  whose +1 and +2 share the upper carry chain, and the second index of a pair is taken from that
+  incrementer, so neither the read mux nor an adder sits inside the loop.
 
 A completion waits in the completion queue for the B responses of all bursts of its datagram and
 carries the worst response in its status. A completion therefore never overtakes its data.
@@ -117,10 +144,11 @@ figure below that depends on macro timing (the SRAM clock offset, the hold buffe
 keep-out widths) is therefore an estimate.
 
 The staging buffer takes one write and one read per cycle from single-port banks. Reads have
-priority. A write that meets a read in its bank waits in the write queue, which can drain to two
-banks in one cycle, so the writes catch up. A beat is read only after it has been written, also
-when the source pauses or the host stalls. The read side runs ahead through a small beat queue so
-that the W channel keeps up.
+priority. Each bank has its own write register, and a bank is read at most every other cycle, so a
+write that meets a read goes into the macro in the next cycle. A read of a beat is issued only once
+the beat is in its bank write register, which puts the write ahead of the read at the macro, also
+when the source pauses or the host stalls. The read side runs ahead into one read data register per
+bank so that the W channel keeps up.
 
 The context banks power up with random contents. After ``rst_n`` is released the lookup unit clears
 all 1,024 entries in 256 cycles, and ``rx_tready`` stays low until it is done.
@@ -332,14 +360,43 @@ read side gains the same 80 ps.
 Completion queue depth
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A datagram stays in the completion queue from its entry, which is written no later than its first
-AW, until the B of its last burst returns and the completion leaves. At one datagram every two
-cycles, a B latency of 32 cycles alone keeps 32 / 2 = 16 datagrams in flight. The entry is written
-up to three cycles ahead of the W beat at the pins, and the B input slice, the registered queue
-ready and the output stage add about three more, so the round trip is about 38 cycles and needs 19
-entries. The queue holds 20, four more than
-the first plan's 16, which left out these stages. Longer datagrams arrive less often and need fewer entries.
-A slower B fills the queue and throttles ``rx_tready`` without loss.
+The completion entry is registered by the steerer at J+1 and enters the queue at J+2. The AW
+sequencer holds the first AW of the newest datagram until its entry has left that register, so no B
+can return for a datagram that is not yet in the queue. For a single-beat datagram the W beat is
+accepted at J+7 and its B 32 edges later. The B input slice adds one edge, and the entry leaves at
+J+40, in the cycle in which its last B is applied. The entry is therefore held for 38 cycles, which
+is 19 datagrams at one every two cycles. The first plan sized the queue at 16 entries for the B
+latency alone (32 / 2). As built it holds 20 (``CQ_DEPTH`` in ``rxd_pkg``). Longer datagrams arrive
+less often and need fewer entries. A slower B fills the queue and throttles ``rx_tready`` without
+loss.
+
+The queue is a shift register of 20 positions in arrival order that holds the B responses still
+due, the status and the CQ of each datagram. The 256-bit records sit in 20 slots written in turn, so
+the two oldest are always in opposite halves of the slots and are read by two narrower muxes. B
+responses return in burst order and are applied to the oldest position that still waits for one.
+The two oldest entries can leave in one cycle, one on each completion port.
+
+Descriptor fetch
+~~~~~~~~~~~~~~~~
+
+Each SRQ has eight places in the descriptor banks. Its head and count, the descriptors still due from
+its oldest request, the size of a younger request and a dry mark are kept in flops. An SRQ is
+requested when four or more of its places are free, it is not dry and it has no younger request
+outstanding, so at most two requests are in flight for it. A request asks for all free places, and
+the SRQs take turns round robin. An answer that ends empty marks the SRQ dry, and the next datagram
+for it clears the mark, so an idle application is not requested again and again. A descriptor that
+arrives for the bank being read in that cycle waits in the response slice.
+
+A datagram that finds its SRQ empty waits in the prefetcher with ``lookup_ready`` low. It takes the
+first descriptor delivered for its SRQ, or it is dropped with the no-buffer reason when an answer
+ends empty while the SRQ still holds none.
+
+The first prefetcher had one request in flight per SRQ. With it in place of the current one, the
+single-SRQ windows of ``test=workload`` reach only 0.44 datagrams per cycle, because an SRQ with four
+free places cannot ask again until the answer in flight has ended. At one datagram every two cycles
+eight descriptors last 16 cycles, and with a second request in flight the next refill is asked for
+while the previous answer is still arriving. With fetch answers starting within 4 cycles,
+``test=workload`` now holds 0.5 datagrams per cycle to one SRQ.
 
 Staging size
 ~~~~~~~~~~~~
@@ -389,9 +446,9 @@ chosen      48         90,062            83,106
 =========== ========== ================= ===================================
 
 Each CQ costs about 190 synthesized cells, against the 80 of the estimate. Most of the excess over
-48,000 sits in the steerer (the 512-bit rotator and the W output slice, about 35,000 cells) and the
-completion writer (queue entries and two 278-bit output slices, about 24,000), because ASAP7 has
-no 2:1 multiplexer cell and every wide register with a hold path costs a gate a bit. The outline is
+48,000 sits in the steerer (the 512-bit rotator and the W output slice) and the completion writer
+(queue entries and two 278-bit output slices), as the Units table shows, because ASAP7 has no 2:1
+multiplexer cell and every wide register with a hold path costs a gate a bit. The outline is
 derived from the measured cell area, so the excess widens the die and not the utilization.
 
 Final RTL drop
@@ -411,31 +468,51 @@ make can still rebuild the base database. This section is a plan until the drop 
 Verification plan
 -----------------
 
-The self-checking top-level testbench compares every port against the reference model. Its runs
-are selected with ``+test=``.
+The self-checking top-level testbench ``rxd_tb`` drives every port from models of the peers and
+checks the block against the reference model ``rxd_model``. Every AW is compared with the expected
+burst, and every W byte is compared with the expected buffer contents, with each strobed byte
+written exactly once and ``hw_wlast`` on the last beat. Every completion is checked field by field,
+in order on each port, and never before all B responses of its datagram. The bench also holds the
+fetch requests to the fetch protocol, checks that every handshake stays stable until it is
+taken and that the event port stays tied off, reads the counters back against the model and ends
+each run only when nothing is left outstanding. After the first reset no handshake output may be
+high at an edge in reset, and no control output may be unknown. The runs are selected with
+``+test=`` and are listed in ``design.json``.
 
-================ ======================================================================
-Run              Checks
-================ ======================================================================
-``workload``     sustained traffic at buffer offsets 0 and 12, with B latency of 32
-                 cycles, giving the rate figures and the activity for power
-``latency``      header-to-write latency for IPv4 and IPv6, alone and with short
-                 datagrams arriving behind
-``core_reset``   ``rst_n`` alone in mid-traffic with every ready low through reset, then
-                 traffic and a register access in the first cycle after it ends
-``reg_reset``    ``reg_rst_n`` alone in mid-traffic and mid-access, then an access in the
-                 first cycle after it ends
-``drops``        every drop reason in order of precedence, with its counter
-``srq``          empty SRQs, outstanding fetches, empty answers and interleaved answers
-``random``       random traffic with source pauses and random ready on every output
-``offsets``      IPv4 and IPv6 at every offset 0 to 63, checked byte for byte, and
-                 throttling without loss at offset 40
-``errors``       SLVERR and DECERR in any burst, 4 KB splits and length errors
-``cq_pair``      two completions to one CQ in one cycle
-================ ======================================================================
+===================== ================================================================================
+Run                   Covers
+===================== ================================================================================
+``workload``          rate windows for long datagrams at offsets 0 and 12 and for single-beat
+                      datagrams to one SRQ, with B latency of 12 and 32 cycles, and long datagrams
+                      with source gaps that must never be throttled
+``latency``           IPv4 and IPv6, with and without ImmDt, payloads of 0 to 4,096 bytes at four
+                      offsets, alone and with eight short datagrams behind, failing above 16 cycles
+``offsets``           IPv4 and IPv6 at every offset 0 to 63, 4 KB crossings with slow AW and W,
+                      throttling without loss at offset 40, and ImmDt at spread offsets
+``drops``             register map, every drop reason between good datagrams, unused QPNs, buffers
+                      too short and an SRQ with no descriptors
+``srq``               partial, late and interleaved fetch answers, empty answers and the dry mark,
+                      an empty answer meeting the handover of the datagram ahead, context writes while
+                      a lookup waits, and the 64 requests after a core reset
+``errors``            SLVERR, DECERR and EXOKAY in either burst of a 4 KB split, failed writes held
+                      in a full completion queue, and B latency of 32 and 64 cycles
+``completions``       two completions to one CQ in one cycle, one port never ready, and one CQ under
+                      random readies on both ports
+``queues``            every SRQ and every CQ under random readies, then a core reset with every ready
+                      low after which every producer index starts again at 0
+``random`` (seed 1)   pauses after the header and around a host stall, then three phases of random
+                      traffic, drops, errors and crossings with random readies and fetch behaviour
+``random`` (seed 2)   as seed 1 with another draw
+``core_reset``        ``rst_n`` mid-packet and mid-burst, and again with completions held and a fetch
+                      open, each followed by traffic and a register read in the first cycle after it
+``register_reset``    ``reg_rst_n`` during a P_Key write, during a context write and while idle,
+                      with traffic running
+===================== ================================================================================
 
-This list will be edited to match the bench as built. In the reset runs the bench asserts that no
-handshake output is high at an edge where its domain's reset is asserted.
+``signoff run signoff/rxd.toml --only design,bench`` reports ``bench_rx_beats_per_cycle`` = 1.0,
+``bench_datagrams_per_cycle`` = 0.5 and ``bench_header_to_write_cycles`` = 15. Its coverage check
+gives 100% of lines and 99.36% of branches, and its mutant check finds 27 of 30 mutants caught in
+the draw over all modules and 18 of 20 in the control logic.
 
 Our own scripts cover what sign-off does not measure:
 

@@ -214,7 +214,7 @@ module rxd_cq_writer
     assign slot_record[k] = record;
   end
 
-  // The two oldest entries always sit in opposite halves, so each half needs only an 8:1 read.
+  // The two oldest entries always sit in opposite halves, so each half needs only a read of half the slots.
   logic [SLOT_W-2:0] even_read;
   logic [SLOT_W-2:0] odd_read;
   completion_t even_record;
