@@ -2,7 +2,7 @@
 set design rxd
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/rxd"}]
 set report_dir $build_dir/reports
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # LIBRARIES
@@ -54,23 +54,28 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # FLOORPLAN
-# Outline estimate from the architecture's Floorplan section, rederived at RTL freeze.
-set die_width 160.0
-set die_height 256.0
+# Trial outline, sized from the first synthesis for about 52% utilization;
+# it is derived again at RTL freeze.
+set die_width 180.0
+set die_height 288.0
 set core_margin 2.16                            ;# row height and M4 pitch both divide it
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set macro_pitch_y 2.16                          ;# keeps macro M4 pins on track and on rows
 
-# Macro field, west to east, and the bands around it
-set west_band 11.0
-set south_strip 28.0
-set pin_keepout(fakeram7_64x256) 3.0
-set pin_keepout(fakeram_256x64) 2.0
-set pin_keepout(fakeram7_128x64) 2.0
+# Macro field columns, west to east: master, staging half, orientation, pin-edge keep-out.
+# R0 puts the SRAM pins on the west edge, MY on the east.
+set macro_columns {
+  staging_low  fakeram7_64x256 0 R0 3.0
+  context      fakeram_256x64  - MY 2.0
+  descriptor   fakeram7_128x64 - R0 2.0
+  staging_high fakeram7_64x256 1 MY 3.0
+}
 set side_keepout 0.5
-set channel_width 15.0
+set channel_width 15.0                          ;# between the context and descriptor columns
+set west_band 10.0                                ;# the east band takes what is left
+set south_strip 28.0
 
 set pin_file flow/rxd.pins
 set pin_layer(west) M4
@@ -92,11 +97,27 @@ set ground_net VSS
 # PLACEMENT
 set place_density 0.62
 
+# REPAIR
+set max_fanout 24
+set setup_margin 20                             ;# ps, held back for the clock tree
+
+# DETAILED PLACEMENT
+set max_displacement {80 40}                    ;# um, x and y
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 
-# UTILIZATION WINDOW
+# FLOORPLAN CHECK
+# The base is planned at 52% and the drop at 56% once the tree and hold buffers
+# are in, so a placed design sits a little lower.
 set utilization_min 0.45
-set utilization_max 0.60
+set utilization_max 0.58
+
+# OVERRIDES
+# A file named by SETTINGS_OVERRIDE is read last, for trials and for the
+# floorplan check's own test cases.
+if {[info exists ::env(SETTINGS_OVERRIDE)] && $::env(SETTINGS_OVERRIDE) ne ""} {
+  source $::env(SETTINGS_OVERRIDE)
+}

@@ -59,8 +59,16 @@ check -assert -mapped
 file mkdir $report_dir
 tee -o $report_dir/synth_stat.txt stat {*}$lib_args
 
-set total [llength [split [string trim [tee -q -s result.string select -list t:*]] "\n"]]
-set buffers [llength [lsearch -all -regexp [split [tee -q -s result.string select -list t:*] "\n"] {\$?(BUF|HB|TIE)[^/]*$}]]
-puts "cells $total"
+proc count_cells {args} {
+  return [lindex [tee -q -s result.string select -count {*}$args] 0]
+}
+set total [count_cells t:*]
+set logic [count_cells t:* t:BUF* %d t:HB* %d t:TIE* %d]
+set slvt [count_cells t:*_ASAP7_75t_SL]
+set summary [open $report_dir/synth_cells.txt w]
+puts $summary "cells $total"
+puts $summary "cells without buffers and ties $logic"
+puts $summary "SLVT share [format %.1f [expr {100.0 * $slvt / $total}]] %"
+close $summary
 
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v

@@ -1,0 +1,112 @@
+DESIGN := rxd
+BUILD_DIR ?= build/$(DESIGN)
+NUM_THREADS ?= 8
+RTL_DIR ?= rtl
+SETTINGS_OVERRIDE ?=
+
+# The package comes first; every other RTL file follows it.
+RTL_FILES ?= $(RTL_DIR)/rxd_pkg.sv $(sort $(filter-out $(RTL_DIR)/rxd_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+export BUILD_DIR NUM_THREADS RTL_FILES SETTINGS_OVERRIDE
+
+# STAGE RUNNER
+# A stage runs again only when the content of one of its inputs changed. The
+# hash of its inputs is kept beside the checkpoint, and dates play no part.
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/stamps
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	stamp=$(BUILD_DIR)/stamps/$(1); \
+	if [ -f $(3) ] && [ "$$(cat $$stamp 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
+	  if ! $(4) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
+	    tail -n 20 $(BUILD_DIR)/logs/$(1).log; \
+	    echo "$(1): failed"; \
+	    exit 1; \
+	  fi; \
+	  echo $$hash > $$stamp; \
+	fi
+endef
+
+COMMON := flow/settings.tcl flow/open.tcl $(SETTINGS_OVERRIDE)
+FUNC_SDC := constraints/func.sdc
+
+# LIBRARIES
+LIB_ARCHIVES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_*.lib.gz)))
+LIB_COPIES := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(BUILD_DIR)/lib/%,$(LIB_ARCHIVES))
+
+$(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+.PHONY: libs
+libs: $(LIB_COPIES)
+
+# STAGES
+.PHONY: synth floorplan pdn place repair dplace
+
+synth: libs
+	$(call run_stage,synth,flow/synth.tcl flow/settings.tcl $(SETTINGS_OVERRIDE) $(RTL_FILES),$(BUILD_DIR)/synth.v,yosys -c flow/synth.tcl)
+	@cat $(BUILD_DIR)/reports/synth_cells.txt
+
+floorplan: synth
+	$(call run_stage,floorplan,flow/floorplan.tcl flow/scan_swap.tcl flow/pin_plan.tcl flow/rxd.pins $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/synth.v,$(BUILD_DIR)/floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call run_stage,pdn,flow/pdn.tcl $(COMMON) $(BUILD_DIR)/floorplan.odb,$(BUILD_DIR)/pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call run_stage,place,flow/place.tcl flow/scan_stitch.tcl flow/measure.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/pdn.odb,$(BUILD_DIR)/place.odb,$(OPENROAD) flow/place.tcl)
+
+repair: place
+	$(call run_stage,repair,flow/repair.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/place.odb,$(BUILD_DIR)/repair.odb,$(OPENROAD) flow/repair.tcl)
+
+dplace: repair
+	$(call run_stage,dplace,flow/dplace.tcl flow/measure.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/repair.odb,$(BUILD_DIR)/dplace.odb,$(OPENROAD) flow/dplace.tcl)
+	@cat $(BUILD_DIR)/reports/dplace_summary.txt
+
+# CHECKS
+.PHONY: ci-place check-floorplan check-floorplan-selftest
+
+ci-place: place
+	MODE=func $(OPENROAD) flow/ci_checks.tcl
+	MODE=shift $(OPENROAD) flow/ci_checks.tcl
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan:
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on each bad input under tests/cases, for the reason planted there.
+check-floorplan-selftest: place
+	@if PIN_FILE=tests/cases/pins_wrong_edge.pins $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/selftest_pins.log 2>&1; then \
+	  echo "check-floorplan-selftest: a pin on the wrong edge passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +pin +rx_tlast on the west edge, planned east' $(BUILD_DIR)/logs/selftest_pins.log
+	@if SETTINGS_OVERRIDE=tests/cases/top_layer_m8.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/selftest_layers.log 2>&1; then \
+	  echo "check-floorplan-selftest: routing up to M8 passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +routing layers +signal routing M2 to M8' $(BUILD_DIR)/logs/selftest_layers.log
+	@echo "check-floorplan-selftest: the check failed on both bad inputs"
+
+# CI
+# Sign-off judges the bench and the constraints; the flow places the design and
+# holds it to the floorplan.
+.PHONY: ci signoff-ci signoff-early
+ci: signoff-ci ci-place check-floorplan-selftest signoff-early
+
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
+
+signoff-early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR)

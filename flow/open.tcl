@@ -1,0 +1,38 @@
+source flow/settings.tcl
+
+# CORNERS
+# The platform's libraries disagree on a few arcs between corners, and the
+# SRAMs' one typical view is read for both corners. The warnings are about that.
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $lib_files($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+set_thread_count $threads
+
+proc prepare_design {} {
+  global dont_use rc_file
+
+  # Scan flops stay sizeable in layout, unlike in synthesis.
+  foreach pattern [lsearch -all -inline -not $dont_use SDF*] {
+    set_dont_use [get_lib_cells $pattern]
+  }
+  source $rc_file
+}
+
+proc open_checkpoint {stage} {
+  global build_dir
+  read_db $build_dir/$stage.odb
+  prepare_design
+}
+
+proc save_checkpoint {stage} {
+  global build_dir
+  write_db $build_dir/$stage.odb.partial
+  file rename -force $build_dir/$stage.odb.partial $build_dir/$stage.odb
+}

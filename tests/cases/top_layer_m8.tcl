@@ -1,0 +1,1 @@
+set max_routing_layer M8
