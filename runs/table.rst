@@ -1,0 +1,16 @@
+Runs
+====
+
+=============================== ========== =========== ======== ========== ========= ========== ===== ================
+Run                             Commit     Stage       WNS (ps) TNS (ps)   Hold (ps) Overflow   DRC   Cell area (um2)
+=============================== ========== =========== ======== ========== ========= ========== ===== ================
+synthesis, NUM_CQ 64            328272f    synth       n/a      n/a        n/a       n/a        n/a   12,623 (93,161 cells)
+synthesis, NUM_CQ 48            328272f    synth       n/a      n/a        n/a       n/a        n/a   12,263 (90,062 cells)
+placement, die 160 x 256        before     dplace      -160.0   -212,982   -11.4     not routed n/a   14,618
+                                ccb75f1
+placement, die 180 x 288        before     dplace      -42.5    -4,637     -11.7     not routed n/a   14,704
+                                ccb75f1
+=============================== ========== =========== ======== ========== ========= ========== ===== ================
+
+Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
+clock tree. Records: ``synth_calibration.rst`` and ``trial_outline.rst``.
