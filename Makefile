@@ -73,7 +73,7 @@ dplace: repair
 	@cat $(BUILD_DIR)/reports/dplace_summary.txt
 
 # CHECKS
-.PHONY: ci-place check-floorplan check-floorplan-selftest
+.PHONY: ci-place check-floorplan check-floorplan-selftest ci-checks-selftest
 
 ci-place: place
 	MODE=func $(OPENROAD) flow/ci_checks.tcl
@@ -95,11 +95,19 @@ check-floorplan-selftest: place
 	@grep -E 'FAIL +routing layers +signal routing M2 to M8' $(BUILD_DIR)/logs/selftest_layers.log
 	@echo "check-floorplan-selftest: the check failed on both bad inputs"
 
+# The constraint check must fail on a name that matches nothing.
+ci-checks-selftest: place
+	@if MODE=func SDC_FILE=tests/cases/func_unmatched_name.sdc $(OPENROAD) flow/ci_checks.tcl > $(BUILD_DIR)/logs/selftest_sdc.log 2>&1; then \
+	  echo "ci-checks-selftest: an unmatched name passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +func sdc read' $(BUILD_DIR)/logs/selftest_sdc.log
+	@echo "ci-checks-selftest: the check failed on the bad input"
+
 # CI
 # Sign-off judges the bench and the constraints; the flow places the design and
 # holds it to the floorplan.
 .PHONY: ci signoff-ci signoff-early
-ci: signoff-ci ci-place check-floorplan-selftest signoff-early
+ci: signoff-ci ci-place check-floorplan-selftest ci-checks-selftest signoff-early
 
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci

@@ -1,6 +1,7 @@
 source flow/open.tcl
 open_checkpoint place
 set mode $::env(MODE)
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$mode.sdc"}]
 set failures 0
 
 proc verdict {item passed detail} {
@@ -13,7 +14,7 @@ proc verdict {item passed detail} {
 
 # CONSTRAINTS
 # Every warning while the SDC is read counts, a name that matches nothing first of all.
-if {[catch {tee -variable sdc_log -quiet [list read_sdc constraints/$mode.sdc]} error]} {
+if {[catch {tee -variable sdc_log -quiet [list read_sdc $sdc_file]} error]} {
   verdict "$mode sdc read" 0 $error
 } else {
   set warnings [regexp -all -inline -line {^.*(WARNING|Warning|ERROR).*$} $sdc_log]
