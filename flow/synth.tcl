@@ -51,7 +51,8 @@ abc -script $abc_script {*}$lib_args {*}$dont_use_args -constr $constraint_file 
 # NETLIST CLEAN-UP
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+# One tie cell per constant input, so no tie net crosses the die.
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 check -assert -mapped
 
