@@ -110,7 +110,7 @@ ci-checks-selftest: place
 ci: signoff-ci ci-place check-floorplan-selftest ci-checks-selftest signoff-early
 
 signoff-ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants,goals -j $(NUM_THREADS) --out build/signoff/ci
 
 signoff-early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
