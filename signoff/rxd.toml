@@ -31,3 +31,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; scan_en is held low in functional operation"
+
+# Scan ports are static in functional operation; their small budget only keeps
+# the chain ends timed in that mode.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
