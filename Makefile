@@ -115,6 +115,12 @@ signoff-ci:
 signoff-early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
 
+# LAYOUT PICTURE
+# doc/images/placed.png is this reduction of the dplace stage's picture.
+.PHONY: picture
+picture: dplace
+	convert $(BUILD_DIR)/reports/dplace.png -resize 400x -colors 64 doc/images/placed.png
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD_DIR)

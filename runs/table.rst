@@ -10,7 +10,8 @@ placement, die 160 x 256        before     dplace      -160.0   -212,982   -11.4
                                 ccb75f1
 placement, die 180 x 288        before     dplace      -42.5    -4,637     -11.7     not routed n/a   14,704
                                 ccb75f1
+placement, committed flow       d5becca    dplace      -29.6    -4,815     -11.4     not routed n/a   14,706
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
-clock tree. Records: ``synth_calibration.rst`` and ``trial_outline.rst``.
+clock tree. Records: ``synth_calibration.rst``, ``trial_outline.rst`` and ``trial_placement.rst``.

@@ -49,4 +49,4 @@ What is still wrong at 180 x 288 um:
   after the 470 ps port budget. The slices must sit at the east edge.
 - ``report_check_types`` still shows about 180 slew violations. The largest, up to 1.9 ns, are on
   the asynchronous reset nets of the reset synchronizers and the handshake output flops, which
-  ``repair_design`` did not buffer. This must be understood before the clock tree.
+  ``repair_design`` did not buffer. The record of the trial placement has the cause and the fix.
