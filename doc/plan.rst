@@ -465,6 +465,10 @@ the base, tied off. The drop is a patch in ``eco/`` that make applies to a copy 
 and it is rebuilt and signed off at the same targets. The base RTL and scripts stay unchanged, so
 make can still rebuild the base database. This section is a plan until the drop arrives.
 
+The drop's bench adds a run in which a completion port is held not ready for 50 cycles while its
+CQ has an event count of 1, with ``ev_ready`` high. No event for that CQ may appear before the
+completion is accepted. In the base, every run checks that ``ev_valid`` stays low.
+
 Verification plan
 -----------------
 
