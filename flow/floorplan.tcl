@@ -143,7 +143,7 @@ foreach edge {west east north south} {
   set count [llength $pins]
 
   # Fixed points as index and position along the edge; the core span bounds the spread.
-  set fixed [list [list -0.5 [expr {$core_margin}]]]
+  set fixed [list [list -0.5 $core_margin]]
   set index 0
   foreach entry $pins {
     if {[lindex $entry 1] ne ""} {

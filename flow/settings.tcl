@@ -60,7 +60,6 @@ set die_width 180.0
 set die_height 288.0
 set core_margin 2.16                            ;# row height and M4 pitch both divide it
 set site asap7sc7p5t
-set row_height 0.27
 set site_width 0.054
 set macro_pitch_y 2.16                          ;# keeps macro M4 pins on track and on rows
 

@@ -31,6 +31,7 @@ foreach {column master half orientation pin_keepout} $macro_columns {
   dict set plan $master,$half [list $orientation $pin_keepout]
 }
 set blockages [lmap blockage [$block getBlockages] {box_microns [$blockage getBBox]}]
+set rows [lmap row [$block getRows] {box_microns [$row getBBox]}]
 set macros 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -57,8 +58,15 @@ foreach inst [$block getInsts] {
     [list [expr {$x0 - $west}] [expr {$y0 - $side_keepout}] [expr {$x1 + $east}] $y0] \
     [list [expr {$x0 - $west}] $y1 [expr {$x1 + $east}] [expr {$y1 + $side_keepout}]]]
   set missing 0.0
+  set rowed 0
   foreach strip $strips {
     lassign $strip sx0 sy0 sx1 sy1
+    foreach box $rows {
+      lassign $box rx0 ry0 rx1 ry1
+      if {$rx0 < $sx1 && $sx0 < $rx1 && $ry0 < $sy1 && $sy0 < $ry1} {
+        incr rowed
+      }
+    }
     set clipped {}
     foreach box $blockages {
       lassign $box bx0 by0 bx1 by1
@@ -72,7 +80,8 @@ foreach inst [$block getInsts] {
     }
     set missing [expr {$missing + ($sx1 - $sx0) * ($sy1 - $sy0) - [union_area $clipped]}]
   }
-  verdict keep-out [expr {$missing < 1e-3}] [format "%s west %.1f east %.1f, %.3f um2 uncovered" $name $west $east $missing]
+  verdict keep-out [expr {$missing < 1e-3 && $rowed == 0}] \
+    [format "%s west %.1f east %.1f, %.3f um2 not blocked, %d rows inside" $name $west $east $missing $rowed]
 }
 verdict "macro count" [expr {$macros == 20}] "$macros macros"
 
