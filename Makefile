@@ -50,7 +50,7 @@ $(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 libs: $(LIB_COPIES)
 
 # STAGES
-.PHONY: synth floorplan pdn place repair dplace
+.PHONY: synth floorplan pdn place repair dplace tree cts groute droute finish gds
 
 synth: libs
 	$(call run_stage,synth,flow/synth.tcl flow/settings.tcl $(SETTINGS_OVERRIDE) $(RTL_FILES),$(BUILD_DIR)/synth.v,yosys -c flow/synth.tcl)
@@ -71,6 +71,37 @@ repair: place
 dplace: repair
 	$(call run_stage,dplace,flow/dplace.tcl flow/measure.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/repair.odb,$(BUILD_DIR)/dplace.odb,$(OPENROAD) flow/dplace.tcl)
 	@cat $(BUILD_DIR)/reports/dplace_summary.txt
+
+REPORT_TCL := flow/measure.tcl flow/clock_report.tcl
+
+tree: dplace
+	$(call run_stage,tree,flow/tree.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/dplace.odb,$(BUILD_DIR)/tree.odb,$(OPENROAD) flow/tree.tcl)
+
+cts: tree
+	$(call run_stage,cts,flow/cts.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/tree.odb,$(BUILD_DIR)/cts.odb,$(OPENROAD) flow/cts.tcl)
+	@cat $(BUILD_DIR)/reports/cts_summary.txt
+
+groute: cts
+	$(call run_stage,groute,flow/groute.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/cts.odb,$(BUILD_DIR)/groute.odb,$(OPENROAD) flow/groute.tcl)
+	@cat $(BUILD_DIR)/reports/groute_summary.txt
+
+droute: groute
+	$(call run_stage,droute,flow/droute.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/groute.odb,$(BUILD_DIR)/droute.odb,$(OPENROAD) flow/droute.tcl)
+
+finish: droute
+	$(call run_stage,finish,flow/finish.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+	@cat $(BUILD_DIR)/reports/final_summary.txt
+
+# GDS
+# Cells stay instances of the platform's libraries; the SRAM abstracts have no
+# layout, so their cells are left empty. LEF paths in the layer technology
+# count from the DEF's folder.
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach master,fakeram_256x64 fakeram7_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(master).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: finish
+	$(call run_stage,gds,$(BUILD_DIR)/final.def,$(BUILD_DIR)/final.gds,flow/stream.sh $(BUILD_DIR) "$(KLAYOUT_LEFS)" "$(CELL_GDS)")
 
 # CHECKS
 .PHONY: ci-place check-floorplan check-floorplan-selftest ci-checks-selftest

@@ -86,7 +86,7 @@ proc buffer_tree {sinks root name} {
     set drivers {}
     for {set start 0} {$start < [llength $sinks]} {incr start 16} {
       set label ${name}_${level}_[llength $drivers]
-      set buffer [odb::dbInst_create $block $master $label]
+      set buffer [odb::dbInst_create $block $master ${label}_buffer]
       set net [odb::dbNet_create $block $label]
       [$buffer findITerm Y] connect $net
       set x 0

@@ -103,10 +103,30 @@ set setup_margin 20                             ;# ps, held back for the clock t
 # DETAILED PLACEMENT
 set max_displacement {80 40}                    ;# um, x and y
 
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_input_buffer BUFx6f_ASAP7_75t_L
+set sram_leaf_buffer BUFx4_ASAP7_75t_L
+set sram_trim_buffer BUFx2_ASAP7_75t_L
+set sram_lead_target 60.0                      ;# ps at the fast corner, 45 needed
+set sram_tolerance 6.0                         ;# ps, spread of the macro pins, 15 allowed
+set sram_trim_passes 4
+set sram_tap_distance 40.0                     ;# um from the branch root to its tap net
+set cts_setup_margin 10                        ;# ps
+set hold_margin 5                              ;# ps
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set layer_adjustment 0.25
+set groute_setup_margin 5                      ;# ps
+set droute_iterations 64
+
+# FINISHING
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # FLOORPLAN CHECK
 # The base is planned at 52% and the drop at 56% once the tree and hold buffers

@@ -1,0 +1,237 @@
+# CLOCK ARRIVALS
+# Pin properties give the late arrival of the slow corner and the early one of
+# the fast corner, derates included.
+proc arrival_property {corner} {
+  return [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+}
+
+proc clk_flop_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc sram_clock_pins {} {
+  return [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+}
+
+proc arrival_stats {pins corner} {
+  set property [arrival_property $corner]
+  set sum 0.0
+  set low 1e9
+  set high -1e9
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    set sum [expr {$sum + $value}]
+    set low [expr {min($low, $value)}]
+    set high [expr {max($high, $value)}]
+  }
+  return [list [expr {$sum / [llength $pins]}] $low $high]
+}
+
+proc sram_clock_lead {corner} {
+  lassign [arrival_stats [clk_flop_pins] $corner] mean
+  lassign [arrival_stats [sram_clock_pins] $corner] sram_mean sram_low sram_high
+  return [expr {$mean - $sram_high}]
+}
+
+proc report_clock_arrivals {file} {
+  set out [open $file w]
+  set flops [clk_flop_pins]
+  set srams [sram_clock_pins]
+  foreach corner {slow fast} {
+    lassign [arrival_stats $flops $corner] mean low high
+    puts $out [format "%-4s flops %6d  mean %6.1f  min %6.1f  max %6.1f ps" $corner [llength $flops] $mean $low $high]
+    lassign [arrival_stats $srams $corner] sram_mean sram_low sram_high
+    puts $out [format "%-4s srams %6d  lead %6.1f  spread %5.1f ps" $corner [llength $srams] \
+      [expr {$mean - $sram_high}] [expr {$sram_high - $sram_low}]]
+    foreach pin $srams {
+      puts $out [format "%-4s   %-58s %6.1f" $corner [get_full_name $pin] \
+        [expr {[get_property $pin [arrival_property $corner]] - $mean}]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# STAGE SUMMARY
+proc report_stage_summary {stage} {
+  global report_dir
+  set srams [get_cells -filter "ref_name =~ fakeram*" *]
+  group_path -name inputs -from [all_inputs -no_clocks]
+  group_path -name outputs -to [all_outputs]
+  group_path -name sram_reads -from $srams
+  group_path -name sram_writes -to $srams
+
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 1 > $report_dir/${stage}_setup_slow.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded \
+    -digits 1 > $report_dir/${stage}_hold_fast.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.rpt
+
+  set summary [open $report_dir/${stage}_summary.txt w]
+  foreach {corner check} {slow max fast min} {
+    set scene [sta::find_scene $corner]
+    set kind [expr {$check eq "max" ? "setup" : "hold"}]
+    puts $summary [format "%-5s worst slack, %-4s %8.1f ps" $kind $corner [expr {[sta::worst_slack_scene $scene $check] * 1e12}]]
+    puts $summary [format "%-5s TNS, %-4s         %8.1f ps" $kind $corner [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]]
+  }
+  puts $summary ""
+
+  puts $summary "path group        worst (ps)   TNS (ps)  failing"
+  foreach group [sta::path_group_names] {
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group [list $group] -scenes slow -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e-6] {
+      set slack [expr {[$path slack] * 1e12}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr failing
+      }
+    }
+    if {$worst ne ""} {
+      puts $summary [format "%-16s %10.1f %10.1f %8d" $group $worst $total $failing]
+    }
+  }
+  puts $summary ""
+
+  lassign [utilization] cell_area free_area ratio
+  set cells 0
+  set slvt 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} {
+      incr slvt
+    }
+  }
+  puts $summary [format "instances                %8d" $cells]
+  puts $summary [format "SLVT share               %8.1f %%" [expr {100.0 * $slvt / $cells}]]
+  puts $summary [format "standard cell area       %8.1f um2" $cell_area]
+  puts $summary [format "free core area           %8.1f um2" $free_area]
+  puts $summary [format "utilization              %8.1f %%" [expr {100 * $ratio}]]
+  puts $summary [format "max slew violations      %8d" [sta::max_slew_violation_count]]
+  puts $summary [format "max cap violations       %8d" [sta::max_capacitance_violation_count]]
+  close $summary
+  puts [exec cat $report_dir/${stage}_summary.txt]
+}
+
+# SRAM BRANCH
+# The branch is built on its own net. Early leaves are trimmed with a buffer
+# each until the macros sit within the tolerance, and the branch root then moves
+# to the ungated flop-tree net whose arrival gives the wanted lead at the fast
+# corner.
+proc ungated_tree_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [expr {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0}]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+}
+
+proc sram_arrivals {} {
+  set arrivals {}
+  foreach pin [sram_clock_pins] {
+    lappend arrivals [list $pin [get_property $pin arrival_min_rise]]
+  }
+  return $arrivals
+}
+
+proc balance_sram_clocks {trim_buffer lead distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # TRIM
+  set trims 0
+  for {set pass 1} {$pass <= $::sram_trim_passes} {incr pass} {
+    set arrivals [sram_arrivals]
+    set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+    set early {}
+    foreach entry $arrivals {
+      lassign $entry pin arrival
+      if {$latest - $arrival > $::sram_tolerance} {
+        lappend early [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      }
+    }
+    puts "CTS trim pass $pass: [llength $early] macros more than $::sram_tolerance ps ahead of the latest"
+    if {[llength $early] == 0} {
+      break
+    }
+    foreach driver $early {
+      set leaf [get_cells -of_objects $driver]
+      lassign [[[ord::get_db_block] findInst [get_full_name $leaf]] getLocation] x y
+      insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins [get_full_name $leaf]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_trim_$trims -net_name sram_clock_trim_$trims
+      incr trims
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # ROOT TAP
+  set root [$block findInst sram_clock_root]
+  lassign [$root getLocation] root_x root_y
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match *sram_clock* [$net getName]]} continue
+    if {![ungated_tree_net $net]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+      if {$length <= $distance} {
+        set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
+        lappend candidates [list $net $arrival]
+      }
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "no ungated tree net within $distance um of the SRAM branch root"
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [arrival_stats [clk_flop_pins] fast] mean
+    set latest [tcl::mathfunc::max {*}[lmap entry [sram_arrivals] {lindex $entry 1}]]
+    set branch [expr {$latest - [get_property [get_pins sram_clock_root/Y] arrival_min_rise]}]
+    set wanted [expr {$mean - $lead - $branch}]
+    set best ""
+    set best_error 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      if {abs($arrival - $wanted) < $best_error} {
+        set best $net
+        set best_error [expr {abs($arrival - $wanted)}]
+      }
+    }
+    puts [format "CTS SRAM lead %.1f ps, branch %.1f ps, root moves to %s (%.1f ps off)" \
+      [expr {$mean - $latest}] $branch [$best getName] $best_error]
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $best
+    estimate_parasitics -placement
+  }
+}

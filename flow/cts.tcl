@@ -1,0 +1,39 @@
+source flow/open.tcl
+source flow/measure.tcl
+source flow/clock_report.tcl
+open_checkpoint tree
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+
+# SRAM BRANCH
+# The builder fails on a second tree in one session (CTS-0065), so this branch
+# has a stage of its own.
+clock_tree_synthesis -clk_nets sram_clock -root_buf $clock_root_buffer -buf_list $clock_buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_sram_clocks $sram_trim_buffer $sram_lead_target $sram_tap_distance
+detailed_placement -max_displacement $max_displacement
+
+# TIMING AFTER THE TREE
+# The budgets count from the mean register arrival, so the constraints are read
+# again once the clocks propagate.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+file mkdir $report_dir
+report_clock_arrivals $report_dir/cts_clock.txt
+
+# TIMING REPAIR
+# Both corners are loaded, so setup is repaired at the slow one and hold at the fast one.
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+global_connect
+
+save_checkpoint cts
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_summary cts

@@ -1,0 +1,22 @@
+source flow/open.tcl
+open_checkpoint groute
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+file mkdir $report_dir
+
+# DETAILED ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+
+# ANTENNAS
+# Each repair moves diodes into the rows, so the router runs again after it.
+set round 0
+while {[check_antennas -report_file $report_dir/droute_antennas.rpt] && $round < 3} {
+  repair_antennas
+  detailed_placement -max_displacement $max_displacement
+  detailed_route -output_drc $report_dir/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  incr round
+}
+global_connect
+
+save_checkpoint droute

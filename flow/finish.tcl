@@ -1,0 +1,32 @@
+source flow/open.tcl
+source flow/measure.tcl
+source flow/clock_report.tcl
+open_checkpoint droute
+file mkdir $report_dir
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+save_checkpoint final
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
+
+# REPORTS
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage_summary final
+report_clock_arrivals $report_dir/final_clock.txt
+
+# LAYOUT PICTURE
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $report_dir/final.png

@@ -1,0 +1,39 @@
+source flow/open.tcl
+source flow/measure.tcl
+source flow/clock_report.tcl
+open_checkpoint cts
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+file mkdir $report_dir
+
+# LAYERS
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/groute_congestion.rpt
+estimate_parasitics -global_routing
+
+# DESIGN RULES
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
+
+# TIMING
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+save_checkpoint groute
+
+# REPORTS
+estimate_parasitics -global_routing
+report_stage_summary groute
+report_clock_arrivals $report_dir/groute_clock.txt
