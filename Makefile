@@ -103,6 +103,15 @@ ci-checks-selftest: place
 	@grep -E 'FAIL +func sdc read' $(BUILD_DIR)/logs/selftest_sdc.log
 	@echo "ci-checks-selftest: the check failed on the bad input"
 
+# NETLIST SIMULATIONS
+# Icarus runs on a written netlist with the platform's cell models.
+NETLIST ?= $(BUILD_DIR)/final.v
+SIM_DIR := $(BUILD_DIR)/sim
+.PHONY: scan-sim
+
+scan-sim:
+	scripts/netlist_sim.sh scan $(NETLIST) $(SIM_DIR)/scan
+
 # CI
 # Sign-off judges the bench and the constraints; the flow places the design and
 # holds it to the floorplan.
