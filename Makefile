@@ -107,10 +107,13 @@ ci-checks-selftest: place
 # Icarus runs on a written netlist with the platform's cell models.
 NETLIST ?= $(BUILD_DIR)/final.v
 SIM_DIR := $(BUILD_DIR)/sim
-.PHONY: scan-sim
+.PHONY: scan-sim reset-sim
 
 scan-sim:
 	scripts/netlist_sim.sh scan $(NETLIST) $(SIM_DIR)/scan
+
+reset-sim:
+	scripts/netlist_sim.sh reset $(NETLIST) $(SIM_DIR)/reset
 
 # CI
 # Sign-off judges the bench and the constraints; the flow places the design and
