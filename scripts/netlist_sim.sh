@@ -45,13 +45,11 @@ else
 fi
 
 # COMPILE
-# Icarus says "sorry" for the edge-sensitive ifnone paths of the kit's flop
-# models. Specify blocks are not simulated, so those lines are dropped.
 start=$SECONDS
 iverilog -g2012 -o "$work/$mode.vvp" -I "$work" -s $bench tb/$bench.sv \
   "$work/asap7_cells.v" "${models[@]}" "$work/netlist.v" > "$work/${mode}_compile.log" 2>&1
 status=$?
-grep -v "sorry: ifnone with an edge-sensitive path is not supported" "$work/${mode}_compile.log" | head -n 20
+head -n 20 "$work/${mode}_compile.log"
 [ $status -eq 0 ] && [ -s "$work/$mode.vvp" ] || fail "iverilog exit $status, log in $work/${mode}_compile.log"
 echo "$name: compiled in $((SECONDS - start)) s"
 

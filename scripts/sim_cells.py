@@ -16,12 +16,37 @@ KIT_FILES = (
     "empty.v",
 )
 
+# The models take their inputs through the delayed signals of their timing
+# checks, which Icarus 12 leaves undriven. Each delayed input is assigned from
+# its pin instead and the specify blocks go, since timing is not simulated.
+SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\b\n?", re.M | re.S)
+WIRES = re.compile(r"^(\s*)wire ([^;]*);", re.M)
+INPUTS = re.compile(r"^\s*input ([^;]*);", re.M)
+
 # Flop outputs get a clock-to-output delay. With zero delay, a flop whose clock
 # passes a gate or a tree buffer more would capture the value its
 # neighbour launched on the same edge.
 FLOP_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
 MODULE = re.compile(r"^module (\w+)_ASAP7_75t_R\b.*?^endmodule\b", re.M | re.S)
 PRIMITIVE = re.compile(r"^`ifdef (_udp_def_\w+)\n`else\n.*?^endprimitive\n`endif", re.M | re.S)
+
+
+def drive_delayed_inputs(text):
+    inputs = set()
+    for match in INPUTS.finditer(text):
+        inputs.update(name.strip() for name in match.group(1).split(","))
+
+    def rewrite(match):
+        indent = match.group(1)
+        names = [name.strip() for name in match.group(2).split(",")]
+        plain = [name for name in names if name.removeprefix("delayed_") not in inputs]
+        driven = [name for name in names if name not in plain]
+        lines = [f"{indent}wire {', '.join(plain)};"] if plain else []
+        lines += [f"{indent}wire {name} = {name.removeprefix('delayed_')};" for name in driven]
+        return "\n".join(lines)
+
+    text = SPECIFY.sub("", text)
+    return WIRES.sub(rewrite, text)
 
 
 def main():
@@ -52,6 +77,7 @@ def main():
         for text in primitives.values():
             out.write(text + "\n\n")
         for base, text in sorted(modules.items()):
+            text = drive_delayed_inputs(text)
             text, count = FLOP_OUTPUT.subn(rf"\1buf #({args.clock_to_output}) (\2, \3);", text)
             flops += count
             for flavour in FLAVOURS:

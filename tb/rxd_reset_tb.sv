@@ -111,8 +111,21 @@ module rxd_reset_tb;
   localparam int CORE_OUTPUTS = 10;
   wire [CORE_OUTPUTS-1:0] core_outputs = {rx_tready, hw_awvalid, hw_wvalid, hw_wlast, hw_bready,
                                           cq0_valid, cq1_valid, ev_valid, df_req_valid, df_rsp_ready};
-  string core_names [CORE_OUTPUTS] = '{"rx_tready", "hw_awvalid", "hw_wvalid", "hw_wlast", "hw_bready",
-                                       "cq0_valid", "cq1_valid", "ev_valid", "df_req_valid", "df_rsp_ready"};
+
+  function automatic string core_name(input int output_index);
+    case (output_index)
+      0: return "rx_tready";
+      1: return "hw_awvalid";
+      2: return "hw_wvalid";
+      3: return "hw_wlast";
+      4: return "hw_bready";
+      5: return "cq0_valid";
+      6: return "cq1_valid";
+      7: return "ev_valid";
+      8: return "df_req_valid";
+      default: return "df_rsp_ready";
+    endcase
+  endfunction
 
   // RESET
   // Release lands between edges of both clocks.
@@ -212,7 +225,7 @@ module rxd_reset_tb;
     failed = 0;
     #(RESET_CYCLES * 10 + 2.5 + RUN_CYCLES * 10);
     for (int output_index = 0; output_index < CORE_OUTPUTS; output_index++) begin
-      report(core_names[output_index], "clk", output_index, clk_release, failed);
+      report(core_name(output_index), "clk", output_index, clk_release, failed);
     end
     report("reg_ack", "reg_clk", CORE_OUTPUTS, reg_release, failed);
 

@@ -116,9 +116,12 @@ module rxd_scan_tb;
       if (scan_out[chain] !== expected) begin
         if (mismatches[chain] == 0) begin
           first_error[chain] = position;
-          error_text[chain] = $isunknown(scan_out[chain])
-            ? $sformatf("%b at edge %0d", scan_out[chain], position)
-            : $sformatf("mismatch at edge %0d, expected %b, got %b", position, expected, scan_out[chain]);
+          if ($isunknown(scan_out[chain])) begin
+            error_text[chain] = $sformatf("%b at edge %0d", scan_out[chain], position);
+          end else begin
+            error_text[chain] = $sformatf("mismatch at edge %0d, expected %b, got %b",
+                                          position, expected, scan_out[chain]);
+          end
         end
         mismatches[chain]++;
       end
