@@ -107,13 +107,38 @@ ci-checks-selftest: place
 # Icarus runs on a written netlist with the platform's cell models.
 NETLIST ?= $(BUILD_DIR)/final.v
 SIM_DIR := $(BUILD_DIR)/sim
-.PHONY: scan-sim reset-sim
+.PHONY: scan-sim reset-sim scan-sim-selftest reset-sim-selftest
 
 scan-sim:
 	scripts/netlist_sim.sh scan $(NETLIST) $(SIM_DIR)/scan
 
 reset-sim:
 	scripts/netlist_sim.sh reset $(NETLIST) $(SIM_DIR)/reset
+
+# Each check must fail on its bad inputs under tests/cases, edits of NETLIST,
+# for the reason planted there.
+scan-sim-selftest:
+	@mkdir -p $(SIM_DIR)/selftest
+	@for case in scan_swapped_outputs scan_enable_low netlist_unparsed; do \
+	  sed -f tests/cases/$$case.sed $(NETLIST) > $(SIM_DIR)/selftest/$$case.v; \
+	  if scripts/netlist_sim.sh scan $(SIM_DIR)/selftest/$$case.v $(SIM_DIR)/selftest/$$case > $(SIM_DIR)/selftest/$$case.log 2>&1; then \
+	    echo "scan-sim-selftest: $$case passed"; exit 1; \
+	  fi; \
+	done
+	@grep -E '^FAIL chain 3: ends on scan_out\[4\]' $(SIM_DIR)/selftest/scan_swapped_outputs.log
+	@grep -E '^chain +[0-9]+ clk +length +[0-9]+: FAIL, [0-9]+ of 128 bits wrong' $(SIM_DIR)/selftest/scan_enable_low.log
+	@test $$(grep -c '^chain .*: pass,' $(SIM_DIR)/selftest/scan_enable_low.log) -eq 15
+	@grep -E '^FAIL netlist: .*unparsed statement starting .specparam.' $(SIM_DIR)/selftest/netlist_unparsed.log
+	@echo "scan-sim-selftest: the check failed on all three bad inputs"
+
+reset-sim-selftest:
+	@mkdir -p $(SIM_DIR)/selftest
+	@sed -f tests/cases/reset_cq0_valid_unreset.sed $(NETLIST) > $(SIM_DIR)/selftest/reset_cq0_valid_unreset.v
+	@if scripts/netlist_sim.sh reset $(SIM_DIR)/selftest/reset_cq0_valid_unreset.v $(SIM_DIR)/selftest/reset_cq0_valid_unreset > $(SIM_DIR)/selftest/reset_cq0_valid_unreset.log 2>&1; then \
+	  echo "reset-sim-selftest: a valid flop without reset passed"; exit 1; \
+	fi
+	@grep -E '^cq0_valid +clk +FAIL, X at cycle' $(SIM_DIR)/selftest/reset_cq0_valid_unreset.log
+	@echo "reset-sim-selftest: the check failed on the bad input"
 
 # CI
 # Sign-off judges the bench and the constraints; the flow places the design and

@@ -100,14 +100,18 @@ class Netlist:
             if value == "endmodule":
                 self.take()
                 break
-            if value in DIRECTIONS or value == "wire":
-                self.declaration()
-            elif value == "assign":
-                self.assignment()
-            elif kind in ("name", "escaped"):
-                self.instance()
-            else:
-                raise NetlistError(f"{self.path}:{line}: unparsed statement at {value!r}")
+            try:
+                if value in DIRECTIONS or value == "wire":
+                    self.declaration()
+                elif value == "assign":
+                    self.assignment()
+                elif kind in ("name", "escaped"):
+                    self.instance()
+                else:
+                    raise NetlistError(f"unexpected {value!r}")
+            except NetlistError as error:
+                detail = str(error).replace(f"{self.path}:", "line ")
+                raise NetlistError(f"{self.path}:{line}: unparsed statement starting {value!r}, {detail}")
         kind, value, line = self.peek()
         if kind != "end":
             raise NetlistError(f"{self.path}:{line}: text after endmodule: {value!r}")

@@ -1,0 +1,6 @@
+/^ wire /{
+  i\ specparam hold_margin = 1;
+  :rest
+  n
+  b rest
+}
