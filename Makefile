@@ -115,6 +115,10 @@ scan-sim:
 reset-sim:
 	scripts/netlist_sim.sh reset $(NETLIST) $(SIM_DIR)/reset
 
+# Until final.v exists, the placed checkpoint serves: NETLIST=build/rxd/dplace.v.
+$(BUILD_DIR)/dplace.v: $(BUILD_DIR)/dplace.odb
+	STAGE=dplace $(OPENROAD) scripts/write_netlist.tcl
+
 # Each check must fail on its bad inputs under tests/cases, edits of NETLIST,
 # for the reason planted there.
 scan-sim-selftest:

@@ -9,7 +9,7 @@ mode=$1
 netlist=$2
 work=$3
 name=$mode-sim
-time_limit=${SIM_TIME_LIMIT:-1200}
+time_limit=${SIM_TIME_LIMIT:-900}
 
 fail() {
   echo "$name: FAIL, $*"
@@ -57,8 +57,9 @@ echo "$name: compiled in $((SECONDS - start)) s"
 start=$SECONDS
 timeout $time_limit vvp -n "$work/$mode.vvp" > "$work/$mode.log" 2>&1
 status=$?
-grep -v "^VCD info" "$work/$mode.log"
+rm -f "$work/$mode.vvp"
+cat "$work/$mode.log"
 [ $status -ne 124 ] || fail "time-out after $time_limit s"
+echo "$name: simulated in $((SECONDS - start)) s"
 [ $status -eq 0 ] || fail "vvp exit $status"
 grep -q "^$name: PASS" "$work/$mode.log" || fail "no pass line in $work/$mode.log"
-echo "$name: simulated in $((SECONDS - start)) s"
