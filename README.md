@@ -38,10 +38,13 @@ whole; only the groups named in the table were run.
 | 20 SRAM macros | 20 placed | floorplan check in CI |
 | Coverage 90% of lines and branches | 100% lines, 99.36% branches | `signoff --only coverage` |
 | Mutants | 27 of 30, and 18 of 20 in control logic | `signoff --only mutants` |
+| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the placed netlist (15 of 1,387 or 1,388 flops on `clk`, 83 on `reg_clk`) | `make scan-sim`, `runs/netlist_simulation.rst` |
+| No control output unknown after reset | 10 of 11 known from the first cycle of reset; `hw_wlast` stays X until the first W beat (open) | `make reset-sim`, same record |
 
 Open work, in order: the flow from the placed database through the clock tree, routing and GDS;
-a full `signoff` run in both modes with every miss listed in `signoff/pending`; the project's own
-scripts for scan shift, four-state reset, utilization, SLVT share, port-register skew and latency;
+a full `signoff` run in both modes with every miss listed in `signoff/pending`; a reset for
+`hw_wlast` and names apart for the scan-enable buffers and their nets; the project's own scripts
+for utilization, SLVT share, port-register skew and latency;
 RTL freeze and the outline derived from the routed base; then the event-moderation drop. Known
 weaknesses are listed in the run records, the largest being the cell count (almost twice the
 estimate) and the ready paths of the output slices, which are the worst placed paths.
@@ -53,11 +56,11 @@ estimate) and the ready paths of the output slices, which are the worst placed p
 | `rtl/` | SystemVerilog RTL, one module per file; `rxd_pkg.sv` holds sizes and record layouts |
 | `sim/` | behavioural models of the three SRAM macros |
 | `model/` | reference model used by the testbench as its scoreboard |
-| `tb/` | self-checking top-level testbench, 12 runs listed in `design.json` |
+| `tb/` | self-checking top-level testbench, 12 runs listed in `design.json`, and the scan shift and reset testbenches for the netlist |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Yosys or OpenROAD Tcl script per stage, settings and the pin order file `rxd.pins` |
-| `scripts/` | the floorplan and scan check |
-| `tests/cases/` | bad inputs on which the floorplan check must fail |
+| `scripts/` | the floorplan and scan check, and the netlist simulations with their netlist reader, chain trace and cell model copy |
+| `tests/cases/` | bad inputs on which the floorplan check, the constraint check and the netlist simulations must fail |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface specification and design review |
 | `runs/` | run table and records |
@@ -65,7 +68,8 @@ estimate) and the ready paths of the output slices, which are the worst placed p
 ## Tools
 
 The flow needs Yosys with `read_slang`, OpenROAD, Verilator, GNU make and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. Sign-off is the installed `signoff`
+OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The netlist simulations need Icarus Verilog
+12 or later and Python 3. Sign-off is the installed `signoff`
 command, which the project needs and does not contain.
 
 ## Running
@@ -75,5 +79,8 @@ command, which the project needs and does not contain.
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its checks; the floorplan check and its failing cases; `signoff --early` on the placed database |
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
+| `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of `NETLIST` (default `build/rxd/final.v`), about 3 minutes and 1 minute |
+| `make scan-sim-selftest`, `make reset-sim-selftest` | the same simulations on the bad inputs, which must fail |
+| `make build/rxd/dplace.v` | the placed checkpoint written as Verilog, for `NETLIST` until `final.v` exists |
 
 Build results go to `build/`, which may be a link to a cache folder.
