@@ -24,7 +24,7 @@ WIRES = re.compile(r"^(\s*)wire ([^;]*);", re.M)
 INPUTS = re.compile(r"^\s*input ([^;]*);", re.M)
 
 # Flop outputs get a clock-to-output delay. With zero delay, a flop whose clock
-# passes a gate or a tree buffer more would capture the value its
+# passes through one more gate or tree buffer would capture the value that its
 # neighbour launched on the same edge.
 FLOP_OUTPUT = re.compile(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", re.M)
 MODULE = re.compile(r"^module (\w+)_ASAP7_75t_R\b.*?^endmodule\b", re.M | re.S)

@@ -103,7 +103,6 @@ module rxd_scan_tb;
   int edges [CHAINS];
   int checked [CHAINS];
   int mismatches [CHAINS];
-  int first_error [CHAINS];
   string error_text [CHAINS];
 
   task automatic step(input int chain);
@@ -115,7 +114,6 @@ module rxd_scan_tb;
       expected = pattern[chain][position - length(chain)] ^ CHAIN_INVERTS[chain];
       if (scan_out[chain] !== expected) begin
         if (mismatches[chain] == 0) begin
-          first_error[chain] = position;
           if ($isunknown(scan_out[chain])) begin
             error_text[chain] = $sformatf("%b at edge %0d", scan_out[chain], position);
           end else begin
