@@ -600,10 +600,11 @@ module rxd_steer
     .gated_clk(emit_clk)
   );
 
+  // The gate runs in reset, so WLAST leaves reset known, as the other W controls do.
   always_ff @(posedge emit_clk) begin
     carry <= high_beat;
     s1_strobe <= first_mask & last_mask;
-    s1_last <= write_last | (write_line == 6'd63);
+    s1_last <= rst_n & (write_last | (write_line == 6'd63));
   end
 
   always_ff @(posedge clk) begin
