@@ -75,7 +75,7 @@ dplace: repair
 REPORT_TCL := flow/measure.tcl flow/clock_report.tcl
 
 tree: dplace
-	$(call run_stage,tree,flow/tree.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/dplace.odb,$(BUILD_DIR)/tree.odb,$(OPENROAD) flow/tree.tcl)
+	$(call run_stage,tree,flow/tree.tcl flow/scan_reorder.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/dplace.odb,$(BUILD_DIR)/tree.odb,$(OPENROAD) flow/tree.tcl)
 
 cts: tree
 	$(call run_stage,cts,flow/cts.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/tree.odb,$(BUILD_DIR)/cts.odb,$(OPENROAD) flow/cts.tcl)

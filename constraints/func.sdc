@@ -7,6 +7,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# SCAN
+# Functional operation holds scan_en low; the shift mode times the chains.
+set_case_analysis 0 [get_ports scan_en]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -235,3 +235,128 @@ proc balance_sram_clocks {trim_buffer lead distance} {
     estimate_parasitics -placement
   }
 }
+
+# LEAF BALANCE
+# The builder leaves the ungated and the gated branches far apart. Leaf nets
+# whose flops arrive early at the fast corner get buffers ahead of their flops,
+# one for each step of delay, until they come near the given percentile.
+proc arrival_percentile {pins fraction} {
+  set values [lsort -real [lmap pin $pins {get_property $pin arrival_min_rise}]]
+  return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
+}
+
+proc balance_flop_leaves {buffer fraction step passes} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [arrival_percentile [clk_flop_pins] $fraction]
+  set added 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set trimmed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set sinks {}
+      set leaf 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkload* [$inst getName]]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+          set leaf 0
+          break
+        }
+        lappend sinks $iterm
+      }
+      if {!$leaf || [llength $sinks] == 0} continue
+      if {[clock_source [lindex $sinks 0]] ne "clk"} continue
+      set pins [lmap iterm $sinks {get_pins [[$iterm getInst] getName]/CLK}]
+      set mean 0.0
+      foreach pin $pins {
+        set mean [expr {$mean + [get_property $pin arrival_min_rise]}]
+      }
+      set mean [expr {$mean / [llength $pins]}]
+      set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+      if {$count < 1} continue
+
+      # the buffers stand at the flops' centre
+      set x 0.0
+      set y 0.0
+      foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+      set location [list [expr {$x / [llength $sinks] / $dbu}] [expr {$y / [llength $sinks] / $dbu}]]
+      set loads $pins
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+          -buffer_name clock_balance_$added -net_name clock_balance_$added
+        set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+        set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        incr added
+      }
+      incr trimmed
+    }
+    puts [format "CTS balance pass %d: %d leaf nets delayed toward %.1f ps, %d buffers in all" $pass $trimmed $target $added]
+    detailed_placement
+    estimate_parasitics -placement
+    if {$trimmed == 0} {
+      break
+    }
+  }
+}
+
+# GATE BALANCE
+# Whole gated branches that arrive early are delayed at their gate's clock pin
+# first, which takes far fewer buffers than their leaves would.
+proc gate_sinks {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$sink getName]/CLK]
+      } elseif {[regexp {^BUF} $master]} {
+        lappend nets [[$sink findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+proc balance_gates {buffer fraction step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set target [arrival_percentile [clk_flop_pins] $fraction]
+  set added 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[clock_source [$inst findITerm CLK]] ne "clk"} continue
+    set pins [gate_sinks $inst]
+    if {[llength $pins] == 0} continue
+    set values [lsort -real [lmap pin $pins {get_property $pin arrival_min_rise}]]
+    set early [lindex $values [expr {int(0.1 * ([llength $values] - 1))}]]
+    set count [expr {int(floor(($target - $early) / $step))}]
+    if {$count < 1} continue
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set loads [list [get_pins [$inst getName]/CLK]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
+        -buffer_name clock_gate_delay_$added -net_name clock_gate_delay_$added
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+      set loads [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      incr added
+    }
+    incr gates
+  }
+  puts [format "CTS %d gates delayed toward %.1f ps with %d buffers" $gates $target $added]
+  detailed_placement
+  estimate_parasitics -placement
+}

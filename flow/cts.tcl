@@ -2,7 +2,7 @@ source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
 open_checkpoint tree
-read_sdc constraints/func.sdc
+read_flow_constraints
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
@@ -19,7 +19,7 @@ detailed_placement -max_displacement $max_displacement
 # The budgets count from the mean register arrival, so the constraints are read
 # again once the clocks propagate.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_flow_constraints
 estimate_parasitics -placement
 file mkdir $report_dir
 report_clock_arrivals $report_dir/cts_clock.txt

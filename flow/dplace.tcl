@@ -1,7 +1,7 @@
 source flow/open.tcl
 source flow/measure.tcl
 open_checkpoint repair
-read_sdc constraints/func.sdc
+read_flow_constraints
 
 # LEGALIZATION
 # The bands beside the staging columns fill first; a wider search finds their

@@ -1,7 +1,7 @@
 source flow/open.tcl
 open_checkpoint groute
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_flow_constraints
 file mkdir $report_dir
 
 # DETAILED ROUTE

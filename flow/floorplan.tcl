@@ -7,7 +7,7 @@ foreach lef [concat [list $tech_lef] $cell_lefs] {
 read_verilog $build_dir/synth.v
 link_design $design
 prepare_design
-read_sdc constraints/func.sdc
+read_flow_constraints
 
 # OUTLINE
 set core_x0 $core_margin

@@ -3,7 +3,7 @@ source flow/measure.tcl
 source flow/clock_report.tcl
 open_checkpoint cts
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_flow_constraints
 file mkdir $report_dir
 
 # LAYERS

@@ -36,3 +36,11 @@ proc save_checkpoint {stage} {
   write_db $build_dir/$stage.odb.partial
   file rename -force $build_dir/$stage.odb.partial $build_dir/$stage.odb
 }
+
+# The flow leaves scan_en free, so that the shift paths get their hold repair,
+# and leaves its setup to the shift mode, where it is timed at 10 ns.
+proc read_flow_constraints {} {
+  read_sdc constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}

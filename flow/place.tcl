@@ -1,7 +1,7 @@
 source flow/open.tcl
 source flow/measure.tcl
 open_checkpoint pdn
-read_sdc constraints/func.sdc
+read_flow_constraints
 
 # GLOBAL PLACEMENT
 # Synthesis buffers go first; the repair stage buffers from the placement.

@@ -1,6 +1,6 @@
 source flow/open.tcl
 open_checkpoint place
-read_sdc constraints/func.sdc
+read_flow_constraints
 estimate_parasitics -placement
 
 # PORT BUFFERS

@@ -88,6 +88,7 @@ set tap_distance 25
 # SCAN
 set scan_chains 16
 set scan_reg_chain 15                           ;# reg_clk flops alone
+set scan_arrival_step 15.0                      ;# ps, reorder after the tree
 
 # POWER GRID
 set power_net VDD
@@ -107,6 +108,11 @@ set max_displacement {80 40}                    ;# um, x and y
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_input_buffer BUFx6f_ASAP7_75t_L
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_fraction 0.9                       ;# early branches are delayed toward this percentile
+set gate_step 11.0                             ;# ps, one buffer ahead of a clock gate, fast corner
+set leaf_step 16.0                             ;# ps, one buffer ahead of a leaf's flops
+set balance_passes 2
 set sram_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_trim_buffer BUFx2_ASAP7_75t_L
 set sram_lead_target 60.0                      ;# ps at the fast corner, 45 needed

@@ -1,6 +1,8 @@
 source flow/open.tcl
+source flow/measure.tcl
+source flow/clock_report.tcl
 open_checkpoint dplace
-read_sdc constraints/func.sdc
+read_flow_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -55,6 +57,14 @@ puts "CTS $index SRAM clock pins taken off the flop tree"
 # FLOP TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
+
+# SKEW
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_gates $balance_buffer $balance_fraction $gate_step
+balance_flop_leaves $balance_buffer $balance_fraction $leaf_step $balance_passes
+
+source flow/scan_reorder.tcl
 
 # SRAM ROOT
 # It hangs on the core net for now, beside the clock input, and moves to a
