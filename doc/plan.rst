@@ -53,8 +53,10 @@ Every data and valid input goes straight to a flop and every output comes straig
 interfaces that bring data in (ingress, fetch response and B) have a full register slice, so their
 ready outputs are registered. On the interfaces that the block drives (AW, W, the completion ports,
 the event port and the fetch request) the ready input drives only the load enable of that
-interface's output slice, through one hold mux. These slices are not clock-gated on ready, because
-a gated slice would hold a beat on the pins for a second cycle.
+interface's output register, through one hold mux, and the handshake flops. The hold register of a
+slice loads on every accepted transfer, which is safe because ``in_ready`` is low whenever it is
+full, so the ready input never reaches it. These slices are not clock-gated on ready, because a
+gated slice would hold a beat on the pins for a second cycle.
 
 Pipeline and latency
 --------------------

@@ -24,7 +24,10 @@ module rxd_slice #(
 
   assign accept = in_valid & in_ready;
   assign load_out = out_ready | ~out_valid;
-  assign load_hold = ~load_out & accept;
+
+  // in_ready is low while the hold register is full, so every accepted beat
+  // can be copied into it. This keeps out_ready off the hold enables.
+  assign load_hold = accept;
   assign hold_valid_next = load_out ? 1'b0 : (hold_valid | accept);
 
   // HANDSHAKE FLOPS
