@@ -80,16 +80,15 @@ IPv4 IPv6 Registered at the edge
 0    0    header beat into the ingress slice
 1    1    header fields in the parser, beat 0 with the GRH placed into the staging write
           register
-2    3    datagram record (IPv6 takes beat 1 at edge 2)
-3    4    record into the lookup, context address sampled by its bank
+2    3    datagram record, context bank address and enable (IPv6 takes beat 1 at edge 2)
+3    4    record into the lookup, context bank read
 4    5    context read data, P_Key compare against all 16 entries
-5    6    Q_Key, P_Key and state checks, drop reason
-6    7    SRQ head read, incremented and written back, descriptor address sampled by its
-          bank
+5    6    Q_Key, P_Key and state checks, drop reason, descriptor bank address and enable
+6    7    SRQ head read, incremented and written back, descriptor bank read
 7    8    descriptor read data, ``job_valid``
 8    9    job into the job slice of the steerer (edge J)
 9    10   J+1: plan (length check, beats, rotate amount, 4 KB split, completion entry)
-10   11   J+2: staging read enables for beats 0 and 1
+10   11   J+2: staging read enables and bank address for beats 0 and 1
 11   12   J+3: staging banks read, AW at the pins
 12   13   J+4: staging read data
 13   14   J+5: bank select and rotation by amount[5:3]
@@ -140,8 +139,10 @@ Payload staging     fakeram7_64x256  33.25 x 46.8 8     4 banks of 64 x 512, two
                                                         side by side (16 KB)             [1:0]
 =================== ================ ============ ===== ================================ ===============
 
-All three are single-port, with a 218 ps read and 50 ps setup and hold. Every read is registered
-straight after the macro. The macros have a typical view only, which sign-off derates by 10%. Every
+All three are single-port, with a 218 ps read and 50 ps setup and hold. Every macro input comes
+straight from a flop, and every read is registered straight after the macro. A bank's enable,
+write enable and address are therefore set one cycle ahead from the next-state logic of the stage
+that uses it, so no stage moves. The macros have a typical view only, which sign-off derates by 10%. Every
 figure below that depends on macro timing (the SRAM clock offset, the hold buffer count and the
 keep-out widths) is therefore an estimate.
 
@@ -153,7 +154,9 @@ when the source pauses or the host stalls. The read side runs ahead into one rea
 bank so that the W channel keeps up.
 
 The context banks power up with random contents. After ``rst_n`` is released the lookup unit clears
-all 1,024 entries in 256 cycles, and ``rx_tready`` stays low until it is done.
+all 1,024 entries in 256 cycles, and ``rx_tready`` stays low until it is done. A context write from
+the register port is given a cycle in which its bank has no read, chosen together with the next
+read.
 
 Clocks, resets and scan
 -----------------------
@@ -386,12 +389,20 @@ its oldest request, the size of a younger request and a dry mark are kept in flo
 requested when four or more of its places are free, it is not dry and it has no younger request
 outstanding, so at most two requests are in flight for it. A request asks for all free places, and
 the SRQs take turns round robin. An answer that ends empty marks the SRQ dry, and the next datagram
-for it clears the mark, so an idle application is not requested again and again. A descriptor that
-arrives for the bank being read in that cycle waits in the response slice.
+for it clears the mark, so an idle application is not requested again and again. A descriptor whose
+bank is read in the cycle it would be written waits in the response slice.
 
 A datagram that finds its SRQ empty waits in the prefetcher with ``lookup_ready`` low. It takes the
 first descriptor delivered for its SRQ, or it is dropped with the no-buffer reason when an answer
 ends empty while the SRQ still holds none.
+
+The descriptor bank pins are set a cycle ahead like those of the other banks. The read for the
+next cycle is known from the lookup's next state, but not whether the datagram will pass its checks
+or find a descriptor, so every datagram taken from the lookup reads its bank and the read data is
+kept only for one that consumes. A descriptor is written one cycle after it leaves the response
+slice, from a write register of its own, and the SRQ counts it as delivered one cycle later still,
+once it is in its bank. This adds one cycle to a fetch answer as a waiting datagram sees it, and
+none to the header-to-write latency.
 
 The first prefetcher had one request in flight per SRQ. With it in place of the current one, the
 single-SRQ windows of ``test=workload`` reach only 0.44 datagrams per cycle, because an SRQ with four

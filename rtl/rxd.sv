@@ -120,9 +120,13 @@ module rxd
   logic parsed_valid;
   logic parsed_ready;
   datagram_t parsed;
+  logic parsed_valid_next;
+  logic [23:0] parsed_dest_qp_next;
   logic lookup_valid;
   logic lookup_ready;
   lookup_t lookup;
+  logic lookup_valid_next;
+  logic [SRQ_W-1:0] lookup_srq_next;
 
   rxd_ingress u_ingress (
     .clk(clk),
@@ -158,6 +162,8 @@ module rxd
     .parsed_valid(parsed_valid),
     .parsed_ready(parsed_ready),
     .parsed(parsed),
+    .parsed_valid_next(parsed_valid_next),
+    .parsed_dest_qp_next(parsed_dest_qp_next),
     .datagram_in_event(datagram_in_event)
   );
 
@@ -169,9 +175,13 @@ module rxd
     .parsed_valid(parsed_valid),
     .parsed_ready(parsed_ready),
     .parsed(parsed),
+    .parsed_valid_next(parsed_valid_next),
+    .parsed_dest_qp_next(parsed_dest_qp_next),
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
     .lookup(lookup),
+    .lookup_valid_next(lookup_valid_next),
+    .lookup_srq_next(lookup_srq_next),
     .context_write_valid(context_write_valid),
     .context_write_done(context_write_done),
     .context_write_qpn(context_write_qpn),
@@ -190,6 +200,8 @@ module rxd
     .lookup_valid(lookup_valid),
     .lookup_ready(lookup_ready),
     .lookup(lookup),
+    .lookup_valid_next(lookup_valid_next),
+    .lookup_srq_next(lookup_srq_next),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job(job),

@@ -21,6 +21,8 @@ module rxd_parser
   output logic parsed_valid,
   input  logic parsed_ready,
   output datagram_t parsed,
+  output logic parsed_valid_next,            // parsed_valid and dest_qp after the next edge
+  output logic [23:0] parsed_dest_qp_next,
   output logic datagram_in_event
 );
 
@@ -166,13 +168,13 @@ module rxd_parser
   logic [12:0] header_bytes;                 // bytes of the IP length that are not message
   logic [12:0] length_round;                 // rounds up to beats, with the IPv6 header added
   logic [6:0] length_beats;
-  logic parsed_valid_next;
   logic record_clk;
 
   assign header_bytes = (header.ipv6 ? 13'd32 : 13'd52) + (header.immediate_valid ? 13'd4 : 13'd0);
   assign length_round = header.ipv6 ? 13'd103 : 13'd63;
   assign length_beats = 7'((header.ip_length + length_round) >> 6);
   assign parsed_valid_next = record_load | (parsed_valid & ~parsed_ready);
+  assign parsed_dest_qp_next = record_load ? header.dest_qp : parsed.dest_qp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -9,9 +9,13 @@ module rxd_qp_lookup
   input  logic parsed_valid,
   output logic parsed_ready,
   input  datagram_t parsed,
+  input  logic parsed_valid_next,
+  input  logic [23:0] parsed_dest_qp_next,
   output logic lookup_valid,
   input  logic lookup_ready,
   output lookup_t lookup,
+  output logic lookup_valid_next,            // lookup_valid and its SRQ after the next edge
+  output logic [SRQ_W-1:0] lookup_srq_next,
   input  logic context_write_valid,
   output logic context_write_done,
   input  logic [QPN_W-1:0] context_write_qpn,
@@ -34,10 +38,15 @@ module rxd_qp_lookup
   logic accept;
   logic qpn_in_range;
   logic [1:0] read_bank;
+  logic parsed_ready_next;
+  logic accept_next;
+  logic next_in_range;
 
   assign accept = parsed_valid & parsed_ready;
   assign qpn_in_range = parsed.dest_qp[23:QPN_W] == '0;
   assign read_bank = parsed.dest_qp[1:0];
+  assign accept_next = parsed_valid_next & parsed_ready_next;
+  assign next_in_range = parsed_dest_qp_next[23:QPN_W] == '0;
 
   // CLEAR AND CONTEXT WRITES
   // The banks hold random data after power-up, so every row is written
@@ -47,12 +56,20 @@ module rxd_qp_lookup
   logic [1:0] maintenance_bank;
   logic write_armed;                         // maintenance_row holds the request's row
   logic write_taken;                         // request written, waiting for valid to fall
+  logic write_issue;                         // register write at the macro in this cycle
+  logic write_issue_next;
+  logic clearing_next;
+  logic [7:0] maintenance_row_next;
   logic [3:0] bank_read;
-  logic [3:0] bank_write;
-  logic context_write_go;
+  logic [3:0] bank_read_next;
+  logic [3:0] bank_write_next;
 
-  assign context_write_go = write_armed & context_write_valid & ~write_taken
-                          & ~bank_read[maintenance_bank];
+  // A register write is given a cycle in which its bank has no read, chosen
+  // one cycle ahead like every other macro pin.
+  assign write_issue_next = write_armed & context_write_valid & ~write_taken & ~write_issue
+                          & ~bank_read_next[maintenance_bank];
+  assign clearing_next = clearing & (maintenance_row != 8'hff);
+  assign maintenance_row_next = clearing ? maintenance_row + 8'd1 : context_write_qpn[QPN_W-1:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,19 +79,20 @@ module rxd_qp_lookup
       maintenance_bank <= '0;
       write_armed <= 1'b0;
       write_taken <= 1'b0;
+      write_issue <= 1'b0;
       context_write_done <= 1'b0;
     end else begin
+      clearing <= clearing_next;
+      maintenance_row <= maintenance_row_next;
       if (clearing) begin
-        maintenance_row <= maintenance_row + 8'd1;
-        clearing <= maintenance_row != 8'hff;
         init_done <= maintenance_row == 8'hff;
       end else begin
-        maintenance_row <= context_write_qpn[QPN_W-1:2];
         maintenance_bank <= context_write_qpn[1:0];
       end
       write_armed <= context_write_valid & init_done;
-      write_taken <= context_write_valid & (write_taken | context_write_go);
-      context_write_done <= context_write_go;
+      write_taken <= context_write_valid & (write_taken | write_issue);
+      write_issue <= write_issue_next;
+      context_write_done <= write_issue;
     end
   end
 
@@ -82,9 +100,23 @@ module rxd_qp_lookup
   context_fields_t [3:0] bank_context;
   logic [3:0] bank_loaded;                   // a read was issued to the bank in the last cycle
 
+  // Zeros while clearing
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else begin
+      write_data <= context_write_data & {64{init_done}};
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_context_bank
     logic [63:0] read_data;
     logic context_clk;
+    logic macro_enable;
+    logic macro_write;
+    logic [7:0] macro_address;
     // The reserved bits of the context word are not kept.
     /* verilator lint_off UNUSEDSIGNAL */
     qp_context_t read_context;
@@ -92,14 +124,28 @@ module rxd_qp_lookup
     context_fields_t fields;
 
     assign bank_read[b] = accept & qpn_in_range & (read_bank == 2'(b));
-    assign bank_write[b] = clearing | (context_write_go & (maintenance_bank == 2'(b)));
+    assign bank_read_next[b] = accept_next & next_in_range & (parsed_dest_qp_next[1:0] == 2'(b));
+    assign bank_write_next[b] = clearing_next | (write_issue_next & (maintenance_bank == 2'(b)));
+
+    // Macro pins come straight from flops, set from the next-cycle read and write
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        macro_enable <= 1'b1;
+        macro_write <= 1'b1;
+        macro_address <= '0;
+      end else begin
+        macro_enable <= bank_read_next[b] | bank_write_next[b];
+        macro_write <= bank_write_next[b];
+        macro_address <= bank_write_next[b] ? maintenance_row_next : parsed_dest_qp_next[QPN_W-1:2];
+      end
+    end
 
     rxd_sram_256x64 u_sram (
       .clk(clk),
-      .enable(bank_read[b] | bank_write[b]),
-      .write(bank_write[b]),
-      .address(bank_write[b] ? maintenance_row : parsed.dest_qp[QPN_W-1:2]),
-      .write_data(context_write_data & {64{init_done}}),
+      .enable(macro_enable),
+      .write(macro_write),
+      .address(macro_address),
+      .write_data(write_data),
       .read_data(read_data)
     );
 
@@ -208,13 +254,13 @@ module rxd_qp_lookup
                       : DROP_NONE);
 
   // OUTPUT
-  logic lookup_valid_next;
   datagram_t lookup_datagram;
   context_fields_t lookup_context;
   drop_t lookup_drop;
   logic lookup_clk;
 
   assign lookup_valid_next = move | (lookup_valid & ~lookup_ready);
+  assign parsed_ready_next = ~request_valid_next | (~accept & ~lookup_valid_next);
 
   // Ready is high when the request stage is free at the next edge, or
   // when its datagram is sure to move out then.
@@ -224,7 +270,7 @@ module rxd_qp_lookup
       parsed_ready <= 1'b0;
     end else begin
       lookup_valid <= lookup_valid_next;
-      parsed_ready <= ~request_valid_next | (~accept & ~lookup_valid_next);
+      parsed_ready <= parsed_ready_next;
     end
   end
 
@@ -250,5 +296,6 @@ module rxd_qp_lookup
   assign lookup.qp_context.reserved_low = '0;
   assign lookup.qp_context.qkey = lookup_context.qkey;
   assign lookup.drop = lookup_drop;
+  assign lookup_srq_next = move ? qp.srq : lookup_context.srq;
 
 endmodule

@@ -12,6 +12,8 @@ module rxd_srq_prefetch
   /* verilator lint_off UNUSEDSIGNAL */
   input  lookup_t lookup,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic lookup_valid_next,
+  input  logic [SRQ_W-1:0] lookup_srq_next,
   output logic job_valid,
   input  logic job_ready,
   output job_t job,
@@ -90,17 +92,23 @@ module rxd_srq_prefetch
   logic [2:0] consume_head;
   logic [1:0] consume_bank;
   logic refill;
-  logic refill_lag;
   logic [2:0] refill_slot;
   logic [1:0] refill_bank;
   logic response_take;
-  logic event_valid;                         // response transfer taken in the last cycle
+  logic taken_valid;                         // response transfer taken in the last cycle
+  logic taken_refill;                        // its descriptor is at the macro pins
+  logic taken_empty;
+  logic taken_last;
+  logic [SRQ_W-1:0] taken_srq;
+  logic event_valid;                         // the same transfer one cycle later
   logic event_refill;
   logic event_empty;
   logic event_last;
   logic [SRQ_W-1:0] event_srq;
   logic no_buffer;
   logic pending_next;
+  logic pending_filled_next;
+  logic lookup_ready_next;
 
   assign consume_accept = accept & lookup_pass & available[lookup_srq];
   assign consume_retry = pending & pending_filled;
@@ -109,46 +117,77 @@ module rxd_srq_prefetch
   assign consume_head = head[consume_srq];
   assign consume_bank = consume_head[1:0];
 
-  // The count of an SRQ takes a written descriptor one cycle late, which
-  // keeps the refill decision out of the head and count loop. The SRQ is
-  // available in that cycle all the same, and a refill right behind one to
-  // the same SRQ goes one slot further on.
-  assign refill_lag = event_refill & (event_srq == response_srq);
-  assign refill_slot = head[response_srq] + 3'(count[response_srq]) + {2'd0, refill_lag};
+  // A refill is written at the macro a cycle after it is taken and counted
+  // two cycles after, so the refills in both stages for the same SRQ push
+  // this one further on. The SRQ is available from the second stage on.
+  assign refill_slot = head[response_srq] + 3'(count[response_srq])
+                     + {2'd0, taken_refill & (taken_srq == response_srq)}
+                     + {2'd0, event_refill & (event_srq == response_srq)};
   assign refill_bank = refill_slot[1:0];
-
-  // A read has its bank first. A descriptor for the same bank waits in the
-  // response slice.
-  assign refill = response_valid & ~response_empty & ~(consume & (consume_bank == refill_bank));
-  assign response_ready = response_empty | refill;
-  assign response_take = response_valid & response_ready;
 
   assign no_buffer = pending & ~pending_filled & event_valid & event_empty & (event_srq == pending_srq);
   assign pending_next = (pending & ~consume_retry & ~no_buffer)
                       | (accept & lookup_pass & ~available[lookup_srq]);
+  assign pending_filled_next = pending_next & (pending_filled | (event_refill & (event_srq == consume_srq)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      taken_valid <= 1'b0;
+      taken_refill <= 1'b0;
       event_valid <= 1'b0;
       event_refill <= 1'b0;
       pending <= 1'b0;
       pending_filled <= 1'b0;
     end else begin
-      event_valid <= response_take;
-      event_refill <= refill;
+      taken_valid <= response_take;
+      taken_refill <= refill;
+      event_valid <= taken_valid;
+      event_refill <= taken_refill;
       pending <= pending_next;
-      pending_filled <= pending_next & (pending_filled | (event_refill & (event_srq == consume_srq)));
+      pending_filled <= pending_filled_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    event_srq <= response_srq;
-    event_empty <= response_empty;
-    event_last <= response_last;
+    taken_srq <= response_srq;
+    taken_empty <= response_empty;
+    taken_last <= response_last;
+    event_srq <= taken_srq;
+    event_empty <= taken_empty;
+    event_last <= taken_last;
     if (accept) begin
       pending_srq <= lookup_srq;
     end
   end
+
+  // NEXT READ
+  // The descriptor read of the next cycle is set up now, because the bank
+  // pins must come from flops. Every datagram taken from the lookup reads
+  // its bank, also one that is dropped or must wait, since its verdict is
+  // not known a cycle early. Such a read leaves the bank register unloaded.
+  logic read_next;
+  logic [SRQ_W-1:0] pending_srq_next;
+  logic [SRQ_W-1:0] read_srq_next;
+  logic [2:0] pending_head_next;
+  logic [2:0] lookup_head_next;
+  logic [2:0] read_head_next;
+  logic [1:0] read_bank_next;
+  logic [6:0] read_row_next;
+
+  assign read_next = (lookup_valid_next & lookup_ready_next) | (pending_next & pending_filled_next);
+  assign pending_srq_next = accept ? lookup_srq : pending_srq;
+  assign pending_head_next = head[pending_srq_next] + {2'd0, consume & (consume_srq == pending_srq_next)};
+  assign lookup_head_next = head[lookup_srq_next] + {2'd0, consume & (consume_srq == lookup_srq_next)};
+  assign read_srq_next = pending_next ? pending_srq_next : lookup_srq_next;
+  assign read_head_next = pending_next ? pending_head_next : lookup_head_next;
+  assign read_bank_next = read_head_next[1:0];
+  assign read_row_next = {read_srq_next, read_head_next[2]};
+
+  // A read has its bank first. A descriptor for the same bank waits in the
+  // response slice.
+  assign refill = response_valid & ~response_empty & ~(read_next & (read_bank_next == refill_bank));
+  assign response_ready = response_empty | refill;
+  assign response_take = response_valid & response_ready;
 
   // REQUEST SELECTION
   // Round robin from the SRQ last selected. The SRQ in the request register
@@ -269,31 +308,57 @@ module rxd_srq_prefetch
   end
 
   // DESCRIPTOR BANKS
-  logic [6:0] consume_row;
-  logic [6:0] refill_row;
   logic [3:0][127:0] bank_descriptor;
+  logic [6:0] refill_row;
+  logic [127:0] write_descriptor;
+  logic write_clk;
 
-  assign consume_row = {consume_srq, consume_head[2]};
   assign refill_row = {response_srq, refill_slot[2]};
+
+  rxd_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(refill | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_descriptor <= response_descriptor;
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_descriptor_bank
     logic bank_consume;
-    logic bank_refill;
     logic bank_loaded;                       // read data arrives at this edge
+    logic bank_read_next;
+    logic bank_write_next;
+    logic macro_enable;
+    logic macro_write;
+    logic [6:0] macro_address;
     logic [127:0] read_data;
     logic descriptor_clk;
     logic [127:0] descriptor;
 
     assign bank_consume = consume & (consume_bank == 2'(b));
-    assign bank_refill = refill & (refill_bank == 2'(b));
+    assign bank_read_next = read_next & (read_bank_next == 2'(b));
+    assign bank_write_next = refill & (refill_bank == 2'(b));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        macro_enable <= 1'b0;
+      end else begin
+        macro_enable <= bank_read_next | bank_write_next;
+      end
+      macro_write <= bank_write_next;
+      macro_address <= bank_write_next ? refill_row : read_row_next;
+    end
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       rxd_sram_128x64 u_sram (
         .clk(clk),
-        .enable(bank_consume | bank_refill),
-        .write(bank_refill),
-        .address(bank_consume ? consume_row : refill_row),
-        .write_data(response_descriptor[64*h +: 64]),
+        .enable(macro_enable),
+        .write(macro_write),
+        .address(macro_address),
+        .write_data(write_descriptor[64*h +: 64]),
         .read_data(read_data[64*h +: 64])
       );
     end
@@ -365,6 +430,7 @@ module rxd_srq_prefetch
   assign back_pending = pending & back_used;
   assign front_used_next = promote | arrival_to_front | (front_used & ~take);
   assign back_used_next = arrival_to_back | (back_used & ~promote);
+  assign lookup_ready_next = ~pending_next & ~(front_used_next & back_used_next);
 
   // A back read into the bank that still holds the front descriptor
   // would overwrite it, so the front descriptor is copied aside first.
@@ -403,7 +469,7 @@ module rxd_srq_prefetch
         back_ready <= back_used & ~promote & (back_ready | back_reading | (back_pending & no_buffer));
         back_reading <= back_pending & consume_retry;
       end
-      lookup_ready <= ~pending_next & ~(front_used_next & back_used_next);
+      lookup_ready <= lookup_ready_next;
     end
   end
 

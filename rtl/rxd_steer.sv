@@ -350,17 +350,18 @@ module rxd_steer
   end
 
   // The second beat of a pair wraps into the next row when the first sits in bank 3
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      read_row[bank] <= read_pointer[7:2];
+      read_row[bank] = read_pointer[7:2];
     end
     if (first_bank == 2'd3) begin
-      read_row[0] <= read_pointer[7:2] + 6'd1;
+      read_row[0] = read_pointer[7:2] + 6'd1;
     end
   end
 
   // STAGING BANKS
   logic [3:0] write_pending;                 // bank write register waits for its macro
+  logic [3:0] write_pending_next;
   logic [3:0] arrive_bank;
   logic [511:0] slot_data [4];
 
@@ -375,17 +376,22 @@ module rxd_steer
       write_pending <= '0;
       slot_full <= '0;
     end else begin
-      write_pending <= arrive_bank | (write_pending & read_enable);
+      write_pending <= write_pending_next;
       slot_full <= landing | (slot_full & ~take_now);
     end
   end
+
+  assign write_pending_next = arrive_bank | (write_pending & read_enable);
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_stage_bank
     logic write_clk;
     logic slot_clk;
     logic [511:0] write_data;
     logic [5:0] write_row;
-    logic [5:0] address;
+    logic [5:0] write_row_next;
+    logic macro_enable;
+    logic macro_write;
+    logic [5:0] macro_address;
     logic [511:0] read_data;
     logic [511:0] slot;
 
@@ -401,14 +407,26 @@ module rxd_steer
       write_row <= stage_write_address[7:2];
     end
 
-    assign address = read_enable[bank] ? read_row[bank] : write_row;
+    // Macro pins are set a cycle ahead from the next read enable, because the
+    // SRAM clock runs early and leaves no room for logic before the macro.
+    assign write_row_next = arrive_bank[bank] ? stage_write_address[7:2] : write_row;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        macro_enable <= 1'b0;
+      end else begin
+        macro_enable <= read_enable_next[bank] | write_pending_next[bank];
+      end
+      macro_write <= ~read_enable_next[bank];
+      macro_address <= read_enable_next[bank] ? read_row[bank] : write_row_next;
+    end
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       rxd_sram_64x256 u_sram (
         .clk(clk),
-        .enable(read_enable[bank] | write_pending[bank]),
-        .write(~read_enable[bank]),
-        .address(address),
+        .enable(macro_enable),
+        .write(macro_write),
+        .address(macro_address),
         .write_data(write_data[half*256 +: 256]),
         .read_data(read_data[half*256 +: 256])
       );
