@@ -377,7 +377,9 @@ loss.
 
 The queue is a shift register of 20 positions in arrival order that holds the B responses still
 due, the status and the CQ of each datagram. The 256-bit records sit in 20 slots written in turn, so
-the two oldest are always in opposite halves of the slots and are read by two narrower muxes. B
+the two oldest are always in opposite halves of the slots and are read by two narrower muxes. The
+selects of these muxes are registered in eight copies, one for each 32 bits of the record, which
+keeps every select flop under 200 loads. B
 responses return in burst order and are applied to the oldest position that still waits for one.
 The two oldest entries can leave in one cycle, one on each completion port.
 

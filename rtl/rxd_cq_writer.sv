@@ -215,24 +215,45 @@ module rxd_cq_writer
   end
 
   // The two oldest entries always sit in opposite halves, so each half needs only a read of half the slots.
-  logic [SLOT_W-2:0] even_read;
-  logic [SLOT_W-2:0] odd_read;
-  completion_t even_record;
-  completion_t odd_record;
+  // Each 32-bit group of the record reads through its own copy of the slot
+  // selects, which keeps every select flop under about 200 loads. The copies
+  // are kept, or synthesis would merge them back into one.
+  localparam int GROUPS = 8;
+  localparam int GROUP_W = $bits(completion_t) / GROUPS;
+
+  logic [SLOT_W-2:0] even_read_next;
   completion_t first_record;
   completion_t port1_record;
 
-  assign even_read = (read_slot == SLOT_W'(CQ_DEPTH-1)) ? '0 : read_slot[SLOT_W-1:1] + (SLOT_W-1)'(read_slot[0]);
-  assign odd_read = read_slot[SLOT_W-1:1];
-  assign even_record = slot_record[{even_read, 1'b0}];
-  assign odd_record = slot_record[{odd_read, 1'b1}];
+  assign even_read_next = (read_slot_next == SLOT_W'(CQ_DEPTH-1)) ? '0
+                        : read_slot_next[SLOT_W-1:1] + (SLOT_W-1)'(read_slot_next[0]);
 
-  // Port 1 takes the second entry when port 0 has room, else the first.
-  always_comb begin
-    first_record = read_slot[0] ? odd_record : even_record;
-    first_record.status = {6'd0, updated[0].status};
-    port1_record = (port0_ready ^ read_slot[0]) ? odd_record : even_record;
-    port1_record.status = {6'd0, port0_ready ? updated[1].status : updated[0].status};
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [SLOT_W-2:0] even_read;
+    logic [SLOT_W-2:0] odd_read;
+    logic first_odd;                         // the oldest entry is in an odd slot
+    logic [GROUP_W-1:0] even_part;
+    logic [GROUP_W-1:0] odd_part;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        even_read <= '0;
+        odd_read <= '0;
+        first_odd <= 1'b0;
+      end else begin
+        even_read <= even_read_next;
+        odd_read <= read_slot_next[SLOT_W-1:1];
+        first_odd <= read_slot_next[0];
+      end
+    end
+
+    assign even_part = slot_record[{even_read, 1'b0}][g*GROUP_W +: GROUP_W];
+    assign odd_part = slot_record[{odd_read, 1'b1}][g*GROUP_W +: GROUP_W];
+
+    // Port 1 takes the second entry when port 0 has room, else the first.
+    assign first_record[g*GROUP_W +: GROUP_W] = first_odd ? odd_part : even_part;
+    assign port1_record[g*GROUP_W +: GROUP_W] = (port0_ready ^ first_odd) ? odd_part : even_part;
   end
 
   // PRODUCER INDICES
@@ -300,9 +321,20 @@ module rxd_cq_writer
   logic [PORT_W-1:0] port0_payload;
   logic [PORT_W-1:0] port1_payload;
 
+  completion_t port0_completion;
+  completion_t port1_completion;
+
+  // Status comes from the queue position, with the worst B merged in
+  always_comb begin
+    port0_completion = first_record;
+    port0_completion.status = {6'd0, updated[0].status};
+    port1_completion = port1_record;
+    port1_completion.status = {6'd0, port0_ready ? updated[1].status : updated[0].status};
+  end
+
   assign port1_valid = first_done & (~port0_ready | second_done);
-  assign port0_payload = {position[0].cqn, first_index, first_record};
-  assign port1_payload = {port0_ready ? position[1].cqn : position[0].cqn, port0_ready ? pair_index : first_index, port1_record};
+  assign port0_payload = {position[0].cqn, first_index, port0_completion};
+  assign port1_payload = {port0_ready ? position[1].cqn : position[0].cqn, port0_ready ? pair_index : first_index, port1_completion};
 
   rxd_slice #(
     .WIDTH(PORT_W)
