@@ -1600,6 +1600,48 @@ module rxd_tb;
     end
   endtask
 
+  // A datagram for an empty SRQ waits as the back entry behind a job that the completion ports hold,
+  // and its descriptor is delivered before that job leaves.
+  task automatic held_job_refill();
+    rxd_packet packet;
+    int starved;
+    int srq;
+    int earlier;
+    int waited;
+    set_ideal_behaviour(8);
+    starved = add_pair(free_srq(), pairs[ready_pairs[0]].cqn, 2'd1);
+    load_pair(starved);
+    srq = pairs[starved].srq;
+    for (int ahead = 24; ahead <= 28; ahead++) begin
+      cq_ready_percent[0] = 0;
+      cq_ready_percent[1] = 0;
+      fetch_held_srq = srq;
+      earlier = requests_per_srq[srq];
+      for (int i = 0; i < ahead; i++) begin
+        packet = datagram(ready_pairs[i % ready_pairs.size()], 1'b0, 1'b0, between(0, 12));
+        post_for(packet, 8, 0);
+        send(packet);
+      end
+      packet = datagram(starved, 1'b0, 1'b0, 8);
+      post_for(packet, 8, 0);
+      send(packet);
+      waited = 0;
+      while (requests_per_srq[srq] == earlier) begin
+        @(posedge clk);
+        if (++waited > 4000) begin
+          fail($sformatf("no fetch request for SRQ %0d behind %0d held datagrams", srq, ahead));
+          break;
+        end
+      end
+      wait_cycles(40);
+      fetch_held_srq = -1;
+      wait_cycles(60);
+      cq_ready_percent[0] = 100;
+      cq_ready_percent[1] = 100;
+      drain();
+    end
+  endtask
+
   // A datagram for an empty SRQ whose answer is held stops the datagrams behind it, and the second of
   // them waits with its context already read. Contexts of eight other QPs are then written, and the
   // waiting datagram must still be checked against its own. Four pairs on consecutive QPNs take turns
@@ -1776,6 +1818,9 @@ module rxd_tb;
 
     // empty answer as the datagram ahead is handed on
     handoff_sweep();
+
+    // descriptor for a waiting datagram that is not yet the front entry
+    held_job_refill();
 
     // context writes to other QPs while a lookup waits
     held_lookup_writes();
