@@ -54,9 +54,11 @@ interfaces that bring data in (ingress, fetch response and B) have a full regist
 ready outputs are registered. On the interfaces that the block drives (AW, W, the completion ports,
 the event port and the fetch request) the ready input drives only the load enable of that
 interface's output register, through one hold mux, and the handshake flops. The hold register of a
-slice loads on every accepted transfer, which is safe because ``in_ready`` is low whenever it is
-full, so the ready input never reaches it. These slices are not clock-gated on ready, because a
-gated slice would hold a beat on the pins for a second cycle.
+slice loads in every cycle in which ``in_ready`` is high, which is safe because ``in_ready`` is low
+whenever it is full, so neither the ready input nor the input valid reaches its enables. A
+clock-gated slice loads it only with an accepted transfer, to save clock power. Slices on these
+interfaces are not clock-gated on ready, because a gated slice would hold a beat on the pins for a
+second cycle.
 
 Pipeline and latency
 --------------------
@@ -378,10 +380,10 @@ loss.
 The queue is a shift register of 20 positions in arrival order that holds the B responses still
 due, the status and the CQ of each datagram. The 256-bit records sit in 20 slots written in turn, so
 the two oldest are always in opposite halves of the slots and are read by two narrower muxes. The
-selects of these muxes are registered in eight copies, one for each 32 bits of the record, which
-keeps every select flop under 200 loads. B
-responses return in burst order and are applied to the oldest position that still waits for one.
-The two oldest entries can leave in one cycle, one on each completion port.
+selects of these muxes are registered in 16 copies, one for each 16 bits of the record, which
+keeps every select flop under 100 loads. B responses return in burst order and are applied to the
+oldest position that still waits for one. The two oldest entries can leave in one cycle, one on
+each completion port.
 
 Descriptor fetch
 ~~~~~~~~~~~~~~~~

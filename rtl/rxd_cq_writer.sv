@@ -215,10 +215,10 @@ module rxd_cq_writer
   end
 
   // The two oldest entries always sit in opposite halves, so each half needs only a read of half the slots.
-  // Each 32-bit group of the record reads through its own copy of the slot
-  // selects, which keeps every select flop under about 200 loads. The copies
+  // Each 16-bit group of the record reads through its own copy of the slot
+  // selects, which keeps every select flop under about 100 loads. The copies
   // are kept, or synthesis would merge them back into one.
-  localparam int GROUPS = 8;
+  localparam int GROUPS = 16;
   localparam int GROUP_W = $bits(completion_t) / GROUPS;
 
   logic [SLOT_W-2:0] even_read_next;

@@ -19,15 +19,10 @@ module rxd_slice #(
   logic [WIDTH-1:0] hold_data;
   logic accept;
   logic load_out;
-  logic load_hold;
   logic hold_valid_next;
 
   assign accept = in_valid & in_ready;
   assign load_out = out_ready | ~out_valid;
-
-  // in_ready is low while the hold register is full, so every accepted beat
-  // can be copied into it. This keeps out_ready off the hold enables.
-  assign load_hold = accept;
   assign hold_valid_next = load_out ? 1'b0 : (hold_valid | accept);
 
   // HANDSHAKE FLOPS
@@ -46,6 +41,9 @@ module rxd_slice #(
   end
 
   // DATA
+  // in_ready is low while the hold register is full, so the hold register can
+  // load whenever in_ready is high. This keeps out_ready and in_valid off its
+  // enables. A gated slice loads it only on an accepted beat, to save clock power.
   if (GATED) begin : g_gated
     logic out_clk;
     logic hold_clk;
@@ -60,7 +58,7 @@ module rxd_slice #(
 
     rxd_clock_gate u_hold_gate (
       .clk(clk),
-      .enable(load_hold),
+      .enable(accept),
       .test_enable(test_enable),
       .gated_clk(hold_clk)
     );
@@ -77,7 +75,7 @@ module rxd_slice #(
       if (load_out) begin
         out_data <= hold_valid ? hold_data : in_data;
       end
-      if (load_hold) begin
+      if (in_ready) begin
         hold_data <= in_data;
       end
     end

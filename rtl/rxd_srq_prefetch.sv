@@ -166,20 +166,18 @@ module rxd_srq_prefetch
   // its bank, also one that is dropped or must wait, since its verdict is
   // not known a cycle early. Such a read leaves the bank register unloaded.
   logic read_next;
-  logic [SRQ_W-1:0] pending_srq_next;
   logic [SRQ_W-1:0] read_srq_next;
-  logic [2:0] pending_head_next;
   logic [2:0] lookup_head_next;
   logic [2:0] read_head_next;
   logic [1:0] read_bank_next;
   logic [6:0] read_row_next;
 
+  // A datagram that waits in the next cycle is the one at consume_srq now,
+  // and its SRQ consumes nothing in this cycle, so its head stays.
   assign read_next = (lookup_valid_next & lookup_ready_next) | (pending_next & pending_filled_next);
-  assign pending_srq_next = accept ? lookup_srq : pending_srq;
-  assign pending_head_next = head[pending_srq_next] + {2'd0, consume & (consume_srq == pending_srq_next)};
   assign lookup_head_next = head[lookup_srq_next] + {2'd0, consume & (consume_srq == lookup_srq_next)};
-  assign read_srq_next = pending_next ? pending_srq_next : lookup_srq_next;
-  assign read_head_next = pending_next ? pending_head_next : lookup_head_next;
+  assign read_srq_next = pending_next ? consume_srq : lookup_srq_next;
+  assign read_head_next = pending_next ? consume_head : lookup_head_next;
   assign read_bank_next = read_head_next[1:0];
   assign read_row_next = {read_srq_next, read_head_next[2]};
 

@@ -707,6 +707,9 @@ module rxd_steer
   logic aw_clk;
   logic [5:0] first_last_line;
   logic [3:0] aw_lead;                       // bursts given to the AW slice and not yet started on W
+  logic [3:0] aw_lead_next;
+  logic aw_lead_many;                        // aw_lead above 1
+  logic aw_lead_one;
 
   // The completion entry of the newest datagram must leave before its first AW.
   assign cq_pending = cq_entry_valid & ~cq_entry_ready & (cq_entry.bursts != 2'd0) & (address_queue_count == 3'd1);
@@ -748,13 +751,19 @@ module rxd_steer
   end
 
   // An AW still in the slice hold register has not reached the pins, so its first W beat waits.
-  assign address_ok = (aw_lead > 4'd1) | ((aw_lead == 4'd1) & aw_in_ready);
+  // The count is decoded into flops to keep the compare off the emit path.
+  assign address_ok = aw_lead_many | (aw_lead_one & aw_in_ready);
+  assign aw_lead_next = aw_lead + 4'(aw_valid & aw_in_ready) - 4'(emit & write_burst_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_lead <= '0;
+      aw_lead_many <= 1'b0;
+      aw_lead_one <= 1'b0;
     end else begin
-      aw_lead <= aw_lead + 4'(aw_valid & aw_in_ready) - 4'(emit & write_burst_start);
+      aw_lead <= aw_lead_next;
+      aw_lead_many <= aw_lead_next > 4'd1;
+      aw_lead_one <= aw_lead_next == 4'd1;
     end
   end
 
