@@ -61,13 +61,15 @@ module rxd_qp_lookup
   logic clearing_next;
   logic [7:0] maintenance_row_next;
   logic [3:0] bank_read;
+  logic [3:0] bank_claim_next;               // next record addresses the bank, in range or not
   logic [3:0] bank_read_next;
   logic [3:0] bank_write_next;
 
-  // A register write is given a cycle in which its bank has no read, chosen
-  // one cycle ahead like every other macro pin.
+  // A register write is given a cycle in which no record addresses its bank,
+  // chosen one cycle ahead like every other macro pin. A record beyond the
+  // table also holds it back, which keeps the range check off the address mux.
   assign write_issue_next = write_armed & context_write_valid & ~write_taken & ~write_issue
-                          & ~bank_read_next[maintenance_bank];
+                          & ~bank_claim_next[maintenance_bank];
   assign clearing_next = clearing & (maintenance_row != 8'hff);
   assign maintenance_row_next = clearing ? maintenance_row + 8'd1 : context_write_qpn[QPN_W-1:2];
 
@@ -124,7 +126,8 @@ module rxd_qp_lookup
     context_fields_t fields;
 
     assign bank_read[b] = accept & qpn_in_range & (read_bank == 2'(b));
-    assign bank_read_next[b] = accept_next & next_in_range & (parsed_dest_qp_next[1:0] == 2'(b));
+    assign bank_claim_next[b] = accept_next & (parsed_dest_qp_next[1:0] == 2'(b));
+    assign bank_read_next[b] = bank_claim_next[b] & next_in_range;
     assign bank_write_next[b] = clearing_next | (write_issue_next & (maintenance_bank == 2'(b)));
 
     // Macro pins come straight from flops, set from the next-cycle read and write
@@ -136,7 +139,7 @@ module rxd_qp_lookup
       end else begin
         macro_enable <= bank_read_next[b] | bank_write_next[b];
         macro_write <= bank_write_next[b];
-        macro_address <= bank_write_next[b] ? maintenance_row_next : parsed_dest_qp_next[QPN_W-1:2];
+        macro_address <= bank_claim_next[b] ? parsed_dest_qp_next[QPN_W-1:2] : maintenance_row_next;
       end
     end
 

@@ -203,6 +203,7 @@ module rxd_steer
   // COMPLETION ENTRY
   logic cq_clk;
   logic cq_load;
+  logic cq_entry_writes;                     // bursts of the held entry are not 0
 
   assign cq_load = dispatch & accepted;
 
@@ -213,8 +214,11 @@ module rxd_steer
     .gated_clk(cq_clk)
   );
 
+  // A second copy of the burst flag serves the AW start, because the entry
+  // flops are placed toward the completion writer, too far for that path.
   always_ff @(posedge cq_clk) begin
     cq_entry <= cq_entry_in;
+    cq_entry_writes <= cq_entry_in.bursts != 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -712,7 +716,7 @@ module rxd_steer
   logic aw_lead_one;
 
   // The completion entry of the newest datagram must leave before its first AW.
-  assign cq_pending = cq_entry_valid & ~cq_entry_ready & (cq_entry.bursts != 2'd0) & (address_queue_count == 3'd1);
+  assign cq_pending = cq_entry_valid & ~cq_entry_ready & cq_entry_writes & (address_queue_count == 3'd1);
   assign aw_free = ~aw_valid | aw_in_ready;
   assign aw_next_burst = aw_free & (aw_more != 2'd0);
   assign address_start = aw_free & (aw_more == 2'd0) & (address_queue_count != 3'd0) & ~cq_pending;
