@@ -513,8 +513,9 @@ Run                   Covers
 ``drops``             register map, every drop reason between good datagrams, unused QPNs, buffers
                       too short and an SRQ with no descriptors
 ``srq``               partial, late and interleaved fetch answers, empty answers and the dry mark,
-                      an empty answer meeting the handover of the datagram ahead, context writes while
-                      a lookup waits, and the 64 requests after a core reset
+                      an empty answer meeting the handover of the datagram ahead, a descriptor for a
+                      waiting datagram behind a held job, context writes while a lookup waits, and
+                      the 64 requests after a core reset
 ``errors``            SLVERR, DECERR and EXOKAY in either burst of a 4 KB split, failed writes held
                       in a full completion queue, and B latency of 32 and 64 cycles
 ``completions``       two completions to one CQ in one cycle, one port never ready, and one CQ under
@@ -532,7 +533,7 @@ Run                   Covers
 
 ``signoff run signoff/rxd.toml --only design,bench`` reports ``bench_rx_beats_per_cycle`` = 1.0,
 ``bench_datagrams_per_cycle`` = 0.5 and ``bench_header_to_write_cycles`` = 15. Its coverage check
-gives 100% of lines and 99.36% of branches, and its mutant check finds 27 of 30 mutants caught in
+gives 100% of lines and 99.41% of branches, and its mutant check finds 27 of 30 mutants caught in
 the draw over all modules and 18 of 20 in the control logic.
 
 Our own scripts cover what sign-off does not measure:

@@ -11,7 +11,12 @@ placement, die 160 x 256        before     dplace      -160.0   -212,982   -11.4
 placement, die 180 x 288        before     dplace      -42.5    -4,637     -11.7     not routed n/a   14,704
                                 ccb75f1
 placement, committed flow       d5becca    dplace      -29.6    -4,815     -11.4     not routed n/a   14,706
+placement, slice, SRAM pins,    208e8c8    dplace      -18.5    -7,783     -12.3     not routed n/a   14,741
+select copies
+placement, first run's paths    a07b5c8    dplace      -33.2    -26,734    -13.1     not routed n/a   14,746
+placement, second run's paths   0aea6b4    dplace      -26.1    -10,217    -13.3     not routed n/a   14,770
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
-clock tree. Records: ``synth_calibration.rst``, ``trial_outline.rst`` and ``trial_placement.rst``.
+clock tree. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst`` and
+``rtl_timing.rst``.

@@ -1,0 +1,68 @@
+RTL changes for the placed setup paths
+======================================
+
+The netlist at 89da4d2 missed setup by 35.0 ps at the slow corner after detailed placement, with
+ideal clocks. The worst paths came from the RTL. The completion port readies reached the hold
+registers of their slices, and every SRAM macro took its pins through read and write muxes, bank
+decode and, in the prefetcher, two 64-way SRQ muxes. The completion writer's odd slot select also
+drove about 1,385 loads. We changed the RTL in steps and placed it three times with
+``make dplace NUM_THREADS=4``.
+
+Changes:
+
+- The hold register of a slice loads whenever ``in_ready`` is high, or on an accepted transfer in a
+  gated slice. A port's ready then drives only the output register enables and the handshake flops.
+- Every macro input comes from a flop loaded a cycle ahead from the next state of its stage. In the
+  synthesized netlist all 2,992 macro inputs are driven by a flop through its DFFHQN output
+  inverter and nothing else. The header-to-write latency stays at 15 cycles for IPv6 and 14 for
+  IPv4. A fetched descriptor now reaches a waiting datagram one cycle later.
+- The slot selects of the completion record muxes are registered in 16 copies with
+  ``(* keep *)`` on their ``always_ff``. At most 97 loads remain on each, and all 144 copy flops
+  are in the netlist.
+- After the first run: the AW lead count is decoded into flops, the plain slice's hold enable no
+  longer waits for ``in_valid``, and the next descriptor read takes its bank from ``consume_head``.
+- After the second run: the context bank address mux selects on the next record's bank alone, and
+  the AW start reads a local copy of the completion entry's burst flag.
+
+The ``sram_writes`` group has no failing path left. Its worst path in the last run is a descriptor
+write data flop to its macro:
+
+::
+
+   Startpoint: u_srq_prefetch.g_descriptor_bank[0].g_half[0].u_sram.write_data[55]$_DFF_P_
+   Endpoint: u_srq_prefetch.g_descriptor_bank[0].g_half[0].u_sram.u_macro
+                                497.4   slack (MET)
+
+Each RTL change removed the path that it aimed at, but the worst slack moved between runs by more
+than the changes gained elsewhere. Paths with no RTL change (the register read mux under the
+crossing ``set_max_delay``, the SRQ request selection) moved by 15 to 35 ps from run to run, so the
+worst figure of one run tells little about a small RTL change.
+
+============================= ========== ======== ========== ======== ======== ============= ===========
+Run                           Commit     WNS (ps) TNS (ps)   clk      inputs   sram_writes   Instances
+============================= ========== ======== ========== ======== ======== ============= ===========
+before                        89da4d2    -35.0    -12,400    -35.0    -34.5    -24.1         98,747
+slice, SRAM pins, copies      208e8c8    -18.5    -7,783     -18.5    -16.7    none failing  98,517
+first run's paths             a07b5c8    -33.2    -26,734    -33.2    -28.6    none failing  98,463
+second run's paths            0aea6b4    -26.1    -10,217    -24.9    -26.1    none failing  98,675
+============================= ========== ======== ========== ======== ======== ============= ===========
+
+Synthesis gives 90,136 cells before and 89,829, 89,626 and 89,891 for the three runs. The last run
+also has four failing paths in the ``path delay`` group (-23.0 ps), from ``u_regs.held_word`` to
+``u_regs.core_rdata``, which passed with 13.8 ps in the first run.
+
+What is left:
+
+- ``scan_en`` to the SE pins of the flops in the east band fills the ``inputs`` group (-26.1 ps,
+  524 failing endpoints). The net reaches about 21,000 scan flops from a south pin with a 100 ps
+  budget. This is a matter of the flow (a buffer tree for the net, or its budget), not of the RTL.
+- The SRQ request selection (``request_srq`` to ``oldest_left`` and ``younger_size``, -24.9 ps)
+  reads ``used`` through a 64-way mux at the push. A fix needs the free places of the selected SRQ
+  one cycle early, which is not a local change.
+- The head and count loop of the prefetcher (``lookup_valid`` to ``count``, -24.6 ps) must close in
+  one cycle by design.
+- ``hw_wready`` to the W output register (-23.4 ps) is the ready path that the port budget
+  allows for. It reaches only the output enables now.
+
+Hold and the clock tree were not looked at. The ``inputs`` figures include the scan enable paths
+in every run. The figures of the run before the changes were not measured again here.

@@ -24,7 +24,7 @@ whole; only the groups named in the table were run.
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, `signoff --only design,bench`, commit f29a29e |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same run |
 | At most 16 cycles header to first write | 15 (IPv6), 14 (IPv4) | `bench_header_to_write_cycles`, `test=latency`, same run |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -29.6 ps worst setup slack after detailed placement, ideal clocks, 5% OCV | `runs/trial_placement.rst`, commit d5becca (not yet routed: open) |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -26.1 ps worst setup slack after detailed placement (scan enable paths; -24.9 ps in `clk`), ideal clocks, 5% OCV | `runs/rtl_timing.rst`, commit 0aea6b4 (not yet routed: open) |
 | Hold at FF, 8 ps uncertainty | not measured after a clock tree | open |
 | `reg_clk` 200 MHz, asynchronous | constrained, crossings bounded | `constraints/func.sdc`, `signoff --early` in CI |
 | Modes `func` and `shift` (100 MHz) | both SDCs written | `constraints/`; shift timing not yet measured |
@@ -34,9 +34,9 @@ whole; only the groups named in the table were run.
 | Signal routing M1 to M7 | set in the flow, not yet routed | floorplan check in CI |
 | Static IR drop at most 3% per rail | not measured | open |
 | SLVT at most 35% of cells | 10.0% after placement | `runs/trial_placement.rst` |
-| About 48,000 cells | 90,136 synthesized cells at `NUM_CQ` = 48 (90,062 before one tie cell per constant) | `runs/synth_calibration.rst`, `runs/trial_placement.rst` |
+| About 48,000 cells | 89,891 synthesized cells at `NUM_CQ` = 48 | `runs/synth_calibration.rst`, `runs/rtl_timing.rst` |
 | 20 SRAM macros | 20 placed | floorplan check in CI |
-| Coverage 90% of lines and branches | 100% lines, 99.36% branches | `signoff --only coverage` |
+| Coverage 90% of lines and branches | 100% lines, 99.41% branches | `signoff --only coverage` |
 | Mutants | 27 of 30, and 18 of 20 in control logic | `signoff --only mutants` |
 
 Open work, in order: the flow from the placed database through the clock tree, routing and GDS;
@@ -44,7 +44,7 @@ a full `signoff` run in both modes with every miss listed in `signoff/pending`; 
 scripts for scan shift, four-state reset, utilization, SLVT share, port-register skew and latency;
 RTL freeze and the outline derived from the routed base; then the event-moderation drop. Known
 weaknesses are listed in the run records, the largest being the cell count (almost twice the
-estimate) and the ready paths of the output slices, which are the worst placed paths.
+estimate) and the scan enable net, whose paths to the east band are the worst placed paths.
 
 ## Layout of the repository
 
