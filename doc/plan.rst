@@ -53,8 +53,12 @@ Every data and valid input goes straight to a flop and every output comes straig
 interfaces that bring data in (ingress, fetch response and B) have a full register slice, so their
 ready outputs are registered. On the interfaces that the block drives (AW, W, the completion ports,
 the event port and the fetch request) the ready input drives only the load enable of that
-interface's output slice, through one hold mux. These slices are not clock-gated on ready, because
-a gated slice would hold a beat on the pins for a second cycle.
+interface's output register, through one hold mux, and the handshake flops. The hold register of a
+slice loads in every cycle in which ``in_ready`` is high, which is safe because ``in_ready`` is low
+whenever it is full, so neither the ready input nor the input valid reaches its enables. A
+clock-gated slice loads it only with an accepted transfer, to save clock power. Slices on these
+interfaces are not clock-gated on ready, because a gated slice would hold a beat on the pins for a
+second cycle.
 
 Pipeline and latency
 --------------------
@@ -78,16 +82,15 @@ IPv4 IPv6 Registered at the edge
 0    0    header beat into the ingress slice
 1    1    header fields in the parser, beat 0 with the GRH placed into the staging write
           register
-2    3    datagram record (IPv6 takes beat 1 at edge 2)
-3    4    record into the lookup, context address sampled by its bank
+2    3    datagram record, context bank address and enable (IPv6 takes beat 1 at edge 2)
+3    4    record into the lookup, context bank read
 4    5    context read data, P_Key compare against all 16 entries
-5    6    Q_Key, P_Key and state checks, drop reason
-6    7    SRQ head read, incremented and written back, descriptor address sampled by its
-          bank
+5    6    Q_Key, P_Key and state checks, drop reason, descriptor bank address and enable
+6    7    SRQ head read, incremented and written back, descriptor bank read
 7    8    descriptor read data, ``job_valid``
 8    9    job into the job slice of the steerer (edge J)
 9    10   J+1: plan (length check, beats, rotate amount, 4 KB split, completion entry)
-10   11   J+2: staging read enables for beats 0 and 1
+10   11   J+2: staging read enables and bank address for beats 0 and 1
 11   12   J+3: staging banks read, AW at the pins
 12   13   J+4: staging read data
 13   14   J+5: bank select and rotation by amount[5:3]
@@ -138,8 +141,10 @@ Payload staging     fakeram7_64x256  33.25 x 46.8 8     4 banks of 64 x 512, two
                                                         side by side (16 KB)             [1:0]
 =================== ================ ============ ===== ================================ ===============
 
-All three are single-port, with a 218 ps read and 50 ps setup and hold. Every read is registered
-straight after the macro. The macros have a typical view only, which sign-off derates by 10%. Every
+All three are single-port, with a 218 ps read and 50 ps setup and hold. Every macro input comes
+straight from a flop, and every read is registered straight after the macro. A bank's enable,
+write enable and address are therefore set one cycle ahead from the next-state logic of the stage
+that uses it, so no stage moves. The macros have a typical view only, which sign-off derates by 10%. Every
 figure below that depends on macro timing (the SRAM clock offset, the hold buffer count and the
 keep-out widths) is therefore an estimate.
 
@@ -151,7 +156,9 @@ when the source pauses or the host stalls. The read side runs ahead into one rea
 bank so that the W channel keeps up.
 
 The context banks power up with random contents. After ``rst_n`` is released the lookup unit clears
-all 1,024 entries in 256 cycles, and ``rx_tready`` stays low until it is done.
+all 1,024 entries in 256 cycles, and ``rx_tready`` stays low until it is done. A context write from
+the register port is given a cycle in which its bank has no read, chosen together with the next
+read.
 
 Clocks, resets and scan
 -----------------------
@@ -372,9 +379,11 @@ loss.
 
 The queue is a shift register of 20 positions in arrival order that holds the B responses still
 due, the status and the CQ of each datagram. The 256-bit records sit in 20 slots written in turn, so
-the two oldest are always in opposite halves of the slots and are read by two narrower muxes. B
-responses return in burst order and are applied to the oldest position that still waits for one.
-The two oldest entries can leave in one cycle, one on each completion port.
+the two oldest are always in opposite halves of the slots and are read by two narrower muxes. The
+selects of these muxes are registered in 16 copies, one for each 16 bits of the record, which
+keeps every select flop under 100 loads. B responses return in burst order and are applied to the
+oldest position that still waits for one. The two oldest entries can leave in one cycle, one on
+each completion port.
 
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
@@ -384,12 +393,20 @@ its oldest request, the size of a younger request and a dry mark are kept in flo
 requested when four or more of its places are free, it is not dry and it has no younger request
 outstanding, so at most two requests are in flight for it. A request asks for all free places, and
 the SRQs take turns round robin. An answer that ends empty marks the SRQ dry, and the next datagram
-for it clears the mark, so an idle application is not requested again and again. A descriptor that
-arrives for the bank being read in that cycle waits in the response slice.
+for it clears the mark, so an idle application is not requested again and again. A descriptor whose
+bank is read in the cycle it would be written waits in the response slice.
 
 A datagram that finds its SRQ empty waits in the prefetcher with ``lookup_ready`` low. It takes the
 first descriptor delivered for its SRQ, or it is dropped with the no-buffer reason when an answer
 ends empty while the SRQ still holds none.
+
+The descriptor bank pins are set a cycle ahead like those of the other banks. The read for the
+next cycle is known from the lookup's next state, but not whether the datagram will pass its checks
+or find a descriptor, so every datagram taken from the lookup reads its bank and the read data is
+kept only for one that consumes. A descriptor is written one cycle after it leaves the response
+slice, from a write register of its own, and the SRQ counts it as delivered one cycle later still,
+once it is in its bank. This adds one cycle to a fetch answer as a waiting datagram sees it, and
+none to the header-to-write latency.
 
 The first prefetcher had one request in flight per SRQ. With it in place of the current one, the
 single-SRQ windows of ``test=workload`` reach only 0.44 datagrams per cycle, because an SRQ with four
@@ -496,8 +513,9 @@ Run                   Covers
 ``drops``             register map, every drop reason between good datagrams, unused QPNs, buffers
                       too short and an SRQ with no descriptors
 ``srq``               partial, late and interleaved fetch answers, empty answers and the dry mark,
-                      an empty answer meeting the handover of the datagram ahead, context writes while
-                      a lookup waits, and the 64 requests after a core reset
+                      an empty answer meeting the handover of the datagram ahead, a descriptor for a
+                      waiting datagram behind a held job, context writes while a lookup waits, and
+                      the 64 requests after a core reset
 ``errors``            SLVERR, DECERR and EXOKAY in either burst of a 4 KB split, failed writes held
                       in a full completion queue, and B latency of 32 and 64 cycles
 ``completions``       two completions to one CQ in one cycle, one port never ready, and one CQ under
@@ -515,7 +533,7 @@ Run                   Covers
 
 ``signoff run signoff/rxd.toml --only design,bench`` reports ``bench_rx_beats_per_cycle`` = 1.0,
 ``bench_datagrams_per_cycle`` = 0.5 and ``bench_header_to_write_cycles`` = 15. Its coverage check
-gives 100% of lines and 99.36% of branches, and its mutant check finds 27 of 30 mutants caught in
+gives 100% of lines and 99.41% of branches, and its mutant check finds 27 of 30 mutants caught in
 the draw over all modules and 18 of 20 in the control logic.
 
 Our own scripts cover what sign-off does not measure:

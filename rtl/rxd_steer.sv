@@ -203,6 +203,7 @@ module rxd_steer
   // COMPLETION ENTRY
   logic cq_clk;
   logic cq_load;
+  logic cq_entry_writes;                     // bursts of the held entry are not 0
 
   assign cq_load = dispatch & accepted;
 
@@ -213,8 +214,11 @@ module rxd_steer
     .gated_clk(cq_clk)
   );
 
+  // A second copy of the burst flag serves the AW start, because the entry
+  // flops are placed toward the completion writer, too far for that path.
   always_ff @(posedge cq_clk) begin
     cq_entry <= cq_entry_in;
+    cq_entry_writes <= cq_entry_in.bursts != 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -350,17 +354,18 @@ module rxd_steer
   end
 
   // The second beat of a pair wraps into the next row when the first sits in bank 3
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
-      read_row[bank] <= read_pointer[7:2];
+      read_row[bank] = read_pointer[7:2];
     end
     if (first_bank == 2'd3) begin
-      read_row[0] <= read_pointer[7:2] + 6'd1;
+      read_row[0] = read_pointer[7:2] + 6'd1;
     end
   end
 
   // STAGING BANKS
   logic [3:0] write_pending;                 // bank write register waits for its macro
+  logic [3:0] write_pending_next;
   logic [3:0] arrive_bank;
   logic [511:0] slot_data [4];
 
@@ -375,17 +380,22 @@ module rxd_steer
       write_pending <= '0;
       slot_full <= '0;
     end else begin
-      write_pending <= arrive_bank | (write_pending & read_enable);
+      write_pending <= write_pending_next;
       slot_full <= landing | (slot_full & ~take_now);
     end
   end
+
+  assign write_pending_next = arrive_bank | (write_pending & read_enable);
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_stage_bank
     logic write_clk;
     logic slot_clk;
     logic [511:0] write_data;
     logic [5:0] write_row;
-    logic [5:0] address;
+    logic [5:0] write_row_next;
+    logic macro_enable;
+    logic macro_write;
+    logic [5:0] macro_address;
     logic [511:0] read_data;
     logic [511:0] slot;
 
@@ -401,14 +411,26 @@ module rxd_steer
       write_row <= stage_write_address[7:2];
     end
 
-    assign address = read_enable[bank] ? read_row[bank] : write_row;
+    // Macro pins are set a cycle ahead from the next read enable, because the
+    // SRAM clock runs early and leaves no room for logic before the macro.
+    assign write_row_next = arrive_bank[bank] ? stage_write_address[7:2] : write_row;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        macro_enable <= 1'b0;
+      end else begin
+        macro_enable <= read_enable_next[bank] | write_pending_next[bank];
+      end
+      macro_write <= ~read_enable_next[bank];
+      macro_address <= read_enable_next[bank] ? read_row[bank] : write_row_next;
+    end
 
     for (genvar half = 0; half < 2; half++) begin : g_half
       rxd_sram_64x256 u_sram (
         .clk(clk),
-        .enable(read_enable[bank] | write_pending[bank]),
-        .write(~read_enable[bank]),
-        .address(address),
+        .enable(macro_enable),
+        .write(macro_write),
+        .address(macro_address),
         .write_data(write_data[half*256 +: 256]),
         .read_data(read_data[half*256 +: 256])
       );
@@ -690,9 +712,12 @@ module rxd_steer
   logic aw_clk;
   logic [5:0] first_last_line;
   logic [3:0] aw_lead;                       // bursts given to the AW slice and not yet started on W
+  logic [3:0] aw_lead_next;
+  logic aw_lead_many;                        // aw_lead above 1
+  logic aw_lead_one;
 
   // The completion entry of the newest datagram must leave before its first AW.
-  assign cq_pending = cq_entry_valid & ~cq_entry_ready & (cq_entry.bursts != 2'd0) & (address_queue_count == 3'd1);
+  assign cq_pending = cq_entry_valid & ~cq_entry_ready & cq_entry_writes & (address_queue_count == 3'd1);
   assign aw_free = ~aw_valid | aw_in_ready;
   assign aw_next_burst = aw_free & (aw_more != 2'd0);
   assign address_start = aw_free & (aw_more == 2'd0) & (address_queue_count != 3'd0) & ~cq_pending;
@@ -731,13 +756,19 @@ module rxd_steer
   end
 
   // An AW still in the slice hold register has not reached the pins, so its first W beat waits.
-  assign address_ok = (aw_lead > 4'd1) | ((aw_lead == 4'd1) & aw_in_ready);
+  // The count is decoded into flops to keep the compare off the emit path.
+  assign address_ok = aw_lead_many | (aw_lead_one & aw_in_ready);
+  assign aw_lead_next = aw_lead + 4'(aw_valid & aw_in_ready) - 4'(emit & write_burst_start);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_lead <= '0;
+      aw_lead_many <= 1'b0;
+      aw_lead_one <= 1'b0;
     end else begin
-      aw_lead <= aw_lead + 4'(aw_valid & aw_in_ready) - 4'(emit & write_burst_start);
+      aw_lead <= aw_lead_next;
+      aw_lead_many <= aw_lead_next > 4'd1;
+      aw_lead_one <= aw_lead_next == 4'd1;
     end
   end
 
