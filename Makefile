@@ -103,6 +103,65 @@ ci-checks-selftest: place
 	@grep -E 'FAIL +func sdc read' $(BUILD_DIR)/logs/selftest_sdc.log
 	@echo "ci-checks-selftest: the check failed on the bad input"
 
+# MEASUREMENTS
+# The targets of the plan that sign-off does not measure, on the database DB.
+# Each prints one line per figure and leaves it in $(BUILD_DIR)/reports.
+DB ?= $(BUILD_DIR)/final.odb
+REVISION ?= base
+SELFTEST_DB ?= $(BUILD_DIR)/dplace.odb
+SELFTEST_DIR := $(BUILD_DIR)/selftest
+SELFTEST_CASES := outline_1p5 core_blockage slvt_half fill_and_decap
+
+.PHONY: measure measure-utilization measure-vt-share measure-selftest
+
+# Every measurement runs, and the target fails after them if any failed.
+measure:
+	@failed=""; \
+	for target in utilization vt-share; do \
+	  $(MAKE) --no-print-directory measure-$$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi
+
+measure-utilization:
+	DB=$(DB) REVISION=$(REVISION) $(OPENROAD) scripts/measure_utilization.tcl
+
+measure-vt-share:
+	DB=$(DB) $(OPENROAD) scripts/measure_vt_share.tcl
+
+# Each measurement must fail on its bad input, for the reason planted there.
+# The databases are copies of SELFTEST_DB edited by the cases in tests/cases.
+measure-selftest:
+	@mkdir -p $(SELFTEST_DIR) $(BUILD_DIR)/logs
+	@for case in $(SELFTEST_CASES); do \
+	  if ! DB=$(SELFTEST_DB) CASE=tests/cases/$$case.tcl COPY=$(SELFTEST_DIR)/$$case.odb \
+	      $(OPENROAD) scripts/copy_with_case.tcl > $(BUILD_DIR)/logs/selftest_copy_$$case.log 2>&1; then \
+	    tail -n 20 $(BUILD_DIR)/logs/selftest_copy_$$case.log; \
+	    echo "measure-selftest: the copy for $$case failed"; exit 1; \
+	  fi; \
+	done
+	@if DB=$(SELFTEST_DIR)/outline_1p5.odb $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_outline.log 2>&1; then \
+	  echo "measure-selftest: a die 1.5 tall to 1 wide passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +height over width +1\.5000' $(BUILD_DIR)/logs/selftest_outline.log
+	@if DB=$(SELFTEST_DIR)/core_blockage.odb $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_blockage.log 2>&1; then \
+	  echo "measure-selftest: a blocked core passed for the base"; exit 1; \
+	fi
+	@grep -E 'FAIL +utilization +(5[5-9]|[6-9][0-9])\.[0-9] % for base' $(BUILD_DIR)/logs/selftest_blockage.log
+# Fill and decap must leave the figure as it was.
+	@DB=$(SELFTEST_DB) $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_unfilled.log 2>&1
+	@DB=$(SELFTEST_DIR)/fill_and_decap.odb $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_filled.log 2>&1
+	@grep -E 'PASS +utilization' $(BUILD_DIR)/logs/selftest_unfilled.log > $(SELFTEST_DIR)/unfilled.txt
+	@grep -E 'PASS +utilization' $(BUILD_DIR)/logs/selftest_filled.log > $(SELFTEST_DIR)/filled.txt
+	@if ! cmp -s $(SELFTEST_DIR)/unfilled.txt $(SELFTEST_DIR)/filled.txt; then \
+	  echo "measure-selftest: fill and decap changed the utilization"; exit 1; \
+	fi
+	@grep -E 'fill and decap left out' $(BUILD_DIR)/logs/selftest_filled.log
+	@if DB=$(SELFTEST_DIR)/slvt_half.odb $(OPENROAD) scripts/measure_vt_share.tcl > $(BUILD_DIR)/logs/selftest_slvt.log 2>&1; then \
+	  echo "measure-selftest: half the cells in SLVT passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +SLVT share +(3[5-9]|[4-9][0-9])\.[0-9] % of standard cells' $(BUILD_DIR)/logs/selftest_slvt.log
+	@echo "measure-selftest: every measurement failed on its bad input"
+
 # CI
 # Sign-off judges the bench and the constraints; the flow places the design and
 # holds it to the floorplan.
