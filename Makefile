@@ -112,12 +112,12 @@ SELFTEST_DB ?= $(BUILD_DIR)/dplace.odb
 SELFTEST_DIR := $(BUILD_DIR)/selftest
 SELFTEST_CASES := outline_1p5 core_blockage slvt_half fill_and_decap
 
-.PHONY: measure measure-utilization measure-vt-share measure-selftest
+.PHONY: measure measure-utilization measure-vt-share measure-clock measure-selftest
 
 # Every measurement runs, and the target fails after them if any failed.
 measure:
 	@failed=""; \
-	for target in utilization vt-share; do \
+	for target in utilization vt-share clock; do \
 	  $(MAKE) --no-print-directory measure-$$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi
@@ -127,6 +127,13 @@ measure-utilization:
 
 measure-vt-share:
 	DB=$(DB) $(OPENROAD) scripts/measure_vt_share.tcl
+
+measure-clock:
+	@status=0; \
+	for corner in slow fast; do \
+	  DB=$(DB) CORNER=$$corner $(OPENROAD) scripts/measure_clock.tcl || status=1; \
+	done; \
+	exit $$status
 
 # Each measurement must fail on its bad input, for the reason planted there.
 # The databases are copies of SELFTEST_DB edited by the cases in tests/cases.
@@ -160,6 +167,10 @@ measure-selftest:
 	  echo "measure-selftest: half the cells in SLVT passed"; exit 1; \
 	fi
 	@grep -E 'FAIL +SLVT share +(3[5-9]|[4-9][0-9])\.[0-9] % of standard cells' $(BUILD_DIR)/logs/selftest_slvt.log
+	@if DB=$(SELFTEST_DB) CORNER=fast $(OPENROAD) scripts/measure_clock.tcl > $(BUILD_DIR)/logs/selftest_ideal_clock.log 2>&1; then \
+	  echo "measure-selftest: an ideal clock passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +ideal clock' $(BUILD_DIR)/logs/selftest_ideal_clock.log
 	@echo "measure-selftest: every measurement failed on its bad input"
 
 # CI
