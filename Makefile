@@ -112,12 +112,12 @@ SELFTEST_DB ?= $(BUILD_DIR)/dplace.odb
 SELFTEST_DIR := $(BUILD_DIR)/selftest
 SELFTEST_CASES := outline_1p5 core_blockage slvt_half fill_and_decap
 
-.PHONY: measure measure-utilization measure-vt-share measure-clock measure-selftest
+.PHONY: measure measure-utilization measure-vt-share measure-clock measure-latency measure-selftest
 
 # Every measurement runs, and the target fails after them if any failed.
 measure:
 	@failed=""; \
-	for target in utilization vt-share clock; do \
+	for target in utilization vt-share clock latency; do \
 	  $(MAKE) --no-print-directory measure-$$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "measure: failed:$$failed"; exit 1; fi
@@ -134,6 +134,9 @@ measure-clock:
 	  DB=$(DB) CORNER=$$corner $(OPENROAD) scripts/measure_clock.tcl || status=1; \
 	done; \
 	exit $$status
+
+measure-latency:
+	python3 scripts/measure_latency.py --build-dir $(BUILD_DIR)
 
 # Each measurement must fail on its bad input, for the reason planted there.
 # The databases are copies of SELFTEST_DB edited by the cases in tests/cases.
@@ -171,6 +174,11 @@ measure-selftest:
 	  echo "measure-selftest: an ideal clock passed"; exit 1; \
 	fi
 	@grep -E 'FAIL +ideal clock' $(BUILD_DIR)/logs/selftest_ideal_clock.log
+	@if python3 scripts/measure_latency.py --log tests/cases/latency_17_cycles.log \
+	    --report $(SELFTEST_DIR)/latency_17_cycles.txt > $(BUILD_DIR)/logs/selftest_latency.log 2>&1; then \
+	  echo "measure-selftest: 17 cycles of latency passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +header to write +17 cycles, limit 16' $(BUILD_DIR)/logs/selftest_latency.log
 	@echo "measure-selftest: every measurement failed on its bad input"
 
 # CI
