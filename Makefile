@@ -257,11 +257,26 @@ signoff-ci:
 signoff-early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
 
+# SIGN-OFF
+# From a clean checkout: the flow to GDS, the sign-off command with its figures
+# recorded in runs/signoff.csv, then the project's own checks. Both always run.
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --record || status=1; \
+	scripts/own_checks.sh || status=1; \
+	exit $$status
+
 # LAYOUT PICTURE
 # doc/images/placed.png is this reduction of the dplace stage's picture.
 .PHONY: picture
 picture: dplace
 	convert $(BUILD_DIR)/reports/dplace.png -resize 400x -colors 64 doc/images/placed.png
+
+# doc/images/routed.png is this reduction of the finish stage's picture.
+.PHONY: routed-picture
+routed-picture: finish
+	convert $(BUILD_DIR)/reports/final.png -resize 400x -colors 64 doc/images/routed.png
 
 .PHONY: clean
 clean:

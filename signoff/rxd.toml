@@ -32,6 +32,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; scan_en is held low in functional operation"
 
+[[allow]]
+what = "constant_output"
+names = ["ev_valid", "ev_cqn", "hw_awsize", "hw_awburst", "hw_awlen[6]", "hw_awlen[7]"]
+reason = "the event port is tied off in the base revision; every burst is full-width INCR of at most 64 beats"
+
 # Scan ports are static in functional operation; their small budget only keeps
 # the chain ends timed in that mode.
 [[timing.port]]
