@@ -1,5 +1,5 @@
 Clock tree on the trial netlist
-==============================
+===============================
 
 These runs built the clock tree on the detailed-placement checkpoint of the trial netlist
 (commit d5becca, 98,747 instances, 180 x 288 um) while the flow's tree stages were written. All
