@@ -239,7 +239,9 @@ proc balance_sram_clocks {trim_buffer lead distance} {
 # LEAF BALANCE
 # The builder leaves the ungated and the gated branches far apart. Leaf nets
 # whose flops arrive early at the fast corner get buffers ahead of their flops,
-# one for each step of delay, until they come near the given percentile.
+# one for each step of delay, until they come near the given percentile. The
+# output registers whose enable comes from a port's ready aim later by
+# late_port_offset, which that input path needs and their output paths spare.
 proc arrival_percentile {pins fraction} {
   set values [lsort -real [lmap pin $pins {get_property $pin arrival_min_rise}]]
   return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
@@ -274,7 +276,20 @@ proc balance_flop_leaves {buffer fraction step passes} {
         set mean [expr {$mean + [get_property $pin arrival_min_rise]}]
       }
       set mean [expr {$mean / [llength $pins]}]
-      set count [expr {int(floor(($target - $mean) / $step + 0.5))}]
+      set wanted $target
+      set late 0
+      foreach iterm $sinks {
+        foreach pattern $::late_port_registers {
+          if {[string match $pattern [[$iterm getInst] getName]]} {
+            incr late
+            break
+          }
+        }
+      }
+      if {2 * $late > [llength $sinks]} {
+        set wanted [expr {$target + $::late_port_offset}]
+      }
+      set count [expr {int(floor(($wanted - $mean) / $step + 0.5))}]
       if {$count < 1} continue
 
       # the buffers stand at the flops' centre

@@ -1,9 +1,14 @@
 include = "signoff/rxd.limits.toml"
 design = "design.json"
 
+# stage = groute judges the netlist of the global-routed database, for the
+# logic checks ahead of routing.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/rxd/synth.v"
-odb = "build/rxd/final.odb"
+odb = "build/rxd/$stage.odb"
 gds = "build/rxd/final.gds"
 
 [[macro]]
