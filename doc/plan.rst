@@ -175,6 +175,17 @@ clock pins then hang on one balanced branch of their own, at least 45 ps ahead o
 the fast corner (about 80 ps at the slow one) and within 15 ps of each other. The reason is given in
 `SRAM clock offset`_.
 
+As built, one BUFx6f at the pin drives the whole tree, because the port's driver is a BUFx2. The
+tree builder gives the flop tree, and its gated branches come out up to 100 ps apart from the
+ungated ones at the fast corner. Gates and leaf nets that arrive early are therefore delayed by
+buffers toward the 90th percentile of the flop arrivals. The output registers of the completion
+and host write ports aim 25 ps later, because their enables come from the ports' ready inputs and
+their outputs have time to spare. Each SRAM clock pin has a buffer of its own just outside its
+keep-out. The builder joins these buffers into one branch, early ones are trimmed with a buffer
+each until the pins lie within 6 ps at the fast corner, and the branch root is then tapped from
+the flop-tree net whose arrival gives a lead of 60 ps. After the tree the scan chains are put in
+order of falling clock arrival, so that a flop never shifts into one clocked much later.
+
 A register access crosses from ``reg_clk`` to ``clk`` by a four-phase handshake. Request and
 acknowledge each pass through ``rxd_sync``, and address and data are held stable while the request
 is up, so they need no synchronizer. A reset of either domain returns the handshake to idle on both
