@@ -247,13 +247,13 @@ proc arrival_percentile {pins fraction} {
   return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
 }
 
-proc balance_flop_leaves {buffer fraction step passes} {
+proc balance_flop_leaves {buffer target step passes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set target [arrival_percentile [clk_flop_pins] $fraction]
   set added 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set trimmed 0
+    set work {}
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} continue
       set sinks {}
@@ -301,7 +301,13 @@ proc balance_flop_leaves {buffer fraction step passes} {
         set y [expr {$y + $sink_y}]
       }
       set location [list [expr {$x / [llength $sinks] / $dbu}] [expr {$y / [llength $sinks] / $dbu}]]
-      set loads $pins
+      lappend work [list $pins $count $location]
+    }
+
+    # Timing is read for every leaf before the first buffer goes in, so the
+    # insertions need no timing update in between.
+    foreach item $work {
+      lassign $item loads count location
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $buffer -load_pins $loads -location $location \
           -buffer_name clock_balance_$added -net_name clock_balance_$added
@@ -344,10 +350,9 @@ proc gate_sinks {inst} {
   return $pins
 }
 
-proc balance_gates {buffer fraction step} {
+proc balance_gates {buffer target step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set target [arrival_percentile [clk_flop_pins] $fraction]
   set added 0
   set gates 0
   foreach inst [$block getInsts] {

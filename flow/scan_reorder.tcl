@@ -9,28 +9,73 @@ set band [expr {10 * $dbu}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The next SI on a chain net, looked for through buffers and inverters that
+# repair may have put on the way.
+proc next_on_chain {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set next_frontier {}
+    foreach candidate $frontier {
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getMTerm] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list $candidate [$iterm getInst]]
+        }
+      }
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_frontier $output
+            lappend ::chain_buffers $inst
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return {}
+}
+
 proc chain_members {chain} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set start ""
   set members {}
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
+    set found [next_on_chain $net]
+    if {$found eq ""} {
+      return [list $start $members]
     }
-    if {$next eq ""} {
-      return $members
+    lassign $found feed inst
+    if {$start eq ""} {
+      set start $feed
     }
-    lappend members $next
-    set net [[$next findITerm QN] getNet]
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
   }
 }
 
-set moved_total 0
+# Buffers that stood between chain flops and now drive nothing
+proc remove_unloaded_buffers {} {
+  set removed 0
+  foreach inst [lsort -unique $::chain_buffers] {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([$output getITermCount] > 1 || [llength [$output getBTerms]] > 0)} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+  return $removed
+}
+
+set chain_buffers {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set members [chain_members $chain]
+  lassign [chain_members $chain] start members
   if {[llength $members] < 2} {
     error "chain $chain traced to [llength $members] flops"
   }
@@ -45,21 +90,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend entries [list $inst $step $row $position]
   }
   set ordered [lsort -integer -index 3 $entries]
-  set ordered [lsort -integer -stable -index 2 $ordered]
-  set ordered [lsort -integer -decreasing -stable -index 1 $ordered]
+  set ordered [lsort -integer -index 2 $ordered]
+  set ordered [lsort -integer -decreasing -index 1 $ordered]
   set order [concat [lmap entry $ordered {lindex $entry 0}] [list $ending]]
 
   foreach inst $members {
     [$inst findITerm SI] disconnect
   }
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $start
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  if {[chain_members $chain] ne $order} {
+  if {[lindex [chain_members $chain] 1] ne $order} {
     error "chain $chain did not trace back in its new order"
   }
   puts [format "SCAN chain %2d reordered, %5d flops in %d arrival steps" $chain [llength $order] \
     [llength [lsort -unique [lmap entry $entries {lindex $entry 1}]]]]
 }
+puts "SCAN [remove_unloaded_buffers] buffers left without loads removed"

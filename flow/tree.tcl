@@ -61,10 +61,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # SKEW
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-balance_gates $balance_buffer $balance_fraction $gate_step
+set balance_target [arrival_percentile [clk_flop_pins] $balance_fraction]
+balance_gates $balance_buffer $balance_target $gate_step
 set late_port_registers {cq0_* cq1_* hw_aw* hw_w*}
 set late_port_offset 25.0                      ;# ps, inside the port-register window
-balance_flop_leaves $balance_buffer $balance_fraction $leaf_step $balance_passes
+balance_flop_leaves $balance_buffer $balance_target $leaf_step $balance_passes
 
 source flow/scan_reorder.tcl
 
