@@ -11,8 +11,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 
 # GLOBAL ROUTE
+# A route that still overflows after 30 rounds leaves its database and
+# congestion report for the diagnosis and stops the flow.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/groute_congestion.rpt
+if {[catch {global_route -congestion_iterations 30 -congestion_report_file $report_dir/groute_congestion.rpt} message]} {
+  write_db $build_dir/groute_failed.odb
+  error $message
+}
 estimate_parasitics -global_routing
 
 # DESIGN RULES

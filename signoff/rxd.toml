@@ -42,6 +42,47 @@ what = "constant_output"
 names = ["ev_valid", "ev_cqn", "hw_awsize", "hw_awburst", "hw_awlen[6]", "hw_awlen[7]"]
 reason = "the event port is tied off in the base revision; every burst is full-width INCR of at most 64 beats"
 
+[[allow]]
+what = "constant_output"
+names = ["cq0_data[210]", "cq0_data[211]", "cq0_data[212]", "cq0_data[213]", "cq0_data[214]", "cq0_data[215]",
+         "cq1_data[210]", "cq1_data[211]", "cq1_data[212]", "cq1_data[213]", "cq1_data[214]", "cq1_data[215]"]
+reason = "the four completion status codes fit in the status field's two low bits"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_tkeep", "ev_ready", "reg_addr[0]", "reg_addr[1]"]
+reason = "the message length comes from the IP header, never from rx_tkeep; the event port is tied off in the base revision; register addresses are word addresses"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.core_ack"]
+reason = "four-phase handshake, request and acknowledge each through a two-stage rxd_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_rst_n", "u_core_reset_sync.stage"]
+modes = ["func"]
+reason = "asserted asynchronously, released through rxd_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["reg_side_rst_n", "u_reg_reset_sync.stage"]
+modes = ["func"]
+reason = "asserted asynchronously, released through rxd_reset_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_wdata", "u_regs.held_word"]
+reason = "address, data and direction are held in reg_clk while the request is up, and the core takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data is held in the core while the acknowledge is up, and reg_clk takes it on the synchronized acknowledge"
+
 # Scan ports are static in functional operation; their small budget only keeps
 # the chain ends timed in that mode.
 [[timing.port]]
