@@ -46,8 +46,7 @@ specification.
        bypassed when empty. As built, ``hw_wvalid`` is high with the first W beat after edge 14 for
        IPv4 and edge 15 for IPv6.
      - ``test=latency`` (IPv4 and IPv6, alone and with eight datagrams behind), judged by
-       sign-off's goal on ``bench_header_to_write_cycles`` in the first full pass
-       (``runs/first_pass.rst``)
+       sign-off's goal on ``bench_header_to_write_cycles`` (``runs/first_pass.rst``)
    * - R4
      - ``rst_n`` falls while ``cq0_ready`` is low. The producer indices and ``cq0_valid`` sit
        behind clock gates enabled by load conditions, so their synchronous reset never sees an
@@ -56,7 +55,7 @@ specification.
      - The enable of every clock gate includes the domain's synchronized reset.
      - ``test=core_reset`` and ``test=queues`` with every ready low through reset (indices
        start again at 0), four-state reset simulation of the placed netlist
-       (``runs/netlist_simulation.rst``) and of the routed one (``runs/first_pass.rst``)
+       (``runs/netlist_simulation.rst``) and of the clock-tree netlist (``runs/first_pass.rst``)
    * - R5
      - A core reset in mid-traffic while the host and fetch peers keep running. A W burst is cut
        short and the next datagram's beats complete it, and a fetch response in flight fills
@@ -99,8 +98,9 @@ specification.
      - high
      - ``NUM_CQ`` is fixed before the outline, and the outline is sized so that the base plus the
        cells per CQ of the drop lands at 56%.
-     - outline derivation in the plan (`Outline at RTL freeze`), from the routed base of the
-       first full pass, and the utilization script on that database (``runs/first_pass.rst``)
+     - outline derivation in the plan (`Outline at RTL freeze`), from the clock-tree database of
+       the first pass until a routed one exists, and the utilization script on that database
+       (``runs/first_pass.rst``)
    * - R10
      - SRAM clock pins 50 ps ahead at SS are only 28 ps ahead at FF, and pins spread over 150 um
        arrive up to 70 ps apart. Staging inputs miss hold by up to 55 ps and need 4,000 to 8,000
@@ -108,8 +108,9 @@ specification.
      - medium
      - The 20 SRAM clock pins hang on one balanced branch at least 45 ps ahead of the flop mean at
        FF and within 15 ps of each other. About 2,000 hold buffers are budgeted.
-     - clock tree trials (``runs/clock_tree.rst``), the clock script's SRAM arrivals at each
-       corner and hold at FF in sign-off, both in the first full pass (``runs/first_pass.rst``)
+     - clock tree trials (``runs/clock_tree.rst``) and the clock script's SRAM arrivals at each
+       corner on the clock-tree database (``runs/first_pass.rst``); hold at FF in sign-off once
+       the block is routed
    * - R11
      - A 158 x 253 um die left 1,635 um² for keep-outs that need about 2,400 um², so the base sat
        at 54% and the drop at 58.5%.

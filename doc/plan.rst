@@ -303,6 +303,35 @@ about 12 um to the west band and about 21 um to the east band, which holds the r
 about 256 um tall, which leaves about 65 um above and below the 191 um field for the two strips. The bands are narrower than a first sketch of 15 and 28 um.
 That sketch would need a die about 173 um wide and would bring the base near 41%.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The first pass did not get past global routing, so the outline is derived from the clock-tree
+database of that pass (commit 7e9cb00, ``build/rxd/cts.odb``, trial die 180 x 288 um) with
+``scripts/derive_outline.tcl``. That database holds the tree and about 15,000 hold buffers, which
+is most of what routing adds. The derivation is repeated on the routed base before the drop.
+
+============================================ =================
+Item                                         Value
+============================================ =================
+base cells (tree, buffers, taps)             120,329
+base cell area                               16,940 um²
+mean cell area                               0.1408 um²
+drop cells, 62.5 x ``NUM_CQ`` (48)           3,000
+drop cell area                               422 um²
+macros and keep-outs                         20,772 um²
+free area for 56% with the drop              31,005 um²
+core area needed                             51,777 um²
+============================================ =================
+
+A die W wide and 1.6 W tall with the 2.16 um margin all round has a core of
+(W - 4.32)(1.6 W - 4.32). We solve that for the core area needed and round W up to 1.35 um (25
+sites), so that the height is a whole number of 2.16 um steps (8 rows). The die is 183.60 x
+293.76 um. On it the base sits at 54.4% and the drop at 55.8%. The base is above the 52% of the
+specification because the drop adds only 1.4 points at the base's cell count, which is almost
+twice the estimate. The macro field keeps its place from the west and south core edges, so the
+east band and the north strip take the extra width and height.
+
 Keep-outs
 ~~~~~~~~~
 

@@ -54,10 +54,9 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # FLOORPLAN
-# Trial outline, sized from the first synthesis for about 52% utilization;
-# it is derived again at RTL freeze.
-set die_width 180.0
-set die_height 288.0
+# Derived from the clock-tree database of the first pass (see the plan)
+set die_width 183.6
+set die_height 293.76
 set core_margin 2.16                            ;# row height and M4 pitch both divide it
 set site asap7sc7p5t
 set site_width 0.054

@@ -15,8 +15,13 @@ placement, slice, SRAM pins,    208e8c8    dplace      -18.5    -7,783     -12.3
 select copies
 placement, first run's paths    a07b5c8    dplace      -33.2    -26,734    -13.1     not routed n/a   14,746
 placement, second run's paths   0aea6b4    dplace      -26.1    -10,217    -13.3     not routed n/a   14,770
+clock tree trial, trial netlist d47c493    cts         -139.9   -89,953    -70.8     not routed n/a   16,772
+first pass, placement           7e9cb00    dplace      -25.4    -3,262     -13.4     not routed n/a   14,744
+first pass, clock tree          7e9cb00    cts         -117.9   -30,454    -41.1     not routed n/a   16,940
+first pass, global route        7e9cb00    groute      n/a      n/a        n/a       stopped    n/a   16,940
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
-clock tree. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst`` and
-``rtl_timing.rst``.
+clock tree and placement parasitics after it. Records: ``synth_calibration.rst``,
+``trial_outline.rst``, ``trial_placement.rst``, ``rtl_timing.rst``, ``clock_tree.rst`` and
+``first_pass.rst``.

@@ -127,8 +127,10 @@ if {[file exists $spef]} {
   }
   figure [expr {$bare == 0}] "clock parasitics" "$bare of [dict size $drivers] clock net drivers not annotated by the SPEF"
 } else {
+  # The tree is routed on M4 and up, so its wires are estimated as M5, as in the flow.
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  figure - parasitics "estimated from placement (estimate_parasitics -placement), no SPEF at $spef"
+  figure - parasitics "estimated from placement with clock wires as M5, no SPEF at $spef"
 }
 sta::worst_slack_cmd max
 

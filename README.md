@@ -11,43 +11,54 @@ keep the same outline and pins.
 ![Placed base revision](doc/images/placed.png)
 
 The picture is the trial placement of the base revision (180 x 288 um die) at commit d5becca,
-from the run in `runs/trial_placement.rst`, reduced by `make picture`.
+from the run in `runs/trial_placement.rst`, reduced by `make picture`. The block has not been
+routed yet, so there is no picture of a routed layout.
 
 ## Status
 
-The base revision is at its trial netlist: full RTL, testbench, constraints and the flow through
-detailed placement. It is not routed and not signed off. Nothing below has passed `signoff` as a
-whole; only the groups named in the table were run.
+RTL freeze: commit 1846479. Later RTL changes need a reason from a report, a review or a failing
+test. The outline is 183.60 x 293.76 um, derived in the plan (section Outline at RTL freeze) from
+the clock-tree database of the first pass, because no routed database exists yet.
+
+The first pass (`runs/first_pass.rst`) took the frozen RTL through the clock tree in the trial
+outline of 180 x 288 um and stopped in global routing, which overflows there. The block is not
+routed and not signed off: there is no GDS, no SPEF and no full `signoff` run. Nothing below has
+passed `signoff` as a whole; only the groups named in the table were run. The figures come from
+the commits named in each row.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, `signoff --only design,bench`, commit f29a29e |
+| 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, `signoff --only design,bench,coverage,mutants,goals`, commit 1846479 |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same run |
-| At most 16 cycles header to first write | 15 (IPv6), 14 (IPv4) | `bench_header_to_write_cycles`, `test=latency`, same run |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -26.1 ps worst setup slack after detailed placement (scan enable paths; -24.9 ps in `clk`), ideal clocks, 5% OCV | `runs/rtl_timing.rst`, commit 0aea6b4 (not yet routed: open) |
-| Hold at FF, 8 ps uncertainty | not measured after a clock tree | open |
-| `reg_clk` 200 MHz, asynchronous | constrained, crossings bounded | `constraints/func.sdc`, `signoff --early` in CI |
-| Modes `func` and `shift` (100 MHz) | both SDCs written | `constraints/`; shift timing not yet measured |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival | `signoff --early` in CI |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | trial die 180 x 288 um, 50.7% after placement | `runs/trial_outline.rst`, `runs/trial_placement.rst`; outline derived at RTL freeze (open) |
+| At most 16 cycles header to first write | 15 (IPv6), 14 (IPv4) | `bench_header_to_write_cycles`, sign-off's goal, same run |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -117.9 ps worst setup slack after the clock tree and hold repair, placement parasitics (-25.4 ps after placement with ideal clocks): open | `runs/first_pass.rst`, commit 7e9cb00 |
+| Hold at FF, 8 ps uncertainty | -41.1 ps after repair, 15,078 hold buffers: open | same run |
+| `reg_clk` 200 MHz, asynchronous | constrained; crossings listed in `signoff/rxd.toml` | `signoff --early` in CI |
+| Modes `func` and `shift` (100 MHz) | both SDCs written; `scan_en` held at 0 in `func` | `constraints/`; shift timing not yet measured |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; port registers -36 to +75 ps from the mean at FF: open | `runs/first_pass.rst` |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 183.60 x 293.76 um, base 54.4% and drop 55.8% by the derivation | `doc/plan.rst`, `scripts/derive_outline.tcl` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | set in the flow, not yet routed | floorplan check in CI |
+| Signal routing M1 to M7 | set in the flow; global route overflows in the trial outline: open | `runs/first_pass.rst` |
 | Static IR drop at most 3% per rail | not measured | open |
-| SLVT at most 35% of cells | 10.0% after placement | `runs/trial_placement.rst` |
-| About 48,000 cells | 89,891 synthesized cells at `NUM_CQ` = 48 | `runs/synth_calibration.rst`, `runs/rtl_timing.rst` |
+| SLVT at most 35% of cells | 6.7% after the clock tree | `make measure`, `runs/first_pass.rst` |
+| About 48,000 cells | 89,417 synthesized cells at `NUM_CQ` = 48, 120,349 instances after the tree | `runs/synth_calibration.rst`, `runs/first_pass.rst` |
 | 20 SRAM macros | 20 placed | floorplan check in CI |
-| Coverage 90% of lines and branches | 100% lines, 99.41% branches | `signoff --only coverage` |
-| Mutants | 27 of 30, and 18 of 20 in control logic | `signoff --only mutants` |
-| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the placed netlist (15 of 1,387 or 1,388 flops on `clk`, 83 on `reg_clk`) | `make scan-sim`, `runs/netlist_simulation.rst` |
-| No control output unknown after reset | 10 of 11 known from the first cycle of reset; `hw_wlast` stays X until the first W beat (open) | `make reset-sim`, same record |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 60 ps or more ahead, 28.6 ps spread after repair (9.9 ps as built): open | `make measure-clock`, `runs/first_pass.rst` |
+| Coverage 90% of lines and branches | 100% lines, 99.41% branches | `signoff --only coverage`, in CI |
+| Mutants | 27 of 30, and 18 of 20 in control logic | `signoff --only mutants`, in CI |
+| Equivalence of layout netlist and RTL | `equiv` and `rtl` pass on the clock-tree netlist | `runs/first_pass.rst` |
+| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the clock-tree netlist (21,340 scan flops) | `make scan-sim`, `runs/first_pass.rst` |
+| No control output unknown after reset | all 11 known from four cycles after release on the clock-tree netlist | `make reset-sim`, same record |
 
-Open work, in order: the flow from the placed database through the clock tree, routing and GDS;
-a full `signoff` run in both modes with every miss listed in `signoff/pending`; a reset for
-`hw_wlast` and names apart for the scan-enable buffers and their nets; the project's own scripts
-for utilization, SLVT share, port-register skew and latency;
-RTL freeze and the outline derived from the routed base; then the event-moderation drop. Known
-weaknesses are listed in the run records, the largest being the cell count (almost twice the
-estimate) and the scan enable net, whose paths to the east band are the worst placed paths.
+The header-to-write latency and the port-register skew are judged by `signoff` itself (its bench
+goal and its clocks check), so no script of the project repeats them. The clock script reports
+the port registers' arrivals only.
+
+Open work, in order: a flop tree whose skew needs far fewer hold buffers, and SRAM branch cells
+that legalization does not move; global routing without overflow in the derived outline; detailed
+routing, fill, GDS, SPEF and the final netlist; the full `signoff` run in both modes with every
+miss in `signoff/pending`; then the event-moderation drop. `signoff/pending` does not exist yet,
+because no full run has been made.
 
 ## Layout of the repository
 
@@ -59,8 +70,8 @@ estimate) and the scan enable net, whose paths to the east band are the worst pl
 | `tb/` | self-checking top-level testbench, 12 runs listed in `design.json`, and the scan shift and reset testbenches for the netlist |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Yosys or OpenROAD Tcl script per stage, settings and the pin order file `rxd.pins` |
-| `scripts/` | the floorplan and scan check, and the netlist simulations with their netlist reader, chain trace and cell model copy |
-| `tests/cases/` | bad inputs on which the floorplan check, the constraint check and the netlist simulations must fail |
+| `scripts/` | the floorplan and scan check, the measurements, the outline derivation, the own-check runner, and the netlist simulations with their netlist reader, chain trace and cell model copy |
+| `tests/cases/` | bad inputs on which the floorplan check, the constraint check, the measurements and the netlist simulations must fail |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | plan, interface specification and design review |
 | `runs/` | run table and records |
@@ -78,6 +89,9 @@ command, which the project needs and does not contain.
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its checks; the floorplan check and its failing cases; `signoff --early` on the placed database |
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
+| `make cts`, `make groute`, `make gds` | the flow on through the clock tree, global route, and detailed route, fill and GDS |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/rxd.toml --record` and the project's own checks (`scripts/own_checks.sh`), which fail only on a miss that `signoff/pending` does not list |
+| `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
 | `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of `NETLIST` (default `build/rxd/final.v`), about 3 minutes and 1 minute |
 | `make scan-sim-selftest`, `make reset-sim-selftest` | the same simulations on the bad inputs, which must fail |
