@@ -327,8 +327,9 @@ proc balance_flop_leaves {buffer target step passes} {
 }
 
 # GATE BALANCE
-# Whole gated branches that arrive early are delayed at their gate's clock pin
-# first, which takes far fewer buffers than their leaves would.
+# Whole gated branches whose median arrives early are delayed at their gate's
+# clock pin first, which takes far fewer buffers than their leaves would. The
+# median keeps a wide branch's late flops from being pushed past the others.
 proc gate_sinks {inst} {
   set pins {}
   set nets [list [[$inst findITerm GCLK] getNet]]
@@ -361,8 +362,8 @@ proc balance_gates {buffer target step} {
     set pins [gate_sinks $inst]
     if {[llength $pins] == 0} continue
     set values [lsort -real [lmap pin $pins {get_property $pin arrival_min_rise}]]
-    set early [lindex $values [expr {int(0.1 * ([llength $values] - 1))}]]
-    set count [expr {int(floor(($target - $early) / $step))}]
+    set median [lindex $values [expr {int(0.5 * ([llength $values] - 1))}]]
+    set count [expr {int(floor(($target - $median) / $step))}]
     if {$count < 1} continue
     lassign [$inst getLocation] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -379,4 +380,33 @@ proc balance_gates {buffer target step} {
   puts [format "CTS %d gates delayed toward %.1f ps with %d buffers" $gates $target $added]
   detailed_placement
   estimate_parasitics -placement
+}
+
+# CLOCK CELLS
+# Legalization after the tree must not move the tree's cells, because the
+# balance and the SRAM trims were set for where they stand.
+proc fix_clock_cells {port} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set fixed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|ICG)} $master]} continue
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+      }
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $fixed
 }

@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_sram_clocks $sram_trim_buffer $sram_lead_target $sram_tap_distance
 detailed_placement -max_displacement $max_displacement
+puts "CTS [expr {[fix_clock_cells clk] + [fix_clock_cells reg_clk]}] clock tree cells fixed in place"
 
 # TIMING AFTER THE TREE
 # The budgets count from the mean register arrival, so the constraints are read
