@@ -134,10 +134,11 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # FLOORPLAN CHECK
-# The base is planned at 52% and the drop at 56% once the tree and hold buffers
-# are in, so a placed design sits a little lower.
-set utilization_min 0.45
-set utilization_max 0.58
+# The outline puts the drop at 56% once the tree and hold buffers are in. In the
+# first pass the tree and its repair added 23% to the placed cell area, so the
+# globally placed base sits near 44% and may not pass 56%.
+set utilization_min 0.40
+set utilization_max 0.56
 
 # OVERRIDES
 # A file named by SETTINGS_OVERRIDE is read last, for trials and for the
