@@ -57,8 +57,9 @@ the port registers' arrivals only.
 Open work, in order: a flop tree whose skew needs far fewer hold buffers, and SRAM branch cells
 that legalization does not move; global routing without overflow in the derived outline; detailed
 routing, fill, GDS, SPEF and the final netlist; the full `signoff` run in both modes with every
-miss in `signoff/pending`; then the event-moderation drop. `signoff/pending` does not exist yet,
-because no full run has been made.
+miss in `signoff/pending`; then the event-moderation drop. `signoff/pending` lists only the
+project's own checks that are unmet (utilization and the SRAM clock spread), because no full
+`signoff` run has been made.
 
 ## Layout of the repository
 
