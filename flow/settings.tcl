@@ -72,7 +72,9 @@ set macro_columns {
 }
 set side_keepout 0.5
 set channel_width 15.0                          ;# between the context and descriptor columns
-set west_band 10.0                                ;# the east band takes what is left
+# The first pass filled a 10 um west band to 83% on average, next to a 40 um
+# east band at about 65%, and its global route overflowed.
+set west_band 15.0                                ;# the east band takes what is left
 set south_strip 28.0
 
 set pin_file flow/rxd.pins
