@@ -86,9 +86,22 @@ Global route
 ------------
 
 The flow's global route ran with 100 congestion rounds and printed nothing in 40 minutes, so it was
-stopped. A probe on the same database with 20 rounds and ``-allow_congestion`` showed where the
-overflow lies; its figures are below. The flow now stops after 30 rounds and keeps its database
-and congestion report.
+stopped. A probe on the same database with 20 rounds and ``-allow_congestion`` was still removing
+overflow after its rounds, and had written no congestion report when this record was written. The
+flow now stops after 30 rounds and keeps its database and congestion report.
+
+The cell density of the clock-tree database in 10 um columns shows where the overflow is likely to
+be. The west band, 10 um wide, is filled to 83% on average and its bins reach the full row area.
+The east band, about 40 um wide, is filled to 62 to 71%, and the column at the staging high pins
+to 82%:
+
+============= ========= ========= ========= ========= ========= ========= =========
+Column (um)   0-10      10-20     60-70     70-80     130-140   140-150   170-180
+============= ========= ========= ========= ========= ========= ========= =========
+density       83%       49%       70%       60%       82%       71%       62%
+============= ========= ========= ========= ========= ========= ========= =========
+
+The derived outline therefore widens the west band to 15 um, and the east band keeps about 37 um.
 
 Logic checks
 ------------
@@ -110,5 +123,5 @@ Open
 ----
 
 * The flop tree leaves many hold misses and the SRAM trim does not survive legalization.
-* Global routing overflows in the trial outline.
+* Global routing overflows in the trial outline, where the west band was full.
 * Nothing was routed, so there is no GDS, SPEF or full sign-off run yet.
