@@ -329,8 +329,9 @@ A die W wide and 1.6 W tall with the 2.16 um margin all round has a core of
 sites), so that the height is a whole number of 2.16 um steps (8 rows). The die is 183.60 x
 293.76 um. On it the base sits at 54.4% and the drop at 55.8%. The base is above the 52% of the
 specification because the drop adds only 1.4 points at the base's cell count, which is almost
-twice the estimate. The macro field keeps its place from the west and south core edges, so the
-east band and the north strip take the extra width and height.
+twice the estimate. The west band grows from 10 to 15 um, because the first pass filled the
+narrower band to 83% and its global route overflowed. The east band takes the rest of the width,
+about 37 um, and the north strip takes the extra height.
 
 Keep-outs
 ~~~~~~~~~
