@@ -225,12 +225,13 @@ measure-selftest:
 	@if DB=$(SELFTEST_DIR)/core_blockage.odb $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_blockage.log 2>&1; then \
 	  echo "measure-selftest: a blocked core passed for the base"; exit 1; \
 	fi
-	@grep -E 'FAIL +utilization +(5[5-9]|[6-9][0-9])\.[0-9] % for base' $(BUILD_DIR)/logs/selftest_blockage.log
+	@grep -E 'FAIL +utilization +(6[0-9]|[7-9][0-9])\.[0-9] % for base' $(BUILD_DIR)/logs/selftest_blockage.log
 # Fill and decap must leave the figure as it was.
-	@DB=$(SELFTEST_DB) $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_unfilled.log 2>&1
-	@DB=$(SELFTEST_DIR)/fill_and_decap.odb $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_filled.log 2>&1
-	@grep -E 'PASS +utilization' $(BUILD_DIR)/logs/selftest_unfilled.log > $(SELFTEST_DIR)/unfilled.txt
-	@grep -E 'PASS +utilization' $(BUILD_DIR)/logs/selftest_filled.log > $(SELFTEST_DIR)/filled.txt
+# Either may miss the base window; the figures are compared below.
+	@DB=$(SELFTEST_DB) $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_unfilled.log 2>&1 || true
+	@DB=$(SELFTEST_DIR)/fill_and_decap.odb $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_filled.log 2>&1 || true
+	@grep -E '^(PASS|FAIL) +utilization +[0-9.]+ %' $(BUILD_DIR)/logs/selftest_unfilled.log > $(SELFTEST_DIR)/unfilled.txt
+	@grep -E '^(PASS|FAIL) +utilization +[0-9.]+ %' $(BUILD_DIR)/logs/selftest_filled.log > $(SELFTEST_DIR)/filled.txt
 	@if ! cmp -s $(SELFTEST_DIR)/unfilled.txt $(SELFTEST_DIR)/filled.txt; then \
 	  echo "measure-selftest: fill and decap changed the utilization"; exit 1; \
 	fi

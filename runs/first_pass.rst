@@ -73,9 +73,37 @@ Figure                              Slow         Fast         Target
 insertion delay, mean (ps)          617.0        374.4
 insertion delay, range (ps)         532 to 707   330 to 449
 port registers from the mean (ps)   -68 to +90   -36 to +75   judged by sign-off
-SRAM lead on the flop mean (ps)     96 or more   60 or more   45 or more at fast
-SRAM spread (ps)                    47.4         28.6         15 at fast
+SRAM                                                               lead on the flop mean (ps)     96 or more   60 or more   45 or more at fast
+SRAM                                                               spread (ps)                    47.4         28.6         15 at fast
 =================================== ============ ============ ==========================
+
+The SRAM clock pins' arrivals and their leads on the flop mean (617.0 ps slow, 374.4 ps fast),
+from ``build/rxd/reports/cts_clock_slow.txt`` and ``cts_clock_fast.txt``:
+
+================================================================== ========== ========== ========== ==========
+SRAM                                                               slow (ps)  slow lead  fast (ps)  fast lead
+================================================================== ========== ========== ========== ==========
+``u_qp_lookup.g_context_bank[0].u_sram.u_macro``                   496.6      120.4      294.5      79.9
+``u_qp_lookup.g_context_bank[1].u_sram.u_macro``                   489.6      127.3      287.8      86.6
+``u_qp_lookup.g_context_bank[2].u_sram.u_macro``                   507.7      109.3      295.6      78.8
+``u_qp_lookup.g_context_bank[3].u_sram.u_macro``                   495.8      121.2      290.0      84.4
+``u_srq_prefetch.g_descriptor_bank[0].g_half[0].u_sram.u_macro``   496.4      120.6      294.7      79.7
+``u_srq_prefetch.g_descriptor_bank[0].g_half[1].u_sram.u_macro``   495.6      121.4      293.6      80.8
+``u_srq_prefetch.g_descriptor_bank[1].g_half[0].u_sram.u_macro``   499.4      117.5      290.6      83.8
+``u_srq_prefetch.g_descriptor_bank[1].g_half[1].u_sram.u_macro``   487.6      129.4      285.5      88.9
+``u_srq_prefetch.g_descriptor_bank[2].g_half[0].u_sram.u_macro``   503.8      113.2      292.9      81.5
+``u_srq_prefetch.g_descriptor_bank[2].g_half[1].u_sram.u_macro``   507.8      109.2      294.4      80.0
+``u_srq_prefetch.g_descriptor_bank[3].g_half[0].u_sram.u_macro``   508.9      108.0      296.7      77.7
+``u_srq_prefetch.g_descriptor_bank[3].g_half[1].u_sram.u_macro``   493.3      123.6      288.7      85.7
+``u_steer.g_stage_bank[0].g_half[0].u_sram.u_macro``               473.5      143.5      286.2      88.2
+``u_steer.g_stage_bank[0].g_half[1].u_sram.u_macro``               511.8      105.2      308.2      66.2
+``u_steer.g_stage_bank[1].g_half[0].u_sram.u_macro``               497.0      120.0      297.6      76.8
+``u_steer.g_stage_bank[1].g_half[1].u_sram.u_macro``               520.8      96.1       314.1      60.3
+``u_steer.g_stage_bank[2].g_half[0].u_sram.u_macro``               491.6      125.4      293.2      81.2
+``u_steer.g_stage_bank[2].g_half[1].u_sram.u_macro``               489.2      127.7      290.9      83.5
+``u_steer.g_stage_bank[3].g_half[0].u_sram.u_macro``               492.3      124.7      295.8      78.6
+``u_steer.g_stage_bank[3].g_half[1].u_sram.u_macro``               489.4      127.6      292.9      81.6
+================================================================== ========== ========== ========== ==========
 
 The SRAM spread had been 9.9 ps when the branch was built. Repair's legalization moves the leaf
 and trim buffers that sit beside the macro pins, where the rows are full, and that undoes the trim.
