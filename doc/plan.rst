@@ -359,7 +359,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 Port budgets count from the mean clock arrival at the registers, so the port registers must sit
-close to the mean, which our port-register skew script checks. What a budget leaves inside the
+close to the mean, which sign-off's clocks check holds them to. What a budget leaves inside the
 block is the period less the 30 ps setup uncertainty and the budget, and a 5% late derate takes a
 further share of the path.
 
@@ -579,12 +579,15 @@ the draw over all modules and 18 of 20 in the control logic.
 
 Our own scripts cover what sign-off does not measure:
 
-* scan shift simulation through every chain in ``shift`` mode
+* scan shift simulation through every chain in ``shift`` mode (``make scan-sim``)
 * four-state reset simulation in Icarus, in which no control output may be unknown after reset
-* utilization
-* SLVT share of cells
-* port-register skew and clock insertion delay
-* header-to-write latency, from the bench
+  (``make reset-sim``)
+* utilization and the outline's proportions (``make measure-utilization``)
+* SLVT share of cells (``make measure-vt-share``)
+* clock insertion delay and the SRAM branch's lead and spread at each corner
+  (``make measure-clock``), which also lists the port registers' arrivals
 
-Everything else, from the bench on RTL and netlists to timing, power grid, DRC and LVS, is checked
+The port-register skew and the header-to-write latency were planned as scripts of our own, but
+sign-off judges both (its clocks check holds the port registers to the mean, and its goal holds
+the bench figure to 16 cycles), so we do not repeat them. Everything else, from the bench on RTL and netlists to timing, power grid, DRC and LVS, is checked
 by the sign-off tool ``signoff``, once for the base and once for the drop.
