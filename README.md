@@ -79,10 +79,11 @@ project's own checks that are unmet (utilization and the SRAM clock spread), bec
 
 ## Tools
 
-The flow needs Yosys with `read_slang`, OpenROAD, Verilator, GNU make and the ASAP7 platform of
-OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The netlist simulations need Icarus Verilog
-12 or later and Python 3. Sign-off is the installed `signoff`
-command, which the project needs and does not contain.
+The flow needs Yosys with `read_slang`, OpenROAD, Verilator, GNU make, KLayout (for the GDS) and
+the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The netlist
+simulations need Icarus Verilog 12 or later and Python 3. Sign-off is the installed `signoff`
+command, which the project needs and does not contain. The design is one flat level, so
+sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 
 ## Running
 
