@@ -147,9 +147,47 @@ The scan shift simulation passed all 16 chains of the clock-tree netlist after t
 scan flops, 32 left out as before). The four-state reset simulation passed: every control output
 is known from four cycles after release, ``hw_wlast`` from cycle 2.
 
+Derived outline
+---------------
+
+The flow then ran again in the derived outline of 183.60 x 293.76 um with the 15 um west band
+(commit e606ae9), where the clock tree's cells are fixed in place once the SRAM branch is trimmed
+and each gate is delayed by its branch's median arrival.
+
+=============================== ============= ============= ============= =============
+Figure                          Placement     Clock tree    Trial outline Change
+                                                            clock tree
+=============================== ============= ============= ============= =============
+setup worst slack, slow (ps)    -20.7         -89.4         -117.9        +28.5
+setup TNS, slow (ns)            -2.6          -26.1         -30.5
+hold worst slack, fast (ps)     -12.9         -41.0         -41.1
+hold buffers                    n/a           12,900        15,078        -2,178
+instances                       98,247        117,832       120,349
+utilization                     47.2%         53.6%         58.4%
+=============================== ============= ============= ============= =============
+
+The clock script read the clock-tree database at both corners:
+
+=================================== ============ ============ ==========================
+Figure                              Slow         Fast         Target
+=================================== ============ ============ ==========================
+insertion delay, mean (ps)          589.2        362.0
+insertion delay, range (ps)         524 to 656   319 to 403
+port registers from the mean (ps)   -42 to +63   -20 to +41   judged by sign-off
+SRAM lead on the flop mean (ps)     85 or more   66 or more   45 or more at fast
+SRAM spread (ps)                    36.0         8.5          15 at fast
+=================================== ============ ============ ==========================
+
+With the tree's cells fixed, the SRAM spread at the fast corner stayed at 8.5 ps through repair,
+against 7.9 ps as built. Utilization (53.6%, window 50 to 54%) and the SLVT share (6.7%) pass on
+this database. The hold repair still stops with RSZ-0064 and leaves -41.0 ps, most of it on scan
+inputs, so hold remains the first item of closure. Global routing of this database started as
+this record was written.
+
 Open
 ----
 
-* The flop tree leaves many hold misses and the SRAM trim does not survive legalization.
-* Global routing overflows in the trial outline, where the west band was full.
+* The flop tree leaves many hold misses, and hold repair stops short of them in both outlines.
+* Global routing overflows in the trial outline, where the west band was full; in the derived
+  outline it has not finished yet.
 * Nothing was routed, so there is no GDS, SPEF or full sign-off run yet.

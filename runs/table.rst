@@ -19,6 +19,8 @@ clock tree trial, trial netlist d47c493    cts         -139.9   -89,953    -70.8
 first pass, placement           7e9cb00    dplace      -25.4    -3,262     -13.4     not routed n/a   14,744
 first pass, clock tree          7e9cb00    cts         -117.9   -30,454    -41.1     not routed n/a   16,940
 first pass, global route        7e9cb00    groute      n/a      n/a        n/a       stopped    n/a   16,940
+derived outline, placement      e606ae9    dplace      -20.7    -2,610     -12.9     not routed n/a   14,673
+derived outline, clock tree     e606ae9    cts         -89.4    -26,056    -41.0     not routed n/a   16,680
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

@@ -21,29 +21,30 @@ test. The outline is 183.60 x 293.76 um, derived in the plan (section Outline at
 the clock-tree database of the first pass, because no routed database exists yet.
 
 The first pass (`runs/first_pass.rst`) took the frozen RTL through the clock tree in the trial
-outline of 180 x 288 um and stopped in global routing, which overflows there. The block is not
-routed and not signed off: there is no GDS, no SPEF and no full `signoff` run. Nothing below has
-passed `signoff` as a whole; only the groups named in the table were run. The figures come from
-the commits named in each row.
+outline of 180 x 288 um and stopped in global routing, which overflows there. The flow then ran
+through the clock tree again in the derived outline (commit e606ae9), and its global route had not
+finished when these figures were taken. The block is not routed and not signed off: there is no
+GDS, no SPEF and no full `signoff` run. Nothing below has passed `signoff` as a whole; only the
+groups named in the table were run. The figures come from the commits named in each row.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, `signoff --only design,bench,coverage,mutants,goals`, commit 1846479 |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same run |
 | At most 16 cycles header to first write | 15 (IPv6), 14 (IPv4) | `bench_header_to_write_cycles`, sign-off's goal, same run |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -117.9 ps worst setup slack after the clock tree and hold repair, placement parasitics (-25.4 ps after placement with ideal clocks): open | `runs/first_pass.rst`, commit 7e9cb00 |
-| Hold at FF, 8 ps uncertainty | -41.1 ps after repair, 15,078 hold buffers: open | same run |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -89.4 ps worst setup slack after the clock tree and hold repair, placement parasitics (-20.7 ps after placement with ideal clocks): open | `runs/first_pass.rst`, derived outline, commit e606ae9 |
+| Hold at FF, 8 ps uncertainty | -41.0 ps after repair, 12,900 hold buffers: open | same run |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings listed in `signoff/rxd.toml` | `signoff --early` in CI |
 | Modes `func` and `shift` (100 MHz) | both SDCs written; `scan_en` held at 0 in `func` | `constraints/`; shift timing not yet measured |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; port registers -36 to +75 ps from the mean at FF: open | `runs/first_pass.rst` |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 183.60 x 293.76 um, base 54.4% and drop 55.8% by the derivation | `doc/plan.rst`, `scripts/derive_outline.tcl` |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; port registers -20 to +41 ps from the mean at FF and -42 to +63 ps at SS, to be judged by sign-off's clocks check | `runs/first_pass.rst`, commit e606ae9 |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 183.60 x 293.76 um, base 54.4% and drop 55.8% by the derivation; 53.6% after the clock tree in it | `doc/plan.rst`, `scripts/derive_outline.tcl`, `make measure-utilization`, commit e606ae9 |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | set in the flow; global route overflows in the trial outline: open | `runs/first_pass.rst` |
+| Signal routing M1 to M7 | set in the flow; global route overflowed in the trial outline, running in the derived one: open | `runs/first_pass.rst` |
 | Static IR drop at most 3% per rail | not measured | open |
-| SLVT at most 35% of cells | 6.7% after the clock tree | `make measure`, `runs/first_pass.rst` |
-| About 48,000 cells | 89,417 synthesized cells at `NUM_CQ` = 48, 120,349 instances after the tree | `runs/synth_calibration.rst`, `runs/first_pass.rst` |
+| SLVT at most 35% of cells | 6.7% after the clock tree | `make measure-vt-share`, `runs/first_pass.rst`, commit e606ae9 |
+| About 48,000 cells | 89,417 synthesized cells at `NUM_CQ` = 48, 117,832 instances after the tree | `runs/synth_calibration.rst`, `runs/first_pass.rst` |
 | 20 SRAM macros | 20 placed | floorplan check in CI |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 60 ps or more ahead, 28.6 ps spread after repair (9.9 ps as built): open | `make measure-clock`, `runs/first_pass.rst` |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 66 ps or more ahead, 8.5 ps spread after repair; not yet routed | `make measure-clock`, `runs/first_pass.rst`, commit e606ae9 |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | `signoff --only coverage`, in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic | `signoff --only mutants`, in CI |
 | Equivalence of layout netlist and RTL | `equiv` and `rtl` pass on the clock-tree netlist | `runs/first_pass.rst` |
@@ -54,12 +55,12 @@ The header-to-write latency and the port-register skew are judged by `signoff` i
 goal and its clocks check), so no script of the project repeats them. The clock script reports
 the port registers' arrivals only.
 
-Open work, in order: a flop tree whose skew needs far fewer hold buffers, and SRAM branch cells
-that legalization does not move; global routing without overflow in the derived outline; detailed
-routing, fill, GDS, SPEF and the final netlist; the full `signoff` run in both modes with every
-miss in `signoff/pending`; then the event-moderation drop. `signoff/pending` lists only the
-project's own checks that are unmet (utilization and the SRAM clock spread), because no full
-`signoff` run has been made.
+Open work, in order: a flop tree whose skew needs far fewer hold buffers, since hold repair
+stops short at -41 ps; global routing without overflow in the derived outline; detailed routing,
+fill, GDS, SPEF and the final netlist; the full `signoff` run in both modes with every miss in
+`signoff/pending`; the outline derivation repeated on the routed base; then the event-moderation
+drop. There is no `signoff/pending` yet: no full `signoff` run has been made, and the project's
+own checks pass on the latest clock-tree database.
 
 ## Layout of the repository
 
