@@ -184,6 +184,13 @@ this database. The hold repair still stops with RSZ-0064 and leaves -41.0 ps, mo
 inputs, so hold remains the first item of closure. Global routing of this database started as
 this record was written.
 
+The hold figures depend on how the clock wires are estimated. Read again with the platform's own
+clock wire estimate (51 ohm/um) in place of M5, the same database has -123.8 ps of hold. A second
+``repair_timing -hold`` on it, with up to 40% buffers, found 11,576 endpoints, inserted 16,280
+more buffers and ended at -102.0 ps, again with RSZ-0064. The worst endpoints are scan inputs
+(``u_steer.carry[429]`` and the like). Global-route parasitics will show which estimate is
+nearer, and the repair should wait for them before it spends more buffers.
+
 Open
 ----
 
