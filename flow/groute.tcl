@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
+source flow/route_settings.tcl
 open_checkpoint cts
 set ::clock_tree_built 1
 read_flow_constraints
@@ -8,7 +9,9 @@ file mkdir $report_dir
 
 # LAYERS
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # GLOBAL ROUTE
 # A route that still overflows after 30 rounds leaves its database and
