@@ -10,12 +10,15 @@ check_placement -verbose
 global_connect
 save_checkpoint final
 
+# VIEWS
+# Written ahead of the extraction, which drops the router's patches.
+write_verilog $build_dir/final.v
+write_def $build_dir/final.def
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-write_verilog $build_dir/final.v
-write_def $build_dir/final.def
 
 # REPORTS
 set ::clock_tree_built 1
