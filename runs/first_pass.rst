@@ -191,6 +191,54 @@ more buffers and ended at -102.0 ps, again with RSZ-0064. The worst endpoints ar
 (``u_steer.carry[429]`` and the like). Global-route parasitics will show which estimate is
 nearer, and the repair should wait for them before it spends more buffers.
 
+Derived outline: global route
+-----------------------------
+
+The global route of the derived outline at commit e606ae9 gave up after its rounds. A probe on its
+clock-tree database, without pin access, with 8 rounds and ``-allow_congestion``, ended in
+10.5 minutes with 262 overflowing edges: 224 on M6, 21 on M4, 14 on M2, 2 on M7 and 1 on M5. Every
+one lay between x = 10 and 30 um and y = 60 and 180 um, that is over the west band and the west
+edge of the low staging SRAMs (x from 20.2 um), whose pins face west and whose nets cross the
+macros to the steerer. Overall, M6 was 27% used and M7 20%, against 53% on M3.
+
+Global routing kept a flat quarter of every layer back for the detailed router. The upper layers
+carry no pin access, so commit ed1d4e9 keeps back 0.25 on M2 to M4, 0.15 on M5 and 0.10 on M6 and
+M7 (``flow/route_settings.tcl``). The same probe then ended with no overflow in 2.2 minutes, with
+M3 at 49.7% and 30.3% of all resources used.
+
+The flow's ``groute`` stage at that commit (``NUM_THREADS=12``) routed with no overflow, then
+repaired design rules (258 buffers on 144 nets), setup and hold with global-route parasitics:
+
+=============================== ============= ============= =============
+Figure                          Clock tree    Global route  Change
+=============================== ============= ============= =============
+setup worst slack, slow (ps)    -89.4         -89.2         +0.2
+setup TNS, slow (ns)            -26.1         -33.2
+hold worst slack, fast (ps)     -41.0         +1.0          +42.0
+hold buffers added              12,900        4,840
+instances                       117,832       123,043       +5,211
+utilization                     53.6%         55.0%
+max slew violations             201           98
+=============================== ============= ============= =============
+
+With global-route parasitics the database read -145.6 ps of setup and -71.5 ps of hold (3,516
+endpoints). Setup repair took it to -58.4 ps, and hold repair, which may cost setup, closed hold
+to the 5 ps margin and left setup at -89.2 ps. So the clock wires on M5 had been the nearer
+estimate, and the hold repair at the clock tree was not wasted.
+
+The worst setup path runs from ``cq0_ready`` (470 ps budget) to ``cq0_data[208]``. Four hold
+buffers stand in series on the input net, 119 ps at the slow corner, and the capturing register is
+clocked 56 ps ahead of the register that the budget counts from. The buffers serve the fast path
+to ``completion_events[0]``, which is clocked 44 ps after the flop mean at the fast corner and now
+has 27.5 ps of hold slack. The flops' arrivals span 310 to 390 ps at the fast corner and 574 to
+719 ps at the slow one (``build/rxd/reports/groute_clock.txt``), and that spread costs the port
+paths at both ends: late registers take hold buffers on shared input nets, early ones lose setup.
+The 98 slew misses left are mostly scan nets from a flop's QN to the next SI, which the arrival
+order of the chains stretches across the die.
+
+At global route the SRAM pins were at least 50.8 ps ahead of the flop mean at the fast corner and
+19.1 ps apart, on the flow's report with derates; the routed database decides.
+
 Open
 ----
 
