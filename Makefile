@@ -101,7 +101,7 @@ KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: finish
-	$(call run_stage,gds,$(BUILD_DIR)/final.def,$(BUILD_DIR)/final.gds,flow/stream.sh $(BUILD_DIR) "$(KLAYOUT_LEFS)" "$(CELL_GDS)")
+	$(call run_stage,gds,flow/stream.sh $(BUILD_DIR)/final.def,$(BUILD_DIR)/final.gds,flow/stream.sh $(BUILD_DIR) "$(KLAYOUT_LEFS)" "$(CELL_GDS)")
 
 # CHECKS
 .PHONY: ci-place check-floorplan check-floorplan-selftest ci-checks-selftest

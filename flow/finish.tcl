@@ -5,6 +5,12 @@ open_checkpoint droute
 file mkdir $report_dir
 
 # FILL
+# Fill cells of every Vt flavour that the rows hold: the filler placer matches
+# each gap to its neighbours' implant, and stops on a flavour it has no fill for.
+set fill_cells {}
+foreach flavour $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

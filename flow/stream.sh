@@ -14,8 +14,8 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=rxd \
   -rd in_def=$build_dir/final.def \
   -rd in_files="$cell_gds" \
   -rd seal_file= \
-  -rd out_file=$build_dir/final.gds.partial \
+  -rd out_file=$build_dir/final.partial.gds \
   -rd tech_file=$build_dir/klayout.lyt \
   -rd layer_map= \
   -r $FLOW_HOME/util/def2stream.py
-mv $build_dir/final.gds.partial $build_dir/final.gds
+mv $build_dir/final.partial.gds $build_dir/final.gds
