@@ -333,6 +333,31 @@ twice the estimate. The west band grows from 10 to 15 um, because the first pass
 narrower band to 83% and its global route overflowed. The east band takes the rest of the width,
 about 37 um, and the north strip takes the extra height.
 
+Outline on the routed base
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first routed database of the base in the derived outline (``build/rxd/final.odb``, flow at
+commit 86546fc, ``runs/first_pass.rst``) gives, by the same script:
+
+============================================ =================
+Item                                         Value
+============================================ =================
+base cells (tree, buffers, taps)             123,023
+base cell area                               17,100 um²
+mean cell area                               0.1390 um²
+drop cells, 62.5 x ``NUM_CQ`` (48)           3,000
+drop cell area                               417 um²
+macros and keep-outs                         20,772 um²
+free area for 56% with the drop              31,280 um²
+core area needed                             52,052 um²
+die                                          184.95 x 295.92 um
+============================================ =================
+
+The routed base needs one step more than the outline at RTL freeze: 1.35 um of width and 2.16 um
+of height, where it would sit at 53.6% and the drop at 54.9%. Its cell area carries about 17,700
+hold buffers and a setup repair that is still short of closure, so the next pass moves the
+floorplan to this outline and derives it once more from its own routed base.
+
 Keep-outs
 ~~~~~~~~~
 

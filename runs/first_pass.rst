@@ -239,6 +239,46 @@ order of the chains stretches across the die.
 At global route the SRAM pins were at least 50.8 ps ahead of the flop mean at the fast corner and
 19.1 ps apart, on the flow's report with derates; the routed database decides.
 
+Derived outline: detailed route, fill and GDS
+---------------------------------------------
+
+The ``droute`` stage (``NUM_THREADS=14``) took 1 hour 43 minutes and nine rounds of the detailed
+router, from 40,903 violations after the first round to none after the ninth, with 1,164,981 um of
+wire. Its peak memory was 44.5 GB of the machine's 47, so later runs take fewer threads. There are
+no antenna rules in the kit. The ``finish`` stage placed 493,750 fill cells, wrote the netlist and
+DEF, and extracted the SPEF; ``gds`` streamed the DEF with the platform's layer map, the cells as
+instances and the SRAMs as empty cells. Two faults stopped them on the way and were mended at
+commit 86546fc: the filler placer needs fill of every Vt flavour in the rows, and KLayout names
+the format from the file's extension.
+
+The flow's report of the final database, with the extracted SPEF at both corners, read setup at
+-111.1 ps (TNS -48.6 ns), hold at -29.8 ps (TNS -2.0 ns) and 1,063 pins over the 320 ps slew
+limit at the slow corner, against -89.2 ps, +1.0 ps and 98 at global route. The slew misses are the
+scan nets of global route, now with their extracted length, and more gate inputs on long nets.
+
+The project's clock script read the final database (``build/rxd/reports/final_clock_*.txt``):
+
+=================================== ============ ============ ==========================
+Figure                              Slow         Fast         Target
+=================================== ============ ============ ==========================
+insertion delay, mean (ps)          573.6        354.7
+insertion delay, range (ps)         516 to 645   319 to 402
+port registers from the mean (ps)   -54 to +50   -31 to +34   judged by sign-off
+SRAM lead on the flop mean (ps)     63.9 or more 38.6 or more 45 or more at fast: missed
+SRAM spread (ps)                    46.1         32.9         15 at fast: missed
+=================================== ============ ============ ==========================
+
+At the fast corner, 18 SRAM pins lie between 283 and 304 ps; the two low staging macros of banks
+2 and 3, whose pins face the crowded west band, lie at 316.2 and 313.3 ps. The branch was trimmed
+on wire estimates before routing, and routing moved those two by about 15 ps.
+
+Sign-off
+--------
+
+``signoff run signoff/rxd.toml -j 10 --record`` on the final database at commit 86546fc is in
+``runs/signoff_first_pass.txt`` (the command's summary) and ``runs/signoff.csv``. Its misses are
+rows in ``signoff/pending``.
+
 Open
 ----
 

@@ -8,59 +8,65 @@ completion on one of two completion ports. It is built in ASAP7 for a 943 ps cor
 SRAM macros. The base revision is `rxd`. The revision with CQ event moderation, `rxd_em`, will
 keep the same outline and pins.
 
-![Placed base revision](doc/images/placed.png)
+![Routed base revision](doc/images/routed.png)
 
-The picture is the trial placement of the base revision (180 x 288 um die) at commit d5becca,
-from the run in `runs/trial_placement.rst`, reduced by `make picture`. The block has not been
-routed yet, so there is no picture of a routed layout.
+The picture is the routed base revision in the derived outline (183.60 x 293.76 um), from the
+flow at commit 86546fc (`runs/first_pass.rst`), reduced by `make routed-picture`. Power and ground
+are hidden.
 
 ## Status
 
 RTL freeze: commit 1846479. Later RTL changes need a reason from a report, a review or a failing
 test. The outline is 183.60 x 293.76 um, derived in the plan (section Outline at RTL freeze) from
-the clock-tree database of the first pass, because no routed database exists yet.
+the first pass's clock-tree database. Derived again from the routed base (plan, section Outline
+on the routed base), it grows by one step to 184.95 x 295.92 um; the floorplan has not moved to
+that yet.
 
-The first pass (`runs/first_pass.rst`) took the frozen RTL through the clock tree in the trial
-outline of 180 x 288 um and stopped in global routing, which overflows there. The flow then ran
-through the clock tree again in the derived outline (commit e606ae9), and its global route had not
-finished when these figures were taken. The block is not routed and not signed off: there is no
-GDS, no SPEF and no full `signoff` run. Nothing below has passed `signoff` as a whole; only the
-groups named in the table were run. The figures come from the commits named in each row.
+The first pass is complete: the flow at commit 86546fc took the frozen RTL through placement, the
+clock tree, global and detailed routing (no violations left by the router), fill, extraction and
+GDS in the derived outline, and `signoff run signoff/rxd.toml` ran on the result in full, both
+modes and all corners. It is not signed off: the run ends in SIGNOFF OPEN, with its misses in
+`signoff/pending` (slack, electrical slew, clock skew and clock-pin slew, and the routing rows that
+the file names), and two of the project's own checks miss as well. The summary of that run is in
+`runs/signoff_first_pass.txt` and its figures in `runs/signoff.csv`. Figures below are from that
+run unless a row says otherwise.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, `signoff --only design,bench,coverage,mutants,goals`, commit 1846479 |
-| 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same run |
-| At most 16 cycles header to first write | 15 (IPv6), 14 (IPv4) | `bench_header_to_write_cycles`, sign-off's goal, same run |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -89.4 ps worst setup slack after the clock tree and hold repair, placement parasitics (-20.7 ps after placement with ideal clocks): open | `runs/first_pass.rst`, derived outline, commit e606ae9 |
-| Hold at FF, 8 ps uncertainty | -41.0 ps after repair, 12,900 hold buffers: open | same run |
-| `reg_clk` 200 MHz, asynchronous | constrained; crossings listed in `signoff/rxd.toml` | `signoff --early` in CI |
-| Modes `func` and `shift` (100 MHz) | both SDCs written; `scan_en` held at 0 in `func` | `constraints/`; shift timing not yet measured |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; port registers -20 to +41 ps from the mean at FF and -42 to +63 ps at SS, to be judged by sign-off's clocks check | `runs/first_pass.rst`, commit e606ae9 |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 183.60 x 293.76 um, base 54.4% and drop 55.8% by the derivation; 53.6% after the clock tree in it | `doc/plan.rst`, `scripts/derive_outline.tcl`, `make measure-utilization`, commit e606ae9 |
+| 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
+| 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
+| At most 16 cycles header to first write | 15 (IPv6), 14 (IPv4) | `bench_header_to_write_cycles`, sign-off's goal |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -71.9 ps worst setup slack in `func` at SS, 877 endpoints: open | sign-off's slack check |
+| Hold at every corner, 8 ps uncertainty | -29.8 ps at FF (490 endpoints), -19.8 ps at TT, -28.5 ps at SS, in both modes: open | same |
+| `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner; `shift` misses only the hold shared with `func` | sign-off's slack check |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; 64 of 2,525 port registers more than 47.2 ps from the mean at SS (worst 54.2 ps): open | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | 129.6 ps at 89 pins behind one leaf: open | same |
+| Liberty slew limits | 1,060 pins over at SS, 40 at TT, 27 at FF, mostly scan nets: open | sign-off's electrical check |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 183.60 x 293.76 um; the routed base fills 55.0%, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | set in the flow; global route overflowed in the trial outline, running in the derived one: open | `runs/first_pass.rst` |
-| Static IR drop at most 3% per rail | not measured | open |
-| SLVT at most 35% of cells | 6.7% after the clock tree | `make measure-vt-share`, `runs/first_pass.rst`, commit e606ae9 |
-| About 48,000 cells | 89,417 synthesized cells at `NUM_CQ` = 48, 117,832 instances after the tree | `runs/synth_calibration.rst`, `runs/first_pass.rst` |
-| 20 SRAM macros | 20 placed | floorplan check in CI |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 66 ps or more ahead, 8.5 ps spread after repair; not yet routed | `make measure-clock`, `runs/first_pass.rst`, commit e606ae9 |
-| Coverage 90% of lines and branches | 100% lines, 99.41% branches | `signoff --only coverage`, in CI |
-| Mutants | 27 of 30, and 18 of 20 in control logic | `signoff --only mutants`, in CI |
-| Equivalence of layout netlist and RTL | `equiv` and `rtl` pass on the clock-tree netlist | `runs/first_pass.rst` |
-| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the clock-tree netlist (21,340 scan flops) | `make scan-sim`, `runs/first_pass.rst` |
-| No control output unknown after reset | all 11 known from four cycles after release on the clock-tree netlist | `make reset-sim`, same record |
+| Signal routing M1 to M7 | routed on M2 to M7, 1,164,981 um of wire; router's own check clean | `runs/first_pass.rst`; sign-off's routing check as listed in `signoff/pending` |
+| DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
+| Static IR drop at most 3% per rail | passes | sign-off's ir check |
+| SLVT at most 35% of cells | 6.6% | `make measure-vt-share` on the final database |
+| About 48,000 cells | 89,397 synthesized cells at `NUM_CQ` = 48 (the limit file plans 96,000); 123,043 instances after routing, fill aside | sign-off's size check, `runs/first_pass.rst` |
+| 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 38.6 ps or more ahead, 32.9 ps spread on the routed base: open | `make measure-clock`, `runs/first_pass.rst` |
+| Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
+| Mutants | pass (27 of 30, and 18 of 20 in control logic at commit 1846479) | sign-off's mutants check, also in CI |
+| Equivalence of layout netlist and RTL | `equiv`, `rtl` and `gatesim` pass on the final netlist | sign-off |
+| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist | `make scan-sim` |
+| No control output unknown after reset | passes on the final netlist | `make reset-sim` |
 
 The header-to-write latency and the port-register skew are judged by `signoff` itself (its bench
 goal and its clocks check), so no script of the project repeats them. The clock script reports
 the port registers' arrivals only.
 
-Open work, in order: a flop tree whose skew needs far fewer hold buffers, since hold repair
-stops short at -41 ps; global routing without overflow in the derived outline; detailed routing,
-fill, GDS, SPEF and the final netlist; the full `signoff` run in both modes with every miss in
-`signoff/pending`; the outline derivation repeated on the routed base; then the event-moderation
-drop. There is no `signoff/pending` yet: no full `signoff` run has been made, and the project's
-own checks pass on the latest clock-tree database.
+Open work, in order: a flop tree with far less spread (516 to 645 ps at SS), which would cut the
+hold buffers, the port-register skew and the setup lost on port paths; hold buffers kept off
+shared input nets; buffering of the long scan nets; the SRAM branch trimmed again after routing,
+as a scripted step on the routed database; the floorplan moved to the outline derived from the
+routed base; then the event-moderation drop.
 
 ## Layout of the repository
 
@@ -92,7 +98,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its checks; the floorplan check and its failing cases; `signoff --early` on the placed database |
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
-| `make cts`, `make groute`, `make gds` | the flow on through the clock tree, global route, and detailed route, fill and GDS |
+| `make cts`, `make groute`, `make droute`, `make gds` | the flow on through the clock tree, global route, detailed route, and fill, extraction and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/rxd.toml --record` and the project's own checks (`scripts/own_checks.sh`), which fail only on a miss that `signoff/pending` does not list |
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
