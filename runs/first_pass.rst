@@ -5,7 +5,18 @@ The first pass took the RTL at its freeze (commit 1846479) through the flow in t
 of 180 x 288 um, with the clock tree stages of commit 7e9cb00. It reached the clock tree and stopped
 in global routing, which had not removed its overflow after 40 minutes. Sign-off's logic checks,
 the project's own measurements and both netlist simulations were run on the clock-tree
-database. Routing, GDS and the full sign-off run were not reached.
+database. The flow then ran again in the derived outline, where it routed without overflow and
+went on through detailed routing, fill, extraction and GDS, and the full sign-off run was made on
+that result (sections Derived outline to Sign-off below)::
+
+   make groute NUM_THREADS=12                                  # commit ed1d4e9
+   make droute NUM_THREADS=14                                  # commit cafd48c
+   make finish gds NUM_THREADS=14                              # commit 86546fc
+   signoff run signoff/rxd.toml -j 10 --record
+   NUM_THREADS=2 scripts/own_checks.sh
+   DB=build/rxd/final.odb openroad -exit scripts/derive_outline.tcl
+
+The first attempt in the trial outline ran:
 
 ::
 
@@ -277,12 +288,37 @@ Sign-off
 
 ``signoff run signoff/rxd.toml -j 10 --record`` on the final database at commit 86546fc is in
 ``runs/signoff_first_pass.txt`` (the command's summary) and ``runs/signoff.csv``. Its misses are
+rows in ``signoff/pending``. The run took 48 minutes. Of 34 checks, 25 passed, six had nothing to
+judge, and three failed:
+
+* ``slack``: setup -71.9 ps in ``func`` at SS (877 endpoints, -17.6 ns in all), worst from
+  ``u_qp_lookup.bank_context[87]`` to the enable of the response slice's clock gate; hold -29.8 ps
+  at FF (490 endpoints), -19.8 ps at TT (89) and -28.5 ps at SS (15), the same in ``shift``, mostly
+  scan inputs. ``shift`` meets setup at 10 ns.
+* ``clocks``: 64 of 2,525 port registers lie more than 47.2 ps (5% of the period) from the mean
+  arrival at SS, worst 54.2 ps early at ``u_ingress.u_slice.hold_data[0]``; 89 clock pins have more
+  than 60 ps of slew at TT, worst 129.6 ps, behind one leaf of the bank-2 slot clock.
+* ``electrical``: 1,060 pins over the 320 ps slew limit at SS, 40 at TT and 27 at FF.
+
+Among those that passed: ``routing`` (no open, short or rule violation, 1,164,981 um of wire and
+1,250,567 vias), ``drc`` (the kit's deck, 258 rules, no marker), ``lvs`` (every pin and port on its
+net; the kit has no device deck), ``ir`` (1.06% on VDD and 1.15% on VSS, limit 3%), ``power``
+(161.6 mW on the workload at TT, 120.1 mW of it in the SRAMs), ``equiv``, ``rtl`` and ``gatesim`` on
+the final netlist, ``crossings``, ``sdc``, ``constrained`` and ``exceptions``. The project's own
+checks (``scripts/own_checks.sh``) passed the SLVT share (6.6%), the scan shift simulation of all
+16 chains and the four-state reset simulation of ``build/rxd/final.v``, and their self-tests, and
+missed the base utilization (55.0%, window 50 to 54%) and the SRAM lead and spread above; both are
 rows in ``signoff/pending``.
 
 Open
 ----
 
-* The flop tree leaves many hold misses, and hold repair stops short of them in both outlines.
-* Global routing overflows in the trial outline, where the west band was full; in the derived
-  outline it has not finished yet.
-* Nothing was routed, so there is no GDS, SPEF or full sign-off run yet.
+* The flop tree's leaves spread 129 ps at SS and 83 ps at FF. That costs hold buffers (about
+  17,700 in all), the port-register skew, and setup on port paths where hold repair padded
+  shared input nets such as ``cq0_ready``.
+* Hold misses after extraction, mostly scan inputs between flops up to 15 ps apart in the chains'
+  arrival order.
+* Slew on long scan nets, which no repair after detailed routing has buffered yet.
+* The SRAM branch, trimmed on wire estimates, moved in routing: it is to be trimmed again on the
+  routed database as a scripted step.
+* The floorplan is to move to the outline derived from the routed base, 184.95 x 295.92 um.

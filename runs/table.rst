@@ -21,9 +21,16 @@ first pass, clock tree          7e9cb00    cts         -117.9   -30,454    -41.1
 first pass, global route        7e9cb00    groute      n/a      n/a        n/a       stopped    n/a   16,940
 derived outline, placement      e606ae9    dplace      -20.7    -2,610     -12.9     not routed n/a   14,673
 derived outline, clock tree     e606ae9    cts         -89.4    -26,056    -41.0     not routed n/a   16,680
+derived outline, global route  ed1d4e9    groute      -89.2    -33,215    +1.0      0          n/a   17,100
+derived outline, routed        86546fc    final       -111.1   -48,604    -29.8     0          0     17,100
+derived outline, sign-off      86546fc    signoff     -71.9    -17,600    -29.8     0          0     17,100
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
-clock tree and placement parasitics after it. Records: ``synth_calibration.rst``,
+clock tree, placement parasitics after it, global-route parasitics at global route, and the
+extracted SPEF on the routed database. The routed row is the flow's own report, the sign-off row
+sign-off's slack check (``runs/signoff_first_pass.txt``); DRC is the detailed router's count on
+the routed row and the deck's on the sign-off row; sign-off's own routing check is in
+``first_pass.rst``. Records: ``synth_calibration.rst``,
 ``trial_outline.rst``, ``trial_placement.rst``, ``rtl_timing.rst``, ``clock_tree.rst`` and
 ``first_pass.rst``.

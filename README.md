@@ -25,9 +25,10 @@ that yet.
 The first pass is complete: the flow at commit 86546fc took the frozen RTL through placement, the
 clock tree, global and detailed routing (no violations left by the router), fill, extraction and
 GDS in the derived outline, and `signoff run signoff/rxd.toml` ran on the result in full, both
-modes and all corners. It is not signed off: the run ends in SIGNOFF OPEN, with its misses in
-`signoff/pending` (slack, electrical slew, clock skew and clock-pin slew, and the routing rows that
-the file names), and two of the project's own checks miss as well. The summary of that run is in
+modes and all corners. It is not signed off: three of sign-off's checks fail (slack, clocks and electrical), and
+every miss is a row in `signoff/pending`, as are the two of the project's own checks that miss
+(utilization and the SRAM clock offsets). Routing, DRC, LVS, IR drop, power, equivalence and
+the gate-level bench pass. The summary of that run is in
 `runs/signoff_first_pass.txt` and its figures in `runs/signoff.csv`. Figures below are from that
 run unless a row says otherwise.
 
@@ -35,25 +36,25 @@ run unless a row says otherwise.
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
-| At most 16 cycles header to first write | 15 (IPv6), 14 (IPv4) | `bench_header_to_write_cycles`, sign-off's goal |
+| At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
 | Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -71.9 ps worst setup slack in `func` at SS, 877 endpoints: open | sign-off's slack check |
 | Hold at every corner, 8 ps uncertainty | -29.8 ps at FF (490 endpoints), -19.8 ps at TT, -28.5 ps at SS, in both modes: open | same |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner; `shift` misses only the hold shared with `func` | sign-off's slack check |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner; `shift` meets setup and misses the same hold, slew and clock-pin slew items as `func` | sign-off's slack, electrical and clocks checks |
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; 64 of 2,525 port registers more than 47.2 ps from the mean at SS (worst 54.2 ps): open | sign-off's clocks check |
 | Clock-pin slew at most 60 ps at TT | 129.6 ps at 89 pins behind one leaf: open | same |
 | Liberty slew limits | 1,060 pins over at SS, 40 at TT, 27 at FF, mostly scan nets: open | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 183.60 x 293.76 um; the routed base fills 55.0%, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | routed on M2 to M7, 1,164,981 um of wire; router's own check clean | `runs/first_pass.rst`; sign-off's routing check as listed in `signoff/pending` |
+| Signal routing M1 to M7 | routed on M2 to M7, 1,164,981 um of wire, no open, short or rule violation | sign-off's routing check |
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
-| Static IR drop at most 3% per rail | passes | sign-off's ir check |
+| Static IR drop at most 3% per rail | 1.06% on VDD and 1.15% on VSS at 161.6 mW (TT workload) | sign-off's ir and power checks |
 | SLVT at most 35% of cells | 6.6% | `make measure-vt-share` on the final database |
 | About 48,000 cells | 89,397 synthesized cells at `NUM_CQ` = 48 (the limit file plans 96,000); 123,043 instances after routing, fill aside | sign-off's size check, `runs/first_pass.rst` |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 38.6 ps or more ahead, 32.9 ps spread on the routed base: open | `make measure-clock`, `runs/first_pass.rst` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
-| Mutants | pass (27 of 30, and 18 of 20 in control logic at commit 1846479) | sign-off's mutants check, also in CI |
+| Mutants | 27 of 30, and 18 of 20 in control logic | sign-off's mutants check, also in CI |
 | Equivalence of layout netlist and RTL | `equiv`, `rtl` and `gatesim` pass on the final netlist | sign-off |
 | Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist | `make scan-sim` |
 | No control output unknown after reset | passes on the final netlist | `make reset-sim` |
@@ -107,3 +108,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make build/rxd/dplace.v` | the placed checkpoint written as Verilog, for `NETLIST` until `final.v` exists |
 
 Build results go to `build/`, which may be a link to a cache folder.
+
+The whole flow to GDS takes about four and a half hours on 12 to 14 threads: detailed routing alone took
+1 hour 43 minutes at 14 threads and peaked at 44.5 GB, so give it fewer threads on a machine
+with less than 48 GB. A full `signoff run` takes about 50 minutes at `-j 10`.
