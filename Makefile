@@ -82,7 +82,7 @@ cts: tree
 	@cat $(BUILD_DIR)/reports/cts_summary.txt
 
 groute: cts
-	$(call run_stage,groute,flow/groute.tcl flow/route_settings.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/cts.odb,$(BUILD_DIR)/groute.odb,$(OPENROAD) flow/groute.tcl)
+	$(call run_stage,groute,flow/groute.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/cts.odb,$(BUILD_DIR)/groute.odb,$(OPENROAD) flow/groute.tcl)
 	@cat $(BUILD_DIR)/reports/groute_summary.txt
 
 droute: groute

@@ -355,8 +355,9 @@ die                                          184.95 x 295.92 um
 
 The routed base needs one step more than the outline at RTL freeze: 1.35 um of width and 2.16 um
 of height, where it would sit at 53.6% and the drop at 54.9%. Its cell area carries about 17,700
-hold buffers and a setup repair that is still short of closure, so the next pass moves the
-floorplan to this outline and derives it once more from its own routed base.
+hold buffers and a setup repair that is still short of closure. The floorplan moved to this
+outline after the first pass (``flow/settings.tcl``): the extra width goes to the east band and
+the extra height to the north strip.
 
 Keep-outs
 ~~~~~~~~~

@@ -1,7 +1,6 @@
 source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
-source flow/route_settings.tcl
 open_checkpoint cts
 set ::clock_tree_built 1
 read_flow_constraints

@@ -54,9 +54,9 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # FLOORPLAN
-# Derived from the clock-tree database of the first pass (see the plan)
-set die_width 183.6
-set die_height 293.76
+# Derived from the routed base of the first pass (see the plan)
+set die_width 184.95
+set die_height 295.92
 set core_margin 2.16                            ;# row height and M4 pitch both divide it
 set site asap7sc7p5t
 set site_width 0.054
@@ -127,12 +127,16 @@ set hold_margin 5                              ;# ps
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set layer_adjustment 0.25
+# Share of each layer's tracks that global routing keeps back for the detailed
+# router. In the first global route of the derived outline, 224 of the 262
+# overflowing edges were on M6, in gcells over the west staging SRAMs where
+# their pins' nets cross the macros, while M6 was 27% used and M7 20% overall.
+# The upper layers carry no pin access, so they keep back less.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 set groute_setup_margin 5                      ;# ps
 set droute_iterations 64
 
 # FINISHING
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # FLOORPLAN CHECK

@@ -214,7 +214,7 @@ macros to the steerer. Overall, M6 was 27% used and M7 20%, against 53% on M3.
 
 Global routing kept a flat quarter of every layer back for the detailed router. The upper layers
 carry no pin access, so commit ed1d4e9 keeps back 0.25 on M2 to M4, 0.15 on M5 and 0.10 on M6 and
-M7 (``flow/route_settings.tcl``). The same probe then ended with no overflow in 2.2 minutes, with
+M7 (then ``flow/route_settings.tcl``, now in ``flow/settings.tcl``). The same probe then ended with no overflow in 2.2 minutes, with
 M3 at 49.7% and 30.3% of all resources used.
 
 The flow's ``groute`` stage at that commit (``NUM_THREADS=12``) routed with no overflow, then
@@ -321,4 +321,5 @@ Open
 * Slew on long scan nets, which no repair after detailed routing has buffered yet.
 * The SRAM branch, trimmed on wire estimates, moved in routing: it is to be trimmed again on the
   routed database as a scripted step.
-* The floorplan is to move to the outline derived from the routed base, 184.95 x 295.92 um.
+* The floorplan moved to the outline derived from the routed base, 184.95 x 295.92 um, after this
+  pass; the flow has not run in it yet.

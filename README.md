@@ -17,10 +17,11 @@ are hidden.
 ## Status
 
 RTL freeze: commit 1846479. Later RTL changes need a reason from a report, a review or a failing
-test. The outline is 183.60 x 293.76 um, derived in the plan (section Outline at RTL freeze) from
-the first pass's clock-tree database. Derived again from the routed base (plan, section Outline
-on the routed base), it grows by one step to 184.95 x 295.92 um; the floorplan has not moved to
-that yet.
+test. The die is 184.95 x 295.92 um (width by height), derived in the plan (section Outline on
+the routed base) from the first pass's routed base; the floorplan moved to it after that pass.
+The first pass itself ran in the outline of 183.60 x 293.76 um that the plan derives from the
+clock-tree database (section Outline at RTL freeze), and every figure below is from that outline.
+The flow has not yet been run in the new outline.
 
 The first pass is complete: the flow at commit 86546fc took the frozen RTL through placement, the
 clock tree, global and detailed routing (no violations left by the router), fill, extraction and
@@ -44,7 +45,7 @@ run unless a row says otherwise.
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; 64 of 2,525 port registers more than 47.2 ps from the mean at SS (worst 54.2 ps): open | sign-off's clocks check |
 | Clock-pin slew at most 60 ps at TT | 129.6 ps at 89 pins behind one leaf: open | same |
 | Liberty slew limits | 1,060 pins over at SS, 40 at TT, 27 at FF, mostly scan nets: open | sign-off's electrical check |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 183.60 x 293.76 um; the routed base fills 55.0%, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 55.0% of 183.60 x 293.76 um, window 50 to 54%: open; derived from it, 184.95 x 295.92 um puts the base at 53.6% and the drop at 54.9% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Signal routing M1 to M7 | routed on M2 to M7, 1,164,981 um of wire, no open, short or rule violation | sign-off's routing check |
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
@@ -66,8 +67,8 @@ the port registers' arrivals only.
 Open work, in order: a flop tree with far less spread (516 to 645 ps at SS), which would cut the
 hold buffers, the port-register skew and the setup lost on port paths; hold buffers kept off
 shared input nets; buffering of the long scan nets; the SRAM branch trimmed again after routing,
-as a scripted step on the routed database; the floorplan moved to the outline derived from the
-routed base; then the event-moderation drop.
+as a scripted step on the routed database; the flow run again, from a clean checkout by `make
+signoff`, in the outline derived from the routed base; then the event-moderation drop.
 
 ## Layout of the repository
 
