@@ -55,7 +55,8 @@ specification.
      - The enable of every clock gate includes the domain's synchronized reset.
      - ``test=core_reset`` and ``test=queues`` with every ready low through reset (indices
        start again at 0), four-state reset simulation of the placed netlist
-       (``runs/netlist_simulation.rst``) and of the clock-tree netlist (``runs/first_pass.rst``)
+       (``runs/netlist_simulation.rst``) and of the clock-tree and final netlists
+       (``runs/first_pass.rst``)
    * - R5
      - A core reset in mid-traffic while the host and fetch peers keep running. A W burst is cut
        short and the next datagram's beats complete it, and a fetch response in flight fills
@@ -74,7 +75,8 @@ specification.
      - ``test=core_reset`` and ``test=register_reset`` (the check that no handshake output is
        high at an edge in reset runs in every run), and the chain trace of the scan shift
        simulation, which finds the 28 asynchronously reset handshake flops and the 4 reset
-       synchronizer flops outside the chains (``runs/netlist_simulation.rst``)
+       synchronizer flops outside the chains (``runs/netlist_simulation.rst``), as again in the
+       final netlist (``runs/first_pass.rst``)
    * - R7
      - ``hw_wready`` taken straight into a flop. Beat 0 stays on the pins for a second cycle and
        the host takes it twice.
@@ -98,9 +100,9 @@ specification.
      - high
      - ``NUM_CQ`` is fixed before the outline, and the outline is sized so that the base plus the
        cells per CQ of the drop lands at 56%.
-     - outline derivation in the plan (`Outline at RTL freeze`), from the clock-tree database of
-       the first pass until a routed one exists, and the utilization script on that database
-       (``runs/first_pass.rst``)
+     - outline derivation in the plan (`Outline at RTL freeze`, then `Outline on the routed
+       base`), from the first pass's clock-tree and routed databases, and the utilization script
+       on both (``runs/first_pass.rst``)
    * - R10
      - SRAM clock pins 50 ps ahead at SS are only 28 ps ahead at FF, and pins spread over 150 um
        arrive up to 70 ps apart. Staging inputs miss hold by up to 55 ps and need 4,000 to 8,000
@@ -108,17 +110,18 @@ specification.
      - medium
      - The 20 SRAM clock pins hang on one balanced branch at least 45 ps ahead of the flop mean at
        FF and within 15 ps of each other. About 2,000 hold buffers are budgeted.
-     - clock tree trials (``runs/clock_tree.rst``) and the clock script's SRAM arrivals at each
-       corner on the clock-tree database (``runs/first_pass.rst``); hold at FF in sign-off once
-       the block is routed
+     - clock tree trials (``runs/clock_tree.rst``), the clock script's SRAM arrivals at each
+       corner on the clock-tree and routed databases, and sign-off's hold at FF on the routed
+       block (``runs/first_pass.rst``). On the routed base the pins lead by 38.6 ps and spread
+       over 32.9 ps at FF, so the condition is not met yet; ``signoff/pending`` lists it
    * - R11
      - A 158 x 253 um die left 1,635 um² for keep-outs that need about 2,400 um², so the base sat
        at 54% and the drop at 58.5%.
      - medium
      - Keep-outs are counted in the macro field (about 126 x 191 um) and in the outline
        derivation.
-     - floorplan check in CI, outline derivation in the plan (`Outline at RTL freeze`), with
-       the keep-outs taken from the routed database
+     - floorplan check in CI, outline derivation in the plan (`Outline on the routed base`),
+       with the keep-outs taken from the routed database of the first pass
    * - S1
      - After a source pause or a host stall, a staging read could overtake the write of the same
        beat and send stale data.

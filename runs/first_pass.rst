@@ -306,7 +306,9 @@ net; the kit has no device deck), ``ir`` (1.06% on VDD and 1.15% on VSS, limit 3
 (161.6 mW on the workload at TT, 120.1 mW of it in the SRAMs), ``equiv``, ``rtl`` and ``gatesim`` on
 the final netlist, ``crossings``, ``sdc``, ``constrained`` and ``exceptions``. The project's own
 checks (``scripts/own_checks.sh``) passed the SLVT share (6.6%), the scan shift simulation of all
-16 chains and the four-state reset simulation of ``build/rxd/final.v``, and their self-tests, and
+16 chains (21,340 scan flops; the 32 flops left out are the 28 asynchronously reset handshake flops
+and the 4 reset synchronizer flops) and the four-state reset simulation of ``build/rxd/final.v``,
+and their self-tests, and
 missed the base utilization (55.0%, window 50 to 54%) and the SRAM lead and spread above; both are
 rows in ``signoff/pending``.
 
