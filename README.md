@@ -26,8 +26,9 @@ The flow has not yet been run in the new outline.
 The first pass is complete: the flow at commit 86546fc took the frozen RTL through placement, the
 clock tree, global and detailed routing (no violations left by the router), fill, extraction and
 GDS in the derived outline, and `signoff run signoff/rxd.toml` ran on the result in full, both
-modes and all corners. It is not signed off: three of sign-off's checks fail (slack, clocks and electrical), and
-every miss is a row in `signoff/pending`, as are the two of the project's own checks that miss
+modes and all corners. The stages ran one at a time; `make signoff` has not yet been run whole
+from a clean checkout. The block is not signed off: three of sign-off's checks fail (slack,
+clocks and electrical), and every miss is a row in `signoff/pending`, as are the two of the project's own checks that miss
 (utilization and the SRAM clock offsets). Routing, DRC, LVS, IR drop, power, equivalence and
 the gate-level bench pass. The summary of that run is in
 `runs/signoff_first_pass.txt` and its figures in `runs/signoff.csv`. Figures below are from that
@@ -51,7 +52,7 @@ run unless a row says otherwise.
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
 | Static IR drop at most 3% per rail | 1.06% on VDD and 1.15% on VSS at 161.6 mW (TT workload) | sign-off's ir and power checks |
 | SLVT at most 35% of cells | 6.6% | `make measure-vt-share` on the final database |
-| About 48,000 cells | 89,397 synthesized cells at `NUM_CQ` = 48 (the limit file plans 96,000); 123,043 instances after routing, fill aside | sign-off's size check, `runs/first_pass.rst` |
+| About 48,000 cells | 89,397 synthesized cells at `NUM_CQ` = 48 (the specification plans 96,000); 123,043 instances after routing, fill aside | sign-off's size check, `runs/first_pass.rst` |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 38.6 ps or more ahead, 32.9 ps spread on the routed base: open | `make measure-clock`, `runs/first_pass.rst` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
