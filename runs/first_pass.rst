@@ -288,7 +288,8 @@ Sign-off
 
 ``signoff run signoff/rxd.toml -j 10 --record`` on the final database at commit 86546fc is in
 ``runs/signoff_first_pass.txt`` (the command's summary) and ``runs/signoff.csv``. Its misses are
-rows in ``signoff/pending``. The run took 48 minutes. Of 34 checks, 25 passed, six had nothing to
+rows in ``signoff/pending``; run again with that file in place (``--only slack,clocks,electrical``),
+the three checks read OPEN. The full run took 48 minutes. Of 34 checks, 25 passed, six had nothing to
 judge, and three failed:
 
 * ``slack``: setup -71.9 ps in ``func`` at SS (877 endpoints, -17.6 ns in all), worst from

@@ -28,7 +28,8 @@ clock tree, global and detailed routing (no violations left by the router), fill
 GDS in the derived outline, and `signoff run signoff/rxd.toml` ran on the result in full, both
 modes and all corners. The stages ran one at a time; `make signoff` has not yet been run whole
 from a clean checkout. The block is not signed off: three of sign-off's checks fail (slack,
-clocks and electrical), and every miss is a row in `signoff/pending`, as are the two of the project's own checks that miss
+clocks and electrical), and every miss is a row in `signoff/pending` (with which those three
+read OPEN), as are the two of the project's own checks that miss
 (utilization and the SRAM clock offsets). Routing, DRC, LVS, IR drop, power, equivalence and
 the gate-level bench pass. The summary of that run is in
 `runs/signoff_first_pass.txt` and its figures in `runs/signoff.csv`. Figures below are from that
