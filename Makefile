@@ -103,6 +103,24 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 gds: finish
 	$(call run_stage,gds,flow/stream.sh $(BUILD_DIR)/final.def,$(BUILD_DIR)/final.gds,flow/stream.sh $(BUILD_DIR) "$(KLAYOUT_LEFS)" "$(CELL_GDS)")
 
+# HAND-OFF VIEWS
+# A timing model for each corner, each written in a session of its own, with
+# the abstract and netlist from the first, and parasitics, GDS, constraints and
+# pin order beside them.
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_INPUTS := flow/views.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+
+.PHONY: views
+views: gds
+	$(call run_stage,view_slow,$(VIEW_INPUTS),$(VIEW_DIR)/$(DESIGN)_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,view_fast,$(VIEW_INPUTS),$(VIEW_DIR)/$(DESIGN)_fast.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	cp constraints/func.sdc $(VIEW_DIR)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+	cp flow/$(DESIGN).pins $(VIEW_DIR)/$(DESIGN).pins
+	@ls -l $(VIEW_DIR)
+
 # CHECKS
 .PHONY: ci-place check-floorplan check-floorplan-selftest ci-checks-selftest
 

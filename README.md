@@ -85,7 +85,7 @@ signoff`, in the outline derived from the routed base; then the event-moderation
 | `scripts/` | the floorplan and scan check, the measurements, the outline derivation, the own-check runner, and the netlist simulations with their netlist reader, chain trace and cell model copy |
 | `tests/cases/` | bad inputs on which the floorplan check, the constraint check, the measurements and the netlist simulations must fail |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface specification and design review |
+| `doc/` | plan, interface specification, design review and integration notes |
 | `runs/` | run table and records |
 
 ## Tools
@@ -104,6 +104,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
 | `make cts`, `make groute`, `make droute`, `make gds` | the flow on through the clock tree, global route, detailed route, and fill, extraction and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/rxd.toml --record` and the project's own checks (`scripts/own_checks.sh`), which fail only on a miss that `signoff/pending` does not list |
+| `make views` | the hand-off views of the routed block in `build/rxd/views`: GDS, LEF, a Liberty model for each corner, netlist, SPEF, both SDC files and the pin order (`doc/integration.rst`) |
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
 | `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of `NETLIST` (default `build/rxd/final.v`), about 3 minutes and 1 minute |
