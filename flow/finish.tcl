@@ -27,11 +27,13 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 
 # REPORTS
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# The port budgets take the mean clock arrival when the SDC is read, so the
+# SPEF comes first.
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 report_stage_summary final
 report_clock_arrivals $report_dir/final_clock.txt
 
