@@ -88,6 +88,12 @@ groute: cts
 droute: groute
 	$(call run_stage,droute,flow/droute.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/groute.odb,$(BUILD_DIR)/droute.odb,$(OPENROAD) flow/droute.tcl)
 
+# Trial ECO stage on the routed database (runs/eco_trial.rst); not a part of
+# make signoff until it has completed a route.
+.PHONY: eco
+eco: droute
+	$(call run_stage,eco,flow/eco.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
+
 finish: droute
 	$(call run_stage,finish,flow/finish.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	@cat $(BUILD_DIR)/reports/final_summary.txt
