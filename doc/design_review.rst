@@ -1,13 +1,13 @@
 Wimereux-RXD design review
 ==========================
 
-The plan was reviewed before design work started, by reviewers who had no part in writing it and
-who had only the block specification and the plan. They worked concrete cases through it step by
-step and recomputed its budgets. Each row below is a fault that was shown with a failing case,
-together with its fix and the test or run that covers it. Runs named ``test=...`` are runs of the
+The plan was reviewed before design work started, against the block specification alone:
+concrete cases were worked through it step by step and its budgets were recomputed. Each row below
+is a fault that was shown with a failing case, together with its fix and the test or run that
+covers it. Runs named ``test=...`` are runs of the
 top-level testbench as built, listed in the plan under Verification plan.
 
-Rows R1 to R11 come from the first review. Rows S1 to S6 come from a second review of the same plan.
+Rows R1 to R11 come from the first review of the plan, rows S1 to S6 from a second review of it.
 Every one of those cases held for the plan as written, and all are now settled in the interface
 specification.
 

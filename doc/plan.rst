@@ -272,7 +272,7 @@ Sizes and margins
 Outline
 ~~~~~~~
 
-We size the outline from the cell area of the base at 52%.
+The outline is sized from the cell area of the base at 52%.
 
 ============================================ =================
 Item                                         Area (um²)
@@ -298,8 +298,8 @@ lands at 11,340 / 20,190 = 56%. Because the drop scales with ``NUM_CQ``, the par
 before the outline. At RTL freeze the free core is recomputed as the routed base cell area plus
 ``NUM_CQ`` x 62.5 x the mean cell area, divided by 0.56. The drop keeps that outline.
 
-The core is about 159 um wide, so the two bands beside the 126 um field share about 33 um. We give
-about 12 um to the west band and about 21 um to the east band, which holds the rotator. The core is
+The core is about 159 um wide, so the two bands beside the 126 um field share about 33 um. About
+12 um go to the west band and about 21 um to the east band, which holds the rotator. The core is
 about 256 um tall, which leaves about 65 um above and below the 191 um field for the two strips. The bands are narrower than a first sketch of 15 and 28 um.
 That sketch would need a die about 173 um wide and would bring the base near 41%.
 
@@ -325,7 +325,7 @@ core area needed                             51,777 um²
 ============================================ =================
 
 A die W wide and 1.6 W tall with the 2.16 um margin all round has a core of
-(W - 4.32)(1.6 W - 4.32). We solve that for the core area needed and round W up to 1.35 um (25
+(W - 4.32)(1.6 W - 4.32). That is solved for the core area needed, and W is rounded up to 1.35 um (25
 sites), so that the height is a whole number of 2.16 um steps (8 rows). The die is 183.60 x
 293.76 um. On it the base sits at 54.4% and the drop at 55.8%. The base is above the 52% of the
 specification because the drop adds only 1.4 points at the base's cell count, which is almost
@@ -362,11 +362,11 @@ the extra height to the north strip.
 Keep-outs
 ~~~~~~~~~
 
-The pin-edge keep-out reserves room for hold buffers at the macro inputs. We size it for about five
+The pin-edge keep-out reserves room for hold buffers at the macro inputs. It is sized for about five
 buffers on every signal input. A ``BUFx2`` at the fast corner takes about 13 ps at light load, so
-five cover about 65 ps. That is more than the largest miss we expect (about 55 ps) if the SRAM
+five cover about 65 ps. That is more than the largest miss expected (about 55 ps) if the SRAM
 branch loses its offset, and it lets the repair succeed without moving a macro. The buffer is
-0.27 x 0.27 um (0.073 um²), and we allow 70% use of the rows in the keep-out.
+0.27 x 0.27 um (0.073 um²), and 70% use of the rows in the keep-out is allowed.
 
 ================== ======== ======= ======== ========= ======== ========
 Macro              Inputs   Buffers Area     Pin edge  Width    Keep-out
@@ -377,7 +377,7 @@ fakeram_256x64     74       370     27       42.0      0.9      2
 fakeram7_128x64    73       365     27       21.6      1.8      2
 ================== ======== ======= ======== ========= ======== ========
 
-We round the context macros up to 2 um to keep one value for both 64-bit macros. The pin-edge
+The context macros are rounded up to 2 um to keep one value for both 64-bit macros. The pin-edge
 keep-outs take 8 x 3 x 46.8 + 4 x 2 x 42.0 + 8 x 2 x 21.6 = 1,805 um². The 0.5 um on the other
 edges, partly shared between neighbours, adds about 600 um², which gives the 2,400 um² above.
 
@@ -425,7 +425,7 @@ two or three buffers, or about 7,500 in all.
 
 With the macro pins at least 45 ps ahead of the flop mean, the data must arrive 63 - 45 = 18 ps
 after the flop clock, and a flop at the mean meets that with about 15 ps to spare. Only flops whose
-clock is early, or which sit right at a macro pin, still need buffers, and we budget about 2,000 for
+clock is early, or which sit right at a macro pin, still need buffers, and about 2,000 are budgeted for
 them. The 15 ps spread between macro pins keeps every macro inside that window. The price is setup
 on the write paths into the macros. At the slow corner the offset of about 80 ps and the derated
 setup of 55 ps leave 943 - 30 - 80 - 55 = 778 ps, which is ample for paths one register deep. The
@@ -613,7 +613,7 @@ Our own scripts cover what sign-off does not measure:
 * clock insertion delay and the SRAM branch's lead and spread at each corner
   (``make measure-clock``), which also lists the port registers' arrivals
 
-The port-register skew and the header-to-write latency were planned as scripts of our own, but
+The port-register skew and the header-to-write latency were planned as the project's own scripts, but
 sign-off judges both (its clocks check holds the port registers to the mean, and its goal holds
-the bench figure to 16 cycles), so we do not repeat them. Everything else, from the bench on RTL and netlists to timing, power grid, DRC and LVS, is checked
+the bench figure to 16 cycles), so no script repeats them. Everything else, from the bench on RTL and netlists to timing, power grid, DRC and LVS, is checked
 by the sign-off tool ``signoff``, once for the base and once for the drop.

@@ -26,7 +26,7 @@ tree had two buffers driving ten macros each, over wires of up to 150 um, and it
 over 206 ps at the slow corner. The builder ignored every clustering option for macro sinks, and a
 second call in the same session stopped with CTS-0065.
 
-We tried two other ways before the one in the flow:
+Two other ways were tried before the one in the flow:
 
 * Tapping each macro from the nearest flop-tree net of the right arrival, through its own buffer,
   and correcting the choice by the arrival it gave. The long wires to the taps loaded the tree

@@ -2,7 +2,7 @@ Netlist simulations on the placed netlist
 =========================================
 
 The scan shift and four-state reset simulations are meant for ``final.v``, which the flow does not
-write yet. We ran them on the netlist of the placed, scan-stitched checkpoint instead, written by
+write yet. They ran on the netlist of the placed, scan-stitched checkpoint instead, written by
 ``make build/rxd/dplace.v`` from the ``dplace.odb`` of the trial placement (commit d5becca). It
 has 98,747 instances, of which 6,556 are tap cells, and the 20 SRAM macros. Icarus 13.0 ran every
 simulation, and Icarus 12.0 gave the same results.
@@ -28,7 +28,7 @@ platform's files in three ways:
   clock gate or more tree buffers would capture the value that its neighbour launched on the same
   edge.
 
-The kit's ``ICGx2_ASAP7_75t_R`` model works as it is, so we wrote no clock gate model of our own.
+The kit's ``ICGx2_ASAP7_75t_R`` model works as it is, so the project has no clock gate model of its own.
 The SRAMs use the models in ``sim/``.
 
 ``scripts/sim_netlist.py`` parses the netlist and stops on any statement it does not understand.

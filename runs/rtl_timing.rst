@@ -5,7 +5,7 @@ The netlist at 89da4d2 missed setup by 35.0 ps at the slow corner after detailed
 ideal clocks. The worst paths came from the RTL. The completion port readies reached the hold
 registers of their slices, and every SRAM macro took its pins through read and write muxes, bank
 decode and, in the prefetcher, two 64-way SRQ muxes. The completion writer's odd slot select also
-drove about 1,385 loads. We changed the RTL in steps and placed it three times with
+drove about 1,385 loads. The RTL changed in steps and was placed three times with
 ``make dplace NUM_THREADS=4``.
 
 Changes:

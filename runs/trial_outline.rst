@@ -19,7 +19,7 @@ group 160 ps short:
    setup worst slack, slow    -160.0 ps
    utilization                  79.5 %
 
-We sized a trial outline from the measured area instead: 14,600 um2 at about 52% needs about
+A trial outline was sized from the measured area instead: 14,600 um2 at about 52% needs about
 28,000 um2 of free core, which with 18,147 um2 of macros and about 2,400 um2 of keep-outs gives a
 core of about 49,000 um2 and, at 1.6 tall to 1 wide, a die of 180 x 288 um. The macro field, its
 keep-outs, the pin file and every other setting stayed as they were. The real outline is derived
