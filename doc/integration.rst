@@ -31,6 +31,10 @@ because the top supplies its own drivers, and with the source latency of both cl
 The clock tree's insertion delay is therefore inside every arc. The SRAMs have a typical view only,
 so every arc that passes through a macro is an estimate at both corners.
 
+The views of the routed base in ``runs/make_signoff.rst`` (flow at commit be0a350) give the clock
+tree on ``clk`` as 281 to 437 ps at FF and 475 to 750 ps at SS (the models' minimum and maximum
+clock-tree paths), and ``clk`` to ``cq0_valid`` as 463 ps at FF and 793 ps at SS into 1.44 fF.
+
 Both SDC files source ``sdc.tcl`` of the installed sign-off command, which places the port budgets
 against the mean clock arrival at the block's registers. A top that reads them needs the same
 file, or it must replace the two ``at_mean_arrival`` lines with the latency of its own clock.

@@ -21,16 +21,25 @@ first pass, clock tree          7e9cb00    cts         -117.9   -30,454    -41.1
 first pass, global route        7e9cb00    groute      n/a      n/a        n/a       stopped    n/a   16,940
 derived outline, placement      e606ae9    dplace      -20.7    -2,610     -12.9     not routed n/a   14,673
 derived outline, clock tree     e606ae9    cts         -89.4    -26,056    -41.0     not routed n/a   16,680
-derived outline, global route  ed1d4e9    groute      -89.2    -33,215    +1.0      0          n/a   17,100
-derived outline, routed        86546fc    final       -111.1   -48,604    -29.8     0          0     17,100
-derived outline, sign-off      86546fc    signoff     -71.9    -17,600    -29.8     0          0     17,100
+derived outline, global route   ed1d4e9    groute      -89.2    -33,215    +1.0      0          n/a   17,100
+derived outline, routed         86546fc    final       -111.1   -48,604    -29.8     0          0     17,100
+derived outline, sign-off       86546fc    signoff     -71.9    -17,600    -29.8     0          0     17,100
+ECO trial, first pass routed    0569a81    eco, before -66.0    n/a        +5.0      not routed n/a   n/a
+                                           routing
+make signoff, placement         be0a350    dplace      -29.0    -2,319     -12.8     not routed n/a   14,667
+make signoff, clock tree        be0a350    cts         -91.9    -35,405    -34.4     not routed n/a   16,772
+make signoff, global route      be0a350    groute      -113.9   -47,491    -1.3      0          n/a   17,261
+make signoff, routed            be0a350    final       -152.2   -58,984    -20.1     0          0     17,261
+make signoff, sign-off          be0a350    signoff     -152.2   -59,060    -20.1     0          0     17,261
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
 clock tree, placement parasitics after it, global-route parasitics at global route, and the
-extracted SPEF on the routed database. The routed row is the flow's own report, the sign-off row
-sign-off's slack check (``runs/signoff_first_pass.txt``); DRC is the detailed router's count on
-the routed row and the deck's on the sign-off row; sign-off's own routing check is in
-``first_pass.rst``. Records: ``synth_calibration.rst``,
-``trial_outline.rst``, ``trial_placement.rst``, ``rtl_timing.rst``, ``clock_tree.rst`` and
-``first_pass.rst``.
+extracted SPEF on the routed database. The routed rows are the flow's own report, the sign-off
+rows sign-off's slack check (``runs/signoff_first_pass.txt`` and ``runs/signoff_make_signoff.txt``);
+DRC is the detailed router's count on the routed rows and the deck's on the sign-off rows;
+sign-off's own routing check is in the records. The ECO trial's figures are the flow's, on the
+first pass's routed database before it was routed again, and its row names the commit of the
+script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
+``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst`` and
+``make_signoff.rst``.
