@@ -249,7 +249,8 @@ measure-selftest:
 	@if DB=$(SELFTEST_DIR)/core_blockage.odb $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_blockage.log 2>&1; then \
 	  echo "measure-selftest: a blocked core passed for the base"; exit 1; \
 	fi
-	@grep -E 'FAIL +utilization +(6[0-9]|[7-9][0-9])\.[0-9] % for base' $(BUILD_DIR)/logs/selftest_blockage.log
+# The placed database sits below the window, so a figure above it is the blockage's doing.
+	@grep -E 'FAIL +utilization +(5[4-9]|[6-9][0-9])\.[0-9] % for base' $(BUILD_DIR)/logs/selftest_blockage.log
 # Fill and decap must leave the figure as it was.
 # Either may miss the base window; the figures are compared below.
 	@DB=$(SELFTEST_DB) $(OPENROAD) scripts/measure_utilization.tcl > $(BUILD_DIR)/logs/selftest_unfilled.log 2>&1 || true
