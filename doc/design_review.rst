@@ -46,7 +46,8 @@ specification.
        bypassed when empty. As built, ``hw_wvalid`` is high with the first W beat after edge 14 for
        IPv4 and edge 15 for IPv6.
      - ``test=latency`` (IPv4 and IPv6, alone and with eight datagrams behind), judged by
-       sign-off's goal on ``bench_header_to_write_cycles`` (``runs/first_pass.rst``)
+       sign-off's goal on ``bench_header_to_write_cycles`` (``runs/first_pass.rst``, and again in
+       ``runs/make_signoff.rst``)
    * - R4
      - ``rst_n`` falls while ``cq0_ready`` is low. The producer indices and ``cq0_valid`` sit
        behind clock gates enabled by load conditions, so their synchronous reset never sees an
@@ -56,7 +57,7 @@ specification.
      - ``test=core_reset`` and ``test=queues`` with every ready low through reset (indices
        start again at 0), four-state reset simulation of the placed netlist
        (``runs/netlist_simulation.rst``) and of the clock-tree and final netlists
-       (``runs/first_pass.rst``)
+       (``runs/first_pass.rst``, and the final netlist of ``runs/make_signoff.rst``)
    * - R5
      - A core reset in mid-traffic while the host and fetch peers keep running. A W burst is cut
        short and the next datagram's beats complete it, and a fetch response in flight fills
@@ -76,7 +77,7 @@ specification.
        high at an edge in reset runs in every run), and the chain trace of the scan shift
        simulation, which finds the 28 asynchronously reset handshake flops and the 4 reset
        synchronizer flops outside the chains (``runs/netlist_simulation.rst``), as again in the
-       final netlist (``runs/first_pass.rst``)
+       final netlists (``runs/first_pass.rst``, ``runs/make_signoff.rst``)
    * - R7
      - ``hw_wready`` taken straight into a flop. Beat 0 stays on the pins for a second cycle and
        the host takes it twice.
@@ -102,7 +103,8 @@ specification.
        cells per CQ of the drop lands at 56%.
      - outline derivation in the plan (`Outline at RTL freeze`, then `Outline on the routed
        base`), from the first pass's clock-tree and routed databases, and the utilization script
-       on both (``runs/first_pass.rst``)
+       on both (``runs/first_pass.rst``) and on the routed base in the derived outline, where
+       the base fills 54.1%, above the window of 50 to 54% (``runs/make_signoff.rst``)
    * - R10
      - SRAM clock pins 50 ps ahead at SS are only 28 ps ahead at FF, and pins spread over 150 um
        arrive up to 70 ps apart. Staging inputs miss hold by up to 55 ps and need 4,000 to 8,000
@@ -112,8 +114,9 @@ specification.
        FF and within 15 ps of each other. About 2,000 hold buffers are budgeted.
      - clock tree trials (``runs/clock_tree.rst``), the clock script's SRAM arrivals at each
        corner on the clock-tree and routed databases, and sign-off's hold at FF on the routed
-       block (``runs/first_pass.rst``). On the routed base the pins lead by 38.6 ps and spread
-       over 32.9 ps at FF, so the condition is not met yet; ``signoff/pending`` lists it
+       block (``runs/first_pass.rst``, ``runs/make_signoff.rst``). On the routed base in the derived
+       outline the pins lead by 57.2 ps or more and spread over 20.7 ps at FF, so the spread is
+       not met yet; ``signoff/pending`` lists it
    * - R11
      - A 158 x 253 um die left 1,635 um² for keep-outs that need about 2,400 um², so the base sat
        at 54% and the drop at 58.5%.
@@ -121,7 +124,8 @@ specification.
      - Keep-outs are counted in the macro field (about 126 x 191 um) and in the outline
        derivation.
      - floorplan check in CI, outline derivation in the plan (`Outline on the routed base`),
-       with the keep-outs taken from the routed database of the first pass
+       with the keep-outs taken from the routed database of the first pass, and the routed base in
+       that outline (``runs/make_signoff.rst``)
    * - S1
      - After a source pause or a host stall, a staging read could overtake the write of the same
        beat and send stale data.

@@ -9,7 +9,7 @@ Views
 -----
 
 ``make views`` writes the views of the routed block into ``build/rxd/views`` after the flow has
-reached GDS. The timing models are written in two sessions, one corner each, because with both
+reached GDS. The timing models are written in two OpenROAD runs, one corner each, because with both
 corners loaded the fast model was given the slow corner's clock-to-output times.
 
 ===================== ==================================================================

@@ -359,6 +359,11 @@ hold buffers and a setup repair that is still short of closure. The floorplan mo
 outline after the first pass (``flow/settings.tcl``): the extra width goes to the east band and
 the extra height to the north strip.
 
+The routed base in this outline, from ``make signoff`` at commit be0a350
+(``runs/make_signoff.rst``), has 17,261.0 um² of cells in 31,899.4 um² of free core, 54.1%, and
+with the drop's 417 um² it would reach 55.4%. That is over the base's window of 50 to 54% while
+setup, hold and slew are still open, so the outline stays until closure shows its final area.
+
 Keep-outs
 ~~~~~~~~~
 

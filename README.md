@@ -10,67 +10,84 @@ keep the same outline and pins.
 
 ![Routed base revision](doc/images/routed.png)
 
-The picture is the routed base revision in the derived outline (183.60 x 293.76 um), from the
-flow at commit 86546fc (`runs/first_pass.rst`), reduced by `make routed-picture`. Power and ground
-are hidden.
+The picture is the routed base revision in the derived outline (184.95 x 295.92 um), from
+`make signoff` at commit be0a350 (`runs/make_signoff.rst`), reduced by `make routed-picture`.
+Power and ground are hidden.
 
 ## Status
 
 RTL freeze: commit 1846479. Later RTL changes need a reason from a report, a review or a failing
 test. The die is 184.95 x 295.92 um (width by height), derived in the plan (section Outline on
-the routed base) from the first pass's routed base; the floorplan moved to it after that pass.
-The first pass itself ran in the outline of 183.60 x 293.76 um that the plan derives from the
-clock-tree database (section Outline at RTL freeze), and every figure below is from that outline.
-The flow has not yet been run in the new outline.
+the routed base) from the first pass's routed base.
 
-The first pass is complete: the flow at commit 86546fc took the frozen RTL through placement, the
-clock tree, global and detailed routing (no violations left by the router), fill, extraction and
-GDS in the derived outline, and `signoff run signoff/rxd.toml` ran on the result in full, both
-modes and all corners. The stages ran one at a time; `make signoff` has not yet been run whole
-from a clean checkout. The block is not signed off: three of sign-off's checks fail (slack,
-clocks and electrical), and every miss is a row in `signoff/pending` (with which those three
-read OPEN), as are the two of the project's own checks that miss
-(utilization and the SRAM clock offsets). Routing, DRC, LVS, IR drop, power, equivalence and
-the gate-level bench pass. The summary of that run is in
-`runs/signoff_first_pass.txt` and its figures in `runs/signoff.csv`. Figures below are from that
-run unless a row says otherwise.
+`make signoff NUM_THREADS=12` ran whole from a clean clone at commit be0a350 into an empty build
+folder: synthesis, floorplan, placement, scan, the clock tree, global and detailed routing (no
+violation left by the router), fill, extraction and GDS in 4 hours 42 minutes, then
+`signoff run signoff/rxd.toml --record` in full (both modes, all corners) in 47 minutes, then the
+project's own checks. The block is not signed off. The run's verdict was SIGNOFF FAIL: `slack`
+read OPEN, and `electrical`, `clocks` and `rtl` failed on items that `signoff/pending` did not
+yet list. Every miss of that run is now a row in `signoff/pending` with its figure; the run has
+not been repeated with them. Routing, DRC, LVS, IR drop, power, equivalence with the synthesized
+netlist, the gate-level bench, coverage, mutants and the bench goals pass. The summary is in
+`runs/signoff_make_signoff.txt` and its figures in `runs/signoff.csv`. Of the own checks, the
+SLVT share, the SRAM lead and both netlist simulations pass, and utilization (54.1%) and the SRAM
+spread (20.7 ps) are open rows. `make signoff` itself ended with status 2 in the last own check, a
+self-test whose pattern wanted the blocked copy of the placed database at 60% or more where this
+outline gives 58.9%; commit 6c97a81 corrected the pattern, and the self-tests then ran in the same
+build folder (`runs/make_signoff.rst`, section Own checks). Sign-off's `lock` check had no
+locked copy to compare in the clean clone, and passed in the working tree. `make views` wrote the
+hand-off views from the same build. Figures below are from that run unless a row says otherwise; the first pass, in the earlier outline of 183.60 x 293.76 um, is
+in `runs/first_pass.rst`.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -71.9 ps worst setup slack in `func` at SS, 877 endpoints: open | sign-off's slack check |
-| Hold at every corner, 8 ps uncertainty | -29.8 ps at FF (490 endpoints), -19.8 ps at TT, -28.5 ps at SS, in both modes: open | same |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -152.2 ps worst setup slack in `func` at SS, 1,501 endpoints: open | sign-off's slack check |
+| Hold at every corner, 8 ps uncertainty | -20.1 ps at FF (368 endpoints), -24.2 ps at TT, -37.0 ps at SS, in both modes: open | same |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner; `shift` meets setup and misses the same hold, slew and clock-pin slew items as `func` | sign-off's slack, electrical and clocks checks |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; 64 of 2,525 port registers more than 47.2 ps from the mean at SS (worst 54.2 ps): open | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | 129.6 ps at 89 pins behind one leaf: open | same |
-| Liberty slew limits | 1,060 pins over at SS, 40 at TT, 27 at FF, mostly scan nets: open | sign-off's electrical check |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 55.0% of 183.60 x 293.76 um, window 50 to 54%: open; derived from it, 184.95 x 295.92 um puts the base at 53.6% and the drop at 54.9% | `make measure-utilization`, `doc/plan.rst` |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; 514 of 2,520 port registers more than 47.2 ps from the mean at SS (worst +71.6 ps), 58 at TT: open | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | 237.7 ps, 75 pins over: open | same |
+| Liberty slew and capacitance limits | 1,077 pins over the slew limit at SS, 69 at TT, 28 at FF, and 2 register outputs over the capacitance limit, on scan nets: open | sign-off's electrical check |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 54.1% of 184.95 x 295.92 um, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | routed on M2 to M7, 1,164,981 um of wire, no open, short or rule violation | sign-off's routing check |
+| Signal routing M1 to M7 | routed on M2 to M7, 1,169,513 um of wire, no open, short or rule violation | sign-off's routing check |
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
-| Static IR drop at most 3% per rail | 1.06% on VDD and 1.15% on VSS at 161.6 mW (TT workload) | sign-off's ir and power checks |
-| SLVT at most 35% of cells | 6.6% | `make measure-vt-share` on the final database |
-| About 48,000 cells | 89,397 synthesized cells at `NUM_CQ` = 48 (the specification plans 96,000); 123,043 instances after routing, fill aside | sign-off's size check, `runs/first_pass.rst` |
+| Static IR drop at most 3% per rail | 1.14% on VDD and 1.15% on VSS at 162.9 mW (TT workload) | sign-off's ir and power checks |
+| SLVT at most 35% of cells | 6.5% | `make measure-vt-share` on the final database |
+| About 48,000 cells | 89,397 synthesized cells at `NUM_CQ` = 48 (the specification plans 96,000); 124,960 instances after routing, fill aside | sign-off's size check, `runs/make_signoff.rst` |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 38.6 ps or more ahead, 32.9 ps spread on the routed base: open | `make measure-clock`, `runs/first_pass.rst` |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 57.2 ps or more ahead (met), 20.7 ps spread: open | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
-| Mutants | 27 of 30, and 18 of 20 in control logic | sign-off's mutants check, also in CI |
-| Equivalence of layout netlist and RTL | `equiv`, `rtl` and `gatesim` pass on the final netlist | sign-off |
-| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist | `make scan-sim` |
-| No control output unknown after reset | passes on the final netlist | `make reset-sim` |
+| Mutants | 27 of 30, and 18 of 20 in control logic; five survivors have no test that kills them yet | sign-off's mutants check, also in CI |
+| Equivalence of layout netlist and RTL | `equiv` (final equal to synthesized) and `gatesim` pass; `rtl` fails: 32 outputs and 1,948 registers not shown equal to the RTL, cause not yet found: open | sign-off |
+| Every scan chain shifts in `shift` mode | 16 of 16 chains (21,340 scan flops) pass on the final netlist | `make scan-sim` |
+| No control output unknown after reset | passes on the final netlist: the 11 control outputs are known from 4 cycles after release | `make reset-sim` |
 
 The header-to-write latency and the port-register skew are judged by `signoff` itself (its bench
 goal and its clocks check), so no script of the project repeats them. The clock script reports
 the port registers' arrivals only.
 
-Open work, in order: a flop tree with far less spread (516 to 645 ps at SS), which would cut the
-hold buffers, the port-register skew and the setup lost on port paths; hold buffers kept off
-shared input nets; buffering of the long scan nets; the SRAM branch trimmed again after routing,
-as a scripted step on the routed database; the flow run again, from a clean checkout by `make
-signoff`, in the outline derived from the routed base; then the event-moderation drop.
+Open work, in order:
+
+- Scan nets: the chains' arrival order stretches QN-to-SI nets across the die. They cause the
+  slew and capacitance misses and the worst setup path (a 743 ps slew on
+  `u_steer.g_stage_bank[3].slot[100]/QN`); buffer them or reorder the chains by place.
+- `rtl`: find why 1,948 registers were not paired with the RTL in this run when the first pass's
+  netlist passed; the synthesized netlist has one flop without its register's name
+  (`_149679_` for `u_steer.write_first_byte[0]`).
+- Timing stages that read the SDC before their parasitics: global route reads it right after
+  opening the database, so the port budgets count from a mean arrival without wire parasitics
+  (about 40 ps on input paths, `runs/eco_trial.rst`).
+- The flop tree: less spread (517 to 660 ps at SS), the 25 ps offset of the east edge's port
+  registers (which now exceeds the port-skew window), and hold buffers kept off shared input
+  nets such as `hw_wready`.
+- The SRAM branch trimmed again on the routed database, as a scripted step; the ECO stage
+  (`make eco`, outside `make signoff`) has not yet completed a route.
+- Tests that kill the surviving mutants 5, 15, 18, 105 and 107.
+- Then the event-moderation drop.
 
 ## Layout of the repository
 
@@ -113,6 +130,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
-The whole flow to GDS takes about four and a half hours on 12 to 14 threads: detailed routing alone took
-1 hour 43 minutes at 14 threads and peaked at 44.5 GB, so give it fewer threads on a machine
-with less than 48 GB. A full `signoff run` takes about 50 minutes at `-j 10`.
+The whole flow to GDS took 4 hours 42 minutes at 12 threads from a clean clone
+(`runs/make_signoff.rst`): detailed routing alone took 2 hours 17 minutes and peaked at 43.5 GB,
+global routing 1 hour 35 minutes, most of it in hold repair. Give detailed routing fewer threads
+on a machine with less than 48 GB. A full `signoff run` took 47 minutes at `-j 12`.
