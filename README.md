@@ -121,6 +121,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
 | `make cts`, `make groute`, `make droute`, `make gds` | the flow on through the clock tree, global route, detailed route, and fill, extraction and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/rxd.toml --record` and the project's own checks (`scripts/own_checks.sh`), which fail only on a miss that `signoff/pending` does not list |
+| `make eco` | the trial ECO stage on the routed database (`runs/eco_trial.rst`), outside `make signoff`: repairs, legalization and a new route of the changed nets; its route has not yet completed on this block |
 | `make views` | the hand-off views of the routed block in `build/rxd/views`: GDS, LEF, a Liberty model for each corner, netlist, SPEF, both SDC files and the pin order (`doc/integration.rst`) |
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
