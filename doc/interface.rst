@@ -275,13 +275,93 @@ Port            Dir   Description
 =============== ===== ==========================================================
 ``ev_valid``    out   Event valid
 ``ev_ready``    in    Event accepted
-``ev_cqn``      out   ``CQN_W`` bits, CQ that raised the event
+``ev_cqn``      out   ``CQN_W`` bits, the CQ that the event is for, valid while ``ev_valid`` is high
 =============== ===== ==========================================================
 
-In the base revision the event port is tied off: ``ev_valid`` and ``ev_cqn`` are always low. The
-revision with CQ event moderation drives it. There, a completion counts towards an event, by count
-or by timer, only once its completion port has accepted it, so an event never reaches the driver
-ahead of the completion that caused it.
+In the base revision the event port is tied off. ``ev_valid`` and ``ev_cqn`` are always low, and
+``ev_ready`` is ignored. The rest of this section applies only to the revision with event
+moderation, which drives the port.
+
+An event tells the driver that a CQ holds completions that no earlier event has covered. Each CQ
+has a count of those completions (8 bits), an overflow flag and a timer (8 bits). The thresholds in
+EVENT_COUNT and EVENT_TIMER and the tick period in EVENT_TICK are shared by all CQs. The event port
+does not hold back the completion ports, so rate and latency do not depend on ``ev_ready``.
+
+Counting
+~~~~~~~~
+
+* A completion is counted for its CQ at the edge after it is accepted on ``cq0_`` or ``cq1_``,
+  whatever its status. A completion that has not been accepted is not counted.
+* Two completions of one CQ that are accepted at the same edge are counted together, and the count
+  moves by two.
+* A count that passes 255 wraps and sets the overflow flag of its CQ.
+* While EVENT_COUNT and EVENT_TIMER are both 0, no completion is counted.
+
+Visits
+~~~~~~
+
+The block visits the CQs in turn, one per cycle, from CQ 0 to CQ ``NUM_CQ - 1``, and then starts
+again. CQ ``c`` is visited at the edges ``e + c + n * NUM_CQ`` for n = 0, 1, 2 and so on, where
+``e`` is the fourth rising edge of ``clk`` at which ``rst_n`` is high. A round is the ``NUM_CQ``
+visits that begin with CQ 0. Every (EVENT_TICK + 1)th round is a tick round.
+
+At a visit of CQ ``c`` at edge ``V`` the block takes the count, flag and timer as they stand with
+the completions accepted up to edge ``V - 3``, and then:
+
+1. In a tick round, the timer advances by one if the count or the overflow flag is non-zero. The
+   timer stops at 255.
+2. The event is due if EVENT_COUNT or EVENT_TIMER is non-zero and one of these holds: the overflow
+   flag is set, EVENT_COUNT is non-zero and the count is at least EVENT_COUNT, or EVENT_TIMER is
+   non-zero and the timer after step 1 is at least EVENT_TIMER.
+3. A due event is posted at ``V`` unless the event port held two events after edge ``V - 1``.
+   Posting clears the count, the overflow flag and the timer.
+4. A due event that is not posted is decided again at the next visit, and the CQ keeps counting
+   meanwhile.
+
+An event posted at ``V`` covers every completion of its CQ that was accepted up to edge ``V - 1``
+and that no earlier event covers. A completion accepted at ``V`` or later counts toward the next
+event. Because an event is decided only from completions that were counted, and the count is
+cleared only when an event is posted, each event covers at least one completion and no completion
+is covered twice.
+
+Event port
+~~~~~~~~~~
+
+A posted event is on ``ev_valid`` and ``ev_cqn`` from the cycle after ``V`` at the earliest, and
+it stays there until ``ev_ready`` takes it. The port holds two events at most. They leave in the
+order in which they were posted, each once. While ``ev_ready`` is low, every CQ whose event is due
+but not posted keeps counting, and its completions merge into the single event that is posted for
+it once the port has room. No completion is lost, because the completions whose count a posting
+clears are the ones that its event covers. The port may hold two events for one CQ. The second
+covers only completions counted after the first was posted, but the driver may already have found
+them while serving the first, so the second can arrive with nothing new in its CQ.
+
+These timing properties follow from the rules above and can be checked at the pins:
+
+* An event is accepted no earlier than four edges after the first completion that it covers was
+  accepted.
+* Two events for one CQ are posted at least ``NUM_CQ`` cycles apart.
+* With ``ev_ready`` high, an event that is due by its count is accepted 4 to ``NUM_CQ + 3`` edges
+  after the completion that brings the count to EVENT_COUNT.
+* With ``ev_ready`` high, an event that is due by its timer alone is accepted between
+  ``(T - 1) * (P + 1) * NUM_CQ + 4`` and ``T * (P + 1) * NUM_CQ + 3`` edges after the first
+  completion it covers was accepted, where ``T`` is EVENT_TIMER and ``P`` is EVENT_TICK, unless
+  EVENT_TICK is written meanwhile.
+
+With EVENT_TIMER at 0, completions that leave the count below EVENT_COUNT raise no event until
+more completions arrive for that CQ.
+
+Resets
+~~~~~~
+
+``rst_n`` clears the counts, the overflow flags, the timers and the events held in the port, and
+the visits start again from CQ 0. EVENT_COUNT, EVENT_TIMER and EVENT_TICK return to their reset
+values, so no event is raised until a threshold is written again. Completions accepted before the
+reset get no event. The event consumer is reset with the core, like the other peers on ``clk``.
+
+``reg_rst_n`` alone has no effect on event moderation. Counting, visits and events continue, and
+the three registers keep their values. A write to one of them that is open when ``reg_rst_n`` is
+asserted is either applied whole or not at all, and a read of the register afterwards shows which.
 
 Register port (``reg_``)
 ------------------------
@@ -306,7 +386,7 @@ the core clock domain, so it waits while the core is in reset or clearing the co
 =========== ============== ==== ========== =============================================================
 Address     Name           Type Reset      Description
 =========== ============== ==== ========== =============================================================
-0x000       ID             RO   0x52584401 block identifier
+0x000       ID             RO   0x52584401 block identifier, 0x52584402 in the revision with event moderation
 0x004       CONFIG         RO   fixed      [7:0] ``NUM_CQ``, [15:8] SRQs (64), [31:16] QPs over 16 (64)
 0x010       CONTEXT_LOW    RW   0          context word bits 31:0
 0x014       CONTEXT_HIGH   RW   0          context word bits 63:32
@@ -322,11 +402,24 @@ Address     Name           Type Reset      Description
 0x09C       LENGTH_ERRORS  RO   0          completions with the length status
 0x0A0       WRITE_ERRORS   RO   0          completions with SLVERR or DECERR
 0x0A4       COMPLETIONS    RO   0          completions accepted on both ports
+0x0C0       EVENT_COUNT    RW   0          [7:0] completions that make an event due, 0 for none (event moderation only)
+0x0C4       EVENT_TIMER    RW   0          [7:0] ticks that make an event due, 0 for none (event moderation only)
+0x0C8       EVENT_TICK     RW   21         [9:0] rounds in a tick, less one (event moderation only)
 =========== ============== ==== ========== =============================================================
 
 CONTEXT_WRITE reads as 0. Counters are 32 bits wide, wrap, and are cleared only by ``rst_n``. Other addresses read as 0 and
 ignore writes. ``reg_ack`` for a CONTEXT_WRITE rises after the context has been written, so a
 datagram whose header arrives after that ack sees the new context.
+
+EVENT_COUNT, EVENT_TIMER and EVENT_TICK exist only in the revision with event moderation. In the
+base revision they read as 0 and ignore writes like any other unused address, and ID tells the two
+revisions apart. In the revision with event moderation the bits above each field read as 0 and
+ignore writes. The three registers belong to the core clock domain and are reset by ``rst_n``
+only. A write takes effect at a core clock edge after ``reg_req`` rises and before ``reg_ack``
+rises, so a visit in that window may use the old or the new value, and every later visit uses the
+new one. A write to EVENT_TICK also restarts the count of rounds, even when the value is unchanged.
+The reset value of EVENT_TICK gives a tick of 22 rounds, which is 1,056 cycles or about 996 ns at
+``NUM_CQ`` = 48.
 
 Rate and latency
 ----------------
@@ -376,4 +469,50 @@ Buffer more than 12 bytes into its line              ``rx_tready`` throttles, no
 Core reset alone                                     all core state cleared, peers reset with the
                                                      core, register access waits
 Register port reset alone                            open access abandoned, traffic continues
+==================================================== ===============================================
+
+The cases below apply only to the revision with event moderation. In the base revision none of
+them arises, because the event port is tied off and the EVENT registers do not exist.
+
+==================================================== ===============================================
+Case                                                 Outcome
+==================================================== ===============================================
+Two completions to one CQ at one edge (both ports)   both are counted at the next edge and the
+                                                     count moves by two; if that makes the event
+                                                     due, one event covers both
+Count and timer of one CQ due at the same visit      one event, and the count, flag and timer clear
+                                                     together
+Completion accepted at the edge of its CQ's event    counts toward the next event; those accepted
+                                                     up to the edge before are covered by the
+                                                     event being posted
+Completion held at its port (``cqN_ready`` low)      not counted, and no event for it, until it
+                                                     is accepted
+EVENT_COUNT or EVENT_TIMER written while counting    counts and timers keep their values. A visit
+                                                     uses the old or the new value until
+                                                     ``reg_ack`` rises, and the new one after. A
+                                                     CQ that already meets a lowered threshold is
+                                                     due at its next visit. A posted event stays.
+EVENT_TICK written during a round                    timers keep their values; the first tick round
+                                                     is the (EVENT_TICK + 1)th round that begins
+                                                     after the write
+Both thresholds written to 0 while counting          nothing more is counted and no event is due;
+                                                     counts and flags keep their values, timers
+                                                     keep advancing, and due events follow at the
+                                                     visits once a threshold is non-zero again
+``ev_ready`` held low                                two events are kept in the port in posting
+                                                     order, possibly both for one CQ. Every other
+                                                     due CQ stays due and keeps counting, so its
+                                                     completions merge into one event. Nothing is
+                                                     lost or repeated, and the completion ports
+                                                     are not held back.
+Core reset alone                                     counts, flags, timers and held events are
+                                                     cleared, the visits restart, and the EVENT
+                                                     registers return to their reset values
+Access in the first cycle after a core reset         waits while the contexts are cleared, then
+                                                     reads the reset values or applies the write
+Register port reset alone                            event moderation is unchanged and events
+                                                     continue; an open write to an EVENT register
+                                                     is applied whole or not at all
+Access in the first cycle after a register reset     carried out once the port leaves reset, with
+                                                     the values from before the reset
 ==================================================== ===============================================

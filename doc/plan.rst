@@ -543,20 +543,287 @@ derived from the measured cell area, so the excess widens the die and not the ut
 Final RTL drop
 --------------
 
-The final RTL adds CQ event moderation in a new unit ``rxd_cq_moderation`` inside the completion
-writer. Each CQ gets an 8-bit completion count and an 8-bit timer, and the unit raises an event for
-the CQ on the ``ev_`` port by count or by timer. This is about 4,000 cells at 64 CQs. The
-event decision sits on the completion write path. A completion counts toward an event only after
-its completion port has accepted it, so an event never reaches the driver ahead of its completion.
+The final RTL drop (``rxd_em``) adds CQ event moderation. Instead of one event per completion, the
+driver gets an event on the ``ev_`` port for a CQ once enough completions have gathered on it, or
+once the oldest of them has waited long enough. The drop keeps the outline, the macro placement and
+every pin of the base, and it is rebuilt and signed off at the same targets. Both revisions ship,
+because the driver's moderation semantics still await approval. What is seen at the ports and
+registers is given in the interface specification under CQ events, and this section covers how the
+drop is built and what it costs.
 
-The drop keeps the outline, the macro placement and every pin. The ``ev_`` port already exists in
-the base, tied off. The drop is a patch in ``eco/`` that make applies to a copy of the frozen RTL,
-and it is rebuilt and signed off at the same targets. The base RTL and scripts stay unchanged, so
-make can still rebuild the base database. This section is a plan until the drop arrives.
+Function
+~~~~~~~~
 
-The drop's bench adds a run in which a completion port is held not ready for 50 cycles while its
-CQ has an event count of 1, with ``ev_ready`` high. No event for that CQ may appear before the
-completion is accepted. In the base, every run checks that ``ev_valid`` stays low.
+Each CQ has an 8-bit count of the completions that no event covers yet, an overflow flag and an
+8-bit timer. The two thresholds (EVENT_COUNT and EVENT_TIMER) and the tick period (EVENT_TICK) are
+shared by all CQs.
+
+* A completion is counted one edge after its completion port accepts it. The unit takes the
+  handshake from the port's output register and the ready pin, so a completion that waits at a
+  port is not counted.
+* A visit pointer steps through the CQs, one per cycle, so that each CQ is visited once every
+  ``NUM_CQ`` cycles (45.3 ns at 48). At a visit the unit reads the CQ's count, flag and timer,
+  advances the timer if the round is a tick round, and decides whether the event is due by count,
+  by timer or by overflow.
+* A due event enters the event port's output register at the next edge, and the CQ's count, flag
+  and timer clear at that edge. The event covers every completion counted up to then.
+
+We decide at the visit rather than in each CQ. The decision then needs one pair of comparators for
+all CQs instead of one pair per CQ, the timer needs no incrementer in each CQ, and the visit order
+serves as the round-robin arbiter among CQs. The price is that a due event waits up to ``NUM_CQ``
+cycles for its visit, which is small against ticks of about a microsecond. Because a CQ is served
+at most once a round, a steady stream of completions to one CQ merges into at most one event every
+48 cycles.
+
+A completion counts only after its port accepts it, so an event can't reach the driver ahead of its
+completion (design review row S6). The event port does not hold back the completion ports. Rate and
+latency are therefore those of the base whatever ``ev_ready`` does.
+
+Place in the completion path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rxd_cq_moderation`` is instantiated in ``rxd_cq_writer`` behind the two completion output slices,
+in place of the event port's tie-off, so the event decision sits on the completion write path. The
+queue, the producer indices and the completion ports are unchanged. The three registers live in
+``rxd_regs`` on its core clock side, next to the context registers, and reach the writer through
+``rxd`` as one record (``moderation_t`` in ``rxd_pkg``).
+
+=============================== ===== ========================================================
+Signal                          Dir   Connection
+=============================== ===== ========================================================
+``cq0_valid``, ``cq0_cqn``      in    output register of completion port 0
+``cq0_ready``                   in    pin
+``cq1_valid``, ``cq1_cqn``      in    output register of completion port 1
+``cq1_ready``                   in    pin
+``moderation``                  in    ``rxd_regs``: EVENT_COUNT, EVENT_TIMER, EVENT_TICK and a
+                                      one-cycle strobe on a write to EVENT_TICK
+``ev_valid``, ``ev_cqn``        out   pins, from the event output register
+``ev_ready``                    in    pin
+=============================== ===== ========================================================
+
+The unit is built in four parts:
+
+* The acceptance register takes ``cqN_valid & cqN_ready`` and ``cqN_cqn`` of both ports at every
+  edge. It sits in the east band beside the completion output registers.
+* The per-CQ state holds the count, the overflow flag and the timer of each CQ behind two clock
+  gates a CQ. The count has its own +1 or +2 step fed by both ports, like the producer index, so
+  two completions to one CQ at one edge need no read in the loop. The timer is written only by the
+  visit. The state is placed beside the producer indices at the east end of the north strip.
+* The visit station reads the visited CQ's state through a 48-input AND-OR tree on one-hot visit
+  lines into a register, and one edge later steps the timer, compares with the thresholds, posts
+  the event and writes the timer back. It also holds the tick counter.
+* The event output register is an ``rxd_slice`` of ``CQN_W`` bits with the block's usual handshake
+  flops. It holds two events, the one on the pins and one behind it. It is placed in the east band
+  by the ``ev_`` pins.
+
+State and cell estimate
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate counts ASAP7 cells as Yosys and ABC map them. The base's per-CQ logic came out at
+about 190 cells a CQ against 80 estimated. Its index reads use encoded selects, and ASAP7 has no
+2:1 multiplexer cell, so such a read costs gates for every bit of every CQ. The visit read here
+therefore uses one-hot selects, and we count it at 0.75 cells for each bit of each CQ.
+
+================================================== ======
+Per CQ                                             Cells
+================================================== ======
+count (8) and overflow flag (1), flops             9
+timer, flops                                       8
+clock gates of count and timer                     2
+port hits, gate enables and clear                  5
++1 or +2 step of the count, with carry out         16
+clear and reset of count and flag                  9
+overflow set                                       1
+visit select                                       1
+share of the visit read, 17 bits at 0.75           13
+total                                              64
+================================================== ======
+
+================================================== ======
+Shared                                             Cells
+================================================== ======
+acceptance register (valid and CQN of two ports)   14
+CQN predecode, two ports                           32
+visit pointer (one-hot groups of 8 and 6)          25
+station register                                   18
+timer step, compares and due decision              50
+timer write data                                   10
+tick counter (10 bits) with reload                 35
+event output register                              30
+three registers in ``rxd_regs`` with read          70
+total                                              284
+================================================== ======
+
+At ``NUM_CQ`` = 48 the drop comes to 48 x 64 + 284 = 3,356, about 3,360 cells or 70 a CQ with the
+shared logic. At 64 CQs it would be 4,380, about 10% over the 4,000 of the specification. About 910
+of the cells are flops, which join the core scan chains, and the event register adds three
+handshake flops with an asynchronous reset, which stay out of the chains.
+
+The routed base in the run record Base revision by make signoff in the derived outline has
+17,261.0 um² of cells in 31,899.4 um² of free core. Up to 56% that leaves
+0.56 x 31,899.4 - 17,261.0 = 602.7 um² for the drop.
+
+* At the routed base's mean cell area (0.1390 um², the method of `Outline on the routed base`_)
+  the drop takes 3,360 x 0.1390 = 467 um² and lands at 55.6%. The bound is 4,336 cells.
+* If the drop's cells grew in layout as much as the base's did (12,263 um² synthesized to
+  17,261.0 um² routed, 0.1917 um² for each synthesized cell), it would take 644 um² and land at
+  56.1%. The bound is then 3,145 cells.
+
+Most of the base's growth is hold buffers at the SRAM inputs and repair on scan nets, and the drop
+has no SRAM inputs, so we expect it to land between the two. The base's setup repair is not done
+yet and will move its area too. The routed drop's utilization is therefore the deciding check. If
+it misses 56%, the timers move into a ring of registers that shifts one place a cycle past the
+station. That removes their clock gates, write selects and share of the read, about 8 cells a CQ,
+and brings the drop to about 2,970 cells, under the tighter bound. The cost is 384 timer flops
+clocked in every cycle, cleared by shifting zeros in while the contexts are cleared after reset.
+
+We keep the thresholds shared. Per-CQ thresholds in flops cost 16 flops, a clock gate, a write
+select and 16 more bits in the visit read, about 30 cells a CQ, or 1,440 at 48 CQs. That takes the
+drop to about 4,800 cells and 56.2% even at the routed base's mean cell area, before any register
+read-back of them. The price of sharing is one moderation setting for all CQs of a port. If the
+approved driver semantics need a setting for each CQ, they will not fit the outline at 56%.
+
+Registers
+~~~~~~~~~
+
+EVENT_COUNT (8 bits), EVENT_TIMER (8 bits) and EVENT_TICK (10 bits) take the next free block of the
+map at 0x0C0, and ID reads 0x52584402 so that the driver can tell the revisions apart. The fields,
+reset values and the moment at which a write applies are given in the interface specification. A
+tick is counted in rounds of ``NUM_CQ`` visits because the station steps a CQ's timer only at its
+visit. The 10-bit field covers ticks from 45.3 ns to 46.3 us, and timers up to 255 ticks, or
+11.8 ms. Its reset value of 21 gives about 1 us. Both thresholds reset to 0, so the drop raises no
+event until the driver enables moderation, and until then its pins behave as the base's.
+
+Arbitration and back-pressure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The visit order is the arbitration. Several due CQs post in visit order, one a cycle, and a CQ is
+served within one round, so none can starve another. The station posts only when the event
+register's registered ``in_ready`` is high, so ``ev_ready`` reaches no per-CQ logic. While
+``ev_ready`` is low, the register keeps two events and every other due CQ stays due. Its count
+keeps running and its timer stops at 255, so the later completions merge into the single event
+posted for it once there is room. The overflow flag keeps a count that passes 255 from being taken
+for zero, which would leave completions with no event.
+
+Cases where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes are stated in the interface specification under Requests that meet. They follow from
+the structure as below.
+
+* Two completions to one CQ at one edge reach the CQ's step as two hits, and the count moves by
+  two at the next edge. A crossing of EVENT_COUNT by two gives one event.
+* A count and a timer that reach their thresholds at one visit give one decision, so one event,
+  and the posting clears both.
+* A completion counted at the edge at which its CQ's event is posted is dropped from the count by
+  the clear. It was accepted before the event can reach the pins, so the event covers it.
+* A write to a threshold changes only the compare at later visits, and not a count or a timer.
+  A lowered threshold makes a CQ due at its next visit, and a raised one leaves posted events
+  alone.
+* A write to EVENT_TICK reloads the tick counter, so the new period starts at the write and not
+  after the old period runs out.
+* While both thresholds are 0, the acceptance register's hits are held off, so an unused
+  moderation neither counts nor overflows.
+
+Resets
+~~~~~~
+
+All moderation state is in the core clock domain.
+
+* ``rst_n`` resets the per-CQ state, the station, the tick counter, the event register and the
+  three registers. The count and flag are reset through the logic that clears them at a posting,
+  and the timer through its write data, which the station holds at 0 in reset. Every gate's
+  enable includes the synchronized reset (design review row R4), and ``ev_valid`` comes from a
+  flop with an asynchronous reset (row R6), so no event is presented at an edge in reset. An
+  access to the registers waits for the reset and the context clear like any other, so one made
+  in the first cycle after the reset sees the reset values.
+* ``reg_rst_n`` reaches only the ``reg_clk`` side of ``rxd_regs``. Counting, visits and events go
+  on, and the registers keep their values. A write to them that is open at that moment is applied
+  whole or not at all, because each is loaded at one core clock edge. An access in the first cycle
+  after the reset is carried out as usual.
+
+Timing
+~~~~~~
+
+Every data and valid input of the unit goes to a flop, and every output comes from one, as in the
+base. The ready inputs of the completion ports each gain one AND and one flop in the acceptance
+register, beside the roughly 280 flops that they already drive. ``ev_ready`` drives only the load
+enable of the event register and its handshake flops, and ``ev_valid`` and ``ev_cqn`` come straight
+from that register. The ``ev_`` paths have the 470 ps budget of the completion ports and much
+smaller loads.
+
+On the way in, the acceptance register and the count registers lie between the pins and the
+decision. On the way out, the decision loads the event register, whose flops drive the pins. The
+paths below are estimates at the slow corner against the 913 ps that the uncertainty leaves.
+
+======================================================================= ===========
+Path                                                                    Estimate
+======================================================================= ===========
+acceptance register, predecode, hit, +1 or +2 step, clear, count flop   about 350 ps
+visit pointer, visit select, 48-input read, station register            about 350 ps
+station register, timer step, compares, due, post, clear of the CQ      about 550 ps
+threshold register in the south strip to the compares                   about 200 ps of wire
+======================================================================= ===========
+
+The threshold fields travel about 250 um from the south strip, so the last two rows add to about
+750 ps. They are timed as ordinary paths with no exception. If the routed drop shows them short of
+slack, the unit registers a local copy of the 26 bits.
+
+Patch and build
+~~~~~~~~~~~~~~~
+
+The drop is one unified diff, ``eco/rxd_em.patch``, taken from the repository root against the
+frozen base. It adds ``rtl/rxd_cq_moderation.sv`` and changes ``rxd_pkg``, ``rxd``,
+``rxd_cq_writer`` and ``rxd_regs``, the model, the testbench and ``design.json`` (the file list and
+the runs). The base's RTL, testbench, constraints and flow scripts are not edited, and the Makefile
+gains only the rule that makes the copy, so ``make`` rebuilds the base database as before.
+
+``make DESIGN=rxd_em`` first copies ``rtl/``, ``model/``, ``tb/``, ``sim/`` and ``design.json``
+into ``build/rxd_em/src`` and applies the patch there. A patch that does not apply cleanly stops
+the build. Every stage then runs on the copy with the base's floorplan settings, pin file
+(``flow/rxd.pins``, also for the views) and constraints, which already time the ``ev_`` pins.
+``signoff/rxd_em.toml`` includes the drop's limits, points at the copy's design file, holds the
+die, macros and pins to the base's floorplan in a ``[frozen]`` table, and leaves out the base's
+allowances for the tied-off event port. ``make signoff`` runs both revisions.
+
+The measured results of the drop are equivalence of its netlist to the patched RTL and closure in
+the unchanged outline, together with the utilization above.
+
+Bench
+~~~~~
+
+The model gains the moderation as the interface specification states it, edge by edge. Every base
+run also runs on the drop, where the check that the event port stays low becomes a check of every
+event against the model. With the thresholds at their reset values these runs raise no event. The
+drop's bench adds the runs below.
+
+========================== ==================================================================================
+Run                        Covers
+========================== ==================================================================================
+``event_count``            EVENT_COUNT of 1, 2, 7 and 255 with the timer off, on one CQ and on all CQs, and
+                           the overflow with EVENT_COUNT at 0 and a long timer
+``event_timer``            EVENT_TIMER of 1, 3 and 255 with EVENT_TICK at 0 and 21, single completions
+                           that only the timer covers, and count and timer due at one visit
+``event_stall``            EVENT_COUNT at 1 with ``ev_ready`` high, ``cq0_ready`` held low for 50 cycles
+                           with a completion waiting, then ``cq1_ready``; no event for its CQ before the
+                           completion is accepted
+``event_pair``             two completions to one CQ at one edge on both ports, with EVENT_COUNT at 1 and
+                           2, and at the edge at which that CQ's event is posted
+``event_backpressure``     ``ev_ready`` low for 2,000 cycles with traffic to every CQ, then released, then
+                           random; two events kept, the rest merged, none lost or repeated
+``event_writes``           EVENT_COUNT and EVENT_TIMER lowered, raised and set to 0 while counts run, and
+                           EVENT_TICK written during a round
+``event_core_reset``       ``rst_n`` alone in mid-traffic with counts running and two events held, then a
+                           read and a write of EVENT_COUNT in the first cycle after it ends, then traffic
+``event_register_reset``   ``reg_rst_n`` alone in mid-traffic during a write to EVENT_TIMER, then an access
+                           to EVENT_COUNT in the first ``reg_clk`` cycle after it ends
+``workload``, ``latency``  as in the base with EVENT_COUNT at 4, EVENT_TIMER at 2 and random ``ev_ready``,
+                           and held to the same goals on the rate and latency figures
+========================== ==================================================================================
+
+The four-state reset simulation includes ``ev_valid`` among the control outputs. The chain trace of
+the scan shift simulation finds the event register's three handshake flops outside the chains
+together with the base's.
 
 Verification plan
 -----------------
