@@ -9,6 +9,7 @@ top-level testbench as built, listed in the plan under Verification plan.
 
 Rows R1 to R11 come from the first review of the plan, rows S1 to S6 from a second review of it.
 Every one of those cases held for the plan as written, and all are now settled in the interface
+specification. Rows E1 to E5 come from a review of the plan's section Final RTL drop against the
 specification.
 
 .. list-table::
@@ -161,3 +162,78 @@ specification.
      - medium
      - A completion counts toward an event only after its port has accepted it.
      - a run with a stalled completion port in the bench of the drop (not built in the base)
+   * - E1
+     - EVENT_COUNT is 1, CQ 0 takes a completion at least every 48 cycles, CQs 1 to 47 take one
+       completion each, and ``ev_ready`` is high for one cycle in every 48. Each place that frees in
+       the event register goes to the CQ visited in the cycle after it frees, which is the same CQ
+       in every round. CQ 0 takes every event and CQs 1 to 47 get none for as long as the pattern
+       lasts. With every CQ due and ``ev_ready`` high every other cycle, only every other CQ is
+       served. Under back-pressure the visit order is not the fair arbiter that the plan claims
+       under Arbitration and back-pressure.
+     - high
+     - The station records the first due CQ that it passes over while ``in_ready`` is low. While
+       the record is set, only that CQ may post, and the record clears when it posts. Freed places
+       then go round in visit order, and every due CQ posts within 48 freed places. This costs
+       about 20 cells. The match of the record against the visit pointer is registered a cycle
+       ahead, so the decision path keeps its length.
+     - ``test=event_backpressure`` with ``ev_ready`` high one cycle in every 48 and one in every 2,
+       one busy CQ and the others due, failing when a due CQ waits for more than 48 events
+   * - E2
+     - The routed base at 54.1% leaves 602.7 um² for the drop up to 56%. At the base's layout
+       growth of 0.1917 um² a synthesized cell the plan puts the drop at 56.1%, and its only
+       fallback, the timer ring, brings it to about 2,970 cells, 569 um² and 55.9%. That leaves
+       33 um², about 240 cells at the base's mean cell area. The base's setup and hold repair is
+       still open and will add more than that, and the outline is frozen once the base signs off,
+       so the drop misses 56% with no step left. Even at the mean cell area of 0.1390 um² the ring
+       leaves only 190 um², about 1% of the base's cells.
+     - high
+     - Before the base signs off, the outline is derived again from the base's closed cell area
+       plus the drop at 0.1917 um² a cell (about 644 um²), so that the drop lands at or below 56%
+       without the ring. The ring stays as the spare. The base then signs off in that outline, and
+       the drop keeps it.
+     - ``make measure-utilization`` on the closed base with the drop's allowance added, then on
+       the routed drop
+   * - E3
+     - EVENT_COUNT is 8, EVENT_TIMER is 3 and EVENT_TICK is 21, and CQ 5 is idle for 300 us before
+       one completion arrives. The plan steps a timer at every tick visit and clears it only at a
+       posting, so CQ 5's timer stands at 255. If due by timer needs no count, every idle CQ posts
+       an event with nothing to cover once every EVENT_TIMER ticks. If it needs
+       one, the completion gets its event 3 to 50 cycles after it is accepted instead of after
+       3 ticks. Both contradict the rule that the timer measures the wait of the oldest completion,
+       and the plan states neither.
+     - medium
+     - At a tick visit the timer steps only if the CQ holds a count or the overflow flag, and it
+       is written 0 otherwise. Due by timer also needs a count or the flag. An event due by timer
+       alone then comes between EVENT_TIMER - 1 and EVENT_TIMER ticks after the oldest completion,
+       plus up to one round, and the interface specification states this for the model. The
+       condition adds a few cells to the shared timer logic.
+     - ``test=event_timer`` with a CQ idle for more than 255 ticks at EVENT_TICK 0 before a single
+       completion, and ``test=event_writes`` with EVENT_TIMER lowered while every CQ is idle, where
+       no event may appear
+   * - E4
+     - ``cq0_ready`` is held low for 50 cycles with completion A to CQ 3 waiting, and port 1
+       accepts the younger completion B to CQ 3, with EVENT_COUNT at 1. B is counted, and CQ 3's
+       event reaches the pins 3 to 50 cycles later while A still waits. A correct design then fails
+       the ``event_stall`` check as written (no event for its CQ before the completion is
+       accepted), and the driver can see the event while the oldest new entry of CQ 3 is not yet
+       written.
+     - low
+     - The guarantee is stated per completion. An event covers the completions of its CQ accepted
+       before it is posted, and a completion still waiting at the other port is covered by a later
+       event. The check is made per completion.
+     - ``test=event_stall`` with a younger completion to the same CQ accepted on the other port
+       during the stall
+   * - E5
+     - EVENT_COUNT is 0, EVENT_TIMER is 2 and EVENT_TICK is 21 (about 1 us), CQ 5 holds one
+       completion, and EVENT_TICK is written every 900 ns. Each write reloads the tick counter
+       before it runs out, so no tick round comes and the completion gets no event until the
+       writes stop or 255 more completions overflow the count. A write in a tick round with the
+       pointer at CQ 20 also leaves unstated whether CQs 20 to 47 still step in that round, because
+       ticks are whole rounds while the plan starts the new period at the write.
+     - low
+     - A write loads the tick counter only when the new period is shorter than the rounds that
+       remain, so rewriting can't hold ticks off for longer than the longer of the two periods. The
+       tick flag is taken at the start of a round and kept for the whole round, so a write applies
+       from the next round boundary. The interface specification gives both rules.
+     - ``test=event_writes`` with EVENT_TICK rewritten faster than its period and written in the
+       middle of a tick round
