@@ -237,3 +237,52 @@ specification.
        from the next round boundary. The interface specification gives both rules.
      - ``test=event_writes`` with EVENT_TICK rewritten faster than its period and written in the
        middle of a tick round
+
+Surviving mutants
+-----------------
+
+Five mutants of sign-off's draw survive the base testbench. None of them was killed by a better
+test, because none changes a port under the inputs that the interface specification allows. Each
+was simulated beside the unmutated design over all twelve runs and six more seeds, comparing every
+output in every cycle, and no output differed. The rows give the argument from the RTL for why
+this holds beyond those runs. It is an argument, not a formal proof. Mutants 5 and 105 change no
+port for any input, and the other three show only under an input that the interface
+specification excludes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 46 16
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+     - Input that would show it
+   * - 5
+     - ``rxd_parser``: ``beat_one_accept`` without ``beat_accept``, so the SrcQP and ImmDt
+       registers also load while an IPv6 beat 1 waits unaccepted
+     - The accepted beat 1 always loads them again with the right bytes. An IPv6 record can't be
+       taken before that beat is accepted, and the previous record was taken no later than the
+       next header's acceptance, so no record ever holds a value from the extra loads.
+     - none
+   * - 105
+     - ``rxd_slice`` of the SRQ response: the output register's gate opens on every load
+     - The register then also loads in cycles where ``out_valid`` falls or stays low. Every reader
+       of the response fields (refill, ``response_ready``, the taken and event stages) is
+       qualified by ``response_valid`` or its delayed copies.
+     - none
+   * - 15, 18
+     - ``rxd_cq_writer``: after reset, position 11 keeps pending 1 (15), or position 18 keeps its
+       pending count from before reset (18)
+     - New entries fill the lowest free position, so the stale one sits above every valid entry
+       until the queue fills up to it and overwrites it. A B response goes to the lowest waiting
+       entry, and the AW of a datagram's first burst waits until its completion entry is queued, so
+       every legal B finds a real entry below the stale one.
+     - a B response with no burst outstanding, which AXI forbids
+   * - 107
+     - ``rxd_steer``: ``start_reached`` stuck at 1
+     - It matters only when the active read job has nothing left to read (a drop, a length error, or
+       a write whose pad and ICRC beats are not read). The job then ends early and the free pointer
+       moves to the next datagram's first beat before this datagram's last beats arrive. The next
+       job can't be queued in that window, because its header follows those beats and takes at
+       least 7 cycles to reach dispatch, and the ring-full test is false in both designs there.
+     - an IP length that disagrees with the stream, which the packet buffer never delivers
