@@ -25,11 +25,23 @@ hierarchy -check -top $design
 # The gates that rxd_clock_gate instantiates stay even where their enable is constant.
 setattr -set keep 1 t:ICG*
 
+# MEMORIES
+# Arrays are mapped to flops before synth, whose memory pass would widen the
+# queue positions into words of four and copy a read address register.
+yosys proc
+memory -nordff -nowiden
+
 # GENERIC SYNTHESIS
+# Flops stay apart until generic synthesis is done, since opt_merge would
+# otherwise fold equal registers into one and the others lose their names.
+# The guard also holds unread flops, which opt_clean removes once it is lifted.
+setattr -set keep 1 -set merge_guard 1 t:\$*dff* a:keep %d
 synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge
+setattr -unset keep -unset merge_guard a:merge_guard
+opt_clean -purge
 
 # FLOPS
 # Name each flop after its register before mapping, so equivalence can pair them.

@@ -62,7 +62,7 @@ in `runs/first_pass.rst`.
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 57.2 ps or more ahead (met), 20.7 ps spread: open | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic; five survivors have no test that kills them yet | sign-off's mutants check, also in CI |
-| Equivalence of layout netlist and RTL | `equiv` (final equal to synthesized) and `gatesim` pass; `rtl` fails: 32 outputs and 1,948 registers not shown equal to the RTL, cause not yet found: open | sign-off |
+| Equivalence of layout netlist and RTL | `equiv` (final equal to synthesized) and `gatesim` pass; `rtl` failed on 32 outputs and 1,948 registers, since synthesis had renamed, merged and copied flops. With the corrected synthesis, `rtl` and `equiv` pass on the placed database; the final database has not been rebuilt | sign-off, `runs/rtl_names.rst` |
 | Every scan chain shifts in `shift` mode | 16 of 16 chains (21,340 scan flops) pass on the final netlist | `make scan-sim` |
 | No control output unknown after reset | passes on the final netlist: the 11 control outputs are known from 4 cycles after release | `make reset-sim` |
 
@@ -75,9 +75,8 @@ Open work, in order:
 - Scan nets: the chains' arrival order stretches QN-to-SI nets across the die. They cause the
   slew and capacitance misses and the worst setup path (a 743 ps slew on
   `u_steer.g_stage_bank[3].slot[100]/QN`); buffer them or reorder the chains by place.
-- `rtl`: find why 1,948 registers were not paired with the RTL in this run when the first pass's
-  netlist passed; the synthesized netlist has one flop without its register's name
-  (`_149679_` for `u_steer.write_first_byte[0]`).
+- The flow again from synthesis, which now keeps every flop under its register's name
+  (`runs/rtl_names.rst`), so that `rtl` is judged on a final database.
 - Timing stages that read the SDC before their parasitics: global route reads it right after
   opening the database, so the port budgets count from a mean arrival without wire parasitics
   (about 40 ps on input paths, `runs/eco_trial.rst`).
