@@ -176,15 +176,34 @@ the fast corner (about 80 ps at the slow one) and within 15 ps of each other. Th
 `SRAM clock offset`_.
 
 As built, one BUFx6f at the pin drives the whole tree, because the port's driver is a BUFx2. The
-tree builder gives the flop tree, and its gated branches come out up to 100 ps apart from the
-ungated ones at the fast corner. Gates and leaf nets that arrive early are therefore delayed by
-buffers toward the 90th percentile of the flop arrivals. The output registers of the completion
-and host write ports aim 25 ps later, because their enables come from the ports' ready inputs and
-their outputs have time to spare. Each SRAM clock pin has a buffer of its own just outside its
-keep-out. The builder joins these buffers into one branch, early ones are trimmed with a buffer
-each until the pins lie within 6 ps at the fast corner, and the branch root is then tapped from
-the flop-tree net whose arrival gives a lead of 60 ps. After the tree the scan chains are put in
-order of falling clock arrival, so that a flop never shifts into one clocked much later.
+stock tree builder left gated branches up to 100 ps apart from ungated ones, because it sees a gate
+as one sink and builds the gate's own subtree separately, so the flop tree is built by the flow
+itself:
+
+* Every register sits in a cluster of at most 16 flops within a box 30 um across (width plus
+  height), cut from the registers of one clock gate or from the ungated ones by halving the longer
+  side of their box. Each cluster has its own driver at its centre. A gated cluster gets a copy of
+  its clock gate, with the same enable and test enable, and an ungated one gets a leaf buffer of
+  the same threshold flavour as the gates.
+* The cluster drivers are halved the same way seven times into 128 groups. Each group has a tap
+  buffer at its centre, and each halving has a buffer at a branch point placed so that the wire
+  from it down to the taps is equally long through both halves. A branch point that would fall on
+  a macro or its keep-out moves along the points of equal length to the nearest free one.
+* A buffered trunk brings the clock from the pin to the top of the tree.
+
+Every register is thus the same number of stages below the pin, with nearly the same length of
+wire, so the balance does not depend on the corner. What is left comes from the loads. Children of
+one buffer whose registers arrive late at both corners take the next larger cell of their kind,
+and early ones the next smaller. The copies of a gate put its enable on more loads, and those nets
+are buffered after the tree. The ready inputs of the completion and host write ports reach their
+output registers' enables without any clock offset.
+
+Each SRAM clock pin has a buffer of its own just outside its keep-out. The builder joins these
+buffers into one branch, early ones are trimmed with a buffer each until the pins lie within 6 ps
+at the fast corner, and the branch root is then tapped from the trunk or tree net whose arrival
+gives a lead of 60 ps. After the tree the scan chains are put in order of place: in columns of
+10 um, up one column and down the next, so that a chain crosses the macro field only where it has
+no flops. Each chain ends on the last flop of that order that captures its own domain.
 
 A register access crosses from ``reg_clk`` to ``clk`` by a four-phase handshake. Request and
 acknowledge each pass through ``rxd_sync``, and address and data are held stable while the request
