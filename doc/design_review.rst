@@ -11,6 +11,8 @@ Rows R1 to R11 come from the first review of the plan, rows S1 to S6 from a seco
 Every one of those cases held for the plan as written, and all are now settled in the interface
 specification. Rows E1 to E5 come from a review of the plan's section Final RTL drop against the
 specification.
+Rows C1 to C8 come from a review of the plan's clocking section, as rebuilt around the flow's own
+flop tree, against the specification.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +239,120 @@ specification.
        from the next round boundary. The interface specification gives both rules.
      - ``test=event_writes`` with EVENT_TICK rewritten faster than its period and written in the
        middle of a tick round
+   * - C1
+     - A gate with 512 registers spread evenly over 150 x 170 um is cut by the 30 um limit rather
+       than the 16-flop one, into 128 boxes of about 19 x 11 um with 4 flops each, and a gate with
+       3 registers keeps one copy for 3 flops. These copies share taps with copies and leaf buffers
+       that drive 16. Groups are cut at the middle of their box, so a group that borders the macro
+       field holds far fewer cluster drivers than one in the east band. Sizing moves a child by one
+       cell towards no stated target, and an early copy that is already the smallest clock gate has
+       no smaller cell. The skew left under a tap is unstated and no check fails on it.
+     - medium
+     - Groups are cut at the median of their cluster drivers, so that every tap drives nearly the
+       same number. The plan gives a limit on flop skew at SS and at FF. Children are sized from
+       their load, and the pass is repeated until the limit holds at both corners. A child that is
+       still early at the smallest cell is given extra wire on its net.
+     - ``make measure-clock`` with the skew limit at both corners, and a report of the tree stage
+       with the flops of each cluster driver and the drivers of each tap
+   * - C2
+     - A tap drives a gate copy and a leaf buffer, each with 16 flops, sized to match at SS. They
+       are different cells, so their delays do not keep one ratio from SS to FF. The wire above the
+       taps is equal in length, but it runs on M5 to M7 where it crosses the macro field and on
+       lower layers in the bands, and wire delay changes far less between the corners than cell
+       delay. A child that is late at SS and early at FF fits neither sizing rule. Its offset at FF
+       goes into hold (for example from a gated rotator stage into the ungated W slice) and moves
+       the ungated port registers of the east band off the flop mean by a different amount at each
+       corner. The flavour of the gates is not fixed, while flavours elsewhere are chosen by slack.
+     - medium
+     - Ungated clusters are driven by the same clock gate cell as the copies with its enable tied
+       high, and the outline carries the extra area. The tree above the taps is routed on one
+       stated layer pair with a non-default rule. Every clock cell is held at one flavour and left
+       out of the flavour choice. Each child is sized to minimize the larger of its offsets at SS
+       and FF.
+     - ``make measure-clock`` with gated and ungated flops reported apart at SS and FF against the
+       skew limit, sign-off's clocks check on the port registers, sign-off hold at FF
+   * - C3
+     - Two neighbouring flops on either side of the tree's top cut share only the trunk. Below the
+       top branch point each has eight stages (six branch buffers, a tap and a cluster driver),
+       about 120 to 160 ps at FF, so the 5% derate costs about 14 ps of hold. With the 8 ps
+       uncertainty, a direct path launched at 33 ps (a shift register or a scan hop) keeps about
+       11 ps for the flop's hold time and all residual skew. A chain ordered up a 10 um column
+       passes two or more clusters side by side, so a large share of the scan hops join different
+       clusters. The section sets no insertion or skew limit at FF and budgets hold buffers only at
+       the SRAM inputs (about 2,000), while the plan's outline derivations carry about 15,000 hold
+       buffers at the tree stage and about 17,700 routed.
+     - high
+     - The plan gives limits at FF on the insertion below the top branch point and on flop skew,
+       chosen so that derate, skew and uncertainty stay below a flop's clock-to-output less its
+       hold time. Chains follow the tree. The flops of one cluster are taken in a row, clusters in
+       the order of their tap and taps in tree order, so most hops share a cluster driver and the
+       rest a low branch. Hold buffers are budgeted by endpoint class (SRAM input, scan input and
+       other) and carried in the area budget.
+     - ``make measure-clock`` (insertion and skew at FF), the hold repair report of the tree stage
+       by endpoint class, the scan shift simulation on the reordered chains, sign-off hold at FF
+       in both modes
+   * - C4
+     - Under SRAM clock offset the derate is applied to clock-to-output but not to the clock
+       paths. The SRAM branch leaves the flop tree at the trunk or close to it, so at FF about
+       60 ps of the branch and about 105 ps of the flop side are not common, and 5% on each costs
+       about 8 ps. A flop at the mean then keeps about 7 ps, not 15. The tap target of 60 ps names
+       no corner. Met at SS, the plan's ratio of about 80 ps at SS to 45 ps at FF gives about 34 ps
+       at FF, and every macro input whose flop is at or ahead of the mean misses hold by about
+       4 ps. That is half of the 2,992 inputs or more, against about 2,000 buffers budgeted for
+       early flops alone.
+     - medium
+     - The tap target is set at FF on the latest SRAM pin. The floor is derived with the derate on
+       the non-common clock paths, taken from the delay of the branch at FF, and measure-clock
+       reports the lead at FF with that derate applied.
+     - ``make measure-clock`` at FF on the tree and routed databases, the hold repair count at
+       macro inputs, sign-off hold at FF
+   * - C5
+     - The SRAM branch root may be tapped from a tree net after the flop tree has been sized. The
+       root sits in the macro field near the middle of the 20 pins, so the stub from a low tree net
+       can be tens of microns long and about double that net's load. The flops below it then
+       arrive later than their cousins at both corners, the flop mean moves, and no later step
+       sizes the flop tree again.
+     - low
+     - The root is tapped from the trunk, which is common to every flop, or through one small
+       buffer placed at the tree net. The sizing pass of the flop tree is repeated once the branch
+       is attached.
+     - ``make measure-clock`` with flop arrivals before and after the SRAM branch is attached
+   * - C6
+     - A gate with 64 registers becomes four copies at the tree stage, each with its own latch,
+       where the RTL and the synthesized netlist have one gate. The specification gives an
+       equivalence failure after clock buffer removal as background, and the plan does not say how
+       sign-off's equivalence check pairs the copies with the RTL gate. The outcome for the
+       clock-tree and final netlists of both revisions is unstated.
+     - medium
+     - A copy keeps the instance name of its gate with a numbered suffix and the same cell, and
+       the plan states how the check treats copies. Sign-off's equivalence runs on the first
+       clock-tree netlist, so that a failure shows before routing is built on it.
+     - sign-off's equivalence check on the clock-tree netlist and on the final netlists of
+       ``rxd`` and ``rxd_em``
+   * - C7
+     - The construction is given for ``clk`` only. The ``reg_clk`` domain is ``rxd_regs`` (about
+       2,400 cells), which has far fewer than 128 cluster drivers and can't be halved seven times,
+       and the plan names no builder, pin position or skew target for it. The ``reg_`` budget
+       counts from the mean arrival at the port registers, which is then undefined for this clock.
+     - low
+     - The plan states how ``reg_clk`` is built (the same cluster rule with as many halvings as its
+       drivers allow, or the stock builder if the domain has no clock gates), where its pin sits on
+       the south edge, and its skew limit.
+     - ``make measure-clock`` for ``reg_clk``, sign-off's clocks check on the ``reg_`` port
+       registers
+   * - C8
+     - The 15 core chains come from one column order, but the plan does not say how the order is
+       split, how long a chain may be or where it starts. A chain that ends in the north strip
+       needs about 290 um of wire back to its ``scan_out`` pin on the south edge. In each of about
+       11 columns over macros the order crosses the field in one hop of about 190 um, with no place
+       for a buffer over the macros. The end rule (the last flop that captures its own domain) has
+       no defined meaning, so the CI script that holds the chains to the scan targets has nothing
+       exact to check.
+     - low
+     - The plan states the split (runs of nearly equal length, within one cluster of each other),
+       that a chain ends on its last flop in the order, that its ends reach the south pins through
+       the bands, and that chains cross the field only in the channel.
+     - the chain check of the CI floorplan script, the scan shift simulation
 
 Surviving mutants
 -----------------
