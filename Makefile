@@ -72,7 +72,7 @@ dplace: repair
 	$(call run_stage,dplace,flow/dplace.tcl flow/measure.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/repair.odb,$(BUILD_DIR)/dplace.odb,$(OPENROAD) flow/dplace.tcl)
 	@cat $(BUILD_DIR)/reports/dplace_summary.txt
 
-REPORT_TCL := flow/measure.tcl flow/clock_report.tcl
+REPORT_TCL := flow/measure.tcl flow/clock_report.tcl flow/clock_clusters.tcl
 
 tree: dplace
 	$(call run_stage,tree,flow/tree.tcl flow/scan_reorder.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/dplace.odb,$(BUILD_DIR)/tree.odb,$(OPENROAD) flow/tree.tcl)

@@ -248,12 +248,12 @@ flop tree, against the specification.
        cell towards no stated target, and an early copy that is already the smallest clock gate has
        no smaller cell. The skew left under a tap is unstated and no check fails on it.
      - medium
-     - Groups are cut at the median of their cluster drivers, so that every tap drives nearly the
-       same number. The plan gives a limit on flop skew at SS and at FF. Children are sized from
-       their load, and the pass is repeated until the limit holds at both corners. A child that is
-       still early at the smallest cell is given extra wire on its net.
-     - ``make measure-clock`` with the skew limit at both corners, and a report of the tree stage
-       with the flops of each cluster driver and the drivers of each tap
+     - Groups are cut at their median, so that the parts of each halving hold equal numbers of
+       cluster drivers (taps drive 15 or 16). The aims are 40 ps at SS and 25 ps at FF between the
+       1st and 99th percentiles of the flop arrivals. Sizing passes repeat until no child changes.
+       A copy already at the smallest gate stays early, and the tree report gives what is left.
+     - the tree stage's report of flop and driver arrivals at SS and FF
+       (``build/rxd/reports/tree_spread.txt``), ``make measure-clock``
    * - C2
      - A tap drives a gate copy and a leaf buffer, each with 16 flops, sized to match at SS. They
        are different cells, so their delays do not keep one ratio from SS to FF. The wire above the
@@ -264,13 +264,13 @@ flop tree, against the specification.
        the ungated port registers of the east band off the flop mean by a different amount at each
        corner. The flavour of the gates is not fixed, while flavours elsewhere are chosen by slack.
      - medium
-     - Ungated clusters are driven by the same clock gate cell as the copies with its enable tied
-       high, and the outline carries the extra area. The tree above the taps is routed on one
-       stated layer pair with a non-default rule. Every clock cell is held at one flavour and left
-       out of the flavour choice. Each child is sized to minimize the larger of its offsets at SS
-       and FF.
-     - ``make measure-clock`` with gated and ungated flops reported apart at SS and FF against the
-       skew limit, sign-off's clocks check on the port registers, sign-off hold at FF
+     - A gate with its enable tied high was not taken, because OpenSTA passes no rising edge through
+       such a gate and the flow would leave those registers untimed. Leaf buffers are the gates'
+       RVT flavour and every tree buffer is LVT. Each branch point equalizes the wire down to the
+       taps, and a child is resized only where it is late, or early, at both corners. On
+       be0a350's placement that gave 42.9 ps at SS and 19.1 ps at FF.
+     - the clock tree record (rebuilt tree), the tree and global-route stages' arrival reports,
+       sign-off's clocks check on the port registers
    * - C3
      - Two neighbouring flops on either side of the tree's top cut share only the trunk. Below the
        top branch point each has eight stages (six branch buffers, a tap and a cluster driver),
@@ -282,15 +282,12 @@ flop tree, against the specification.
        the SRAM inputs (about 2,000), while the plan's outline derivations carry about 15,000 hold
        buffers at the tree stage and about 17,700 routed.
      - high
-     - The plan gives limits at FF on the insertion below the top branch point and on flop skew,
-       chosen so that derate, skew and uncertainty stay below a flop's clock-to-output less its
-       hold time. Chains follow the tree. The flops of one cluster are taken in a row, clusters in
-       the order of their tap and taps in tree order, so most hops share a cluster driver and the
-       rest a low branch. Hold buffers are budgeted by endpoint class (SRAM input, scan input and
-       other) and carried in the area budget.
-     - ``make measure-clock`` (insertion and skew at FF), the hold repair report of the tree stage
-       by endpoint class, the scan shift simulation on the reordered chains, sign-off hold at FF
-       in both modes
+     - Chains follow the tree. The flops of a cluster follow each other, then the clusters of a
+       tap and the taps in tree order, and the order is cut into the 15 core chains. On be0a350's
+       placement the hold endpoints after the tree fell from 5,437 to 1,400 and the hold buffers to
+       1,041. Hold repair may not break setup, and the delay cells are freed for it.
+     - the clock tree record, the hold buffer count in the stage summaries, the scan shift
+       simulation, sign-off hold at FF in both modes
    * - C4
      - Under SRAM clock offset the derate is applied to clock-to-output but not to the clock
        paths. The SRAM branch leaves the flop tree at the trunk or close to it, so at FF about
@@ -301,11 +298,9 @@ flop tree, against the specification.
        4 ps. That is half of the 2,992 inputs or more, against about 2,000 buffers budgeted for
        early flops alone.
      - medium
-     - The tap target is set at FF on the latest SRAM pin. The floor is derived with the derate on
-       the non-common clock paths, taken from the delay of the branch at FF, and measure-clock
-       reports the lead at FF with that derate applied.
-     - ``make measure-clock`` at FF on the tree and routed databases, the hold repair count at
-       macro inputs, sign-off hold at FF
+     - The lead target (60 ps) is set at FF on the latest SRAM pin, with the derates in the
+       arrivals, and the floor of 45 ps is checked the same way.
+     - ``build/rxd/reports/cts_clock.txt``, ``make measure-clock`` on the routed database
    * - C5
      - The SRAM branch root may be tapped from a tree net after the flop tree has been sized. The
        root sits in the macro field near the middle of the 20 pins, so the stub from a low tree net
@@ -313,10 +308,9 @@ flop tree, against the specification.
        arrive later than their cousins at both corners, the flop mean moves, and no later step
        sizes the flop tree again.
      - low
-     - The root is tapped from the trunk, which is common to every flop, or through one small
-       buffer placed at the tree net. The sizing pass of the flop tree is repeated once the branch
-       is attached.
-     - ``make measure-clock`` with flop arrivals before and after the SRAM branch is attached
+     - The branch root is tapped from the trunk or the top of the tree, within 60 um of it, and
+       the lead is measured again after the move.
+     - ``build/rxd/reports/cts_clock.txt`` and ``cts_spread.txt``
    * - C6
      - A gate with 64 registers becomes four copies at the tree stage, each with its own latch,
        where the RTL and the synthesized netlist have one gate. The specification gives an
@@ -324,22 +318,18 @@ flop tree, against the specification.
        sign-off's equivalence check pairs the copies with the RTL gate. The outcome for the
        clock-tree and final netlists of both revisions is unstated.
      - medium
-     - A copy keeps the instance name of its gate with a numbered suffix and the same cell, and
-       the plan states how the check treats copies. Sign-off's equivalence runs on the first
-       clock-tree netlist, so that a failure shows before routing is built on it.
-     - sign-off's equivalence check on the clock-tree netlist and on the final netlists of
-       ``rxd`` and ``rxd_em``
+     - A copy keeps its gate's cell and instance name with the suffix ``_copy_N`` and the same
+       enable and test enable nets. Sign-off's equivalence checks take clock gates as enables.
+     - sign-off's ``equiv`` and ``rtl`` on the final netlist (open until the next full run)
    * - C7
      - The construction is given for ``clk`` only. The ``reg_clk`` domain is ``rxd_regs`` (about
        2,400 cells), which has far fewer than 128 cluster drivers and can't be halved seven times,
        and the plan names no builder, pin position or skew target for it. The ``reg_`` budget
        counts from the mean arrival at the port registers, which is then undefined for this clock.
      - low
-     - The plan states how ``reg_clk`` is built (the same cluster rule with as many halvings as its
-       drivers allow, or the stock builder if the domain has no clock gates), where its pin sits on
-       the south edge, and its skew limit.
-     - ``make measure-clock`` for ``reg_clk``, sign-off's clocks check on the ``reg_`` port
-       registers
+     - ``reg_clk`` takes the same clusters (five drivers) under the stock builder, and its port
+       budgets count from its own mean arrival.
+     - sign-off's clocks check on the ``reg_`` port registers
    * - C8
      - The 15 core chains come from one column order, but the plan does not say how the order is
        split, how long a chain may be or where it starts. A chain that ends in the north strip
@@ -349,10 +339,10 @@ flop tree, against the specification.
        no defined meaning, so the CI script that holds the chains to the scan targets has nothing
        exact to check.
      - low
-     - The plan states the split (runs of nearly equal length, within one cluster of each other),
-       that a chain ends on its last flop in the order, that its ends reach the south pins through
-       the bands, and that chains cross the field only in the channel.
-     - the chain check of the CI floorplan script, the scan shift simulation
+     - The tree order is cut into 15 runs of equal length. A chain ends on the last flop of its
+       run whose data inputs start only at flops of its own domain, and the ``scan_out`` port's
+       buffer moves to that flop. Long hops are buffered by design repair after the tree.
+     - the scan shift simulation, sign-off's crossings check
 
 Surviving mutants
 -----------------

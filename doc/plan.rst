@@ -201,9 +201,19 @@ output registers' enables without any clock offset.
 Each SRAM clock pin has a buffer of its own just outside its keep-out. The builder joins these
 buffers into one branch, early ones are trimmed with a buffer each until the pins lie within 6 ps
 at the fast corner, and the branch root is then tapped from the trunk or tree net whose arrival
-gives a lead of 60 ps. After the tree the scan chains are put in order of place: in columns of
-10 um, up one column and down the next, so that a chain crosses the macro field only where it has
-no flops. Each chain ends on the last flop of that order that captures its own domain.
+gives a lead of 60 ps at the fast corner. ``reg_clk`` takes the same clusters (five drivers) under
+the stock builder.
+
+The aims for ``clk`` are 40 ps at the slow corner and 25 ps at the fast one between the 1st and
+99th percentiles of the flop arrivals, and at most 3,000 hold buffers after routing. Hold repair
+may use the kit's delay cells but may not break setup.
+
+After the tree the core flops are put in the order in which the tree reaches them: the flops of a
+cluster in a row, then the clusters of a tap, then the taps in tree order, the nearer child first
+at each branch. The order is cut into the 15 core chains in runs of equal length, so each chain
+covers one region and most scan hops share a cluster driver or a tap. A chain ends on the last flop
+of its run whose data inputs start only at flops of its own domain, and its ``scan_out`` buffer
+moves there. The ``reg_clk`` chain keeps its flops in columns of 10 um.
 
 A register access crosses from ``reg_clk`` to ``clk`` by a four-phase handshake. Request and
 acknowledge each pass through ``rxd_sync``, and address and data are held stable while the request

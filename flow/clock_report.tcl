@@ -107,16 +107,20 @@ proc report_stage_summary {stage} {
   lassign [utilization] cell_area free_area ratio
   set cells 0
   set slvt 0
-  set buffers 0
+  set holds 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match FILLER* $master] || [string match DECAP* $master]} continue
     incr cells
+    if {[string match hold* [$inst getName]]} {
+      incr holds
+    }
     if {[string match *_ASAP7_75t_SL $master]} {
       incr slvt
     }
   }
   puts $summary [format "instances                %8d" $cells]
+  puts $summary [format "hold buffers             %8d" $holds]
   puts $summary [format "SLVT share               %8.1f %%" [expr {100.0 * $slvt / $cells}]]
   puts $summary [format "standard cell area       %8.1f um2" $cell_area]
   puts $summary [format "free core area           %8.1f um2" $free_area]
@@ -409,4 +413,37 @@ proc fix_clock_cells {port} {
     }
   }
   return $fixed
+}
+
+# FLOP SPREAD
+# Percentiles of the clk flop arrivals at each corner, and the cluster drivers'
+# share of them.
+proc percentile {values fraction} {
+  return [lindex $values [expr {int(round($fraction * ([llength $values] - 1)))}]]
+}
+
+proc report_flop_spread {file} {
+  set groups [list flops [clk_flop_pins]]
+  set inputs {}
+  foreach driver [cluster_drivers] {
+    lassign $driver inst output
+    lappend inputs [get_pins [$inst getName]/[expr {$output eq "Y" ? "A" : "CLK"}]]
+  }
+  if {[llength $inputs]} {
+    lappend groups drivers $inputs
+  }
+  set out [open $file w]
+  puts $out [format "%-8s %-5s %6s %7s %7s %7s %7s %7s %7s" pins corner count min p1 p50 p99 max p1-p99]
+  foreach {group pins} $groups {
+    foreach corner {slow fast} {
+      set property [arrival_property $corner]
+      set values [lsort -real [lmap pin $pins {get_property $pin $property}]]
+      set p1 [percentile $values 0.01]
+      set p99 [percentile $values 0.99]
+      puts $out [format "%-8s %-5s %6d %7.1f %7.1f %7.1f %7.1f %7.1f %7.1f" $group $corner [llength $values] \
+        [lindex $values 0] $p1 [percentile $values 0.5] $p99 [lindex $values end] [expr {$p99 - $p1}]]
+    }
+  }
+  close $out
+  puts [exec cat $file]
 }

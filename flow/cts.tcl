@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
+source flow/clock_clusters.tcl
 open_checkpoint tree
 read_flow_constraints
 set block [ord::get_db_block]
@@ -13,23 +14,27 @@ clock_tree_synthesis -clk_nets sram_clock -root_buf $clock_root_buffer -buf_list
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_sram_clocks $sram_trim_buffer $sram_lead_target $sram_tap_distance
-detailed_placement -max_displacement $max_displacement
+detailed_placement -max_displacement $repair_displacement
 puts "CTS [expr {[fix_clock_cells clk] + [fix_clock_cells reg_clk]}] clock tree cells fixed in place"
 
 # TIMING AFTER THE TREE
-# The budgets count from the mean register arrival, so the constraints are read
-# again once the clocks propagate.
+# The budgets count from the mean register arrival when the constraints are
+# read, so the parasitics come first.
 set ::clock_tree_built 1
-read_flow_constraints
 estimate_parasitics -placement
+read_flow_constraints
 file mkdir $report_dir
 report_clock_arrivals $report_dir/cts_clock.txt
 
 # TIMING REPAIR
-# Both corners are loaded, so setup is repaired at the slow one and hold at the fast one.
+# The gate copies put new loads on the enable nets. Both corners are loaded, so
+# setup is repaired at the slow one and hold at the fast one. Hold repair may
+# not break setup, since a hold buffer on a shared input such as cq0_ready
+# took 104 ps from every setup path through it.
+repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement -max_displacement $max_displacement
+repair_hold $hold_margin
+detailed_placement -max_displacement $repair_displacement
 check_placement -verbose
 global_connect
 
@@ -38,3 +43,4 @@ save_checkpoint cts
 # REPORTS
 estimate_parasitics -placement
 report_stage_summary cts
+report_flop_spread $report_dir/cts_spread.txt

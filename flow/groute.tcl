@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
+source flow/clock_clusters.tcl
 open_checkpoint cts
 set ::clock_tree_built 1
 read_flow_constraints
@@ -20,20 +21,23 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $repo
   write_db $build_dir/groute_failed.odb
   error $message
 }
+
+# The port budgets count from the mean register arrival with these wires.
 estimate_parasitics -global_routing
+read_flow_constraints
 
 # DESIGN RULES
 repair_design
 global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 
 # TIMING
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_hold $hold_margin
 global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
+detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
 check_placement -verbose
 global_connect
@@ -42,5 +46,7 @@ save_checkpoint groute
 
 # REPORTS
 estimate_parasitics -global_routing
+read_flow_constraints
 report_stage_summary groute
 report_clock_arrivals $report_dir/groute_clock.txt
+report_flop_spread $report_dir/groute_spread.txt

@@ -25,6 +25,16 @@ proc prepare_design {} {
   source $rc_file
 }
 
+# The platform's *xp* pattern also bars the hold delay cells. They are freed for
+# hold repair alone, because design repair otherwise takes them as fanout
+# buffers.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells HB*xp67_ASAP7*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
+
 proc open_checkpoint {stage} {
   global build_dir
   read_db $build_dir/$stage.odb

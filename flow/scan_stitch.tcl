@@ -51,20 +51,6 @@ for {set piece 0} {$piece < $core_chains} {incr piece} {
 
 # A chain must not end on a flop that captures another domain or a port, such
 # as a synchronizer's first stage: the last flop is swapped with an earlier one.
-proc captures_own_domain {inst domain} {
-  foreach start [get_fanin -to [get_pins "[$inst getName]/D"] -flat -startpoints_only] {
-    if {[$start is_top_level_port]} {
-      return 0
-    }
-    set start_inst [sta::sta_to_db_inst [$start instance]]
-    set clock [$start_inst findITerm CLK]
-    if {$clock eq "NULL" || [clock_source $clock] ne $domain} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]

@@ -89,7 +89,8 @@ set tap_distance 25
 # SCAN
 set scan_chains 16
 set scan_reg_chain 15                           ;# reg_clk flops alone
-set scan_arrival_step 15.0                      ;# ps, reorder after the tree
+set scan_order tree                             ;# tree: in clock tree order; columns: each chain in columns of its place
+set scan_column 10.0                            ;# um, column width in column order
 
 # POWER GRID
 set power_net VDD
@@ -104,22 +105,31 @@ set setup_margin 20                             ;# ps, held back for the clock t
 
 # DETAILED PLACEMENT
 set max_displacement {80 40}                    ;# um, x and y
+set repair_displacement {30 15}                 ;# um, after the tree; up to 21 um was needed at global route
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_input_buffer BUFx6f_ASAP7_75t_L
-set balance_buffer BUFx4_ASAP7_75t_L
-set balance_fraction 0.9                       ;# early branches are delayed toward this percentile
-set gate_step 11.0                             ;# ps, one buffer ahead of a clock gate, fast corner
-set leaf_step 16.0                             ;# ps, one buffer ahead of a leaf's flops
-set balance_passes 2
+set clock_leaf_buffer BUFx4_ASAP7_75t_R       ;# same flavour as the clock gates
+set clock_cluster_size 16                      ;# registers on one gate copy or leaf buffer
+set clock_cluster_span 30.0                    ;# um, width plus height of a cluster's box
+set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set clock_leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R}
+set clock_size_passes 10
+set clock_tree_buffer BUFx12_ASAP7_75t_L
+set clock_tap_buffer BUFx12_ASAP7_75t_L
+set clock_tree_depth 7                         ;# 128 taps of about 8 cluster drivers
+set clock_trunk_step 60.0                      ;# um between trunk buffers
+set clock_tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_size_tolerance 4.0                   ;# ps
+set clock_balance_corners {slow fast}
 set sram_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_trim_buffer BUFx2_ASAP7_75t_L
 set sram_lead_target 60.0                      ;# ps at the fast corner, 45 needed
 set sram_tolerance 6.0                         ;# ps, spread of the macro pins, 15 allowed
 set sram_trim_passes 4
-set sram_tap_distance 40.0                     ;# um from the branch root to its tap net
+set sram_tap_distance 60.0                     ;# um from the branch root to its tap net, the last trunk buffer among them
 set cts_setup_margin 10                        ;# ps
 set hold_margin 5                              ;# ps
 

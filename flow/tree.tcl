@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
+source flow/clock_clusters.tcl
 open_checkpoint dplace
 read_flow_constraints
 set block [ord::get_db_block]
@@ -54,29 +55,42 @@ foreach inst [$block getInsts] {
 }
 puts "CTS $index SRAM clock pins taken off the flop tree"
 
-# FLOP TREE
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+# LEAF CLUSTERS
+set reg_net [[$block findBTerm reg_clk] getNet]
+cluster_clock $core_net $clock_leaf_buffer $clock_cluster_size clock_leaf
+cluster_clock $reg_net $clock_leaf_buffer $clock_cluster_size reg_clock_leaf
+detailed_placement -max_displacement $max_displacement
 
-# SKEW
+# ROOT TREE
+# The builder's own tree left the cluster drivers' inputs over 100 ps apart at
+# the slow corner, mostly in its last level, where one buffer drove three
+# sinks and another eleven over long wires.
+set tree_top [build_clock_tree $core_net $clock_tree_depth $clock_tap_buffer $clock_tree_buffer clock_tree]
+buffer_trunk $tree_top $clock_tree_buffer $clock_trunk_step
+clock_tree_synthesis -clk_nets [$reg_net getName] -root_buf $clock_root_buffer -buf_list $clock_buffers
+detailed_placement -max_displacement $max_displacement
+
+# SIZES
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set balance_target [arrival_percentile [clk_flop_pins] $balance_fraction]
-balance_gates $balance_buffer $balance_target $gate_step
-set late_port_registers {cq0_* cq1_* hw_aw* hw_w*}
-set late_port_offset 25.0                      ;# ps, inside the port-register window
-balance_flop_leaves $balance_buffer $balance_target $leaf_step $balance_passes
-
+balance_tree_sizes $clock_size_passes $clock_size_tolerance
+detailed_placement -max_displacement $max_displacement
+estimate_parasitics -placement
 source flow/scan_reorder.tcl
 
 # SRAM ROOT
-# It hangs on the core net for now, beside the clock input, and moves to a
-# tree net of the right arrival in the next stage.
+# It hangs on the core net for now, beside the top of the flop tree, and moves
+# to a tree net of the right arrival in the next stage.
 set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_root]
 [$sram_root findITerm A] connect $core_net
 [$sram_root findITerm Y] connect $sram_net
-$sram_root setLocation [expr {round($clock_x * $dbu)}] [expr {round(($core_margin + $south_strip) * $dbu)}]
+$sram_root setLocation {*}[$tree_top getLocation]
 $sram_root setPlacementStatus PLACED
 detailed_placement -max_displacement $max_displacement
 
 save_checkpoint tree
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $report_dir
+report_flop_spread $report_dir/tree_spread.txt

@@ -104,3 +104,120 @@ Not checked here
 The late tail (a few gated branches up to 380 ps at the fast corner) is not pulled in, and the
 insertion delay grew by about 35 ps at both corners. The effect on hold and setup repair is in
 the record of the first full pass.
+
+Rebuilt tree
+------------
+
+The tree above left 13,406 hold buffers at global route in ``make signoff`` at be0a350, and its
+delay ladders did not hold at the slow corner. These runs rebuilt it on that run's detailed
+placement (98,222 instances), in stages of the tree step alone, each a few minutes at four
+threads. Figures are pin arrivals at the clk flops with placement parasitics, late at SS and early
+at FF, derates included.
+
+The builder's spread has two causes, both seen in its paths:
+
+* A clock gate is one sink of the root tree, and its own subtree is built apart. The 127 gates
+  drive 16 to 577 flops, and the large ones spread over most of the die
+  (``u_steer.u_emit_gate``: 577 flops over 173 x 122 um, the gate 80 um from their centre), so a
+  gated flop sits up to five stages deeper than an ungated one.
+* In its last level one leaf buffer drove three sinks in 41 ps and another eleven over long wires
+  in 125 ps at SS. The same happened with the gates' copies as its only sinks, and with 134 taps
+  of our own: the sinks' arrivals stayed 75 to 125 ps apart at SS whatever the clustering options.
+
+Steps, each judged at the tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Tree
+     - SS p1 to p99 (ps)
+     - FF p1 to p99 (ps)
+     - SS median (ps)
+   * - builder alone (be0a350 record)
+     - not read (488 to 645 in all)
+     - 67.8
+     - 574
+   * - builder plus delay ladders (be0a350)
+     - 75
+     - 27.5
+     - 662
+   * - gate copies and leaf buffers at 24-flop clusters, builder root
+     - 108.9
+     - 61.8
+     - 578
+   * - the same, drivers sized, builder options varied
+     - 85 to 122
+     - 57 to 81
+     - about 570
+   * - own tree of fanout 8, buffers at group centres
+     - 89.0
+     - 67.8
+     - 585
+   * - builder root over 134 own taps
+     - 110 to 133
+     - 71 to 88
+     - 573
+   * - binary tree, buffers at midpoints, 16-flop clusters, unsized
+     - 82.8
+     - 44.2
+     - 547
+   * - the same, children sized at both corners
+     - 64.8
+     - 47.3
+     - 578
+   * - binary tree, branch points equalizing the wire to the taps
+     - 61.8
+     - 24.8
+     - 549
+   * - the same, children sized where both corners agree
+     - 42.9
+     - 19.1
+     - 532
+
+The midpoint tree balanced each pair of siblings, but a subtree over the sparse bands has longer
+wires than one over the dense north strip, and wire delay does not scale with the corner. Sizing
+then fixed one corner at the cost of the other. Once each branch point equalized the wire down to
+the taps, the fast corner met its aim without sizing, and sizing only where both corners agree took
+the slow corner to 42.9 ps.
+
+After the tree, with repair at the clock-tree stage of the flow (be0a350's placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Run
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold buffers
+     - utilization
+   * - be0a350, builder and ladders
+     - -91.9
+     - -34.4
+     - 13,406
+     - 52.6%
+   * - new tree, column scan order, hold repair may break setup
+     - -150.1
+     - +3.9
+     - 5,263
+     - 49.6%
+   * - the same, hold repair may not break setup
+     - -65.4
+     - +3.9
+     - 5,264
+     - 49.6%
+   * - new tree, scan in tree order, hold repair may break setup
+     - -131.7
+     - +3.9
+     - 1,041
+     - 48.3%
+
+The worst setup path in the second row starts at ``cq0_ready``: hold repair had put a 104 ps
+``HB4xp67`` ahead of the port buffer, which every setup path from that input then crossed. Without
+leave to break setup, hold repair placed its buffers at the loads instead. Most of the hold
+endpoints were scan inputs. In column order a chain passes two or more clusters side by side, and
+neighbours that share only the top of the tree lose about 14 ps to the derate. In tree order the
+flops of a cluster follow each other, then the clusters of a tap, then the taps, and the hold
+endpoints fell from 5,437 to 1,400.
+
