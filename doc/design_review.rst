@@ -10,7 +10,8 @@ top-level testbench as built, listed in the plan under Verification plan.
 Rows R1 to R11 come from the first review of the plan, rows S1 to S6 from a second review of it.
 Every one of those cases held for the plan as written, and all are now settled in the interface
 specification. Rows E1 to E5 come from a review of the plan's section Final RTL drop against the
-specification.
+specification. They are settled in the interface specification and the plan as each row says, and
+the drop's RTL follows them.
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +172,14 @@ specification.
        served. Under back-pressure the visit order is not the fair arbiter that the plan claims
        under Arbitration and back-pressure.
      - high
-     - The station records the first due CQ that it passes over while ``in_ready`` is low. While
-       the record is set, only that CQ may post, and the record clears when it posts. Freed places
-       then go round in visit order, and every due CQ posts within 48 freed places. This costs
-       about 20 cells. The match of the record against the visit pointer is registered a cycle
-       ahead, so the decision path keeps its length.
+     - Settled in the interface specification (CQ events, Back-pressure). The first due CQ that
+       finds the event port full is recorded, and no other CQ posts until it has posted or is no
+       longer due. Freed places then go to the due CQs in visit order, and no due CQ waits for more
+       than ``NUM_CQ - 1`` events of other CQs. The match of the record against the next CQ is
+       registered a cycle ahead, so the decision path keeps its length, and the record costs about
+       20 cells.
      - ``test=event_backpressure`` with ``ev_ready`` high one cycle in every 48 and one in every 2,
-       one busy CQ and the others due, failing when a due CQ waits for more than 48 events
+       one busy CQ and the others due, failing when a due CQ waits for more than 47 other events
    * - E2
      - The routed base at 54.1% leaves 602.7 um² for the drop up to 56%. At the base's layout
        growth of 0.1917 um² a synthesized cell the plan puts the drop at 56.1%, and its only
@@ -187,12 +189,14 @@ specification.
        so the drop misses 56% with no step left. Even at the mean cell area of 0.1390 um² the ring
        leaves only 190 um², about 1% of the base's cells.
      - high
-     - Before the base signs off, the outline is derived again from the base's closed cell area
-       plus the drop at 0.1917 um² a cell (about 644 um²), so that the drop lands at or below 56%
-       without the ring. The ring stays as the spare. The base then signs off in that outline, and
-       the drop keeps it.
-     - ``make measure-utilization`` on the closed base with the drop's allowance added, then on
-       the routed drop
+     - Settled in the plan (Final RTL drop, Utilization). The outline can't be derived again,
+       because the specification now limits the die area of both revisions to 54,731 um², which
+       the outline takes. The timer ring is built from the start and the counts are held inverted,
+       so the drop synthesizes to 3,569 cells and 544.0 um², about 610 um² with scan flops. The
+       base must close inside its own window, at most 54.0%, which leaves 637.9 um² to 56% and
+       about 28 um² for the drop's buffers and clock tree.
+     - ``make measure-utilization`` on the closed base (``REVISION=base``) and on the routed drop
+       (``REVISION=drop``); until the base closes, its utilization row in ``signoff/pending``
    * - E3
      - EVENT_COUNT is 8, EVENT_TIMER is 3 and EVENT_TICK is 21, and CQ 5 is idle for 300 us before
        one completion arrives. The plan steps a timer at every tick visit and clears it only at a
@@ -202,11 +206,11 @@ specification.
        3 ticks. Both contradict the rule that the timer measures the wait of the oldest completion,
        and the plan states neither.
      - medium
-     - At a tick visit the timer steps only if the CQ holds a count or the overflow flag, and it
-       is written 0 otherwise. Due by timer also needs a count or the flag. An event due by timer
-       alone then comes between EVENT_TIMER - 1 and EVENT_TIMER ticks after the oldest completion,
-       plus up to one round, and the interface specification states this for the model. The
-       condition adds a few cells to the shared timer logic.
+     - Settled in the interface specification (CQ events, Visits) and in the plan's Function. A
+       timer advances only in a tick round in which its CQ holds a count or the overflow flag, so
+       it is 0 while the CQ is idle, and a CQ with neither is never due. An event due by timer
+       alone then comes EVENT_TIMER - 1 to EVENT_TIMER ticks after the oldest completion, plus up
+       to one round, within the bounds that the specification gives at the pins.
      - ``test=event_timer`` with a CQ idle for more than 255 ticks at EVENT_TICK 0 before a single
        completion, and ``test=event_writes`` with EVENT_TIMER lowered while every CQ is idle, where
        no event may appear
@@ -218,9 +222,11 @@ specification.
        accepted), and the driver can see the event while the oldest new entry of CQ 3 is not yet
        written.
      - low
-     - The guarantee is stated per completion. An event covers the completions of its CQ accepted
-       before it is posted, and a completion still waiting at the other port is covered by a later
-       event. The check is made per completion.
+     - Settled in the interface specification (CQ events, Visits, and Requests that meet). The
+       guarantee is stated for each completion. An event covers the completions of its CQ accepted
+       before it is posted, and a completion still held at the other port is covered by a later
+       event. The plan's ``event_stall`` run checks each completion against the events that follow
+       its acceptance.
      - ``test=event_stall`` with a younger completion to the same CQ accepted on the other port
        during the stall
    * - E5
@@ -231,9 +237,12 @@ specification.
        pointer at CQ 20 also leaves unstated whether CQs 20 to 47 still step in that round, because
        ticks are whole rounds while the plan starts the new period at the write.
      - low
-     - A write loads the tick counter only when the new period is shorter than the rounds that
-       remain, so rewriting can't hold ticks off for longer than the longer of the two periods. The
-       tick flag is taken at the start of a round and kept for the whole round, so a write applies
-       from the next round boundary. The interface specification gives both rules.
+     - Settled in the interface specification (CQ events, Tick rounds), with a simpler rule than a
+       conditional load. The block counts the rounds since the last tick round and compares the
+       count with EVENT_TICK at the start of each round, and a write reloads nothing. A rewrite of
+       the same value changes nothing, a lowered value brings the next tick round forward and a
+       raised one moves it later. The tick decision is taken at the start of a round and kept for
+       the whole round, so a write applies from the next round. The tick counter loses its reload
+       path and the write strobe.
      - ``test=event_writes`` with EVENT_TICK rewritten faster than its period and written in the
        middle of a tick round

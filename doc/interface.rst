@@ -286,6 +286,8 @@ An event tells the driver that a CQ holds completions that no earlier event has 
 has a count of those completions (8 bits), an overflow flag and a timer (8 bits). The thresholds in
 EVENT_COUNT and EVENT_TIMER and the tick period in EVENT_TICK are shared by all CQs. The event port
 does not hold back the completion ports, so rate and latency do not depend on ``ev_ready``.
+``ev_cqn`` is 0 whenever ``ev_valid`` is low, so with both thresholds at 0 the port behaves as in
+the base revision.
 
 Counting
 ~~~~~~~~
@@ -303,18 +305,22 @@ Visits
 The block visits the CQs in turn, one per cycle, from CQ 0 to CQ ``NUM_CQ - 1``, and then starts
 again. CQ ``c`` is visited at the edges ``e + c + n * NUM_CQ`` for n = 0, 1, 2 and so on, where
 ``e`` is the fourth rising edge of ``clk`` at which ``rst_n`` is high. A round is the ``NUM_CQ``
-visits that begin with CQ 0. Every (EVENT_TICK + 1)th round is a tick round.
+visits that begin with CQ 0, and some rounds are tick rounds (see Tick rounds).
 
 At a visit of CQ ``c`` at edge ``V`` the block takes the count, flag and timer as they stand with
 the completions accepted up to edge ``V - 3``, and then:
 
 1. In a tick round, the timer advances by one if the count or the overflow flag is non-zero. The
-   timer stops at 255.
+   timer stops at 255. The timer is therefore 0 whenever the count and the flag are both 0, and it
+   counts the tick rounds since the oldest completion that no event covers was first seen at a
+   visit.
 2. The event is due if EVENT_COUNT or EVENT_TIMER is non-zero and one of these holds: the overflow
    flag is set, EVENT_COUNT is non-zero and the count is at least EVENT_COUNT, or EVENT_TIMER is
-   non-zero and the timer after step 1 is at least EVENT_TIMER.
-3. A due event is posted at ``V`` unless the event port held two events after edge ``V - 1``.
-   Posting clears the count, the overflow flag and the timer.
+   non-zero and the timer after step 1 is at least EVENT_TIMER. A CQ with neither a count nor the
+   flag is never due.
+3. A due event is posted at ``V`` unless the event port held two events after edge ``V - 1``, or
+   another CQ was recorded after edge ``V - 1`` (see Back-pressure). Posting clears the count, the
+   overflow flag and the timer.
 4. A due event that is not posted is decided again at the next visit, and the CQ keeps counting
    meanwhile.
 
@@ -323,6 +329,34 @@ and that no earlier event covers. A completion accepted at ``V`` or later counts
 event. Because an event is decided only from completions that were counted, and the count is
 cleared only when an event is posted, each event covers at least one completion and no completion
 is covered twice.
+
+This holds for each completion and not for each CQ. A completion that waits at one port is not
+covered by an event posted meanwhile, even when a younger completion of the same CQ was accepted on
+the other port and raised that event. It is covered by a later event, once it has been accepted.
+
+Tick rounds
+~~~~~~~~~~~
+
+Whether a round is a tick round is decided at the edge before its first visit, with the value of
+EVENT_TICK at that edge, and holds for the whole round. A round is a tick round when at least
+EVENT_TICK rounds lie between it and the last tick round, or between it and the release of
+``rst_n`` if there has been none. With EVENT_TICK unchanged, every (EVENT_TICK + 1)th round is a
+tick round, and the first after a reset is round EVENT_TICK, counting the first round as 0.
+
+A write to EVENT_TICK never restarts the count of rounds. A lowered value brings the next tick
+round forward, to the next round that begins if enough rounds already lie behind it, and a raised
+value moves it later. Writing the value that the register already holds changes nothing, so
+rewriting EVENT_TICK can't hold tick rounds off.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+When a due event of CQ ``c`` is not posted at ``V`` because the event port held two events, and no
+CQ is recorded, CQ ``c`` is recorded at ``V``. While a CQ is recorded, no other CQ posts. The record
+is cleared at a later visit of the recorded CQ at which it posts or is not due. Places that free in
+the port therefore go to the due CQs in visit order, starting with the first CQ that was passed
+over. While the event of a CQ is due, at most ``NUM_CQ - 1`` events of other CQs are posted before
+it is.
 
 Event port
 ~~~~~~~~~~
@@ -336,7 +370,9 @@ clears are the ones that its event covers. The port may hold two events for one 
 covers only completions counted after the first was posted, but the driver may already have found
 them while serving the first, so the second can arrive with nothing new in its CQ.
 
-These timing properties follow from the rules above and can be checked at the pins:
+These timing properties follow from the rules above and can be checked at the pins. "With
+``ev_ready`` high" means high from ``NUM_CQ`` edges before the first completion concerned until the
+event is accepted.
 
 * An event is accepted no earlier than four edges after the first completion that it covers was
   accepted.
@@ -346,7 +382,7 @@ These timing properties follow from the rules above and can be checked at the pi
 * With ``ev_ready`` high, an event that is due by its timer alone is accepted between
   ``(T - 1) * (P + 1) * NUM_CQ + 4`` and ``T * (P + 1) * NUM_CQ + 3`` edges after the first
   completion it covers was accepted, where ``T`` is EVENT_TIMER and ``P`` is EVENT_TICK, unless
-  EVENT_TICK is written meanwhile.
+  EVENT_TICK is written meanwhile. This holds however long the CQ was idle before.
 
 With EVENT_TIMER at 0, completions that leave the count below EVENT_COUNT raise no event until
 more completions arrive for that CQ.
@@ -354,10 +390,11 @@ more completions arrive for that CQ.
 Resets
 ~~~~~~
 
-``rst_n`` clears the counts, the overflow flags, the timers and the events held in the port, and
-the visits start again from CQ 0. EVENT_COUNT, EVENT_TIMER and EVENT_TICK return to their reset
-values, so no event is raised until a threshold is written again. Completions accepted before the
-reset get no event. The event consumer is reset with the core, like the other peers on ``clk``.
+``rst_n`` clears the counts, the overflow flags, the timers, the record and the events held in the
+port. The visits start again from CQ 0, and the count of rounds for the tick starts again with the
+first round. EVENT_COUNT, EVENT_TIMER and EVENT_TICK return to their reset values, so no event is
+raised until a threshold is written again. Completions accepted before the reset get no event. The
+event consumer is reset with the core, like the other peers on ``clk``.
 
 ``reg_rst_n`` alone has no effect on event moderation. Counting, visits and events continue, and
 the three registers keep their values. A write to one of them that is open when ``reg_rst_n`` is
@@ -417,8 +454,9 @@ revisions apart. In the revision with event moderation the bits above each field
 ignore writes. The three registers belong to the core clock domain and are reset by ``rst_n``
 only. A write takes effect at a core clock edge after ``reg_req`` rises and before ``reg_ack``
 rises, so a visit in that window may use the old or the new value, and every later visit uses the
-new one. A write to EVENT_TICK also restarts the count of rounds, even when the value is unchanged.
-The reset value of EVENT_TICK gives a tick of 22 rounds, which is 1,056 cycles or about 996 ns at
+new one. When a write to EVENT_COUNT or EVENT_TIMER leaves both at 0 or moves one from 0, whether a
+completion accepted in that window is counted is free as well. A write to EVENT_TICK applies from
+the first round that begins after it takes effect (see Tick rounds). The reset value of EVENT_TICK gives a tick of 22 rounds, which is 1,056 cycles or about 996 ns at
 ``NUM_CQ`` = 48.
 
 Rate and latency
@@ -485,29 +523,44 @@ Count and timer of one CQ due at the same visit      one event, and the count, f
 Completion accepted at the edge of its CQ's event    counts toward the next event; those accepted
                                                      up to the edge before are covered by the
                                                      event being posted
-Completion held at its port (``cqN_ready`` low)      not counted, and no event for it, until it
-                                                     is accepted
+Completion held at its port (``cqN_ready`` low)      not counted, and no event covers it, until it
+                                                     is accepted. A younger completion of the same
+                                                     CQ accepted on the other port meanwhile is
+                                                     counted and may raise an event first; the held
+                                                     one is covered by a later event
 EVENT_COUNT or EVENT_TIMER written while counting    counts and timers keep their values. A visit
                                                      uses the old or the new value until
                                                      ``reg_ack`` rises, and the new one after. A
                                                      CQ that already meets a lowered threshold is
                                                      due at its next visit. A posted event stays.
-EVENT_TICK written during a round                    timers keep their values; the first tick round
-                                                     is the (EVENT_TICK + 1)th round that begins
-                                                     after the write
+EVENT_TICK written during a round                    timers keep their values and the round keeps
+                                                     its tick decision. The count of rounds since
+                                                     the last tick round goes on, and from the next
+                                                     round on it is compared with the new value.
+                                                     Rewriting the same value changes nothing
+CQ idle for a long time, then one completion         the timer stays at 0 while the CQ is idle, so
+                                                     the event by timer follows the completion
+                                                     within the bounds given under Event port
 Both thresholds written to 0 while counting          nothing more is counted and no event is due;
                                                      counts and flags keep their values, timers
                                                      keep advancing, and due events follow at the
                                                      visits once a threshold is non-zero again
 ``ev_ready`` held low                                two events are kept in the port in posting
-                                                     order, possibly both for one CQ. Every other
-                                                     due CQ stays due and keeps counting, so its
+                                                     order, possibly both for one CQ. The first due
+                                                     CQ to find the port full is recorded and posts
+                                                     first once there is room. Every other due CQ
+                                                     stays due and keeps counting, so its
                                                      completions merge into one event. Nothing is
                                                      lost or repeated, and the completion ports
                                                      are not held back.
-Core reset alone                                     counts, flags, timers and held events are
-                                                     cleared, the visits restart, and the EVENT
-                                                     registers return to their reset values
+``ev_ready`` high once a round, many CQs due         freed places go to the due CQs in visit order,
+                                                     from the first one passed over; no due CQ
+                                                     waits for more than ``NUM_CQ - 1`` events of
+                                                     other CQs
+Core reset alone                                     counts, flags, timers, the record and held
+                                                     events are cleared, the visits and the count
+                                                     of rounds restart, and the EVENT registers
+                                                     return to their reset values
 Access in the first cycle after a core reset         waits while the contexts are cleared, then
                                                      reads the reset values or applies the write
 Register port reset alone                            event moderation is unchanged and events

@@ -360,9 +360,11 @@ outline after the first pass (``flow/settings.tcl``): the extra width goes to th
 the extra height to the north strip.
 
 The routed base in this outline, from ``make signoff`` at commit be0a350
-(``runs/make_signoff.rst``), has 17,261.0 um² of cells in 31,899.4 um² of free core, 54.1%, and
-with the drop's 417 um² it would reach 55.4%. That is over the base's window of 50 to 54% while
-setup, hold and slew are still open, so the outline stays until closure shows its final area.
+(``runs/make_signoff.rst``), has 17,261.0 um² of cells in 31,899.4 um² of free core, 54.1%. That
+is over the base's window of 50 to 54% while setup, hold and slew are still open. The outline is
+now fixed, because the specification limits the die area of both revisions to what it takes. The
+drop as built needs more than the 417 um² assumed above, so the base must close inside its window
+for the drop to fit (see `Utilization`_).
 
 Keep-outs
 ~~~~~~~~~
@@ -563,21 +565,27 @@ shared by all CQs.
   port is not counted.
 * A visit pointer steps through the CQs, one per cycle, so that each CQ is visited once every
   ``NUM_CQ`` cycles (45.3 ns at 48). At a visit the unit reads the CQ's count, flag and timer,
-  advances the timer if the round is a tick round, and decides whether the event is due by count,
-  by timer or by overflow.
+  advances the timer if the round is a tick round and the CQ holds a count or its flag, and
+  decides whether the event is due by count, by timer or by overflow. A timer therefore stays at 0
+  while its CQ is idle, and it measures the wait of the oldest completion that no event covers
+  (design review row E3).
 * A due event enters the event port's output register at the next edge, and the CQ's count, flag
   and timer clear at that edge. The event covers every completion counted up to then.
 
 We decide at the visit rather than in each CQ. The decision then needs one pair of comparators for
 all CQs instead of one pair per CQ, the timer needs no incrementer in each CQ, and the visit order
-serves as the round-robin arbiter among CQs. The price is that a due event waits up to ``NUM_CQ``
-cycles for its visit, which is small against ticks of about a microsecond. Because a CQ is served
+serves as the round-robin arbiter among CQs (see `Arbitration and back-pressure`_). The price is
+that a due event waits up to ``NUM_CQ`` cycles for its visit, which is small against ticks of about
+a microsecond. Because a CQ is served
 at most once a round, a steady stream of completions to one CQ merges into at most one event every
 48 cycles.
 
-A completion counts only after its port accepts it, so an event can't reach the driver ahead of its
-completion (design review row S6). The event port does not hold back the completion ports. Rate and
-latency are therefore those of the base whatever ``ev_ready`` does.
+A completion counts only after its port accepts it, so an event never reaches the driver ahead of a
+completion that it covers (design review row S6). The guarantee holds for each completion. While
+one port holds a completion, a younger completion of the same CQ can be accepted on the other port
+and raise an event, and the held one is covered by a later event (row E4). The event port does not
+hold back the completion ports. Rate and latency are therefore those of the base whatever
+``ev_ready`` does.
 
 Place in the completion path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -595,93 +603,112 @@ Signal                          Dir   Connection
 ``cq0_ready``                   in    pin
 ``cq1_valid``, ``cq1_cqn``      in    output register of completion port 1
 ``cq1_ready``                   in    pin
-``moderation``                  in    ``rxd_regs``: EVENT_COUNT, EVENT_TIMER, EVENT_TICK and a
-                                      one-cycle strobe on a write to EVENT_TICK
+``moderation``                  in    ``rxd_regs``: EVENT_COUNT, EVENT_TIMER and EVENT_TICK
 ``ev_valid``, ``ev_cqn``        out   pins, from the event output register
 ``ev_ready``                    in    pin
 =============================== ===== ========================================================
 
-The unit is built in four parts:
+The unit is built in five parts:
 
 * The acceptance register takes ``cqN_valid & cqN_ready`` and ``cqN_cqn`` of both ports at every
   edge. It sits in the east band beside the completion output registers.
-* The per-CQ state holds the count, the overflow flag and the timer of each CQ behind two clock
-  gates a CQ. The count has its own +1 or +2 step fed by both ports, like the producer index, so
-  two completions to one CQ at one edge need no read in the loop. The timer is written only by the
-  visit. The state is placed beside the producer indices at the east end of the north strip.
-* The visit station reads the visited CQ's state through a 48-input AND-OR tree on one-hot visit
-  lines into a register, and one edge later steps the timer, compares with the thresholds, posts
-  the event and writes the timer back. It also holds the tick counter.
+* The per-CQ counts hold the count and the overflow flag of each CQ behind one clock gate a CQ.
+  The count has its own +1 or +2 step fed by both ports, like the producer index, so two
+  completions to one CQ at one edge need no read in the loop. A posting clears the count through
+  the same gate. The counts are placed beside the producer indices at the east end of the north
+  strip.
+* The timer ring holds the timers of the other ``NUM_CQ - 1`` CQs in registers that shift one
+  place in every cycle, so that each timer reaches the station at the edge at which its CQ's count
+  is read. The timers therefore need no clock gate, write select or read. The ring is placed with
+  the counts.
+* The visit station reads the visited CQ's count and flag through a 48-input AND-OR tree on
+  one-hot visit lines, and takes its timer from the head of the ring, into a register. One edge
+  later it steps the timer, compares with the thresholds, posts the event, clears the count and
+  writes the timer into the tail of the ring. It also holds the tick counter and the record of the
+  first CQ passed over.
 * The event output register is an ``rxd_slice`` of ``CQN_W`` bits with the block's usual handshake
   flops. It holds two events, the one on the pins and one behind it. It is placed in the east band
   by the ``ev_`` pins.
 
+ASAP7 flops have only an inverted output, so synthesis puts an inverter behind every flop whose
+true value is used. The counts and flags are held inverted, and every other place of the timer ring
+holds its timer inverted, so that the logic behind them takes the inverted output directly. In
+trial syntheses of the unit alone, the first structure with a timer register in each CQ came to
+4,532 cells, the ring with the tick counter of row E5 to 3,678, and the inverted counts to 3,433.
+
 State and cell estimate
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate counts ASAP7 cells as Yosys and ABC map them. The base's per-CQ logic came out at
-about 190 cells a CQ against 80 estimated. Its index reads use encoded selects, and ASAP7 has no
-2:1 multiplexer cell, so such a read costs gates for every bit of every CQ. The visit read here
-therefore uses one-hot selects, and we count it at 0.75 cells for each bit of each CQ.
+The estimate counted ASAP7 cells as Yosys and ABC map them, at 64 cells a CQ and 284 shared, or
+3,360 at ``NUM_CQ`` = 48. The flat synthesis of the patched RTL with ``flow/synth.tcl`` gives
+92,986 cells against the base's 89,417 in the same run, so the drop adds 3,569 cells, 74 a CQ with
+the shared logic, and 544.0 um² of cell area (30,457.3 against 29,913.2 um², macros included). It
+adds 909 flops, which join the core scan chains, 51 clock gates, and the event register's three
+handshake flops with an asynchronous reset, which stay out of the chains. The split below comes
+from a synthesis of the unit alone (3,433 cells), with each cell counted with the registers that
+its output reaches.
 
-================================================== ======
-Per CQ                                             Cells
-================================================== ======
-count (8) and overflow flag (1), flops             9
-timer, flops                                       8
-clock gates of count and timer                     2
-port hits, gate enables and clear                  5
-+1 or +2 step of the count, with carry out         16
-clear and reset of count and flag                  9
-overflow set                                       1
-visit select                                       1
-share of the visit read, 17 bits at 0.75           13
-total                                              64
-================================================== ======
+========================================================== ======
+Per CQ                                                     Cells
+========================================================== ======
+count (8) and overflow flag (1), flops                     9
+timer, flops of the ring                                   8
+clock gate of the count                                    1
+hits, gate enable, clear, +1 or +2 step and overflow set   32
+share of the visit read, 9 bits                            10
+total                                                      60
+========================================================== ======
 
-================================================== ======
-Shared                                             Cells
-================================================== ======
-acceptance register (valid and CQN of two ports)   14
-CQN predecode, two ports                           32
-visit pointer (one-hot groups of 8 and 6)          25
-station register                                   18
-timer step, compares and due decision              50
-timer write data                                   10
-tick counter (10 bits) with reload                 35
-event output register                              30
-three registers in ``rxd_regs`` with read          70
-total                                              284
-================================================== ======
+========================================================== ==========
+Shared                                                     Cells
+========================================================== ==========
+acceptance register, predecode, visit pointer, station,    577
+tick counter, decision, record and event register
+three registers in ``rxd_regs`` with their read            about 140
+total                                                      about 710
+========================================================== ==========
 
-At ``NUM_CQ`` = 48 the drop comes to 48 x 64 + 284 = 3,356, about 3,360 cells or 70 a CQ with the
-shared logic. At 64 CQs it would be 4,380, about 10% over the 4,000 of the specification. About 910
-of the cells are flops, which join the core scan chains, and the event register adds three
-handshake flops with an asynchronous reset, which stay out of the chains.
+The per-CQ part is close to the estimate. The shared part is more than twice the estimate, because
+each of its 78 flops costs an inverter as well, the unit's 158 buffers and ties fall in it, and the
+decision is mapped for delay. At 64 CQs the unit comes to 4,372 cells, or about 4,510 with the
+registers, 13% over the 4,000 of the specification.
+
+Utilization
+~~~~~~~~~~~
+
+The outline can't grow for the drop. The specification now limits the die area of both revisions
+to 54,731 um², which the outline of 184.95 x 295.92 um (54,730.4 um²) already takes. The drop's
+room is therefore what 56% of the free core leaves beside the base.
+
+========================================================== ============
+Item                                                       Area (um²)
+========================================================== ============
+free core                                                  31,899.4
+cells at 56%                                               17,863.7
+base at the top of its window, 54.0%                       17,225.7
+left for the drop                                          637.9
+drop, synthesized                                          544.0
+scan flops in place of its 909 flops (0.0729 um² each)     66.3
+left for the drop's buffers and clock tree                 27.6
+========================================================== ============
 
 The routed base in the run record Base revision by make signoff in the derived outline has
-17,261.0 um² of cells in 31,899.4 um² of free core. Up to 56% that leaves
-0.56 x 31,899.4 - 17,261.0 = 602.7 um² for the drop.
+17,261.0 um² of cells, 54.1%. Beside it the drop would have 602.7 um² and would miss 56% by about
+8 um² before any buffer. The base must therefore close inside its own window of 50 to 54%, which
+``signoff/pending`` already holds it to, and the drop then fits with about 28 um², 4% of its area.
+The base's growth from synthesis to routing (12,263 to 17,261.0 um²) is mostly hold buffers at the
+SRAM inputs, which the drop does not have, so we don't apply that growth to it. The routed drop's
+utilization is the deciding check.
 
-* At the routed base's mean cell area (0.1390 um², the method of `Outline on the routed base`_)
-  the drop takes 3,360 x 0.1390 = 467 um² and lands at 55.6%. The bound is 4,336 cells.
-* If the drop's cells grew in layout as much as the base's did (12,263 um² synthesized to
-  17,261.0 um² routed, 0.1917 um² for each synthesized cell), it would take 644 um² and land at
-  56.1%. The bound is then 3,145 cells.
+Little is left to take out of the drop. Its 816 flops of per-CQ state take 297 um² as scan flops,
+more than half of its area, and the trials of the unit show no other structure that saves more
+than about 20 um² (counts in a second ring, 500.3 against 520.0 um²). A miss would have to be met
+in the base's closure.
 
-Most of the base's growth is hold buffers at the SRAM inputs and repair on scan nets, and the drop
-has no SRAM inputs, so we expect it to land between the two. The base's setup repair is not done
-yet and will move its area too. The routed drop's utilization is therefore the deciding check. If
-it misses 56%, the timers move into a ring of registers that shifts one place a cycle past the
-station. That removes their clock gates, write selects and share of the read, about 8 cells a CQ,
-and brings the drop to about 2,970 cells, under the tighter bound. The cost is 384 timer flops
-clocked in every cycle, cleared by shifting zeros in while the contexts are cleared after reset.
-
-We keep the thresholds shared. Per-CQ thresholds in flops cost 16 flops, a clock gate, a write
-select and 16 more bits in the visit read, about 30 cells a CQ, or 1,440 at 48 CQs. That takes the
-drop to about 4,800 cells and 56.2% even at the routed base's mean cell area, before any register
-read-back of them. The price of sharing is one moderation setting for all CQs of a port. If the
-approved driver semantics need a setting for each CQ, they will not fit the outline at 56%.
+We keep the thresholds shared. Per-CQ thresholds would add 16 flops a CQ, 768 at 48 CQs, and as
+scan flops alone these take 280 um², ten times what is left above. The price of sharing is one
+moderation setting for all CQs of a port. If the approved driver semantics need a setting for each
+CQ, they will not fit the outline at 56%.
 
 Registers
 ~~~~~~~~~
@@ -697,12 +724,22 @@ event until the driver enables moderation, and until then its pins behave as the
 Arbitration and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The visit order is the arbitration. Several due CQs post in visit order, one a cycle, and a CQ is
-served within one round, so none can starve another. The station posts only when the event
-register's registered ``in_ready`` is high, so ``ev_ready`` reaches no per-CQ logic. While
-``ev_ready`` is low, the register keeps two events and every other due CQ stays due. Its count
-keeps running and its timer stops at 255, so the later completions merge into the single event
-posted for it once there is room. The overflow flag keeps a count that passes 255 from being taken
+The visit order is the arbitration. While the event register has room, due CQs post in visit
+order, one a cycle. Visit order alone is not fair under back-pressure, though. A place that frees
+at the same point of every round goes to the CQ visited next at that point, so with ``ev_ready``
+high one cycle in every 48 a single busy CQ can take every event (design review row E1).
+
+The station therefore records the first due CQ that finds the register full, and while a CQ is
+recorded no other CQ may post. The record clears at a visit of that CQ at which it posts or is no
+longer due. A freed place then goes to the first CQ that was passed over, and the places after it
+to the due CQs that follow it in visit order, so no due CQ waits for more than ``NUM_CQ - 1``
+events of other CQs. The match of the record against the next CQ is registered a cycle ahead, so
+the decision path keeps its length, and the record costs about 20 cells.
+
+The station posts only when the event register's registered ``in_ready`` is high, so ``ev_ready``
+reaches no per-CQ logic. While ``ev_ready`` is low, the register keeps two events and every other
+due CQ stays due. Its count keeps running and its timer stops at 255, so the later completions
+merge into the single event posted for it once there is room. The overflow flag keeps a count that passes 255 from being taken
 for zero, which would leave completions with no event.
 
 Cases where requests meet
@@ -720,8 +757,11 @@ the structure as below.
 * A write to a threshold changes only the compare at later visits, and not a count or a timer.
   A lowered threshold makes a CQ due at its next visit, and a raised one leaves posted events
   alone.
-* A write to EVENT_TICK reloads the tick counter, so the new period starts at the write and not
-  after the old period runs out.
+* The tick counter counts the rounds since the last tick round and compares the count with
+  EVENT_TICK at the start of each round. A write to EVENT_TICK reloads nothing, so rewriting it
+  can't hold tick rounds off, and a lowered value takes effect at the next round (row E5).
+* A completion held at one port is not in the acceptance register, so an event raised meanwhile
+  by a younger completion of the same CQ on the other port does not cover it.
 * While both thresholds are 0, the acceptance register's hits are held off, so an unused
   moderation neither counts nor overflows.
 
@@ -730,13 +770,15 @@ Resets
 
 All moderation state is in the core clock domain.
 
-* ``rst_n`` resets the per-CQ state, the station, the tick counter, the event register and the
-  three registers. The count and flag are reset through the logic that clears them at a posting,
-  and the timer through its write data, which the station holds at 0 in reset. Every gate's
-  enable includes the synchronized reset (design review row R4), and ``ev_valid`` comes from a
-  flop with an asynchronous reset (row R6), so no event is presented at an edge in reset. An
-  access to the registers waits for the reset and the context clear like any other, so one made
-  in the first cycle after the reset sees the reset values.
+* ``rst_n`` resets the counts, the visit pointer, the tick counter, the record, the event register
+  and the three registers. The count and flag are reset through the logic that clears them at a
+  posting, with every visit select held high in reset. The station and the timer ring have no
+  reset. A timer beside a zero count and flag is read as 0 and written back as 0, so the ring is
+  clean within one round, long before the context clear ends and a completion can arrive. Every
+  gate's enable includes the synchronized reset (design review row R4), and ``ev_valid`` comes
+  from a flop with an asynchronous reset (row R6), so no event is presented at an edge in reset.
+  An access to the registers waits for the reset and the context clear like any other, so one
+  made in the first cycle after the reset sees the reset values.
 * ``reg_rst_n`` reaches only the ``reg_clk`` side of ``rxd_regs``. Counting, visits and events go
   on, and the registers keep their values. A write to them that is open at that moment is applied
   whole or not at all, because each is loaded at one core clock edge. An access in the first cycle
@@ -760,7 +802,7 @@ paths below are estimates at the slow corner against the 913 ps that the uncerta
 Path                                                                    Estimate
 ======================================================================= ===========
 acceptance register, predecode, hit, +1 or +2 step, clear, count flop   about 350 ps
-visit pointer, visit select, 48-input read, station register            about 350 ps
+visit pointer, visit select, 48-input read of count and flag, station   about 350 ps
 station register, timer step, compares, due, post, clear of the CQ      about 550 ps
 threshold register in the south strip to the compares                   about 200 ps of wire
 ======================================================================= ===========
@@ -772,19 +814,24 @@ slack, the unit registers a local copy of the 26 bits.
 Patch and build
 ~~~~~~~~~~~~~~~
 
-The drop is one unified diff, ``eco/rxd_em.patch``, taken from the repository root against the
-frozen base. It adds ``rtl/rxd_cq_moderation.sv`` and changes ``rxd_pkg``, ``rxd``,
-``rxd_cq_writer`` and ``rxd_regs``, the model, the testbench and ``design.json`` (the file list and
-the runs). The base's RTL, testbench, constraints and flow scripts are not edited, and the Makefile
-gains only the rule that makes the copy, so ``make`` rebuilds the base database as before.
+The drop comes as unified diffs taken from the repository root against the frozen base.
+``eco/rxd_em_rtl.patch`` adds ``rtl/rxd_cq_moderation.sv``, changes ``rxd_pkg``, ``rxd``,
+``rxd_cq_writer`` and ``rxd_regs``, and adds the new file to the list in ``design.json``.
+``eco/rxd_em_bench.patch`` carries the model, the testbench and the runs in ``design.json``. The
+base's RTL, testbench, constraints and flow scripts are not edited, so ``make`` rebuilds the base
+database as before.
 
-``make DESIGN=rxd_em`` first copies ``rtl/``, ``model/``, ``tb/``, ``sim/`` and ``design.json``
-into ``build/rxd_em/src`` and applies the patch there. A patch that does not apply cleanly stops
-the build. Every stage then runs on the copy with the base's floorplan settings, pin file
-(``flow/rxd.pins``, also for the views) and constraints, which already time the ``ev_`` pins.
+``make em-src`` copies ``rtl/``, ``tb/``, ``sim/``, ``model/`` and ``design.json`` into
+``build/rxd_em/src`` and applies every ``eco/rxd_em_*.patch`` there in name order. A patch that
+does not apply without fuzz stops the copy, and a patch that is not there yet is left out. The
+copy's ``design.json`` names its files from the project root, as sign-off reads it. Like a stage,
+the copy is made again only when the content of one of its inputs changes.
 ``signoff/rxd_em.toml`` includes the drop's limits, points at the copy's design file, holds the
-die, macros and pins to the base's floorplan in a ``[frozen]`` table, and leaves out the base's
-allowances for the tied-off event port. ``make signoff`` runs both revisions.
+ports, pins, pin order and die to the base's final database in a ``[frozen]`` table, and leaves
+out the base's allowances for the tied-off event port. The layout stages are still to be pointed
+at the copy (``make DESIGN=rxd_em``). They take the base's floorplan settings, pin file
+(``flow/rxd.pins``, also for the views) and constraints, which already time the ``ev_`` pins, and
+``make signoff`` then runs both revisions.
 
 The measured results of the drop are equivalence of its netlist to the patched RTL and closure in
 the unchanged outline, together with the utilization above.
@@ -803,16 +850,21 @@ Run                        Covers
 ``event_count``            EVENT_COUNT of 1, 2, 7 and 255 with the timer off, on one CQ and on all CQs, and
                            the overflow with EVENT_COUNT at 0 and a long timer
 ``event_timer``            EVENT_TIMER of 1, 3 and 255 with EVENT_TICK at 0 and 21, single completions
-                           that only the timer covers, and count and timer due at one visit
+                           that only the timer covers, a CQ idle for more than 255 ticks before a single
+                           completion, and count and timer due at one visit
 ``event_stall``            EVENT_COUNT at 1 with ``ev_ready`` high, ``cq0_ready`` held low for 50 cycles
-                           with a completion waiting, then ``cq1_ready``; no event for its CQ before the
-                           completion is accepted
+                           with a completion waiting while a younger completion to the same CQ is accepted
+                           on port 1, then ``cq0_ready``; each completion is checked against the events
+                           that follow its acceptance
 ``event_pair``             two completions to one CQ at one edge on both ports, with EVENT_COUNT at 1 and
                            2, and at the edge at which that CQ's event is posted
 ``event_backpressure``     ``ev_ready`` low for 2,000 cycles with traffic to every CQ, then released, then
-                           random; two events kept, the rest merged, none lost or repeated
-``event_writes``           EVENT_COUNT and EVENT_TIMER lowered, raised and set to 0 while counts run, and
-                           EVENT_TICK written during a round
+                           random; two events kept, the rest merged, none lost or repeated. Then
+                           ``ev_ready`` high one cycle in every 48 and one in every 2, with one busy CQ and
+                           the others due, failing when a due CQ waits for more than 47 other events
+``event_writes``           EVENT_COUNT and EVENT_TIMER lowered, raised and set to 0 while counts run,
+                           EVENT_TIMER lowered while every CQ is idle (no event may follow), and EVENT_TICK
+                           written during a tick round and rewritten faster than its period
 ``event_core_reset``       ``rst_n`` alone in mid-traffic with counts running and two events held, then a
                            read and a write of EVENT_COUNT in the first cycle after it ends, then traffic
 ``event_register_reset``   ``reg_rst_n`` alone in mid-traffic during a write to EVENT_TIMER, then an access
