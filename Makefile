@@ -293,6 +293,18 @@ signoff: gds
 	scripts/own_checks.sh || status=1; \
 	exit $$status
 
+# FINAL RTL DROP
+# The drop builds from a copy of the base sources with every eco/rxd_em_*.patch
+# applied in name order. The copy is made again when any of them changes.
+EM_BUILD_DIR := build/rxd_em
+EM_PATCHES := $(sort $(wildcard eco/rxd_em_*.patch))
+EM_INPUTS := scripts/em_sources.sh design.json $(sort $(wildcard rtl/*.sv tb/*.sv sim/*.sv model/*.sv)) $(EM_PATCHES)
+
+.PHONY: em-src
+em-src: BUILD_DIR := $(EM_BUILD_DIR)
+em-src:
+	$(call run_stage,src,$(EM_INPUTS),$(EM_BUILD_DIR)/src/design.json,scripts/em_sources.sh $(EM_BUILD_DIR)/src $(EM_PATCHES))
+
 # LAYOUT PICTURE
 # doc/images/placed.png is this reduction of the dplace stage's picture.
 .PHONY: picture
