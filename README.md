@@ -57,7 +57,7 @@ in `runs/first_pass.rst`.
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
 | Static IR drop at most 3% per rail | 1.14% on VDD and 1.15% on VSS at 162.9 mW (TT workload) | sign-off's ir and power checks |
 | SLVT at most 35% of cells | 6.5% | `make measure-vt-share` on the final database |
-| About 48,000 cells | 89,397 synthesized cells at `NUM_CQ` = 48 (the specification plans 96,000); 124,960 instances after routing, fill aside | sign-off's size check, `runs/make_signoff.rst` |
+| About 48,000 cells (the specification's estimate) | 89,397 synthesized cells at `NUM_CQ` = 48, against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling; 124,960 instances after routing at be0a350, fill aside | sign-off's size check, `runs/make_signoff.rst` |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 57.2 ps or more ahead (met), 20.7 ps spread: open | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
@@ -117,7 +117,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its checks; the floorplan check and its failing cases; `signoff --early` on the placed database |
+| `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its checks; the floorplan check and its failing cases; `signoff --early` on the placed database. The goals (the bench figures and the outline) are judged in the whole run, because the outline's goal needs a legal placement |
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
 | `make cts`, `make groute`, `make droute`, `make gds` | the flow on through the clock tree, global route, detailed route, and fill, extraction and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/rxd.toml --record` and the project's own checks (`scripts/own_checks.sh`), which fail only on a miss that `signoff/pending` does not list |
