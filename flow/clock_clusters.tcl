@@ -4,14 +4,17 @@
 # its gate's (or the free clock's) registers by halving the longer side of
 # their box. Each cluster gets its own driver at its centre: a copy of its
 # clock gate, or a leaf buffer for free registers. The root tree then sees only
-# cluster drivers, all one stage above similar loads.
+# cluster drivers, all one stage above similar loads. A box is not cut for
+# its size alone where a part would keep fewer than clock_cluster_minimum
+# flops, since a copy driving one or two flops came out 20 ps early and the
+# gate has no weaker cell.
 proc split_cluster {entries size span} {
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [expr {int(ceil([llength $entries] / double($size)))}]
-  if {$count <= 1 && $width + $height <= $span} {
+  if {$count <= 1 && ($width + $height <= $span || [llength $entries] < 2 * $::clock_cluster_minimum)} {
     return [list $entries]
   }
   set count [expr {max($count, 2)}]
@@ -310,6 +313,24 @@ proc branch_point {xa ya below_a xb yb below_b} {
 # kind, one early at both the next smaller. A child that is late at one corner
 # and early at the other is left alone, and no cell changes direction, so the
 # passes settle.
+# The tree's parents and children, read back from the database in a later stage
+proc read_tree_children {} {
+  set ::clock_tree_children [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_tree_* [$inst getName]]} continue
+    set children {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set child [$iterm getInst]
+      if {[string match clock_tree_* [$child getName]] || [regexp {^(reg_)?clock_leaf_} [$child getName]]
+          || [string match ICG* [[$child getMaster] getName]]} {
+        lappend children [$child getName]
+      }
+    }
+    dict set ::clock_tree_children [$inst getName] $children
+  }
+}
+
 proc register_arrivals {} {
   set arrivals [dict create]
   foreach driver [cluster_drivers] {
@@ -347,7 +368,7 @@ proc subtree_arrival {name arrivals} {
   return [list $slow $fast $count]
 }
 
-proc balance_tree_sizes {passes tolerance} {
+proc balance_tree_sizes {passes tolerance {parasitics -placement}} {
   set block [ord::get_db_block]
   set ::clock_size_direction [dict create]
   for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -390,7 +411,7 @@ proc balance_tree_sizes {passes tolerance} {
       }
     }
     puts "CTS balance pass $pass: $changed tree cells resized"
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     if {$changed == 0} break
   }
 }

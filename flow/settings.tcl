@@ -114,6 +114,7 @@ set clock_input_buffer BUFx6f_ASAP7_75t_L
 set clock_leaf_buffer BUFx4_ASAP7_75t_R       ;# same flavour as the clock gates
 set clock_cluster_size 16                      ;# registers on one gate copy or leaf buffer
 set clock_cluster_span 30.0                    ;# um, width plus height of a cluster's box
+set clock_cluster_minimum 6                    ;# flops, below which a box is not cut for its size
 set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set clock_leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 set clock_size_passes 10

@@ -221,3 +221,79 @@ neighbours that share only the top of the tree lose about 14 ps to the derate. I
 flops of a cluster follow each other, then the clusters of a tap, then the taps, and the hold
 endpoints fell from 5,437 to 1,400.
 
+The same flow from the tree on, with hold repair that may not break setup and the delay cells
+freed for it alone (flow at commit 3deb8bc), on be0a350's placement and, after the synthesis that
+keeps every flop's name, on a new placement of that netlist:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 10 10 10 10
+
+   * - Run
+     - stage
+     - setup SS (ps)
+     - hold FF (ps)
+     - hold buffers
+     - utilization
+     - flops SS p1 to p99
+     - flops FF p1 to p99
+   * - be0a350's placement
+     - tree
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 42.9
+     - 19.1
+   * - be0a350's placement
+     - cts
+     - -52.6
+     - +4.0
+     - 1,031
+     - 48.3%
+     - n/a
+     - n/a
+   * - be0a350's placement
+     - groute
+     - +2.4
+     - +4.2
+     - 1,272
+     - 48.5%
+     - 65.2
+     - 30.4
+   * - new netlist, placement -27.8 ps
+     - tree
+     - n/a
+     - n/a
+     - 0
+     - 46.2%
+     - 46.8
+     - 22.8
+   * - new netlist
+     - cts
+     - -47.5
+     - +4.1
+     - 1,407
+     - 48.6%
+     - 46.8
+     - 22.8
+
+On the new netlist the tree cost 19.7 ps of setup from placement (-27.8 to -47.5 ps), inside the
+aim of 20 ps, and every register-to-register path met setup after the tree. The 29 failing
+endpoints are enables of the ingress slice's gate copies, from ``rx_tvalid``: the slice's 513 flops
+follow the ``rx_tdata`` pins along the whole west edge, so the enable now travels 250 um through
+wire buffers to about 30 copies, and a gate's clock pin arrives one stage before its flops. At
+global route on be0a350's placement the flop spread grew to 65.2 ps at SS and 30.4 ps at FF: the
+tree was balanced with clock wires estimated on M5, and global routing put them on M4 to M7. The
+SRAM pins stayed 45.6 ps ahead of the flop mean at FF, 22.7 ps apart (both met with
+57.4 ps and 9.0 ps after the clock-tree stage on the new netlist).
+
+Two follow-ups were tried on those results. Resizing the tree's children again on global-route
+parasitics of be0a350's placement changed little (65.2 and 30.4 ps before, 62.7 and 31.2 ps after
+six passes), because most children that differ are late at one corner and early at the other.
+Most of the early tail there was gate copies driving one or two flops, cut off by the 30 um box
+rule from sparse gates: their copies arrive about 20 ps ahead of the others, and the gate has no
+weaker cell. A box is now cut for its size only where both parts keep six flops or more. On the
+new netlist's placement that gave 43.3 ps at SS and 25.4 ps at FF at the tree (46.8 and 22.8 ps
+before) with 1,653 cluster drivers in place of 1,864; it has not been taken through global route.
+
