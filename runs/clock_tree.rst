@@ -277,9 +277,19 @@ keeps every flop's name, on a new placement of that netlist:
      - 48.6%
      - 46.8
      - 22.8
+   * - new netlist
+     - groute
+     - -16.7
+     - +3.8
+     - 1,503
+     - 48.8%
+     - 47.8
+     - 24.0
 
 On the new netlist the tree cost 19.7 ps of setup from placement (-27.8 to -47.5 ps), inside the
-aim of 20 ps, and every register-to-register path met setup after the tree. The 29 failing
+aim of 20 ps, and every register-to-register path met setup after the tree. Global route ended at
+-16.7 ps on 18 register paths with every input path met, 96 more hold buffers and the flops still
+within 47.8 ps at SS and 24.0 ps at FF; the SRAM pins were 46.8 ps ahead at FF and 19.4 ps apart. The 29 failing
 endpoints are enables of the ingress slice's gate copies, from ``rx_tvalid``: the slice's 513 flops
 follow the ``rx_tdata`` pins along the whole west edge, so the enable now travels 250 um through
 wire buffers to about 30 copies, and a gate's clock pin arrives one stage before its flops. At

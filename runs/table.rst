@@ -31,6 +31,13 @@ make signoff, clock tree        be0a350    cts         -91.9    -35,405    -34.4
 make signoff, global route      be0a350    groute      -113.9   -47,491    -1.3      0          n/a   17,261
 make signoff, routed            be0a350    final       -152.2   -58,984    -20.1     0          0     17,261
 make signoff, sign-off          be0a350    signoff     -152.2   -59,060    -20.1     0          0     17,261
+rebuilt tree on be0a350's       5bc3e1c    cts         -52.6    -778       +4.0      not routed n/a   15,412
+placement
+rebuilt tree on be0a350's       5bc3e1c    groute      +2.4     0          +4.2      0          n/a   15,470
+placement
+names kept, placement           3deb8bc    dplace      -27.8    -959       -13.3     not routed n/a   14,748
+names kept, clock tree          3deb8bc    cts         -47.5    -754       +4.1      not routed n/a   15,512
+names kept, global route        3deb8bc    groute      -16.7    -175       +3.8      0          n/a   15,556
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

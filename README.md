@@ -20,24 +20,29 @@ RTL freeze: commit 1846479. Later RTL changes need a reason from a report, a rev
 test. The die is 184.95 x 295.92 um (width by height), derived in the plan (section Outline on
 the routed base) from the first pass's routed base.
 
-`make signoff NUM_THREADS=12` ran whole from a clean clone at commit be0a350 into an empty build
-folder: synthesis, floorplan, placement, scan, the clock tree, global and detailed routing (no
-violation left by the router), fill, extraction and GDS in 4 hours 42 minutes, then
-`signoff run signoff/rxd.toml --record` in full (both modes, all corners) in 47 minutes, then the
-project's own checks. The block is not signed off. The run's verdict was SIGNOFF FAIL: `slack`
-read OPEN, and `electrical`, `clocks` and `rtl` failed on items that `signoff/pending` did not
-yet list. Every miss of that run is now a row in `signoff/pending` with its figure; the run has
-not been repeated with them. Routing, DRC, LVS, IR drop, power, equivalence with the synthesized
-netlist, the gate-level bench, coverage, mutants and the bench goals pass. The summary is in
-`runs/signoff_make_signoff.txt` and its figures in `runs/signoff.csv`. Of the own checks, the
-SLVT share, the SRAM lead and both netlist simulations pass, and utilization (54.1%) and the SRAM
-spread (20.7 ps) are open rows. `make signoff` itself ended with status 2 in the last own check, a
-self-test whose pattern wanted the blocked copy of the placed database at 60% or more where this
-outline gives 58.9%; commit 6c97a81 corrected the pattern, and the self-tests then ran in the same
-build folder (`runs/make_signoff.rst`, section Own checks). Sign-off's `lock` check had no
-locked copy to compare in the clean clone, and passed in the working tree. `make views` wrote the
-hand-off views from the same build. Figures below are from that run unless a row says otherwise; the first pass, in the earlier outline of 183.60 x 293.76 um, is
-in `runs/first_pass.rst`.
+The block is not signed off. The last complete `make signoff NUM_THREADS=12` ran from a clean clone
+at commit be0a350 (4 hours 42 minutes to GDS, then `signoff run --record` in 47 minutes and the own
+checks, `runs/make_signoff.rst`). Its verdict was SIGNOFF FAIL, and every miss of it is a row in
+`signoff/pending`. Routing, DRC, LVS, IR drop, power, equivalence with the synthesized netlist, the
+gate-level bench, coverage, mutants and the bench goals passed, and `make views` wrote the hand-off
+views from the same build. The table below gives that run's figures unless a row says otherwise.
+
+Since then the flow has changed where those misses started, and the changes were judged at the
+clock-tree and global-route stages, not yet in a whole run:
+
+- Synthesis keeps every flop under its register's name. With it, sign-off's `rtl` and `equiv`
+  pass on the placed database (`runs/rtl_names.rst`); the final database has not been rebuilt.
+- The flop tree is built by the flow (`flow/clock_clusters.tcl`, plan section Clocks, resets and
+  scan): gate copies and leaf buffers drive clusters of 16 flops, under a binary tree whose branch
+  points equalize the wire down to the taps. The scan chains follow the tree. Hold repair may use
+  the kit's delay cells but may not break setup. The clock-tree and global-route stages read their
+  parasitics before the SDC. The east edge's late port registers are gone.
+- On a new placement of the renamed netlist (flow at commit 3deb8bc), global route ended at
+  -16.7 ps of setup on 18 register paths (-113.9 ps on 1,164 endpoints at be0a350) and +3.8 ps
+  of hold, with 1,503 hold buffers (13,406 after be0a350's tree), 41 slew misses and none of capacitance, and
+  48.8% utilization. Its flops lay within 47.8 ps at SS and 24.0 ps at FF (1st to 99th
+  percentile), and the SRAM pins 46.8 ps ahead of the flop mean at FF and 19.4 ps apart
+  (`runs/clock_tree.rst`, `runs/table.rst`).
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
@@ -61,7 +66,7 @@ in `runs/first_pass.rst`.
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 57.2 ps or more ahead (met), 20.7 ps spread: open | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
-| Mutants | 27 of 30, and 18 of 20 in control logic; five survivors have no test that kills them yet | sign-off's mutants check, also in CI |
+| Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants) | sign-off's mutants check, also in CI |
 | Equivalence of layout netlist and RTL | `equiv` (final equal to synthesized) and `gatesim` pass; `rtl` failed on 32 outputs and 1,948 registers, since synthesis had renamed, merged and copied flops. With the corrected synthesis, `rtl` and `equiv` pass on the placed database; the final database has not been rebuilt | sign-off, `runs/rtl_names.rst` |
 | Every scan chain shifts in `shift` mode | 16 of 16 chains (21,340 scan flops) pass on the final netlist | `make scan-sim` |
 | No control output unknown after reset | passes on the final netlist: the 11 control outputs are known from 4 cycles after release | `make reset-sim` |
@@ -72,21 +77,25 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- Scan nets: the chains' arrival order stretches QN-to-SI nets across the die. They cause the
-  slew and capacitance misses and the worst setup path (a 743 ps slew on
-  `u_steer.g_stage_bank[3].slot[100]/QN`); buffer them or reorder the chains by place.
-- The flow again from synthesis, which now keeps every flop under its register's name
-  (`runs/rtl_names.rst`), so that `rtl` is judged on a final database.
-- Timing stages that read the SDC before their parasitics: global route reads it right after
-  opening the database, so the port budgets count from a mean arrival without wire parasitics
-  (about 40 ps on input paths, `runs/eco_trial.rst`).
-- The flop tree: less spread (517 to 660 ps at SS), the 25 ps offset of the east edge's port
-  registers (which now exceeds the port-skew window), and hold buffers kept off shared input
-  nets such as `hw_wready`.
-- The SRAM branch trimmed again on the routed database, as a scripted step; the ECO stage
-  (`make eco`, outside `make signoff`) has not yet completed a route.
-- Tests that kill the surviving mutants 5, 15, 18, 105 and 107.
-- Then the event-moderation drop.
+- A whole `make signoff` from a clean checkout with the changes above, which gives the figures
+  that this table will carry, the flow's final slack beside sign-off's at each corner and mode, and
+  `rtl` on a final database.
+- The tree's balance: the SS aim of 40 ps is missed by about 8 ps at global route, and the SRAM
+  pins' spread (19.4 ps at FF, 15 allowed) grows from the tree to global route, since the tree is
+  balanced on clock wires estimated on M5 and routed on M4 to M7. The last change to the clusters
+  (no copy for one or two flops) was judged at the tree alone.
+- The 18 register paths left at global route, and the gate enables of the ingress slice (from
+  `rx_tvalid`), which now travel to about 30 gate copies along the west edge and met setup with
+  no margin.
+- The SRAM branch trimmed again on the routed database, and the ECO stage as a stage of
+  `make signoff`; its detailed route ran out of memory in the trial (`runs/eco_trial.rst`).
+- Utilization: 48.8% at global route, below the base window of 50 to 54% now that the hold
+  buffers are gone. The outline may be derived once more, smaller, from the
+  closed base.
+- The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
+  allows; the argument is in the design review (section Surviving mutants).
+- The event-moderation drop: its RTL is a patch (`eco/rxd_em_rtl.patch`), its bench patch and its
+  layout are not yet in.
 
 ## Layout of the repository
 
