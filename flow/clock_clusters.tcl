@@ -100,7 +100,7 @@ proc buffer_free_registers {root_net buffer size prefix} {
   set index 0
   foreach cluster [register_clusters $root_net $size] {
     set leaf [odb::dbInst_create $block $master ${prefix}_$index]
-    set net [odb::dbNet_create $block ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${index}_clock]   ;# a wire and a cell of one name stop Verilog readers
     $net setSigType CLOCK
     [$leaf findITerm A] connect $root_net
     [$leaf findITerm Y] connect $net
@@ -196,7 +196,7 @@ proc tree_node {entries depth tap_buffer node_buffer prefix} {
   set name ${prefix}_${depth}_$::clock_tree_count
   incr ::clock_tree_count
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   foreach entry $children {

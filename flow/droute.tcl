@@ -5,6 +5,7 @@ read_flow_constraints
 file mkdir $report_dir
 
 # DETAILED ROUTE
+set_thread_count [expr {min($threads, $droute_threads)}]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 detailed_route -output_drc $report_dir/droute_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 

@@ -108,6 +108,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
 
 # DETAILED ROUTE
+set_thread_count [expr {min($threads, $droute_threads)}]
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 set round 0
 while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $round < 3} {

@@ -283,3 +283,24 @@ dict for {chain order} $orders {
 puts "SCAN [remove_unloaded_buffers] buffers left without loads removed"
 puts [format "SCAN hops before %.0f um in all, longest %.1f um; after %.0f um, longest %.1f um" \
   $wire_before $longest_before $wire_after $longest_after]
+
+# LONG HOPS
+# A hop longer than scan_hop_length um gets a buffer beside the flop it leaves,
+# so that no functional output carries the scan wire. The chains were rewired
+# in the database, so the parasitics are estimated again first.
+estimate_parasitics -placement
+set hop_buffers 0
+dict for {chain order} $orders {
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set from [lindex $order [expr {$i - 1}]]
+    set to [lindex $order $i]
+    lassign [$from getLocation] xa ya
+    lassign [$to getLocation] xb yb
+    if {(abs($xb - $xa) + abs($yb - $ya)) / double($dbu) <= $scan_hop_length} continue
+    insert_buffer -buffer_cell $scan_hop_buffer -load_pins [get_pins [$to getName]/SI] \
+      -location [list [expr {$xa / double($dbu)}] [expr {$ya / double($dbu)}]] \
+      -buffer_name scan_hop_$hop_buffers -net_name scan_hop_$hop_buffers
+    incr hop_buffers
+  }
+}
+puts "SCAN $hop_buffers hops longer than $scan_hop_length um buffered"

@@ -91,6 +91,8 @@ set scan_chains 16
 set scan_reg_chain 15                           ;# reg_clk flops alone
 set scan_order tree                             ;# tree: in clock tree order; columns: each chain in columns of its place
 set scan_column 10.0                            ;# um, column width in column order
+set scan_hop_length 15.0                        ;# um, longer hops get a buffer at their start
+set scan_hop_buffer BUFx2_ASAP7_75t_L
 
 # POWER GRID
 set power_net VDD
@@ -146,6 +148,9 @@ set min_clock_layer M4
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 set groute_setup_margin 5                      ;# ps
 set droute_iterations 64
+# The detailed router held about 29 GB whatever its threads, plus about 1.2 GB
+# a thread: 38.7 GB at 8 threads and 43.5 GB at 12 on this block.
+set droute_threads 8
 
 # FINISHING
 set rcx_rules $platform_dir/rcx_patterns.rules

@@ -307,3 +307,56 @@ weaker cell. A box is now cut for its size only where both parts keep six flops 
 new netlist's placement that gave 43.3 ps at SS and 25.4 ps at FF at the tree (46.8 and 22.8 ps
 before) with 1,653 cluster drivers in place of 1,864; it has not been taken through global route.
 
+Routed
+------
+
+The global-routed database of the renamed netlist (flow at 3deb8bc) was routed in detail with 8
+threads: 1 hour 1 minute, no violation left after the 0th iteration's 25,502, no antenna
+violation, and 39.6 GB at most (``/usr/bin/time``). The router held about 29 GB whatever its
+threads, and about 1.2 GB a thread on top (43.5 GB at 12 threads in be0a350's run), so its
+threads are now held at 8 in the flow, for the ECO's route too. It was filled and extracted, and
+sign-off's slack, clocks and electrical checks ran on it:
+
+=============================== =========== ==============================================
+Figure                          Value       Where
+=============================== =========== ==============================================
+setup, func, SS                 -44.9 ps    258 endpoints, ``u_steer.low_select[1]`` to
+                                            ``u_steer.u_rotator.coarse[158]``
+hold, func, FF                  -48.0 ps    2,231 endpoints (44.3 ns), SRAM write data
+                                            (``write_data[94]`` to ``wd_in[94]``) first
+hold, func, TT and SS           -39.5 ps    1,450 endpoints at TT, 78 at SS
+                                and -28.9
+slew, SS                        1,088 pins  worst 567 ps at a QN that drives a scan hop
+slew, TT and FF                 89 and 90   the test enables of gate copies (441 ps)
+capacitance                     1 pin       24.4 fF against 23.04
+flop arrivals (flow, SS and FF) 352.4 and   507.6 and 261.6 ps at global route
+                                177.1 ps
+SRAM lead (flow, FF)            -10.7 ps    +46.8 ps at global route
+=============================== =========== ==============================================
+
+The tree's stages take about 20 to 22 ps each with the extracted wires against 33 to 57 ps with
+the estimate on M5, so the flop arrivals fell by 155 ps at SS from global route to the routed
+database, and the SRAM branch, built by the stock builder and trimmed on the same estimate, fell by
+less. The SRAM pins then came after the flop mean, and hold failed at the SRAM inputs. Estimating
+the same routed database's clock wires on M6, on M7 or with a third of M5's resistance still gave
+427 to 487 ps at SS against the extracted 352 ps:
+
+=============================== ============ ============ ============
+Clock wire estimate             flops SS     flops FF     SRAM lead FF
+=============================== ============ ============ ============
+M5 (the flow's)                 502.0        260.3        57.4
+M6                              487.2        246.7        50.9
+M7                              465.8        236.6        47.6
+0.010 ohm/um, 0.12 fF/um        439.0        221.5        41.9
+0.004 ohm/um, 0.12 fF/um        427.2        211.7        37.1
+extracted (SPEF)                352.4        177.1        -10.7
+=============================== ============ ============ ============
+
+Two more faults came from the rebuilt tree. Sign-off's ``rtl`` and ``equiv`` could not read the
+netlist, because each leaf buffer and tree buffer gave its output net its own name
+(``clock_leaf_0``), and a Verilog reader refuses a wire and a cell of one name; the nets now take a
+``_clock`` suffix. In tree order some scan hops run up to 117 um and a register's functional output
+carried them (the worst slew at SS); a hop longer than 15 um now gets a buffer beside the flop it
+leaves. Neither fix has been through a route yet, nor has a clock estimate that matches the
+extraction.
+

@@ -43,6 +43,14 @@ clock-tree and global-route stages, not yet in a whole run:
   48.8% utilization. Its flops lay within 47.8 ps at SS and 24.0 ps at FF (1st to 99th
   percentile), and the SRAM pins 46.8 ps ahead of the flop mean at FF and 19.4 ps apart
   (`runs/clock_tree.rst`, `runs/table.rst`).
+- That database was then routed (1 hour 1 minute at 8 threads, 39.6 GB at most, no violation),
+  filled and extracted, and sign-off's slack and electrical checks ran on it: setup -44.9 ps at
+  SS, hold -48.0 ps at FF on 2,231 endpoints (SRAM inputs first), 1,088 slew pins at SS. The
+  extracted clock wires are far faster than the flow's estimate on M5 (each tree stage 20 ps
+  against 33 to 57), so the flops arrived 155 ps earlier than at global route while the SRAM
+  branch moved less, and the SRAM pins fell behind the flop mean (-10.7 ps at FF). `rtl` and
+  `equiv` could not read that netlist (a net and a cell of one name, since fixed). The record is
+  in `runs/clock_tree.rst`, section Routed.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
@@ -80,6 +88,8 @@ Open work, in order:
 - A whole `make signoff` from a clean checkout with the changes above, which gives the figures
   that this table will carry, the flow's final slack beside sign-off's at each corner and mode, and
   `rtl` on a final database.
+- A clock wire estimate that matches the extraction, for the tree, the SRAM branch and the
+  repairs of every stage before routing; then the SRAM branch trimmed on the routed database.
 - The tree's balance: the SS aim of 40 ps is missed by about 8 ps at global route, and the SRAM
   pins' spread (19.4 ps at FF, 15 allowed) grows from the tree to global route, since the tree is
   balanced on clock wires estimated on M5 and routed on M4 to M7. The last change to the clusters
