@@ -315,7 +315,8 @@ threads: 1 hour 1 minute, no violation left after the 0th iteration's 25,502, no
 violation, and 39.6 GB at most (``/usr/bin/time``). The router held about 29 GB whatever its
 threads, and about 1.2 GB a thread on top (43.5 GB at 12 threads in be0a350's run), so its
 threads are now held at 8 in the flow, for the ECO's route too. It was filled and extracted, and
-sign-off's slack, clocks and electrical checks ran on it:
+sign-off's slack, clocks and electrical checks ran on it (with ``rtl`` and ``equiv``, which could
+not read the netlist, below):
 
 =============================== =========== ==============================================
 Figure                          Value       Where
@@ -329,6 +330,10 @@ hold, func, TT and SS           -39.5 ps    1,450 endpoints at TT, 78 at SS
 slew, SS                        1,088 pins  worst 567 ps at a QN that drives a scan hop
 slew, TT and FF                 89 and 90   the test enables of gate copies (441 ps)
 capacitance                     1 pin       24.4 fF against 23.04
+port registers                  pass        every one inside the port-skew window at every
+                                            corner (514 outside at be0a350)
+clock-pin slew, TT              32 pins     worst 63.0 ps at ``u_regs.held_word[7]``, a
+                                            ``reg_clk`` flop (75 pins and 237.7 ps at be0a350)
 flop arrivals (flow, SS and FF) 352.4 and   507.6 and 261.6 ps at global route
                                 177.1 ps
 SRAM lead (flow, FF)            -10.7 ps    +46.8 ps at global route
@@ -357,6 +362,6 @@ netlist, because each leaf buffer and tree buffer gave its output net its own na
 (``clock_leaf_0``), and a Verilog reader refuses a wire and a cell of one name; the nets now take a
 ``_clock`` suffix. In tree order some scan hops run up to 117 um and a register's functional output
 carried them (the worst slew at SS); a hop longer than 15 um now gets a buffer beside the flop it
-leaves. Neither fix has been through a route yet, nor has a clock estimate that matches the
-extraction.
+leaves, 1,276 of them on the renamed netlist's placement at the tree stage. Neither fix has been
+through a route yet, nor has a clock estimate that matches the extraction.
 

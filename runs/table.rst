@@ -38,6 +38,8 @@ placement
 names kept, placement           3deb8bc    dplace      -27.8    -959       -13.3     not routed n/a   14,748
 names kept, clock tree          3deb8bc    cts         -47.5    -754       +4.1      not routed n/a   15,512
 names kept, global route        3deb8bc    groute      -16.7    -175       +3.8      0          n/a   15,556
+names kept, routed              3deb8bc    final       -44.9    -2,656     -48.0     0          0     15,556
+names kept, sign-off slack      3deb8bc    signoff     -44.9    -2,655     -48.0     0          n/a   15,556
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
@@ -45,7 +47,8 @@ clock tree, placement parasitics after it, global-route parasitics at global rou
 extracted SPEF on the routed database. The routed rows are the flow's own report, the sign-off
 rows sign-off's slack check (``runs/signoff_first_pass.txt`` and ``runs/signoff_make_signoff.txt``);
 DRC is the detailed router's count on the routed rows and the deck's on the sign-off rows;
-sign-off's own routing check is in the records. The ECO trial's figures are the flow's, on the
+sign-off's own routing check is in the records. The last sign-off row ran only the slack, clocks
+and electrical checks (``clock_tree.rst``, section Routed). The ECO trial's figures are the flow's, on the
 first pass's routed database before it was routed again, and its row names the commit of the
 script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst`` and
