@@ -57,13 +57,13 @@ clock-tree and global-route stages, not yet in a whole run:
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -152.2 ps worst setup slack in `func` at SS, 1,501 endpoints: open | sign-off's slack check |
-| Hold at every corner, 8 ps uncertainty | -20.1 ps at FF (368 endpoints), -24.2 ps at TT, -37.0 ps at SS, in both modes: open | same |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -44.9 ps worst setup slack in `func` at SS, 258 endpoints, on the rebuilt tree's routed database (3deb8bc; -152.2 ps at be0a350): open | sign-off's slack check |
+| Hold at every corner, 8 ps uncertainty | -48.0 ps at FF (2,231 endpoints), -39.5 ps at TT, -28.9 ps at SS, SRAM inputs first, in both modes, on the same database (-20.1 ps at FF at be0a350): open | same |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner; `shift` meets setup and misses the same hold, slew and clock-pin slew items as `func` | sign-off's slack, electrical and clocks checks |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; 514 of 2,520 port registers more than 47.2 ps from the mean at SS (worst +71.6 ps), 58 at TT: open | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | 237.7 ps, 75 pins over: open | same |
-| Liberty slew and capacitance limits | 1,077 pins over the slew limit at SS, 69 at TT, 28 at FF, and 2 register outputs over the capacitance limit, on scan nets: open | sign-off's electrical check |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside the 47.2 ps window at every corner on the same database (514 outside at be0a350) | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | 63.0 ps, 32 pins over, all in the `reg_clk` tree, on the same database (237.7 ps and 75 pins at be0a350): open | same |
+| Liberty slew and capacitance limits | 1,088 pins over the slew limit at SS, 89 at TT, 90 at FF, and 1 pin over the capacitance limit, on the same database: open | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 54.1% of 184.95 x 295.92 um, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Signal routing M1 to M7 | routed on M2 to M7, 1,169,513 um of wire, no open, short or rule violation | sign-off's routing check |
