@@ -274,13 +274,17 @@ measure-selftest:
 # CI
 # Sign-off judges the bench and the constraints; the flow places the design and
 # holds it to the floorplan.
-.PHONY: ci signoff-ci signoff-early
-ci: signoff-ci ci-place check-floorplan-selftest ci-checks-selftest signoff-early
+.PHONY: ci signoff-ci signoff-ci-em signoff-early
+ci: signoff-ci signoff-ci-em ci-place check-floorplan-selftest ci-checks-selftest signoff-early
 
 # The goals wait for the whole run, since the outline's goal needs a legal
 # placement that CI does not build.
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
+
+# The drop's testbench on its patched sources; its mutants run in its whole run.
+signoff-ci-em: em-src
+	signoff run signoff/rxd_em.toml --only design,bench,coverage -j $(NUM_THREADS) --out build/signoff/ci_em
 
 signoff-early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
