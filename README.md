@@ -104,8 +104,11 @@ Open work, in order:
   closed base.
 - The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
   allows; the argument is in the design review (section Surviving mutants).
-- The event-moderation drop: its RTL is a patch (`eco/rxd_em_rtl.patch`), its bench patch and its
-  layout are not yet in.
+- The event-moderation drop: its RTL and testbench are patches in `eco/` (reviewed plan, design
+  review rows E1 to E5). Its testbench passes on the patched RTL in CI, with 100% of lines and
+  99.45% of branches, and its mutants run caught 27 of 30 and 18 of 20 (the same five survivors).
+  It adds about 3,570 synthesized cells (74 a CQ). Its layout in the base's outline, its sign-off
+  and the views of both revisions are not built yet.
 
 ## Layout of the repository
 
