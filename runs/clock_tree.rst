@@ -354,8 +354,15 @@ M6                              487.2        246.7        50.9
 M7                              465.8        236.6        47.6
 0.010 ohm/um, 0.12 fF/um        439.0        221.5        41.9
 0.004 ohm/um, 0.12 fF/um        427.2        211.7        37.1
+no resistance, 0.05 fF/um       365.3        179.4        25.7
+no clock wire at all            329.8        164.3        22.5
 extracted (SPEF)                352.4        177.1        -10.7
 =============================== ============ ============ ============
+
+So the flop tree's extracted arrivals lie between an estimate with light wires and one with none,
+but no estimate of the wires puts the SRAM pins behind the flops: even with no clock wire at all
+they stay 22.5 ps ahead at FF, where the extraction puts them 10.7 ps behind. The SRAM branch's
+routed wires, and the macro clock pins they end on, are the next thing to read.
 
 Two more faults came from the rebuilt tree. Sign-off's ``rtl`` and ``equiv`` could not read the
 netlist, because each leaf buffer and tree buffer gave its output net its own name
