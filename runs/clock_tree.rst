@@ -363,8 +363,8 @@ So the flop tree's extracted arrivals lie between an estimate with light wires a
 but no estimate of the wires puts the SRAM pins behind the flops: even with no clock wire at all
 they stay 22.5 ps ahead at FF, where the extraction puts them 10.7 ps behind. The SRAM branch is
 made of heavy loads (one buffer drives ten trims and leaves, 60 fF, and each leaf a macro clock pin
-of about 25 fF), so its estimate held: 203 ps at FF at the clock-tree stage against 210 ps
-extracted, at ``u_steer.g_stage_bank[3].g_half[1]``. The flop tree's many light nets came out
+of about 25 fF), so its estimate held: its latest pin at about 203 ps at FF at the clock-tree
+stage, and 210 ps extracted at ``u_steer.g_stage_bank[3].g_half[1]``. The flop tree's many light nets came out
 83 ps faster at FF than estimated. The branch therefore needs its lead set on the extracted
 database, by a scripted step after routing that moves its root to an earlier tap.
 
