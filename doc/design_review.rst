@@ -163,7 +163,7 @@ rebuilt around the flow's own flop tree, against the specification.
      - In the event-moderation revision, an event could reach the driver before its completion.
      - medium
      - A completion counts toward an event only after its port has accepted it.
-     - a run with a stalled completion port in the bench of the drop (not built in the base)
+     - ``test=event_stall`` in the bench of the drop (``eco/rxd_em_bench.patch``)
    * - E1
      - EVENT_COUNT is 1, CQ 0 takes a completion at least every 48 cycles, CQs 1 to 47 take one
        completion each, and ``ev_ready`` is high for one cycle in every 48. Each place that frees in
@@ -361,7 +361,8 @@ was simulated beside the unmutated design over all twelve runs and six more seed
 output in every cycle, and no output differed. The rows give the argument from the RTL for why
 this holds beyond those runs. It is an argument, not a formal proof. Mutants 5 and 105 change no
 port for any input, and the other three show only under an input that the interface
-specification excludes.
+specification excludes. The drop's bench on the patched RTL leaves the same five, numbered 6, 16,
+19, 107 and 109 in its draw.
 
 .. list-table::
    :header-rows: 1

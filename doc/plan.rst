@@ -868,16 +868,24 @@ the unchanged outline, together with the utilization above.
 Bench
 ~~~~~
 
-The model gains the moderation as the interface specification states it, edge by edge. Every base
-run also runs on the drop, where the check that the event port stays low becomes a check of every
-event against the model. With the thresholds at their reset values these runs raise no event. The
+The model gains the moderation as the interface specification states it, edge by edge, and the
+bench compares ``ev_valid`` and ``ev_cqn`` with it in every cycle. A write to an EVENT register takes
+effect at an edge that the pins do not show, so the model keeps one reading for each edge at which
+the write may have applied and drops the readings that the event port or a later read contradicts.
+Every completion that is counted must be covered by exactly one event, accepted at least four edges
+after the completion. At the end of each run the timer threshold is set so that every CQ that still
+counts gets its event.
+
+Every base run also runs on the drop. The thresholds stay at their reset values in ``offsets``,
+``drops``, ``queues``, ``core_reset`` and ``register_reset``, so these raise no event. The other base
+runs have moderation on, and ``random`` changes the thresholds while datagrams are in flight. The
 drop's bench adds the runs below.
 
 ========================== ==================================================================================
 Run                        Covers
 ========================== ==================================================================================
 ``event_count``            EVENT_COUNT of 1, 2, 7 and 255 with the timer off, on one CQ and on all CQs, and
-                           the overflow with EVENT_COUNT at 0 and a long timer
+                           the overflow of every CQ with EVENT_COUNT at 0 and a long timer
 ``event_timer``            EVENT_TIMER of 1, 3 and 255 with EVENT_TICK at 0 and 21, single completions
                            that only the timer covers, a CQ idle for more than 255 ticks before a single
                            completion, and count and timer due at one visit
@@ -886,7 +894,8 @@ Run                        Covers
                            on port 1, then ``cq0_ready``; each completion is checked against the events
                            that follow its acceptance
 ``event_pair``             two completions to one CQ at one edge on both ports, with EVENT_COUNT at 1 and
-                           2, and at the edge at which that CQ's event is posted
+                           2, and at the edges around the one at which that CQ's event is posted; two
+                           completions of every CQ leaving the queue in one cycle
 ``event_backpressure``     ``ev_ready`` low for 2,000 cycles with traffic to every CQ, then released, then
                            random; two events kept, the rest merged, none lost or repeated. Then
                            ``ev_ready`` high one cycle in every 48 and one in every 2, with one busy CQ and
@@ -896,11 +905,26 @@ Run                        Covers
                            written during a tick round and rewritten faster than its period
 ``event_core_reset``       ``rst_n`` alone in mid-traffic with counts running and two events held, then a
                            read and a write of EVENT_COUNT in the first cycle after it ends, then traffic
-``event_register_reset``   ``reg_rst_n`` alone in mid-traffic during a write to EVENT_TIMER, then an access
-                           to EVENT_COUNT in the first ``reg_clk`` cycle after it ends
+``event_register_reset``   ``reg_rst_n`` alone in mid-traffic at eight points of a write to EVENT_TIMER,
+                           from the request to the acknowledge, each followed by an access to EVENT_COUNT
+                           in the first ``reg_clk`` cycle after it ends
 ``workload``, ``latency``  as in the base with EVENT_COUNT at 4, EVENT_TIMER at 2 and random ``ev_ready``,
                            and held to the same goals on the rate and latency figures
 ========================== ==================================================================================
+
+Sign-off takes at most twelve runs, so the drop's design file joins runs with ``+``. A joined run
+powers the block up once, and each part loads its own tables. The twelve runs are ``workload``,
+``latency``, ``offsets+errors``, ``drops+srq``, ``completions+event_pair+event_stall``,
+``queues+event_count``, ``random`` with seeds 1 and 2, ``event_timer+event_writes``,
+``event_backpressure``, ``core_reset+event_core_reset`` and ``register_reset+event_register_reset``.
+
+``signoff run signoff/rxd_em.toml --only design,bench,coverage`` reports the base's figures
+(``bench_rx_beats_per_cycle`` = 1.0, ``bench_datagrams_per_cycle`` = 0.5 and
+``bench_header_to_write_cycles`` = 15) after 6.8 s of simulation over the twelve runs. Coverage gives
+100% of lines and 99.45% of branches. The mutant check catches 27 of 30 mutants in the draw over all
+modules and 18 of 20 in the control logic. The five survivors are the base's, and every mutant drawn
+in ``rxd_cq_moderation`` and the EVENT registers is caught, also in the draws with ``--seed`` 1, 2
+and 3.
 
 The four-state reset simulation includes ``ev_valid`` among the control outputs. The chain trace of
 the scan shift simulation finds the event register's three handshake flops outside the chains
