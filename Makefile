@@ -311,6 +311,13 @@ em-src: BUILD_DIR := $(EM_BUILD_DIR)
 em-src:
 	$(call run_stage,src,$(EM_INPUTS),$(EM_BUILD_DIR)/src/design.json,scripts/em_sources.sh $(EM_BUILD_DIR)/src $(EM_PATCHES))
 
+# Any stage of the drop (make em-dplace, em-gds, ...) runs the base's flow on
+# the patched sources in its own build folder, with the same settings, outline,
+# macro placement and pins.
+em-%: em-src
+	$(MAKE) $* BUILD_DIR=$(EM_BUILD_DIR) RTL_DIR=$(EM_BUILD_DIR)/src/rtl \
+	  RTL_FILES="$(EM_BUILD_DIR)/src/rtl/rxd_pkg.sv $$(ls $(EM_BUILD_DIR)/src/rtl/*.sv | grep -v /rxd_pkg.sv | sort | tr '\n' ' ')"
+
 # LAYOUT PICTURE
 # doc/images/placed.png is this reduction of the dplace stage's picture.
 .PHONY: picture
