@@ -107,8 +107,10 @@ Open work, in order:
 - The event-moderation drop: its RTL and testbench are patches in `eco/` (reviewed plan, design
   review rows E1 to E5). Its testbench passes on the patched RTL in CI, with 100% of lines and
   99.45% of branches, and its mutants run caught 27 of 30 and 18 of 20 (the same five survivors).
-  It adds about 3,570 synthesized cells (74 a CQ). Its layout in the base's outline, its sign-off
-  and the views of both revisions are not built yet.
+  It adds about 3,570 synthesized cells (74 a CQ). Placed in the base's outline (`make em-dplace`
+  at commit 843d09e) it fills 48.2% against the base's 46.2% at the same stage, with -23.2 ps of
+  setup before the tree. Its tree, routing and sign-off, the macro comparison with the base in the
+  floorplan check, and the views of both revisions are not built yet.
 
 ## Layout of the repository
 
@@ -148,7 +150,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
 | `make em-src` | the final RTL drop's sources in `build/rxd_em/src`: the base's `rtl`, `tb`, `sim`, `model` and `design.json` with every `eco/rxd_em_*.patch` applied in name order; `signoff run signoff/rxd_em.toml --only design,bench` then runs the testbench on them |
-| `make em-dplace`, `make em-gds`, ... | any stage of the drop on its patched sources in `build/rxd_em`, with the base's settings, outline, macro placement and pins; its layout has been built through the floorplan only |
+| `make em-dplace`, `make em-gds`, ... | any stage of the drop on its patched sources in `build/rxd_em`, with the base's settings, outline, macro placement and pins; built through detailed placement so far |
 | `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of `NETLIST` (default `build/rxd/final.v`), about 3 minutes and 1 minute |
 | `make scan-sim-selftest`, `make reset-sim-selftest` | the same simulations on the bad inputs, which must fail |
 | `make build/rxd/dplace.v` | the placed checkpoint written as Verilog, for `NETLIST` until `final.v` exists |
