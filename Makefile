@@ -282,6 +282,20 @@ ci: signoff-ci signoff-ci-em ci-place check-floorplan-selftest ci-checks-selftes
 signoff-ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff/ci
 
+# The drop's placement against the base's final database, and the same check on
+# a copy of the base with one macro moved, which must fail.
+.PHONY: check-floorplan-em check-floorplan-em-selftest
+check-floorplan-em:
+	BASE_DB=$(BUILD_DIR)/final.odb BUILD_DIR=$(EM_BUILD_DIR) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-em-selftest:
+	BASE_DB=$(BUILD_DIR)/final.odb MOVED_DB=$(EM_BUILD_DIR)/base_macro_moved.odb $(OPENROAD) tests/cases/macro_moved.tcl
+	@if BASE_DB=$(EM_BUILD_DIR)/base_macro_moved.odb BUILD_DIR=$(EM_BUILD_DIR) $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(EM_BUILD_DIR)/logs/selftest_macro_moved.log 2>&1; then \
+	  echo "check-floorplan-em-selftest: a moved macro passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +base macros +20 macros compared with .*, 1 differ' $(EM_BUILD_DIR)/logs/selftest_macro_moved.log
+
 # The drop's testbench on its patched sources; its mutants run in its whole run.
 signoff-ci-em: em-src
 	signoff run signoff/rxd_em.toml --only design,bench,coverage -j $(NUM_THREADS) --out build/signoff/ci_em

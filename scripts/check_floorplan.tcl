@@ -85,6 +85,32 @@ foreach inst [$block getInsts] {
 }
 verdict "macro count" [expr {$macros == 20}] "$macros macros"
 
+# BASE MACROS
+# The drop keeps the base's macro placement. With BASE_DB naming the base's
+# database, every macro must stand where it stands there, in the same
+# orientation.
+if {[info exists ::env(BASE_DB)] && $::env(BASE_DB) ne ""} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(BASE_DB)
+  set base_block [[$base_db getChip] getBlock]
+  set compared 0
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set base_inst [$base_block findInst [$inst getName]]
+    if {$base_inst eq "NULL"} {
+      lappend moved "[$inst getName] (not in the base)"
+      continue
+    }
+    incr compared
+    if {[$inst getLocation] ne [$base_inst getLocation] || [$inst getOrient] ne [$base_inst getOrient]} {
+      lappend moved "[$inst getName] at [$inst getLocation] [$inst getOrient], base [$base_inst getLocation] [$base_inst getOrient]"
+    }
+  }
+  verdict "base macros" [expr {$compared > 0 && [llength $moved] == 0}] \
+    "$compared macros compared with $::env(BASE_DB), [llength $moved] differ[expr {[llength $moved] ? ": [lindex $moved 0]" : ""}]"
+}
+
 # PINS
 set die [box_microns [$block getDieArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
