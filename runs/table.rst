@@ -40,6 +40,9 @@ names kept, clock tree          3deb8bc    cts         -47.5    -754       +4.1 
 names kept, global route        3deb8bc    groute      -16.7    -175       +3.8      0          n/a   15,556
 names kept, routed              3deb8bc    final       -44.9    -2,656     -48.0     0          0     15,556
 names kept, sign-off slack      3deb8bc    signoff     -44.9    -2,655     -48.0     0          n/a   15,556
+drop, placement                 843d09e    dplace      -23.2    -3,031     -12.5     not routed n/a   15,362
+drop, clock tree                0da05f4    cts         -135.7   -90,852    +4.1      not routed n/a   16,262
+drop, global route              0da05f4    groute      -128.1   -72,892    +5.0      0          n/a   16,357
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

@@ -112,7 +112,11 @@ Open work, in order:
   setup before the tree. After the tree (`make em-cts`) its flops lay within 43.6 ps at SS and
   19.7 ps at FF, with 2,696 hold buffers and 51.0%, and setup was -135.7 ps, worst from the
   moderation's visit station to the per-CQ count gates, with the `cq0_ready` paths at -80.4 ps
-  (the base's clock-tree stage: -47.5 ps). Its 20 macros stand where the base's do (`make check-floorplan-em`, which fails on
+  (the base's clock-tree stage: -47.5 ps). At global route (`make em-groute`) setup was -128.1 ps
+  on 1,943 register paths and -63.3 ps from `hw_awready`, hold +5.0 ps, with 3,165 hold buffers,
+  51.3% and 161 slew misses; the SRAM pins were 71.3 ps ahead at FF and 11.5 ps apart. The
+  moderation's paths need their own closure before the drop is routed. Its 20 macros stand where
+  the base's do (`make check-floorplan-em`, which fails on
   a copy with one macro moved). Its tree, routing and sign-off and the views of both revisions are
   not built yet.
 
@@ -154,7 +158,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
 | `make em-src` | the final RTL drop's sources in `build/rxd_em/src`: the base's `rtl`, `tb`, `sim`, `model` and `design.json` with every `eco/rxd_em_*.patch` applied in name order; `signoff run signoff/rxd_em.toml --only design,bench` then runs the testbench on them |
-| `make em-dplace`, `make em-gds`, ... | any stage of the drop on its patched sources in `build/rxd_em`, with the base's settings, outline, macro placement and pins; built through the clock tree so far |
+| `make em-dplace`, `make em-gds`, ... | any stage of the drop on its patched sources in `build/rxd_em`, with the base's settings, outline, macro placement and pins; built through global route so far |
 | `make check-floorplan-em`, `make check-floorplan-em-selftest` | the floorplan check on the drop's placed database, with every macro compared with the base's final database; and the same on a copy of the base with one macro moved, which must fail |
 | `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of `NETLIST` (default `build/rxd/final.v`), about 3 minutes and 1 minute |
 | `make scan-sim-selftest`, `make reset-sim-selftest` | the same simulations on the bad inputs, which must fail |
