@@ -39,7 +39,7 @@ COMMON := flow/settings.tcl flow/open.tcl $(SETTINGS_OVERRIDE)
 FUNC_SDC := constraints/func.sdc
 
 # LIBRARIES
-LIB_ARCHIVES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_*.lib.gz)))
+LIB_ARCHIVES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(corner)_nldm_*.lib.gz)))
 LIB_COPIES := $(patsubst $(PLATFORM_DIR)/lib/NLDM/%.gz,$(BUILD_DIR)/lib/%,$(LIB_ARCHIVES))
 
 $(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
@@ -50,7 +50,7 @@ $(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 libs: $(LIB_COPIES)
 
 # STAGES
-.PHONY: synth floorplan pdn place repair dplace tree cts groute droute finish gds
+.PHONY: synth floorplan pdn place repair dplace tree cts groute droute eco finish gds
 
 synth: libs
 	$(call run_stage,synth,flow/synth.tcl flow/settings.tcl $(SETTINGS_OVERRIDE) $(RTL_FILES),$(BUILD_DIR)/synth.v,yosys -c flow/synth.tcl)
@@ -88,15 +88,23 @@ groute: cts
 droute: groute
 	$(call run_stage,droute,flow/droute.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/groute.odb,$(BUILD_DIR)/droute.odb,$(OPENROAD) flow/droute.tcl)
 
-# Trial ECO stage on the routed database (runs/eco_trial.rst); not a part of
-# make signoff until it has completed a route.
+# The ECO stage repairs the routed database on its extracted wires: the SRAM
+# branch's lead, design rules, setup and hold, then routes the changed nets.
 .PHONY: eco
 eco: droute
-	$(call run_stage,eco,flow/eco.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,flow/eco.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/reports/eco_routed_summary.txt
 
-finish: droute
-	$(call run_stage,finish,flow/finish.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+finish: eco
+	$(call run_stage,finish,flow/finish.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	@cat $(BUILD_DIR)/reports/final_summary.txt
+
+# The final slack at each corner and mode, each corner in a session of its own
+# as sign-off times it, beside sign-off's own figures.
+.PHONY: final-slack
+final-slack: finish libs
+	$(call run_stage,final_slack,flow/final_slack.sh flow/corner_slack.tcl flow/settings.tcl constraints/shift.sdc $(FUNC_SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef,$(BUILD_DIR)/reports/final_slack.txt,flow/final_slack.sh $(BUILD_DIR))
+	@cat $(BUILD_DIR)/reports/final_slack.txt
 
 # GDS
 # Cells stay instances of the platform's libraries; the SRAM abstracts have no
@@ -307,7 +315,7 @@ signoff-early: place
 # From a clean checkout: the flow to GDS, the sign-off command with its figures
 # recorded in runs/signoff.csv, then the project's own checks. Both always run.
 .PHONY: signoff
-signoff: gds
+signoff: gds final-slack
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --record || status=1; \
 	scripts/own_checks.sh || status=1; \

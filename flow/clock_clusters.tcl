@@ -415,3 +415,60 @@ proc balance_tree_sizes {passes tolerance {parasitics -placement}} {
     if {$changed == 0} break
   }
 }
+
+# CLOCK PIN SLEW
+# Balancing slows an early branch by a smaller driver, and the reg_clk gates
+# keep the smallest size, so a driver whose sinks see more than the limit at
+# the slow corner is made one step larger, as often as needed.
+proc clock_ladder {master} {
+  foreach ladder [list $::clock_tree_sizes $::clock_gate_sizes $::clock_leaf_sizes] {
+    set step [lsearch -exact $ladder $master]
+    if {$step >= 0} {
+      return [list $ladder $step]
+    }
+  }
+  return {}
+}
+
+proc worst_sink_slew {inst output} {
+  set worst 0.0
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} {
+    return $worst
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property $pin $property])}]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_slew {limit passes {parasitics -placement}} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+      set iterm [$inst findITerm $output]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      # a gate's first output net keeps the signal type that synthesis gave it
+      if {$output eq "Y" && [[$iterm getNet] getSigType] ne "CLOCK"} continue
+      set place [clock_ladder $master]
+      if {$place eq {}} continue
+      lassign $place ladder step
+      if {$step + 1 >= [llength $ladder]} continue
+      if {[worst_sink_slew $inst $output] <= $limit} continue
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]]
+      incr resized
+    }
+    puts "CTS clock slew pass $pass: $resized drivers made larger for $limit ps at the slow corner"
+    incr total $resized
+    estimate_parasitics $parasitics
+    if {$resized == 0} break
+  }
+  return $total
+}

@@ -1,22 +1,22 @@
 source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
+source flow/extract.tcl
 open_checkpoint droute
 file mkdir $report_dir
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# EXTRACTION
-# The port budgets take the mean clock arrival when the SDC is read, so the
-# SPEF comes first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_routed.spef
-}
-set ::clock_tree_built 1
-read_flow_constraints
+# SETTINGS
+set eco_setup_margin 0                          ;# ps, on extracted parasitics
+set eco_hold_margin 5                           ;# ps, on extracted parasitics
+set eco_max_displacement {20 10}                ;# um, x and y
+set eco_sram_lead 50.0                          ;# ps at the fast corner, 45 needed
+set eco_design_margin 5                         ;# percent of the slew and capacitance limits
+
+read_extracted $build_dir/eco_routed.spef
 report_stage_summary eco_routed
+report_clock_arrivals $report_dir/eco_routed_clock.txt
 
 # SNAPSHOT
 # Nets whose pins changed or moved lose their wires before the router runs
@@ -43,15 +43,84 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_key $net]
 }
 
+# SRAM LEAD
+# The branch was set ahead of the flop mean on estimated wires. Where the
+# extracted lead at the fast corner falls short, the branch root moves to the
+# latest ungated tree net near it that still gives the lead; only the two tap
+# nets change.
+set lead [sram_clock_lead fast]
+puts [format "ECO SRAM lead %.1f ps at the fast corner on the extracted wires" $lead]
+if {$lead < $eco_sram_lead} {
+  set root [$block findInst sram_clock_root]
+  lassign [$root getLocation] root_x root_y
+  set branch [expr {[tcl::mathfunc::max {*}[lmap entry [sram_arrivals] {lindex $entry 1}]] \
+    - [get_property [get_pins sram_clock_root/A] arrival_min_rise]}]
+  lassign [arrival_stats [clk_flop_pins] fast] mean
+  set wanted [expr {$mean - $eco_sram_lead - $branch}]
+  set best ""
+  set best_arrival -1e9
+  set earliest ""
+  set earliest_arrival 1e9
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match *sram_clock* [$net getName]]} continue
+    if {![ungated_tree_net $net]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $sram_tap_distance} continue
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
+      if {$arrival <= $wanted && $arrival > $best_arrival} {
+        set best $net
+        set best_arrival $arrival
+      }
+      if {$arrival < $earliest_arrival} {
+        set earliest $net
+        set earliest_arrival $arrival
+      }
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+    set best_arrival $earliest_arrival
+  }
+  if {$best eq ""} {
+    error "no ungated tree net within $sram_tap_distance um of the SRAM branch root"
+  }
+  set old_arrival [get_property [get_pins sram_clock_root/A] arrival_min_rise]
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $best
+  puts [format "ECO SRAM root moves to %s (%.1f ps, %.1f wanted), lead about %.1f ps" [$best getName] \
+    $best_arrival $wanted [expr {$lead + $old_arrival - $best_arrival}]]
+}
+
+# SRAM SPREAD
+# A macro pin more than the tolerance ahead of the latest gets one trim buffer
+# ahead of its leaf, which moves it later by about 10 ps at the fast corner.
+set eco_sram_tolerance 10.0                     ;# ps at the fast corner, 15 allowed
+set arrivals [sram_arrivals]
+set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+set trims 0
+foreach entry $arrivals {
+  lassign $entry pin arrival
+  if {$latest - $arrival <= $eco_sram_tolerance} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set leaf [get_full_name [get_cells -of_objects $driver]]
+  lassign [[$block findInst $leaf] getLocation] x y
+  insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins $leaf/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_clock_eco_trim_$trims -net_name sram_clock_eco_trim_$trims
+  incr trims
+}
+puts [format "ECO %d SRAM clock pins more than %.1f ps ahead of the latest get a trim" $trims $eco_sram_tolerance]
+
 # REPAIR
 # The routed wires stay in place for every net that the repairs leave alone.
-set eco_setup_margin 0                          ;# ps, on extracted parasitics
-set eco_hold_margin 5                           ;# ps, on extracted parasitics
-set eco_max_displacement {20 10}                ;# um, x and y
+# Hold repair may not break setup, as in the earlier stages.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-repair_design
+set_max_fanout $max_fanout [current_design]
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+repair_hold $eco_hold_margin
 
 # PLACEMENT
 # Cells that the repairs kept are locked, so that only new and resized cells move.
@@ -76,27 +145,38 @@ if {$failed} {
 }
 
 # CHANGED NETS
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $instances_before $inst_name] || [dict get $instances_before $inst_name] ne [instance_key $inst]} {
-        set touched 1
-        break
+proc changed_nets {} {
+  global nets_before instances_before
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_key $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set inst_name [[$iterm getInst] getName]
+        if {![dict exists $instances_before $inst_name] || [dict get $instances_before $inst_name] ne [instance_key [$iterm getInst]]} {
+          set touched 1
+          break
+        }
       }
     }
+    if {$touched} {
+      lappend changed $net
+    }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  return $changed
+}
+
+set changed [changed_nets]
+set unwired 0
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr changed
+    incr unwired
   }
 }
-puts "ECO $changed nets lose their wires"
+puts "ECO [llength $changed] nets changed, $unwired of them lose their wires"
 
 # GLOBAL ROUTE
 # Incremental global routing of the changed nets had not ended after 45
@@ -108,8 +188,20 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
 
 # DETAILED ROUTE
+# A pin without an access point (DRT-1231) can stop the router on a net that
+# the repairs did not touch. Every signal wire is then taken off and the whole
+# block routed again on the new guides.
 set_thread_count [expr {min($threads, $droute_threads)}]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1} message]} {
+  puts "ECO detailed route stopped: $message"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+}
 set round 0
 while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $round < 3} {
   repair_antennas

@@ -1,7 +1,8 @@
 source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
-open_checkpoint droute
+source flow/extract.tcl
+open_checkpoint eco
 file mkdir $report_dir
 
 # FILL
@@ -21,19 +22,12 @@ save_checkpoint final
 write_verilog $build_dir/final.v
 write_def $build_dir/final.def
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/final.spef
-
-# REPORTS
-# The port budgets take the mean clock arrival when the SDC is read, so the
-# SPEF comes first.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
+# EXTRACTION AND REPORTS
+# The reports read the functional mode's constraints as they stand.
+proc functional_constraints {} {
+  read_sdc constraints/func.sdc
 }
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_extracted $build_dir/final.spef functional_constraints
 report_stage_summary final
 report_clock_arrivals $report_dir/final_clock.txt
 

@@ -27,7 +27,11 @@ estimate_parasitics -global_routing
 read_flow_constraints
 
 # DESIGN RULES
-repair_design
+# The same limits and margins as at the clock tree stage.
+set_max_fanout $max_fanout [current_design]
+set design_slew_margin 10                      ;# percent
+set design_cap_margin 10                       ;# percent
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt

@@ -74,6 +74,15 @@ detailed_placement -max_displacement $max_displacement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_tree_sizes $clock_size_passes $clock_size_tolerance
+
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner. On the routed
+# tree of the renamed netlist a reg_clk pin read 63.0 ps there against 114 ps
+# at the slow corner with the global-route estimate (a ratio of 0.55), so the
+# tree's drivers are held to 90 ps at the slow corner, about 50 ps typical.
+set clock_slew_limit 90.0
+set clock_slew_passes 4
+repair_clock_slew $clock_slew_limit $clock_slew_passes
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 source flow/scan_reorder.tcl

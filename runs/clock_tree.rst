@@ -339,40 +339,41 @@ flop arrivals (flow, SS and FF) 352.4 and   507.6 and 261.6 ps at global route
 SRAM lead (flow, FF)            -10.7 ps    +46.8 ps at global route
 =============================== =========== ==============================================
 
-The tree's stages take about 20 to 22 ps each with the extracted wires against 33 to 57 ps with
-the estimate on M5, so the flop arrivals fell by 155 ps at SS from global route to the routed
-database, and the SRAM branch, built by the stock builder and trimmed on the same estimate, fell by
-less. The SRAM pins then came after the flop mean, and hold failed at the SRAM inputs. Estimating
-the same routed database's clock wires on M6, on M7 or with a third of M5's resistance still gave
-427 to 487 ps at SS against the extracted 352 ps:
+Nets named like cells
+~~~~~~~~~~~~~~~~~~~~~
 
-=============================== ============ ============ ============
-Clock wire estimate             flops SS     flops FF     SRAM lead FF
-=============================== ============ ============ ============
-M5 (the flow's)                 502.0        260.3        57.4
-M6                              487.2        246.7        50.9
-M7                              465.8        236.6        47.6
-0.010 ohm/um, 0.12 fF/um        439.0        221.5        41.9
-0.004 ohm/um, 0.12 fF/um        427.2        211.7        37.1
-no resistance, 0.05 fF/um       365.3        179.4        25.7
-no clock wire at all            329.8        164.3        22.5
-extracted (SPEF)                352.4        177.1        -10.7
-=============================== ============ ============ ============
+The fast extracted clock was not in the wires. Every tree, trunk and leaf buffer gave its output
+net its own name (``clock_leaf_0`` on the cell ``clock_leaf_0``), and the SPEF names nets and
+cells in one name map. When that SPEF was read back, those nets came without any wire, while
+the gate copies' nets (``u_cell_copy_1_clock``) kept theirs. The same database, read with the
+SPEF in ``report_net``::
 
-So the flop tree's extracted arrivals lie between an estimate with light wires and one with none,
-but no estimate of the wires puts the SRAM pins behind the flops: even with no clock wire at all
-they stay 22.5 ps ahead at FF, where the extraction puts them 10.7 ps behind. The SRAM branch is
-made of heavy loads (one buffer drives ten trims and leaves, 60 fF, and each leaf a macro clock pin
-of about 25 fF), so its estimate held: its latest pin at about 203 ps at FF at the clock-tree
-stage, and 210 ps extracted at ``u_steer.g_stage_bank[3].g_half[1]``. The flop tree's many light nets came out
-83 ps faster at FF than estimated. The branch therefore needs its lead set on the extracted
-database, by a scripted step after routing that moves its root to an earlier tap.
+   Net clock_tree_0_0                               Net u_steer.u_rotator.u_stage_gate.u_cell_copy_1_clock
+    Wire capacitance: 0.00                           Wire capacitance: 1.84-1.84
 
-Two more faults came from the rebuilt tree. Sign-off's ``rtl`` and ``equiv`` could not read the
-netlist, because each leaf buffer and tree buffer gave its output net its own name
-(``clock_leaf_0``), and a Verilog reader refuses a wire and a cell of one name; the nets now take a
-``_clock`` suffix. In tree order some scan hops run up to 117 um and a register's functional output
-carried them (the worst slew at SS); a hop longer than 15 um now gets a buffer beside the flop it
-leaves, 1,276 of them on the renamed netlist's placement at the tree stage. Neither fix has been
-through a route yet, nor has a clock estimate that matches the extraction.
+So the flop tree was timed nearly without wires (the table's 329.8 ps with no clock wire at all
+comes close to the 352.4 ps), and the SRAM branch, whose nets have names of their own, was timed
+with them. We renamed each such net on the routed database (``_clock`` appended, 646 nets),
+extracted it again with the same rules and read it at both corners:
 
+=============================== ===================== =====================
+Figure                          Read as extracted      Nets renamed
+=============================== ===================== =====================
+flop mean, SS / FF              352.4 / 177.1 ps       506.7 / 263.8 ps
+flop spread p1-p99, SS / FF     \-                     53.0 / 25.8 ps
+SRAM lead, FF                   -10.7 ps               52.7 ps
+SRAM spread, FF                 16.0 ps                15.3 ps
+setup, SS                       -44.9 ps (258)         -58.8 ps (453)
+hold, FF                        -48.0 ps (2,231)       -3.4 ps
+=============================== ===================== =====================
+
+The estimate on M5 therefore follows the extraction (260.3 against 263.8 ps at FF), the lead
+holds after routing, and the clock-wire fit above is void. The flow's tree and leaf nets take
+the ``_clock`` suffix since 5c1f667, which Verilog readers needed too. Sign-off's extraction read
+the same way, so its slack and hold on that routed database carry the same fault.
+
+On the renamed database the worst setup paths are the steerer's one-hot selects
+(``u_steer.low_select[1]``, a buffer tree of 12 stages and about 450 ps ahead of the rotator's
+``coarse`` registers), header decode from ``beat_data`` into ``stage_write_data``, and
+``rx_tvalid`` into the ingress slice's gate enables (-19.5 ps, the gates' clock comes about
+100 ps ahead of their flops').
