@@ -94,24 +94,31 @@ if {$lead < $eco_sram_lead} {
 }
 
 # SRAM SPREAD
-# A macro pin more than the tolerance ahead of the latest gets one trim buffer
-# ahead of its leaf, which moves it later by about 10 ps at the fast corner.
-set eco_sram_tolerance 10.0                     ;# ps at the fast corner, 15 allowed
+# A macro pin ahead of the latest gets as many trim buffers ahead of its leaf
+# as bring it nearest to the latest. A BUFx2 trim on these leaves adds 9 to
+# 10 ps at the fast corner on the extracted wires.
+set eco_sram_tolerance 5.0                      ;# ps at the fast corner, 15 allowed
+set eco_trim_step 9.5                           ;# ps at the fast corner
 set arrivals [sram_arrivals]
 set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
 set trims 0
 foreach entry $arrivals {
   lassign $entry pin arrival
-  if {$latest - $arrival <= $eco_sram_tolerance} continue
+  set early [expr {$latest - $arrival}]
+  if {$early <= $eco_sram_tolerance} continue
   set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
   set leaf [get_full_name [get_cells -of_objects $driver]]
   lassign [[$block findInst $leaf] getLocation] x y
-  insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins $leaf/A] \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name sram_clock_eco_trim_$trims -net_name sram_clock_eco_trim_$trims
-  incr trims
+  for {set step 0} {$step < round($early / $eco_trim_step)} {incr step} {
+    insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins $leaf/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clock_eco_trim_$trims -net_name sram_clock_eco_trim_${trims}_clock
+    incr trims
+  }
+  puts [format "ECO %s %.1f ps ahead of the latest, %d trims" [get_full_name $pin] $early \
+    [expr {round($early / $eco_trim_step)}]]
 }
-puts [format "ECO %d SRAM clock pins more than %.1f ps ahead of the latest get a trim" $trims $eco_sram_tolerance]
+puts "ECO $trims SRAM clock trims"
 
 # REPAIR
 # The routed wires stay in place for every net that the repairs leave alone.

@@ -66,3 +66,33 @@ What is left:
 
 Hold and the clock tree were not looked at. The ``inputs`` figures include the scan enable paths
 in every run. The figures of the run before the changes were not measured again here.
+
+Select copies in the steerer
+----------------------------
+
+On the routed database of 3deb8bc, read with every net's wires, the worst setup path ran from
+``u_steer.low_select[1]`` through a tree of 12 buffers (about 450 ps) into the rotator's
+``coarse`` registers (-58.8 ps). Each select bit gates 512 bits of a staged beat, and each bit of
+the rotation amount steers 568 ``coarse`` bits. We tried, on the branch ``steer-select-copies``
+(6ce1d44, on top of 3c3de0c), a copy of ``low_select`` and ``high_select`` for each 64-bit lane group and a one-hot
+copy of the coarse rotation for each group, all under ``(* keep *)``. A binary copy of the amount
+did not hold, because ABC folded its top bit into every ``coarse`` gate again (430 to 570 loads).
+A SAT miter in Yosys proved the new coarse stage equal to the old shift.
+
+=============================== ============ ============
+Figure (dplace, 4 threads)      3deb8bc      trial
+=============================== ============ ============
+worst setup, SS                 -27.8 ps     -54.3 ps
+failing endpoints               165          865
+cells after synthesis           90,281       88,383
+median slack at ``coarse``      68.6 ps      140.2 ps
+loads on a select bit           513          65
+=============================== ============ ============
+
+The bench (16 of 16), coverage and the mutants check passed, with the same five survivors under
+new numbers. The rotator's own paths gained about 70 ps, but the whole placement lost 27 ps, with
+the new worst paths in the prefetcher (``lookup[43]`` to ``df_rsp_ready``) and from ``cq0_ready``,
+none of them through the steerer. The placer's run-to-run spread on this block is about 15 ps, so
+the change is kept out of the RTL until it has been judged after the clock tree with the other
+changes of its round. ``u_rotator.fine_amount`` (about 1,100 loads a bit) and the W slice's
+``in_ready`` and ``hold_valid`` (about 1,155) remain the largest register fanouts.

@@ -40,6 +40,13 @@ names kept, clock tree          3deb8bc    cts         -47.5    -754       +4.1 
 names kept, global route        3deb8bc    groute      -16.7    -175       +3.8      0          n/a   15,556
 names kept, routed              3deb8bc    final       -44.9    -2,656     -48.0     0          0     15,556
 names kept, sign-off slack      3deb8bc    signoff     -44.9    -2,655     -48.0     0          n/a   15,556
+names kept, routed, nets named  3deb8bc    final       -58.8    -7,387     -3.4      0          0     15,556
+apart from cells
+slew guard, placement           2bf18cb    dplace      -27.8    -959       -13.3     not routed n/a   14,748
+slew guard, clock tree          2bf18cb    cts         -46.9    -727       +4.0      not routed n/a   15,668
+slew guard, global route        2bf18cb    groute      -26.7    -400       +4.4      0          n/a   15,753
+select copies in the steerer,   trial      dplace      -54.3    -18,747    n/a       not routed n/a   n/a
+placement
 drop, placement                 843d09e    dplace      -23.2    -3,031     -12.5     not routed n/a   15,362
 drop, clock tree                0da05f4    cts         -135.7   -90,852    +4.1      not routed n/a   16,262
 drop, global route              0da05f4    groute      -128.1   -72,892    +5.0      0          n/a   16,357
@@ -51,7 +58,8 @@ extracted SPEF on the routed database. The routed rows are the flow's own report
 rows sign-off's slack check (``runs/signoff_first_pass.txt`` and ``runs/signoff_make_signoff.txt``);
 DRC is the detailed router's count on the routed rows and the deck's on the sign-off rows;
 sign-off's own routing check is in the records. The last sign-off row ran only the slack, clocks
-and electrical checks (``clock_tree.rst``, section Routed). The ECO trial's figures are the flow's, on the
+and electrical checks (``clock_tree.rst``, section Routed), on a reading of the SPEF that lost the
+wires of nets named like cells; the row after it is the same database with those nets renamed. The ECO trial's figures are the flow's, on the
 first pass's routed database before it was routed again, and its row names the commit of the
 script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst`` and
