@@ -346,10 +346,15 @@ em-%: em-src
 picture: dplace
 	convert $(BUILD_DIR)/reports/dplace.png -resize 400x -colors 64 doc/images/placed.png
 
-# doc/images/routed.png is this reduction of the finish stage's picture.
+# doc/images/routed.png is this reduction of the finish stage's picture, with
+# each signal pin marked in red at its place on the 800-pixel-wide original.
 .PHONY: routed-picture
 routed-picture: finish
-	convert $(BUILD_DIR)/reports/final.png -resize 400x -colors 64 doc/images/routed.png
+	convert $(BUILD_DIR)/reports/final.png -fill '#ff3030' -stroke '#ff3030' -draw "$$(awk -v width=$$(identify -format %w $(BUILD_DIR)/reports/final.png) \
+	  -v height=$$(identify -format %h $(BUILD_DIR)/reports/final.png) -v die_width=$$(grep '^set die_width' flow/settings.tcl | awk '{print $$3}') \
+	  -v die_height=$$(grep '^set die_height' flow/settings.tcl | awk '{print $$3}') \
+	  '{x = $$1 / die_width * width; y = (die_height - $$2) / die_height * height; printf "rectangle %d,%d %d,%d ", x - 3, y - 3, x + 3, y + 3}' \
+	  $(BUILD_DIR)/reports/final_pins.txt)" -resize 400x -colors 64 doc/images/routed.png
 
 .PHONY: clean
 clean:

@@ -32,6 +32,24 @@ report_stage_summary final
 report_clock_arrivals $report_dir/final_clock.txt
 
 # LAYOUT PICTURE
+# Wires and fill are hidden, so that the macro columns, the bands and the
+# placement density show. The signal pins' centres go to a list, and make
+# routed-picture marks them on the reduced copy.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
 set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] -width 800 \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} -display_option [list {Instances/Physical/Fill cell} false] \
   $report_dir/final.png
+set pins [open $report_dir/final_pins.txt w]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    puts $pins [format "%.3f %.3f" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+}
+close $pins
