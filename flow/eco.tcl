@@ -4,6 +4,7 @@ source flow/clock_report.tcl
 source flow/extract.tcl
 open_checkpoint droute
 file mkdir $report_dir
+rename_nets_named_like_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

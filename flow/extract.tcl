@@ -13,3 +13,19 @@ proc read_extracted {spef {constraints read_flow_constraints}} {
   set ::clock_tree_built 1
   $constraints
 }
+
+# NET NAMES
+# A net named like a cell loses its wires when the SPEF is read back, and
+# Verilog readers refuse the netlist, so such a net takes a suffix.
+proc rename_nets_named_like_cells {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "NETS $renamed nets named like cells take the suffix _net"
+  return $renamed
+}

@@ -15,6 +15,7 @@ foreach flavour $vt_flavours {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+rename_nets_named_like_cells
 save_checkpoint final
 
 # VIEWS
