@@ -177,39 +177,31 @@ proc changed_nets {} {
 }
 
 set changed [changed_nets]
+puts "ECO [llength $changed] nets changed"
+
+# Routing the changed nets among the kept wires on new guides stopped at the
+# machine's 47.7 GB, in the router's first pass, with the kept wires outside
+# their new guides. Every signal wire is taken off instead, and the whole block
+# is routed again on the new guides, which fits in the 40 GB of a detailed route.
 set unwired 0
-foreach net $changed {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr unwired
   }
 }
-puts "ECO [llength $changed] nets changed, $unwired of them lose their wires"
+puts "ECO $unwired nets lose their wires"
 
 # GLOBAL ROUTE
-# Incremental global routing of the changed nets had not ended after 45
-# minutes against the guides of the routed nets, while a whole global route
-# takes about four. New guides for every net leave the routed wires in place.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
 
 # DETAILED ROUTE
-# A pin without an access point (DRT-1231) can stop the router on a net that
-# the repairs did not touch. Every signal wire is then taken off and the whole
-# block routed again on the new guides.
 set_thread_count [expr {min($threads, $droute_threads)}]
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1} message]} {
-  puts "ECO detailed route stopped: $message"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-}
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 set round 0
 while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $round < 3} {
   repair_antennas
