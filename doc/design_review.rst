@@ -193,9 +193,9 @@ rebuilt around the flow's own flop tree, against the specification.
      - Settled in the plan (Final RTL drop, Utilization). The outline can't be derived again,
        because the specification now limits the die area of both revisions to 54,731 um², which
        the outline takes. The timer ring is built from the start and the counts are held inverted,
-       so the drop synthesizes to 3,569 cells and 544.0 um², about 610 um² with scan flops. The
+       so the drop synthesizes to 3,484 cells and 523.3 um², about 590 um² with scan flops. The
        base must close inside its own window, at most 54.0%, which leaves 637.9 um² to 56% and
-       about 28 um² for the drop's buffers and clock tree.
+       about 48 um² for the drop's buffers and clock tree.
      - ``make measure-utilization`` on the closed base (``REVISION=base``) and on the routed drop
        (``REVISION=drop``); until the base closes, its utilization row in ``signoff/pending``
    * - E3

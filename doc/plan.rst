@@ -644,17 +644,18 @@ The unit is built in five parts:
 * The per-CQ counts hold the count and the overflow flag of each CQ behind one clock gate a CQ.
   The count has its own +1 or +2 step fed by both ports, like the producer index, so two
   completions to one CQ at one edge need no read in the loop. A posting clears the count through
-  the same gate. The counts are placed beside the producer indices at the east end of the north
-  strip.
+  the same gate one edge later, from a register that holds the posting (see Timing). The count
+  then restarts from the completions counted at that edge. The counts are placed beside the
+  producer indices at the east end of the north strip.
 * The timer ring holds the timers of the other ``NUM_CQ - 1`` CQs in registers that shift one
   place in every cycle, so that each timer reaches the station at the edge at which its CQ's count
   is read. The timers therefore need no clock gate, write select or read. The ring is placed with
   the counts.
 * The visit station reads the visited CQ's count and flag through a 48-input AND-OR tree on
   one-hot visit lines, and takes its timer from the head of the ring, into a register. One edge
-  later it steps the timer, compares with the thresholds, posts the event, clears the count and
-  writes the timer into the tail of the ring. It also holds the tick counter and the record of the
-  first CQ passed over.
+  later it steps the timer, compares with the thresholds, posts the event, registers the posting
+  for the count's clear and writes the timer into the tail of the ring. It also holds the tick
+  counter and the record of the first CQ passed over.
 * The event output register is an ``rxd_slice`` of ``CQN_W`` bits with the block's usual handshake
   flops. It holds two events, the one on the pins and one behind it. It is placed in the east band
   by the ``ev_`` pins.
@@ -670,12 +671,12 @@ State and cell estimate
 
 The estimate counted ASAP7 cells as Yosys and ABC map them, at 64 cells a CQ and 284 shared, or
 3,360 at ``NUM_CQ`` = 48. The flat synthesis of the patched RTL with ``flow/synth.tcl`` gives
-92,986 cells against the base's 89,417 in the same run, so the drop adds 3,569 cells, 74 a CQ with
-the shared logic, and 544.0 um² of cell area (30,457.3 against 29,913.2 um², macros included). It
-adds 909 flops, which join the core scan chains, 51 clock gates, and the event register's three
-handshake flops with an asynchronous reset, which stay out of the chains. The split below comes
-from a synthesis of the unit alone (3,433 cells), with each cell counted with the registers that
-its output reaches.
+93,765 cells against the base's 90,281 with the same flow, so the drop adds 3,484 cells, 73 a CQ
+with the shared logic, and 523.3 um² of cell area (30,524.0 against 30,000.7 um², macros
+included). It adds 910 flops, which join the core scan chains, 51 clock gates, and the event
+register's three handshake flops with an asynchronous reset, which stay out of the chains. The
+split below comes from a synthesis of the unit alone (3,534 cells), with each cell counted with
+the registers that its output reaches.
 
 ========================================================== ======
 Per CQ                                                     Cells
@@ -683,23 +684,24 @@ Per CQ                                                     Cells
 count (8) and overflow flag (1), flops                     9
 timer, flops of the ring                                   8
 clock gate of the count                                    1
-hits, gate enable, clear, +1 or +2 step and overflow set   32
-share of the visit read, 9 bits                            10
-total                                                      60
+hits, gate enable, clear, +1 or +2 step and overflow set   36
+share of the visit read, 9 bits                            8
+total                                                      62
 ========================================================== ======
 
 ========================================================== ==========
 Shared                                                     Cells
 ========================================================== ==========
-acceptance register, predecode, visit pointer, station,    577
-tick counter, decision, record and event register
+acceptance register, predecode, visit pointer, station,    547
+tick counter, decision, record, posting register and
+event register
 three registers in ``rxd_regs`` with their read            about 140
-total                                                      about 710
+total                                                      about 690
 ========================================================== ==========
 
-The per-CQ part is close to the estimate. The shared part is more than twice the estimate, because
-each of its 78 flops costs an inverter as well, the unit's 158 buffers and ties fall in it, and the
-decision is mapped for delay. At 64 CQs the unit comes to 4,372 cells, or about 4,510 with the
+The per-CQ part is close to the estimate. The shared part is about twice the estimate, because
+each of its 79 flops costs an inverter as well, the unit's 96 buffers and ties fall in it, and the
+decision is mapped for delay. At 64 CQs the unit comes to 4,366 cells, or about 4,510 with the
 registers, 13% over the 4,000 of the specification.
 
 Utilization
@@ -716,15 +718,16 @@ free core                                                  31,899.4
 cells at 56%                                               17,863.7
 base at the top of its window, 54.0%                       17,225.7
 left for the drop                                          637.9
-drop, synthesized                                          544.0
-scan flops in place of its 909 flops (0.0729 um² each)     66.3
-left for the drop's buffers and clock tree                 27.6
+drop, synthesized                                          523.3
+scan flops in place of its 910 flops (0.0729 um² each)     66.3
+left for the drop's buffers and clock tree                 48.3
 ========================================================== ============
 
 The routed base in the run record Base revision by make signoff in the derived outline has
-17,261.0 um² of cells, 54.1%. Beside it the drop would have 602.7 um² and would miss 56% by about
-8 um² before any buffer. The base must therefore close inside its own window of 50 to 54%, which
-``signoff/pending`` already holds it to, and the drop then fits with about 28 um², 4% of its area.
+17,261.0 um² of cells, 54.1%. Beside it the drop would have 602.7 um², which leaves about 13 um²
+for buffers and the clock tree after its cells and scan flops. The base must therefore close inside
+its own window of 50 to 54%, which ``signoff/pending`` already holds it to, and the drop then fits
+with about 48 um², 8% of its area.
 The base's growth from synthesis to routing (12,263 to 17,261.0 um²) is mostly hold buffers at the
 SRAM inputs, which the drop does not have, so we don't apply that growth to it. The routed drop's
 utilization is the deciding check.
@@ -779,10 +782,11 @@ the structure as below.
 
 * Two completions to one CQ at one edge reach the CQ's step as two hits, and the count moves by
   two at the next edge. A crossing of EVENT_COUNT by two gives one event.
-* A count and a timer that reach their thresholds at one visit give one decision, so one event,
-  and the posting clears both.
+* A count and a timer that reach their thresholds at one visit give one decision, so one event.
+  The posting writes the timer back as 0 and clears the count at the next edge.
 * A completion counted at the edge at which its CQ's event is posted is dropped from the count by
-  the clear. It was accepted before the event can reach the pins, so the event covers it.
+  the clear at the next edge. It was accepted before the event can reach the pins, so the event
+  covers it. A completion counted at the clear's own edge stays in the count.
 * A write to a threshold changes only the compare at later visits, and not a count or a timer.
   A lowered threshold makes a CQ due at its next visit, and a raised one leaves posted events
   alone.
@@ -800,14 +804,17 @@ Resets
 All moderation state is in the core clock domain.
 
 * ``rst_n`` resets the counts, the visit pointer, the tick counter, the record, the event register
-  and the three registers. The count and flag are reset through the logic that clears them at a
-  posting, with every visit select held high in reset. The station and the timer ring have no
-  reset. A timer beside a zero count and flag is read as 0 and written back as 0, so the ring is
-  clean within one round, long before the context clear ends and a completion can arrive. Every
-  gate's enable includes the synchronized reset (design review row R4), and ``ev_valid`` comes
-  from a flop with an asynchronous reset (row R6), so no event is presented at an edge in reset.
-  An access to the registers waits for the reset and the context clear like any other, so one
-  made in the first cycle after the reset sees the reset values.
+  and the three registers. The count and flag are reset through the logic that clears them after
+  a posting, with every visit select held high in reset. A completion accepted just before the
+  reset may still step a count at its first edge, so the counts are clear after the second edge
+  and the station after the third. The thresholds are 0 by then, so nothing is due meanwhile. The
+  station, the timer ring and the posting register have no reset. A timer beside a zero count and
+  flag is read as 0 and written back as 0, so the ring is clean within one round, long before the
+  context clear ends and a completion can arrive. Every gate's enable includes the synchronized
+  reset (design review row R4), and ``ev_valid`` comes from a flop with an asynchronous reset
+  (row R6), so no event is presented at an edge in reset. An access to the registers waits for
+  the reset and the context clear like any other, so one made in the first cycle after the reset
+  sees the reset values.
 * ``reg_rst_n`` reaches only the ``reg_clk`` side of ``rxd_regs``. Counting, visits and events go
   on, and the registers keep their values. A write to them that is open at that moment is applied
   whole or not at all, because each is loaded at one core clock edge. An access in the first cycle
@@ -832,13 +839,23 @@ Path                                                                    Estimate
 ======================================================================= ===========
 acceptance register, predecode, hit, +1 or +2 step, clear, count flop   about 350 ps
 visit pointer, visit select, 48-input read of count and flag, station   about 350 ps
-station register, timer step, compares, due, post, clear of the CQ      about 550 ps
+station register, timer step, compares, due, post, event register,      about 550 ps
+ring tail, posting register and record
+acceptance or posting register, select, enable of a count gate          about 250 ps
 threshold register in the south strip to the compares                   about 200 ps of wire
 ======================================================================= ===========
 
-The threshold fields travel about 250 um from the south strip, so the last two rows add to about
-750 ps. They are timed as ordinary paths with no exception. If the routed drop shows them short of
-slack, the unit registers a local copy of the 26 bits.
+A gate's enable has about 150 ps less than a flop's data input, because the tree gives each gate
+copy its clock about 100 ps ahead of the flops it drives and the gate needs about 55 ps of setup.
+We therefore keep the decision off the count gates. Their enables come from the acceptance
+register's hits and from the posting register with the visit select of the CQ posted one edge
+before, each a few gates from a flop. The decision itself reaches only data inputs. In the drop's
+first layout the clear was taken from the decision, which put 48 gate enables at the end of the
+longest path, and global route missed setup at those gates by 128.1 ps.
+
+The threshold fields travel about 250 um from the south strip, so the decision's row and the last
+row add to about 750 ps. They are timed as ordinary paths with no exception. If the routed drop
+shows them short of slack, the unit registers a local copy of the 26 bits.
 
 Patch and build
 ~~~~~~~~~~~~~~~

@@ -42,10 +42,10 @@ index 1c2f501..914c668 100644
  endmodule
 diff --git a/rtl/rxd_cq_moderation.sv b/rtl/rxd_cq_moderation.sv
 new file mode 100644
-index 0000000..1134580
+index 0000000..1fd3a78
 --- /dev/null
 +++ b/rtl/rxd_cq_moderation.sv
-@@ -0,0 +1,275 @@
+@@ -0,0 +1,289 @@
 +// Completion event moderation for every CQ, decided at a visit that steps through them.
 +module rxd_cq_moderation
 +  import rxd_pkg::*;
@@ -112,7 +112,7 @@ index 0000000..1134580
 +  logic [GROUP-1:0] visit_low;
 +  logic [GROUPS-1:0] visit_high;
 +  logic [NUM_CQ-1:0] visit_select;
-+  logic [NUM_CQ-1:0] station_select;
++  logic [NUM_CQ-1:0] cleared_select;
 +
 +  assign round_start = visit_cqn == '0;
 +
@@ -125,7 +125,8 @@ index 0000000..1134580
 +  end
 +
 +  // Every select is high in reset, which clears every count.
-+  // The pointer moves at every edge, so the station always holds the CQ before it.
++  // The pointer moves at every edge, so the station always holds the CQ before it, and the
++  // CQ posted at the last edge is the one before that.
 +  always_comb begin
 +    for (int l = 0; l < GROUP; l++) begin
 +      visit_low[l] = (visit_cqn[2:0] == 3'(l)) | ~rst_n;
@@ -137,14 +138,17 @@ index 0000000..1134580
 +      visit_select[c] = visit_low[c % GROUP] & visit_high[c / GROUP];
 +    end
 +    for (int c = 0; c < NUM_CQ; c++) begin
-+      station_select[c] = visit_select[(c + 1) % NUM_CQ];
++      cleared_select[c] = visit_select[(c + 2) % NUM_CQ];
 +    end
 +  end
 +
 +  // PER-CQ COUNTS
 +  logic [7:0] count_table [NUM_CQ];
 +  logic [NUM_CQ-1:0] overflow_flags;
-+  logic clear_or_reset;
++  logic posted;                              // an event was posted at the last edge
++  logic posted_or_reset;
++
++  assign posted_or_reset = posted | ~rst_n;
 +
 +  for (genvar c = 0; c < NUM_CQ; c++) begin : g_cq
 +    logic hit_first;
@@ -161,9 +165,11 @@ index 0000000..1134580
 +    assign hit_first = port0_low[c % GROUP] & port0_high[c / GROUP];
 +    assign hit_second = port1_low[c % GROUP] & port1_high[c / GROUP];
 +    assign both = hit_first & hit_second;
-+    assign clear = station_select[c] & clear_or_reset;
++    assign clear = cleared_select[c] & posted_or_reset;
 +    assign count_sum = {1'b0, count} + {7'd0, both, ~both};
 +
++    // Every input of the enable comes from a flop through a few gates, because the gate
++    // takes its clock well ahead of the flops behind it.
 +    rxd_clock_gate u_count_gate (
 +      .clk(clk),
 +      .enable(hit_first | hit_second | clear),
@@ -171,12 +177,15 @@ index 0000000..1134580
 +      .gated_clk(count_clk)
 +    );
 +
-+    // A posting drops the completions that reach the count at its edge, because its event covers them.
-+    // The count and flag are held inverted: the library's flops have only an inverted output, and
-+    // the step and the visit read then use it without an inverter on each bit.
++    // A posting clears the count one edge late, from the posting register, to keep the
++    // decision off the gate. Nothing reads the count in that cycle. The clear drops the
++    // completions counted at the posting's edge, which its event covers, and keeps the
++    // completions of its own edge.
++    // The count and flag are held inverted: the library's flops have only an inverted output,
++    // and the step and the visit read then use it without an inverter on each bit.
 +    always_ff @(posedge count_clk) begin
 +      if (clear) begin
-+        count_n <= 8'hff;
++        count_n <= ~{6'd0, both, hit_first ^ hit_second};
 +        overflow_n <= 1'b1;
 +      end else begin
 +        count_n <= ~count_sum[7:0];
@@ -220,8 +229,9 @@ index 0000000..1134580
 +  end
 +
 +  // STATION
-+  // No reset: by the second edge of a reset the station holds cleared counts, and a timer
-+  // counts only beside a count.
++  // No reset: a count may take one last step at the first edge of a reset, so the station
++  // holds cleared counts from the third edge on. No threshold is set before then, so
++  // nothing is due, and a timer counts only beside a count.
 +  logic [CQN_W-1:0] station_cqn;
 +  logic [7:0] station_count;
 +  logic station_overflow;
@@ -273,8 +283,12 @@ index 0000000..1134580
 +             | ((moderation.timer_threshold != 8'd0) & occupied & (timer_stepped >= moderation.timer_threshold));
 +
 +  assign post = due & room & may_post;
-+  assign clear_or_reset = post | ~rst_n;
-+  assign timer_write = clear_or_reset ? 8'd0 : timer_stepped;
++  assign timer_write = (post | ~rst_n) ? 8'd0 : timer_stepped;
++
++  // No reset: room is low throughout a reset.
++  always_ff @(posedge clk) begin
++    posted <= post;
++  end
 +
 +  // PASSED-OVER CQ
 +  // The first due CQ that finds the port full is recorded, and no other CQ posts until it has.

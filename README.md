@@ -107,15 +107,17 @@ Open work, in order:
 - The event-moderation drop: its RTL and testbench are patches in `eco/` (reviewed plan, design
   review rows E1 to E5). Its testbench passes on the patched RTL in CI, with 100% of lines and
   99.45% of branches, and its mutants run caught 27 of 30 and 18 of 20 (the same five survivors).
-  It adds about 3,570 synthesized cells (74 a CQ). Placed in the base's outline (`make em-dplace`
+  It adds about 3,480 synthesized cells (73 a CQ). Placed in the base's outline (`make em-dplace`
   at commit 843d09e) it fills 48.2% against the base's 46.2% at the same stage, with -23.2 ps of
   setup before the tree. After the tree (`make em-cts`) its flops lay within 43.6 ps at SS and
   19.7 ps at FF, with 2,696 hold buffers and 51.0%, and setup was -135.7 ps, worst from the
   moderation's visit station to the per-CQ count gates, with the `cq0_ready` paths at -80.4 ps
   (the base's clock-tree stage: -47.5 ps). At global route (`make em-groute`) setup was -128.1 ps
   on 1,943 register paths and -63.3 ps from `hw_awready`, hold +5.0 ps, with 3,165 hold buffers,
-  51.3% and 161 slew misses; the SRAM pins were 71.3 ps ahead at FF and 11.5 ps apart. The
-  moderation's paths need their own closure before the drop is routed. Its 20 macros stand where
+  51.3% and 161 slew misses; the SRAM pins were 71.3 ps ahead at FF and 11.5 ps apart. Those
+  layouts took the count's clear from the moderation's decision into every count gate's enable.
+  The clear now comes one edge after the posting from a register, so each count gate's enable is
+  a few gates from a flop (`doc/plan.rst`, Final RTL drop, Timing). The drop's 20 macros stand where
   the base's do (`make check-floorplan-em`, which fails on
   a copy with one macro moved). Its tree, routing and sign-off and the views of both revisions are
   not built yet.
