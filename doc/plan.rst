@@ -911,8 +911,10 @@ Run                        Covers
                            on port 1, then ``cq0_ready``; each completion is checked against the events
                            that follow its acceptance
 ``event_pair``             two completions to one CQ at one edge on both ports, with EVENT_COUNT at 1 and
-                           2, and at the edges around the one at which that CQ's event is posted; two
-                           completions of every CQ leaving the queue in one cycle
+                           2, and at the edges around the one at which that CQ's event is posted; one
+                           completion on each port alone at posting edges of every CQ, which the
+                           count's clear at the next edge must keep; two completions of every CQ leaving
+                           the queue in one cycle
 ``event_backpressure``     ``ev_ready`` low for 2,000 cycles with traffic to every CQ, then released, then
                            random; two events kept, the rest merged, none lost or repeated. Then
                            ``ev_ready`` high one cycle in every 48 and one in every 2, with one busy CQ and
@@ -937,7 +939,7 @@ powers the block up once, and each part loads its own tables. The twelve runs ar
 
 ``signoff run signoff/rxd_em.toml --only design,bench,coverage`` reports the base's figures
 (``bench_rx_beats_per_cycle`` = 1.0, ``bench_datagrams_per_cycle`` = 0.5 and
-``bench_header_to_write_cycles`` = 15) after 6.8 s of simulation over the twelve runs. Coverage gives
+``bench_header_to_write_cycles`` = 15) after 10.0 s of simulation over the twelve runs. Coverage gives
 100% of lines and 99.45% of branches. The mutant check catches 27 of 30 mutants in the draw over all
 modules and 18 of 20 in the control logic. The five survivors are the base's, and every mutant drawn
 in ``rxd_cq_moderation`` and the EVENT registers is caught, also in the draws with ``--seed`` 1, 2
