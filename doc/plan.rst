@@ -806,8 +806,8 @@ All moderation state is in the core clock domain.
 * ``rst_n`` resets the counts, the visit pointer, the tick counter, the record, the event register
   and the three registers. The count and flag are reset through the logic that clears them after
   a posting, with every visit select held high in reset. A completion accepted just before the
-  reset may still step a count at its first edge, so the counts are clear after the second edge
-  and the station after the third. The thresholds are 0 by then, so nothing is due meanwhile. The
+  reset may still step a count at its first edge, and the completion ports present nothing in
+  reset, so the counts are clear after the second edge and the station after the third. The thresholds are 0 by then, so nothing is due meanwhile. The
   station, the timer ring and the posting register have no reset. A timer beside a zero count and
   flag is read as 0 and written back as 0, so the ring is clean within one round, long before the
   context clear ends and a completion can arrive. Every gate's enable includes the synchronized
