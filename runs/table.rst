@@ -45,6 +45,8 @@ apart from cells
 slew guard, placement           2bf18cb    dplace      -27.8    -959       -13.3     not routed n/a   14,748
 slew guard, clock tree          2bf18cb    cts         -46.9    -727       +4.0      not routed n/a   15,668
 slew guard, global route        2bf18cb    groute      -26.7    -400       +4.4      0          n/a   15,753
+slew guard, routed              2bf18cb    droute      -101.5   -18,538    -13.8     0          0     15,753
+slew guard, ECO and new route   226d172    final       -85.1    -6,496     -9.8      0          0     15,807
 select copies in the steerer,   trial      dplace      -54.3    -18,747    n/a       not routed n/a   n/a
 placement
 drop, placement                 843d09e    dplace      -23.2    -3,031     -12.5     not routed n/a   15,362
@@ -62,5 +64,5 @@ and electrical checks (``clock_tree.rst``, section Routed), on a reading of the 
 wires of nets named like cells; the row after it is the same database with those nets renamed. The ECO trial's figures are the flow's, on the
 first pass's routed database before it was routed again, and its row names the commit of the
 script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
-``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst`` and
-``make_signoff.rst``.
+``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst``,
+``make_signoff.rst`` and ``routed_eco.rst``.

@@ -21,63 +21,58 @@ test. The die is 184.95 x 295.92 um (width by height), derived in the plan (sect
 the routed base) from the first pass's routed base.
 
 The block is not signed off. The last complete `make signoff NUM_THREADS=12` ran from a clean clone
-at commit be0a350 (4 hours 42 minutes to GDS, then `signoff run --record` in 47 minutes and the own
-checks, `runs/make_signoff.rst`). Its verdict was SIGNOFF FAIL, and every miss of it is a row in
-`signoff/pending`. Routing, DRC, LVS, IR drop, power, equivalence with the synthesized netlist, the
-gate-level bench, coverage, mutants and the bench goals passed, and `make views` wrote the hand-off
-views from the same build. The table below gives that run's figures unless a row says otherwise.
+at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL. Routing, DRC, LVS, IR drop,
+power, the gate-level bench, coverage, mutants and the bench goals passed there, and `make views`
+wrote the hand-off views from that build.
 
-Since then the flow has changed where those misses started, and the changes were judged at the
-clock-tree and global-route stages, not yet in a whole run:
+The latest layout is the base rebuilt from synthesis in the cached build folder with the flow at
+commit 226d172 (`runs/routed_eco.rst`): placement, the flow's own clock tree, global route,
+detailed route, the ECO stage on the extracted wires with a whole new route, fill, extraction and
+GDS. Its figures below come from the flow's final report, `make final-slack` and a partial sign-off
+run (`signoff run --only slack,clocks,electrical,rtl,equiv,routing,antenna,parasitics,placement`)
+on it, and the own checks. Rows of the table below that name no commit come from be0a350's run.
+What the latest run found:
 
-- Synthesis keeps every flop under its register's name. With it, sign-off's `rtl` and `equiv`
-  pass on the placed database (`runs/rtl_names.rst`); the final database has not been rebuilt.
-- The flop tree is built by the flow (`flow/clock_clusters.tcl`, plan section Clocks, resets and
-  scan): gate copies and leaf buffers drive clusters of 16 flops, under a binary tree whose branch
-  points equalize the wire down to the taps. The scan chains follow the tree. Hold repair may use
-  the kit's delay cells but may not break setup. The clock-tree and global-route stages read their
-  parasitics before the SDC. The east edge's late port registers are gone.
-- On a new placement of the renamed netlist (flow at commit 3deb8bc), global route ended at
-  -16.7 ps of setup on 18 register paths (-113.9 ps on 1,164 endpoints at be0a350) and +3.8 ps
-  of hold, with 1,503 hold buffers (13,406 after be0a350's tree), 41 slew misses and none of capacitance, and
-  48.8% utilization. Its flops lay within 47.8 ps at SS and 24.0 ps at FF (1st to 99th
-  percentile), and the SRAM pins 46.8 ps ahead of the flop mean at FF and 19.4 ps apart
-  (`runs/clock_tree.rst`, `runs/table.rst`).
-- That database was then routed (1 hour 1 minute at 8 threads, 39.6 GB at most, no violation),
-  filled and extracted, and sign-off's slack and electrical checks ran on it: setup -44.9 ps at
-  SS, hold -48.0 ps at FF on 2,231 endpoints (SRAM inputs first), 1,088 slew pins at SS. The
-  extracted clock wires are far faster than the flow's estimate on M5 (each tree stage 20 ps
-  against 33 to 57), so the flops arrived 155 ps earlier than at global route while the SRAM
-  branch moved less, and the SRAM pins fell behind the flop mean (-10.7 ps at FF). `rtl` and
-  `equiv` could not read that netlist (a net and a cell of one name, since fixed). The record is
-  in `runs/clock_tree.rst`, section Routed.
+- Nets named like their cells lost every wire when the SPEF was read back, in the flow and in
+  sign-off alike. This, not the wires, had made the routed clock of 3deb8bc look 83 ps fast and
+  the SRAM pins late. Read with every wire, the routed clock follows the estimate on M5 within
+  6 ps (`runs/clock_tree.rst`, section Routed). The ECO and finish stages rename such nets, and the
+  buffer insertions that made them take distinct names on the branch `next-rtl`.
+- After the clock tree the flops lay within 35.2 ps at SS and 26.3 ps at FF (1st to 99th
+  percentile), within the aims at SS and 1.3 ps over at FF, with 2,224 hold buffers. Routed, they
+  lay within 41.1 and 33.2 ps at global route.
+- Routed and extracted, setup missed by 101.5 ps, mostly at the steerer's selects into the
+  rotator. The ECO stage repaired it to -39.1 ps in its own view, but it then had to route the
+  whole block again (a route among the kept wires ran out of memory at 47.7 GB), and the final
+  database misses setup by 85.1 ps at SS. Its SRAM trims overshot on the new route, so the SRAM
+  lead fell to 24.3 ps at FF.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -44.9 ps worst setup slack in `func` at SS, 258 endpoints, on the rebuilt tree's routed database (3deb8bc; -152.2 ps at be0a350): open | sign-off's slack check |
-| Hold at every corner, 8 ps uncertainty | -48.0 ps at FF (2,231 endpoints), -39.5 ps at TT, -28.9 ps at SS, SRAM inputs first, in both modes, on the same database (-20.1 ps at FF at be0a350): open | same |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -85.1 ps worst setup slack in `func` at SS, 437 endpoints, on the routed database of 226d172, the flow's and sign-off's slack alike; TT and FF meet setup: open | sign-off's slack check, `make final-slack` |
+| Hold at every corner, 8 ps uncertainty | -9.8 ps at FF (108 endpoints, `beat_data` into the parser's hold registers); SS (+3.1 ps) and TT (+2.0 ps) meet hold, on the same database: open | same |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner; `shift` meets setup and misses the same hold, slew and clock-pin slew items as `func` | sign-off's slack, electrical and clocks checks |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside the 47.2 ps window at every corner on the same database (514 outside at be0a350) | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | 63.0 ps, 32 pins over, all in the `reg_clk` tree, on the same database (237.7 ps and 75 pins at be0a350): open | same |
-| Liberty slew and capacitance limits | 1,088 pins over the slew limit at SS, 89 at TT, 90 at FF, and 1 pin over the capacitance limit, on the same database: open | sign-off's electrical check |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 54.1% of 184.95 x 295.92 um, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner on the routed database of 226d172; `shift` meets setup and misses the same hold (sign-off holds `scan_en` low for hold) and slew items as `func` | sign-off's slack, electrical and clocks checks |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside the 47.2 ps window at every corner on the routed database of 3deb8bc (514 outside at be0a350) | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | 63.0 ps, 32 pins over, all in the `reg_clk` tree, on the routed database of 3deb8bc (237.7 ps and 75 pins at be0a350); the tree's drivers are now held to 90 ps at SS: open | sign-off's clocks check |
+| Liberty slew and capacitance limits | 154 pins over the slew limit at SS, 15 at TT and 9 at FF, worst on an `rx_tdata` input net; no pin over the capacitance limit, on the same database: open | sign-off's electrical check |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 49.6% of 184.95 x 295.92 um, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Signal routing M1 to M7 | routed on M2 to M7, 1,169,513 um of wire, no open, short or rule violation | sign-off's routing check |
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
 | Static IR drop at most 3% per rail | 1.14% on VDD and 1.15% on VSS at 162.9 mW (TT workload) | sign-off's ir and power checks |
-| SLVT at most 35% of cells | 6.5% | `make measure-vt-share` on the final database |
-| About 48,000 cells (the specification's estimate) | 89,397 synthesized cells at `NUM_CQ` = 48, against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling; 124,960 instances after routing at be0a350, fill aside | sign-off's size check, `runs/make_signoff.rst` |
+| SLVT at most 35% of cells | 8.8% | `make measure-vt-share` on the final database |
+| About 48,000 cells (the specification's estimate) | 90,281 synthesized cells at `NUM_CQ` = 48, against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling; 106,373 instances after routing at 226d172, fill aside | sign-off's size check, `runs/make_signoff.rst` |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 57.2 ps or more ahead (met), 20.7 ps spread: open | `make measure-clock` |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 28.3 ps ahead and 44.4 ps apart on the final database, after the ECO's trims and new route (54.5 and 22.8 ps before them): open | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants) | sign-off's mutants check, also in CI |
-| Equivalence of layout netlist and RTL | `equiv` (final equal to synthesized) and `gatesim` pass; `rtl` failed on 32 outputs and 1,948 registers, since synthesis had renamed, merged and copied flops. With the corrected synthesis, `rtl` and `equiv` pass on the placed database; the final database has not been rebuilt | sign-off, `runs/rtl_names.rst` |
-| Every scan chain shifts in `shift` mode | 16 of 16 chains (21,340 scan flops) pass on the final netlist | `make scan-sim` |
-| No control output unknown after reset | passes on the final netlist: the 11 control outputs are known from 4 cycles after release | `make reset-sim` |
+| Equivalence of layout netlist and RTL | `rtl` and `equiv` read the final netlist and prove all but two registers' next states (`hw_wdata[367]`, `u_steer.u_w_slice.hold_data[432]`), which the tree stage's scan reorder changed; the placed database passes both: open | sign-off, `runs/routed_eco.rst` |
+| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist of 226d172 | `make scan-sim` |
+| No control output unknown after reset | passes on the same final netlist | `make reset-sim` |
 
 The header-to-write latency and the port-register skew are judged by `signoff` itself (its bench
 goal and its clocks check), so no script of the project repeats them. The clock script reports
@@ -85,23 +80,20 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- A whole `make signoff` from a clean checkout with the changes above, which gives the figures
-  that this table will carry, the flow's final slack beside sign-off's at each corner and mode, and
-  `rtl` on a final database.
-- A clock wire estimate that matches the extraction, for the tree, the SRAM branch and the
-  repairs of every stage before routing; then the SRAM branch trimmed on the routed database.
-- The tree's balance: the SS aim of 40 ps is missed by about 8 ps at global route, and the SRAM
-  pins' spread (19.4 ps at FF, 15 allowed) grows from the tree to global route, since the tree is
-  balanced on clock wires estimated on M5 and routed on M4 to M7. The last change to the clusters
-  (no copy for one or two flops) was judged at the tree alone.
-- The 18 register paths left at global route, and the gate enables of the ingress slice (from
-  `rx_tvalid`), which now travel to about 30 gate copies along the west edge and met setup with
-  no margin.
-- The SRAM branch trimmed again on the routed database, and the ECO stage as a stage of
-  `make signoff`; its detailed route ran out of memory in the trial (`runs/eco_trial.rst`).
-- Utilization: 48.8% at global route, below the base window of 50 to 54% now that the hold
-  buffers are gone. The outline may be derived once more, smaller, from the
-  closed base.
+- The RTL and flow changes on the branch `next-rtl`, then a whole `make signoff` from a clean
+  checkout: copies of the steerer's selects and the rotator's step (the worst routed paths), an
+  ungated ingress slice (the `rx_tvalid` paths into gate enables), distinct net names for the
+  inserted buffers, and a scan-out buffer of its own where repair shared the last chain buffer
+  with functional loads (the two registers that `rtl` and `equiv` fail). The bench, coverage and
+  mutants pass on it; it has not been placed. The select copies alone lost 27 ps at placement
+  elsewhere in one trial (`runs/rtl_timing.rst`), and the drop's mutant draw on it leaves survivor
+  95 (`rxd_srq_prefetch`, line 271), which needs a better test.
+- The ECO stage: its repairs need a route that keeps the wires they did not change, in a session
+  that does not hold the extracted parasitics (42.7 GB at 8 threads with them), and the SRAM branch
+  must leave the clock-tree stage balanced on the routed wires instead of being trimmed afterwards
+  (`runs/routed_eco.rst`).
+- Utilization: 49.6% routed, below the base window of 50 to 54%. The outline may be derived once
+  more, smaller, from the closed base.
 - The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
   allows; the argument is in the design review (section Surviving mutants).
 - The event-moderation drop: its RTL and testbench are patches in `eco/` (reviewed plan, design
