@@ -10,9 +10,11 @@ keep the same outline and pins.
 
 ![Routed base revision](doc/images/routed.png)
 
-The picture is the routed base revision in the derived outline (184.95 x 295.92 um), from
-`make signoff` at commit be0a350 (`runs/make_signoff.rst`), reduced by `make routed-picture`.
-Power and ground are hidden.
+The picture is the routed base revision in the derived outline (184.95 x 295.92 um), from the
+build of commit 226d172 (`runs/routed_eco.rst`), reduced by `make routed-picture`. Wires and fill
+are hidden, so that the four SRAM columns, the west band and south strip of logic, and the
+placement density show. The signal pins are marked in red on the west, east, north and south
+edges.
 
 ## Status
 
@@ -145,9 +147,10 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants; the flow through global placement with its checks; the floorplan check and its failing cases; `signoff --early` on the placed database. The goals (the bench figures and the outline) are judged in the whole run, because the outline's goal needs a legal placement |
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
-| `make cts`, `make groute`, `make droute`, `make gds` | the flow on through the clock tree, global route, detailed route, and fill, extraction and GDS |
+| `make cts`, `make groute`, `make droute`, `make gds` | the flow on through the clock tree, global route, detailed route, and the ECO stage, fill, extraction and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/rxd.toml --record` and the project's own checks (`scripts/own_checks.sh`), which fail only on a miss that `signoff/pending` does not list |
-| `make eco` | the trial ECO stage on the routed database (`runs/eco_trial.rst`), outside `make signoff`: repairs, legalization and a new route of the changed nets; its route has not yet completed on this block |
+| `make eco` | the ECO stage on the routed database, between `droute` and `finish`: extraction, SRAM lead and spread trims, design rule, setup and hold repair on the extracted wires, and a whole new route (`runs/routed_eco.rst`) |
+| `make final-slack` | setup and hold at every corner and mode on the final database, each corner in a session of its own as sign-off times it; part of `make signoff` |
 | `make views` | the hand-off views of the routed block in `build/rxd/views`: GDS, LEF, a Liberty model for each corner, netlist, SPEF, both SDC files and the pin order (`doc/integration.rst`) |
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
@@ -160,7 +163,8 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 
 Build results go to `build/`, which may be a link to a cache folder.
 
-The whole flow to GDS took 4 hours 42 minutes at 12 threads from a clean clone
-(`runs/make_signoff.rst`): detailed routing alone took 2 hours 17 minutes and peaked at 43.5 GB,
-global routing 1 hour 35 minutes, most of it in hold repair. Give detailed routing fewer threads
-on a machine with less than 48 GB. A full `signoff run` took 47 minutes at `-j 12`.
+The whole flow to GDS took 4 hours 42 minutes at 12 threads from a clean clone at be0a350
+(`runs/make_signoff.rst`). At 226d172 and 8 threads the detailed route took 59 minutes and
+39.8 GB at most, and the ECO stage with its whole new route, fill and GDS 1 hour 17 minutes and
+42.7 GB (`runs/routed_eco.rst`); both need the 47 GB machine to themselves. A full `signoff run`
+took 47 minutes at `-j 12`.
