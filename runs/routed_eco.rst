@@ -139,3 +139,28 @@ What this run shows for the next one:
   and the distinct net names of the inserted buffers. The bench, coverage and the mutants check
   pass on it, but it has not been placed, and the drop's mutant draw on it leaves a new survivor
   (95: ``event_valid`` inverted in ``rxd_srq_prefetch`` at line 271) that needs a better test.
+
+Flow and sign-off slack
+-----------------------
+
+``make final-slack`` times the final database one corner a session with the SPEF of the finish
+stage, and a partial sign-off run (``--only slack,clocks,electrical,rtl,equiv,routing,antenna,
+parasitics,placement``) timed the same database with its own extraction:
+
+========== ============================== ==============================
+Corner     Flow (``final_slack.txt``)      Sign-off (slack check)
+========== ============================== ==============================
+func SS    setup -85.1 ps (437),           setup -85.1 ps (437),
+           hold +3.1 ps                    hold passes
+func TT    setup +45.6, hold +2.0 ps       both pass
+func FF    setup +104.3, hold -9.8 (108)   hold -9.8 ps (108)
+shift SS   setup +428.8, hold +0.5 ps      both pass
+shift TT   setup +562.9, hold +1.9 ps      both pass
+shift FF   setup +636.5, hold +2.5 ps      hold -9.8 ps (108)
+========== ============================== ==============================
+
+They agree to the tenth of a picosecond in ``func``. In ``shift`` sign-off reports the same 108
+functional hold misses at FF, while the flow's reading with the shift SDC alone does not; we have
+not yet looked into which constraint makes that difference.
+The same agreement held on 3deb8bc's routed database (-44.9 ps and 258 endpoints at SS, -48.0 ps
+and 2,231 endpoints at FF in both).
