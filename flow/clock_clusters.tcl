@@ -224,7 +224,7 @@ proc buffer_trunk {top buffer step} {
     set x [expr {($xa + ($xb - $xa) * $i / ($count + 1.0)) / $dbu}]
     set y [expr {($ya + ($yb - $ya) * $i / ($count + 1.0)) / $dbu}]
     insert_buffer -buffer_cell $buffer -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
-      -location [list $x $y] -buffer_name clock_trunk_$i -net_name clock_trunk_$i
+      -location [list $x $y] -buffer_name clock_trunk_$i -net_name clock_trunk_${i}_clock
     set net [$load getNet]
     $net setSigType CLOCK
     foreach iterm [$net getITerms] {

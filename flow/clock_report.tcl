@@ -191,7 +191,7 @@ proc balance_sram_clocks {trim_buffer lead distance} {
       lassign [[[ord::get_db_block] findInst [get_full_name $leaf]] getLocation] x y
       insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins [get_full_name $leaf]/A] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-        -buffer_name sram_clock_trim_$trims -net_name sram_clock_trim_$trims
+        -buffer_name sram_clock_trim_$trims -net_name sram_clock_trim_${trims}_clock
       incr trims
     }
     detailed_placement

@@ -299,7 +299,7 @@ dict for {chain order} $orders {
     if {(abs($xb - $xa) + abs($yb - $ya)) / double($dbu) <= $scan_hop_length} continue
     insert_buffer -buffer_cell $scan_hop_buffer -load_pins [get_pins [$to getName]/SI] \
       -location [list [expr {$xa / double($dbu)}] [expr {$ya / double($dbu)}]] \
-      -buffer_name scan_hop_$hop_buffers -net_name scan_hop_$hop_buffers
+      -buffer_name scan_hop_$hop_buffers -net_name scan_hop_${hop_buffers}_wire
     incr hop_buffers
   }
 }
