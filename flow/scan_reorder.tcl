@@ -34,11 +34,15 @@ proc column_order {members start} {
   return $best
 }
 
-# The input on the last flop's QN net that leads to the scan_out port
+# The input to move when the chain's last flop changes. Repair may have shared
+# a buffer between scan_out and functional loads, so the input is moved only
+# where every net from it to the port carries nothing else; otherwise the port
+# gets a buffer of its own (an empty result).
 proc scan_out_tap {chain ending} {
   set block [ord::get_db_block]
   set last_net [[$ending findITerm QN] getNet]
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set shared [expr {[$net getITermCount] > 1}]
   for {set depth 0} {$depth < 12} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -49,11 +53,30 @@ proc scan_out_tap {chain ending} {
     if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
     set input [[$driver getInst] findITerm A]
     if {[$input getNet] eq $last_net} {
-      return $input
+      return [expr {$shared ? "" : $input}]
     }
     set net [$input getNet]
+    if {[$net getITermCount] > 2 || [llength [$net getBTerms]] > 0} {
+      set shared 1
+    }
   }
   error "cannot trace scan_out\[$chain\] back to [$ending getName]"
+}
+
+proc own_scan_out {chain net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set old [$bterm getNet]
+  $old rename "scan_out_${chain}_shared"
+  $bterm disconnect
+  set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_hop_buffer] scan_out_port_$chain]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
 }
 
 proc start_location {net} {
@@ -271,8 +294,13 @@ dict for {chain order} $orders {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  [dict get $taps $chain] disconnect
-  [dict get $taps $chain] connect $net
+  set tap [dict get $taps $chain]
+  if {$tap eq ""} {
+    own_scan_out $chain $net
+  } else {
+    $tap disconnect
+    $tap connect $net
+  }
 }
 dict for {chain order} $orders {
   if {[lindex [chain_members $chain] 1] ne $order} {
