@@ -135,9 +135,8 @@ What this run shows for the next one:
   22.8 routed, while the flop tree held its mean within 6 ps from global route to routing.
 - The worst register paths are the steerer's selects into the rotator and the ``rx_tvalid`` paths
   into the ingress slice's gate enables, both from the RTL. The branch ``next-rtl`` holds the
-  changes for them (select and step copies in the steerer and rotator, an ungated ingress slice)
-  and the distinct net names of the inserted buffers. The bench, coverage and the mutants check
-  pass on it, but it has not been placed, and the drop's mutant draw on it leaves a new survivor
+  changes for them (select and step copies in the steerer and rotator, an ungated ingress slice).
+  The bench, coverage and the mutants check pass on it, but it has not been placed, and the drop's mutant draw on it leaves a new survivor
   (95: ``event_valid`` inverted in ``rxd_srq_prefetch`` at line 271) that needs a better test.
 
 Flow and sign-off slack
@@ -164,3 +163,21 @@ functional hold misses at FF, while the flow's reading with the shift SDC alone 
 not yet looked into which constraint makes that difference.
 The same agreement held on 3deb8bc's routed database (-44.9 ps and 258 endpoints at SS, -48.0 ps
 and 2,231 endpoints at FF in both).
+
+Equivalence
+-----------
+
+Sign-off's ``rtl`` and ``equiv`` read this final netlist, since no net shares a cell's name any
+more, and proved every register but two::
+
+   fail registers: 2 of 21440 registers' next states differ from the synthesised netlist:
+   hw_wdata[367], u_steer.u_w_slice.hold_data[432]
+
+``equiv`` on each stage's database (renamed where needed) passed on ``dplace`` and failed from
+``tree`` on. Between the two netlists the loads of ``u_steer.u_w_slice.hold_data[432]``'s output
+had moved to ``u_steer.carry[95]``. The scan reorder moves the input of the last buffer ahead of
+each ``scan_out`` port to the chain's new last flop, and repair had made that buffer drive
+functional loads too. The reorder now moves the input only where the path to the port carries
+nothing else, and otherwise gives the port a buffer of its own (b0275a9). The tree stage run
+again on the same placement with that fix, in a build folder of its own, passes ``equiv``:
+every register is proved. The stages after the tree have not been run with it.

@@ -39,7 +39,7 @@ What the latest run found:
   sign-off alike. This, not the wires, had made the routed clock of 3deb8bc look 83 ps fast and
   the SRAM pins late. Read with every wire, the routed clock follows the estimate on M5 within
   6 ps (`runs/clock_tree.rst`, section Routed). The ECO and finish stages rename such nets, and the
-  buffer insertions that made them take distinct names on the branch `next-rtl`.
+  buffer insertions that made them take distinct names since commit 289bee0.
 - After the clock tree the flops lay within 35.2 ps at SS and 26.3 ps at FF (1st to 99th
   percentile), within the aims at SS and 1.3 ps over at FF, with 2,224 hold buffers. Routed, they
   lay within 41.1 and 33.2 ps at global route.
@@ -72,7 +72,7 @@ What the latest run found:
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 28.3 ps ahead and 44.4 ps apart on the final database, after the ECO's trims and new route (54.5 and 22.8 ps before them): open | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants) | sign-off's mutants check, also in CI |
-| Equivalence of layout netlist and RTL | `rtl` and `equiv` read the final netlist and prove all but two registers' next states (`hw_wdata[367]`, `u_steer.u_w_slice.hold_data[432]`), which the tree stage's scan reorder changed; the placed database passes both: open | sign-off, `runs/routed_eco.rst` |
+| Equivalence of layout netlist and RTL | `rtl` and `equiv` read the final netlist of 226d172 and prove all but two registers' next states (`hw_wdata[367]`, `u_steer.u_w_slice.hold_data[432]`), which the tree stage's scan reorder changed when it moved a scan-out buffer that repair had shared with functional loads. With the fix (b0275a9), `equiv` proves every register on the tree stage of the same placement; the layout has not been rebuilt past it: open | sign-off, `runs/routed_eco.rst` |
 | Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist of 226d172 | `make scan-sim` |
 | No control output unknown after reset | passes on the same final netlist | `make reset-sim` |
 
@@ -82,12 +82,11 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- The RTL and flow changes on the branch `next-rtl`, then a whole `make signoff` from a clean
-  checkout: copies of the steerer's selects and the rotator's step (the worst routed paths), an
-  ungated ingress slice (the `rx_tvalid` paths into gate enables), distinct net names for the
-  inserted buffers, and a scan-out buffer of its own where repair shared the last chain buffer
-  with functional loads (the two registers that `rtl` and `equiv` fail). The bench, coverage and
-  mutants pass on it; it has not been placed. The select copies alone lost 27 ps at placement
+- A whole `make signoff` from a clean checkout with the flow's fixes since 226d172 (distinct net
+  names for the inserted buffers, and the scan-out buffer that keeps `rtl` and `equiv` whole), and
+  with the RTL changes on the branch `next-rtl`: copies of the steerer's selects and the rotator's
+  step (the worst routed paths) and an ungated ingress slice (the `rx_tvalid` paths into gate
+  enables). The bench, coverage and mutants pass on that branch; it has not been placed. The select copies alone lost 27 ps at placement
   elsewhere in one trial (`runs/rtl_timing.rst`), and the drop's mutant draw on it leaves survivor
   95 (`rxd_srq_prefetch`, line 271), which needs a better test.
 - The ECO stage: its repairs need a route that keeps the wires they did not change, in a session
