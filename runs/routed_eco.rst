@@ -164,6 +164,20 @@ not yet looked into which constraint makes that difference.
 The same agreement held on 3deb8bc's routed database (-44.9 ps and 258 endpoints at SS, -48.0 ps
 and 2,231 endpoints at FF in both).
 
+The same partial run's other checks on this database:
+
+=============================== =============================================================
+Check                           Result
+=============================== =============================================================
+clocks                          every port register inside the port-skew window at every corner;
+                                144 clock pins over 60 ps at TT, worst 151.4 ps at
+                                ``u_steer.g_stage_bank[3].slot[355]/CLK`` behind a slot gate
+                                copy (not yet analysed)
+electrical                      154 pins over the slew limit at SS, 15 at TT, 9 at FF, worst
+                                597 ps on an ``rx_tdata`` input net; no capacitance miss
+parasitics, placement           pass
+=============================== =============================================================
+
 Equivalence
 -----------
 

@@ -58,8 +58,8 @@ What the latest run found:
 | Hold at every corner, 8 ps uncertainty | -9.8 ps at FF (108 endpoints, `beat_data` into the parser's hold registers); SS (+3.1 ps) and TT (+2.0 ps) meet hold, on the same database: open | same |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner on the routed database of 226d172; `shift` meets setup and misses the same hold (sign-off holds `scan_en` low for hold) and slew items as `func` | sign-off's slack, electrical and clocks checks |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside the 47.2 ps window at every corner on the routed database of 3deb8bc (514 outside at be0a350) | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | 63.0 ps, 32 pins over, all in the `reg_clk` tree, on the routed database of 3deb8bc (237.7 ps and 75 pins at be0a350); the tree's drivers are now held to 90 ps at SS: open | sign-off's clocks check |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside the 47.2 ps window at every corner on the routed database of 226d172 (514 outside at be0a350) | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | 151.4 ps, 144 pins over, worst behind a copy of a staging slot gate (`u_steer.g_stage_bank[3].slot[355]`), on the routed database of 226d172 after the ECO's whole new route (32 pins and 63.0 ps at 3deb8bc, 237.7 ps at be0a350); not yet analysed: open | sign-off's clocks check |
 | Liberty slew and capacitance limits | 154 pins over the slew limit at SS, 15 at TT and 9 at FF, worst on an `rx_tdata` input net; no pin over the capacitance limit, on the same database: open | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 49.6% of 184.95 x 295.92 um, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
