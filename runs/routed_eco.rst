@@ -144,24 +144,24 @@ Flow and sign-off slack
 
 ``make final-slack`` times the final database one corner a session with the SPEF of the finish
 stage, and a partial sign-off run (``--only slack,clocks,electrical,rtl,equiv,routing,antenna,
-parasitics,placement``) timed the same database with its own extraction:
+parasitics,placement``, its summary in ``signoff_eco_partial.txt``) timed the same database
+with its own extraction:
 
 ========== ============================== ==============================
-Corner     Flow (``final_slack.txt``)      Sign-off (slack check)
+Corner     Flow (``final_slack.txt``)      Sign-off (``report.json``)
 ========== ============================== ==============================
-func SS    setup -85.1 ps (437),           setup -85.1 ps (437),
-           hold +3.1 ps                    hold passes
-func TT    setup +45.6, hold +2.0 ps       both pass
-func FF    setup +104.3, hold -9.8 (108)   hold -9.8 ps (108)
-shift SS   setup +428.8, hold +0.5 ps      both pass
-shift TT   setup +562.9, hold +1.9 ps      both pass
-shift FF   setup +636.5, hold +2.5 ps      hold -9.8 ps (108)
+func SS    setup -85.1 (437), hold +3.1    setup -85.149, hold +3.093
+func TT    setup +45.6, hold +2.0          setup +45.592, hold +2.025
+func FF    setup +104.3, hold -9.8 (108)   setup +104.257, hold -9.762
+shift SS   setup +428.8, hold +0.5         setup +61.052, hold +3.093
+shift TT   setup +562.9, hold +1.9         setup +333.867, hold +2.025
+shift FF   setup +636.5, hold +2.5         setup +486.270, hold -9.762
 ========== ============================== ==============================
 
-They agree to the tenth of a picosecond in ``func``. In ``shift`` sign-off reports the same 108
-functional hold misses at FF, while the flow's reading with the shift SDC alone does not; we have
-not yet looked into which constraint makes that difference.
-The same agreement held on 3deb8bc's routed database (-44.9 ps and 258 endpoints at SS, -48.0 ps
+All figures are in ps. They agree to a tenth of a picosecond in ``func``. In ``shift`` sign-off's
+hold figures equal its ``func`` ones and its setup margins are smaller than the flow's reading with
+the shift SDC alone; we have not yet looked into why the two readings of that mode differ. The
+same agreement in ``func`` held on 3deb8bc's routed database (-44.9 ps and 258 endpoints at SS, -48.0 ps
 and 2,231 endpoints at FF in both).
 
 The same partial run's other checks on this database:

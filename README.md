@@ -63,7 +63,7 @@ What the latest run found:
 | Liberty slew and capacitance limits | 154 pins over the slew limit at SS, 15 at TT and 9 at FF, worst on an `rx_tdata` input net; no pin over the capacitance limit, on the same database: open | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | the routed base fills 49.6% of 184.95 x 295.92 um, window 50 to 54%: open | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | routed on M2 to M7, 1,169,513 um of wire, no open, short or rule violation | sign-off's routing check |
+| Signal routing M1 to M7 | routed on M2 to M7, 1,163,563 um of wire and 1,187,962 vias, no open, short or rule violation, on the routed database of 226d172 | sign-off's routing check |
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
 | Static IR drop at most 3% per rail | 1.14% on VDD and 1.15% on VSS at 162.9 mW (TT workload) | sign-off's ir and power checks |
 | SLVT at most 35% of cells | 8.8% | `make measure-vt-share` on the final database |
