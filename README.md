@@ -86,9 +86,12 @@ Open work, in order:
   names for the inserted buffers, and the scan-out buffer that keeps `rtl` and `equiv` whole), and
   with the RTL changes on the branch `next-rtl`: copies of the steerer's selects and the rotator's
   step (the worst routed paths) and an ungated ingress slice (the `rx_tvalid` paths into gate
-  enables). The bench, coverage and mutants pass on that branch; it has not been placed. The select copies alone lost 27 ps at placement
-  elsewhere in one trial (`runs/rtl_timing.rst`), and the drop's mutant draw on it leaves survivor
-  95 (`rxd_srq_prefetch`, line 271), which needs a better test.
+  enables). The bench, coverage and mutants pass on that branch; it has not been placed. The
+  select copies alone lost 27 ps at placement elsewhere in one trial (`runs/rtl_timing.rst`), and
+  the drop's mutant draw on it leaves survivor 95 (`rxd_srq_prefetch`, line 271), which needs a
+  better test.
+- Clock-pin slew after the ECO's new route (144 pins over 60 ps at TT) and slew on an `rx_tdata`
+  input net (154 pins at SS), neither analysed yet.
 - The ECO stage: its repairs need a route that keeps the wires they did not change, in a session
   that does not hold the extracted parasitics (42.7 GB at 8 threads with them), and the SRAM branch
   must leave the clock-tree stage balanced on the routed wires instead of being trimmed afterwards
@@ -110,10 +113,10 @@ Open work, in order:
   51.3% and 161 slew misses; the SRAM pins were 71.3 ps ahead at FF and 11.5 ps apart. Those
   layouts took the count's clear from the moderation's decision into every count gate's enable.
   The clear now comes one edge after the posting from a register, so each count gate's enable is
-  a few gates from a flop (`doc/plan.rst`, Final RTL drop, Timing). The drop's 20 macros stand where
-  the base's do (`make check-floorplan-em`, which fails on
-  a copy with one macro moved). Its tree, routing and sign-off and the views of both revisions are
-  not built yet.
+  a few gates from a flop (`doc/plan.rst`, Final RTL drop, Timing); that RTL has not been placed
+  yet. The drop's 20 macros stand where the base's do (`make check-floorplan-em`, which fails on a
+  copy with one macro moved). Its routing and sign-off, the views of both revisions and release 1.0
+  are not done.
 
 ## Layout of the repository
 
