@@ -56,7 +56,10 @@ the event port and the fetch request) the ready input drives only the load enabl
 interface's output register, through one hold mux, and the handshake flops. The hold register of a
 slice loads in every cycle in which ``in_ready`` is high, which is safe because ``in_ready`` is low
 whenever it is full, so neither the ready input nor the input valid reaches its enables. A
-clock-gated slice loads it only with an accepted transfer, to save clock power. Slices on these
+clock-gated slice loads it only with an accepted transfer, to save clock power. The ingress slice
+is not gated, because its gate enables would then carry ``rx_tvalid`` to the gate copies of its
+1,154 data flops spread over the west band, which missed the 380 ps input budget by 47 ps after
+the clock tree. Slices on these
 interfaces are not clock-gated on ready, because a gated slice would hold a beat on the pins for a
 second cycle.
 

@@ -41,9 +41,11 @@ module rxd_ingress
   assign accept_enable = init_done & ~(rx_accept & rx_first & rx_tlast);
 
   // SLICE
+  // Not clock-gated, since a gated slice puts rx_tvalid on the enables of the
+  // gate copies that clock its 1,154 data flops, out of reach of the input budget.
   rxd_slice #(
     .WIDTH(512 + 64 + 1),
-    .GATED(1'b1)
+    .GATED(1'b0)
   ) u_slice (
     .clk(clk),
     .rst_n(rst_n),
