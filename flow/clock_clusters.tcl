@@ -7,14 +7,18 @@
 # cluster drivers, all one stage above similar loads. A box is not cut for
 # its size alone where a part would keep fewer than clock_cluster_minimum
 # flops, since a copy driving one or two flops came out 20 ps early and the
-# gate has no weaker cell.
-proc split_cluster {entries size span} {
+# gate has no weaker cell. A box wider than span_max is cut all the same: gate
+# copies of 8 flops over 90 to 115 um read 70 to 150 ps at their clock pins at
+# the typical corner once routed, against sign-off's 60, at the largest gate.
+proc split_cluster {entries size span {span_max 1e12}} {
   set xs [lmap entry $entries {lindex $entry 1}]
   set ys [lmap entry $entries {lindex $entry 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set count [expr {int(ceil([llength $entries] / double($size)))}]
-  if {$count <= 1 && ($width + $height <= $span || [llength $entries] < 2 * $::clock_cluster_minimum)} {
+  set extent [expr {$width + $height}]
+  if {$count <= 1 && ($extent <= $span || ([llength $entries] < 2 * $::clock_cluster_minimum && $extent <= $span_max)
+      || [llength $entries] < 2)} {
     return [list $entries]
   }
   set count [expr {max($count, 2)}]
@@ -22,8 +26,8 @@ proc split_cluster {entries size span} {
   set sorted [lsort -integer -index $axis $entries]
   set low [expr {$count / 2}]
   set cut [expr {int(round([llength $sorted] * double($low) / $count))}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
-    [split_cluster [lrange $sorted $cut end] $size $span]]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$cut - 1}]] $size $span $span_max] \
+    [split_cluster [lrange $sorted $cut end] $size $span $span_max]]
 }
 
 proc register_clusters {net size} {
@@ -39,7 +43,7 @@ proc register_clusters {net size} {
     return {}
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [split_cluster $entries $size [expr {$::clock_cluster_span * $dbu}]]
+  return [split_cluster $entries $size [expr {$::clock_cluster_span * $dbu}] [expr {$::clock_cluster_span_max * $dbu}]]
 }
 
 proc cluster_centre {cluster} {

@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 puts "CTS $index SRAM clock pins taken off the flop tree"
 
 # LEAF CLUSTERS
+set clock_cluster_span_max 60.0                ;# um, width plus height, cut whatever its count
 set reg_net [[$block findBTerm reg_clk] getNet]
 cluster_clock $core_net $clock_leaf_buffer $clock_cluster_size clock_leaf
 cluster_clock $reg_net $clock_leaf_buffer $clock_cluster_size reg_clock_leaf
