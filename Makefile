@@ -89,10 +89,11 @@ droute: groute
 	$(call run_stage,droute,flow/droute.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/groute.odb,$(BUILD_DIR)/droute.odb,$(OPENROAD) flow/droute.tcl)
 
 # The ECO stage repairs the routed database on its extracted wires: the SRAM
-# branch's lead, design rules, setup and hold, then routes the changed nets.
+# branch's lead, design rules, setup and hold, with new guides for the changed
+# nets; then, in a session of its own, routes the block again in those guides.
 .PHONY: eco
 eco: droute
-	$(call run_stage,eco,flow/eco.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,$(OPENROAD) flow/eco.tcl)
+	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(OPENROAD) flow/eco_route.tcl')
 	@cat $(BUILD_DIR)/reports/eco_routed_summary.txt
 
 finish: eco

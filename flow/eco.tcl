@@ -19,6 +19,16 @@ read_extracted $build_dir/eco_routed.spef
 report_stage_summary eco_routed
 report_clock_arrivals $report_dir/eco_routed_clock.txt
 
+# GLOBAL ROUTE STATE
+# The routed database keeps every net's guides. The router takes them up
+# again here, so that the repairs' changed nets get new guides and every other
+# net keeps the guides that its wires were routed in.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # SNAPSHOT
 # Nets whose pins changed or moved lose their wires before the router runs
 # again, so they are found by comparing pins and placement before and after.
@@ -38,10 +48,21 @@ set instances_before [dict create]
 foreach inst [$block getInsts] {
   dict set instances_before [$inst getName] [instance_key $inst]
 }
+proc guide_key {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $guides]
+}
+
 set nets_before [dict create]
+set guides_before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set nets_before [$net getName] [net_key $net]
+  dict set guides_before [$net getName] [guide_key $net]
 }
 
 # SRAM LEAD
@@ -124,7 +145,6 @@ puts "ECO $trims SRAM clock trims"
 # REPAIR
 # The routed wires stay in place for every net that the repairs leave alone.
 # Hold repair may not break setup, as in the earlier stages.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
@@ -179,37 +199,30 @@ proc changed_nets {} {
 set changed [changed_nets]
 puts "ECO [llength $changed] nets changed"
 
-# Routing the changed nets among the kept wires on new guides stopped at the
-# machine's 47.7 GB, in the router's first pass, with the kept wires outside
-# their new guides. Every signal wire is taken off instead, and the whole block
-# is routed again on the new guides, which fits in the 40 GB of a detailed route.
-set unwired 0
+# GUIDES AND WIRES
+# The global router gives new guides to the nets that the repairs and the
+# legalization changed and takes off their wires; every other net keeps the
+# guides that it was routed in. (A first version made new guides for every
+# net, and the repairs did not carry over to that route.) The detailed route
+# runs in a session of its own, which does not hold the extracted parasitics
+# (flow/eco_route.tcl).
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# The count of unchanged nets that the global router moved is reported; the
+# detailed route takes every wire off in any case.
+set changed_names [dict create]
+foreach net $changed {
+  dict set changed_names [$net getName] 1
+}
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $changed_names [$net getName]]} continue
+  if {![dict exists $guides_before [$net getName]] || [dict get $guides_before [$net getName]] ne [guide_key $net]} {
+    incr rerouted
   }
 }
-puts "ECO $unwired nets lose their wires"
-
-# GLOBAL ROUTE
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/eco_congestion.rpt
-
-# DETAILED ROUTE
-set_thread_count [expr {min($threads, $droute_threads)}]
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-set round 0
-while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $round < 3} {
-  repair_antennas
-  detailed_placement -max_displacement $eco_max_displacement
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
-  incr round
-}
+puts "ECO $rerouted unchanged nets have new guides"
 check_placement -verbose
 global_connect
 
-save_checkpoint eco
+save_checkpoint eco_repaired
