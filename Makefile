@@ -125,12 +125,15 @@ gds: finish
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_INPUTS := flow/views.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 
+# The kit's extraction rules have one RC corner, so the one extraction is
+# given under each timing corner's name.
 .PHONY: views
-views: gds
+views: gds libs
 	$(call run_stage,view_slow,$(VIEW_INPUTS),$(VIEW_DIR)/$(DESIGN)_slow.lib,VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_stage,view_typical,$(VIEW_INPUTS),$(VIEW_DIR)/$(DESIGN)_typical.lib,VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
 	$(call run_stage,view_fast,$(VIEW_INPUTS),$(VIEW_DIR)/$(DESIGN)_fast.lib,VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	for corner in slow typical fast; do cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/$(DESIGN)_$$corner.spef; done
 	cp constraints/func.sdc $(VIEW_DIR)/$(DESIGN)_func.sdc
 	cp constraints/shift.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
 	cp flow/$(DESIGN).pins $(VIEW_DIR)/$(DESIGN).pins

@@ -187,7 +187,10 @@ itself:
   height), cut from the registers of one clock gate or from the ungated ones by halving the longer
   side of their box. Each cluster has its own driver at its centre. A gated cluster gets a copy of
   its clock gate, with the same enable and test enable, and an ungated one gets a leaf buffer of
-  the same threshold flavour as the gates.
+  the same threshold flavour as the gates. A box is not cut for its size alone where a part would
+  keep fewer than 6 flops, since a copy on one or two flops comes out early and the gate has no
+  weaker cell, but a box more than 60 um across is cut whatever its count: a gate copy cannot
+  hold its clock pins to 60 ps at the typical corner over a longer box.
 * The cluster drivers are halved the same way seven times into 128 groups. Each group has a tap
   buffer at its centre, and each halving has a buffer at a branch point placed so that the wire
   from it down to the taps is equally long through both halves. A branch point that would fall on

@@ -3,11 +3,30 @@ source flow/settings.tcl
 # CORNER
 # One corner a session: with both loaded, the fast model was given the slow
 # corner's clock-to-output, which would hide hold misses at the top.
+# The typical corner's libraries are read the way sign-off reads them; the
+# SRAMs' one typical view serves every corner.
 set corner $::env(VIEW_CORNER)
 suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
 define_corners $corner
+if {$corner eq "typical"} {
+  set lib_files(typical) {}
+  foreach flavour $vt_flavours {
+    set vt [dict get $vt_names $flavour]
+    foreach {group date} $lib_groups {
+      set name asap7sc7p5t_${group}_${vt}_TT_nldm_$date.lib
+      if {[file exists $platform_dir/lib/NLDM/$name]} {
+        lappend lib_files(typical) $platform_dir/lib/NLDM/$name
+      } else {
+        lappend lib_files(typical) $build_dir/lib/$name
+      }
+    }
+  }
+  foreach master $macro_masters {
+    lappend lib_files(typical) $platform_dir/lib/NLDM/$master.lib
+  }
+}
 foreach lib $lib_files($corner) {
   read_liberty $lib
 }
