@@ -983,8 +983,9 @@ Run                   Covers
                       too short and an SRQ with no descriptors
 ``srq``               partial, late and interleaved fetch answers, empty answers and the dry mark,
                       an empty answer meeting the handover of the datagram ahead, a descriptor for a
-                      waiting datagram behind a held job, context writes while a lookup waits, and
-                      the 64 requests after a core reset
+                      waiting datagram behind a held job, context writes while a lookup waits, the
+                      64 requests after a core reset, and on every SRQ in turn an answer that ends
+                      with the younger request outstanding and a pause in the responses after it
 ``errors``            SLVERR, DECERR and EXOKAY in either burst of a 4 KB split, failed writes held
                       in a full completion queue, and B latency of 32 and 64 cycles
 ``completions``       two completions to one CQ in one cycle, one port never ready, and one CQ under

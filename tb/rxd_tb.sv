@@ -1699,6 +1699,59 @@ module rxd_tb;
     end
   endtask
 
+  // Every SRQ in turn starts full and takes eight four-beat datagrams back to back. Both refills are
+  // requested while the first answer waits 24 cycles, so that answer ends with the younger request
+  // outstanding, and the response stream stays idle for about 12 cycles before the younger answer.
+  task automatic younger_request_sweep();
+    int sweep[$];
+    int places;
+    int waited;
+    @(posedge clk);
+    assert_core_reset();
+    wait_cycles(8);
+    for (int s = 0; s < NUM_SRQ; s++) begin
+      repeat (2 * SRQ_SLOTS) begin
+        post(s, GRH_BYTES + 200, 8, 0, 0);
+      end
+      sweep.push_back(add_pair(s, cq_list[s % cq_list.size()], 2'd1));
+    end
+    release_core_reset();
+    wait_ready();
+    wait_cycles(20);
+    set_ideal_behaviour(8);
+    readies_low = 1'b0;
+    for (int i = 0; i < PKEY_ENTRIES; i++) begin
+      write_pkey(i, pkeys[i]);
+    end
+    drain();
+
+    fetch_latency_min = 24;
+    fetch_latency_max = 24;
+    foreach (sweep[s]) begin
+      load_pair(sweep[s]);
+      repeat (SRQ_SLOTS) begin
+        send(datagram(sweep[s], 1'b0, 1'b0, 200));
+      end
+      waited = 0;
+      while (outstanding_requests(s, places) < 2) begin
+        @(posedge clk);
+        if (++waited > 400) begin
+          fail($sformatf("SRQ %0d never had two fetch requests outstanding", s));
+          break;
+        end
+      end
+      while (outstanding_requests(s, places) > 0) begin
+        @(posedge clk);
+        if (++waited > 800) begin
+          fail($sformatf("fetch requests for SRQ %0d still open", s));
+          break;
+        end
+      end
+    end
+    drain();
+    check_counters();
+  endtask
+
   task automatic run_srq();
     rxd_packet packet;
     rxd_packet planned[$];
@@ -1853,6 +1906,9 @@ module rxd_tb;
     end
     drain();
     check_counters();
+
+    // answer ends with a younger request outstanding
+    younger_request_sweep();
   endtask
 
   // B RESPONSES
