@@ -88,6 +88,26 @@ groute: cts
 droute: groute
 	$(call run_stage,droute,flow/droute.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/groute.odb,$(BUILD_DIR)/droute.odb,$(OPENROAD) flow/droute.tcl)
 
+# WIRE CORRELATION
+# The global-route estimate against the extraction on a routed checkpoint
+# (CORRELATE_STAGE, default droute), by net and by layer, and the worst setup
+# endpoints in both views.
+CORRELATE_STAGE ?= droute
+.PHONY: correlate correlate-selftest
+correlate: libs
+	@mkdir -p $(BUILD_DIR)/logs
+	CORRELATE_STAGE=$(CORRELATE_STAGE) $(OPENROAD) flow/correlate_rc.tcl > $(BUILD_DIR)/logs/correlate.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/correlate.log; exit 1; }
+	python3 scripts/correlate_rc.py $(BUILD_DIR)/reports/correlate_nets.csv | tee $(BUILD_DIR)/reports/correlate_fit.txt
+
+# The fit must refuse a table with a column missing and one with a line that
+# does not parse.
+correlate-selftest:
+	@for case in correlate_missing_column correlate_unparsed; do \
+	  if python3 scripts/correlate_rc.py tests/cases/$$case.csv > /dev/null 2>&1; then \
+	    echo "correlate-selftest: $$case passed"; exit 1; \
+	  fi; \
+	done; echo "correlate-selftest: the fit failed on both bad tables"
+
 # The ECO stage repairs the routed database on its extracted wires: the SRAM
 # branch's lead, design rules, setup and hold, with new guides for the changed
 # nets; then, in a session of its own, routes the block again in those guides.
