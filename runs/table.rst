@@ -52,6 +52,17 @@ placement
 drop, placement                 843d09e    dplace      -23.2    -3,031     -12.5     not routed n/a   15,362
 drop, clock tree                0da05f4    cts         -135.7   -90,852    +4.1      not routed n/a   16,262
 drop, global route              0da05f4    groute      -128.1   -72,892    +5.0      0          n/a   16,357
+span cut, ungated ingress,      289e82e    dplace      -36.4    -6,357     -12.3     not routed n/a   14,939
+placement
+span cut, ungated ingress,      289e82e    cts         -12.0    -19        +3.9      not routed n/a   15,950
+clock tree
+span cut, ungated ingress,      289e82e    groute      -38.3    -138       +5.0      0          n/a   16,042
+global route
+ECO with kept guides, on        7587548    final       -104.8   -9,410     -1.9      0          0     n/a
+226d172's routed database
+drop, span cut, placement       289e82e    dplace      -20.6    -1,942     -13.2     not routed n/a   15,569
+drop, span cut, clock tree      289e82e    cts         -19.4    -86        +4.0      not routed n/a   16,406
+drop, span cut, global route    289e82e    groute      -4.8     -8         +0.1      0          n/a   16,473
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
@@ -65,4 +76,4 @@ wires of nets named like cells; the row after it is the same database with those
 first pass's routed database before it was routed again, and its row names the commit of the
 script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst``,
-``make_signoff.rst`` and ``routed_eco.rst``.
+``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst`` and ``rebuilt_base.rst``.

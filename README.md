@@ -33,7 +33,16 @@ detailed route, the ECO stage on the extracted wires with a whole new route, fil
 GDS. Its figures below come from the flow's final report, `make final-slack` and a partial sign-off
 run (`signoff run --only slack,clocks,electrical,rtl,equiv,routing,antenna,parasitics,placement`)
 on it, and the own checks. Rows of the table below that name no commit come from be0a350's run.
-What the latest run found:
+Since then both revisions were rebuilt from synthesis with the flow and RTL at commit 289e82e
+(`runs/rebuilt_base.rst`): the ungated ingress slice, clock clusters cut at 60 um, the ECO stage
+that keeps the routed guides and the shift reading of the final slack (`runs/kept_guides.rst`).
+The base reached global route at -38.3 ps (10 endpoints) with 3,317 hold buffers and 50.3%, its
+flops within 33.0 ps at SS and 21.2 ps at FF after the clock-tree stage and 42.0 and 21.9 ps at
+global route. Its detailed route was left with 59 violations after the 10th iteration and had not
+ended after 2 hours 54 minutes, so that build has no routed figures. The drop reached global route
+at -4.8 ps (3 endpoints), hold +0.1 ps, 1,277 hold buffers and 51.6%; it has not been routed.
+
+What the run at 226d172 found:
 
 - Nets named like their cells lost every wire when the SPEF was read back, in the flow and in
   sign-off alike. This, not the wires, had made the routed clock of 3deb8bc look 83 ps fast and
@@ -71,7 +80,7 @@ What the latest run found:
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 28.3 ps ahead and 44.4 ps apart on the final database, after the ECO's trims and new route (54.5 and 22.8 ps before them): open | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
-| Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants) | sign-off's mutants check, also in CI |
+| Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants). The drop's draw leaves the same five since the `srq` run's sweep of every SRQ (b400630) catches its mutant 95 | sign-off's mutants check, also in CI for the base |
 | Equivalence of layout netlist and RTL | `rtl` and `equiv` read the final netlist of 226d172 and prove all but two registers' next states (`hw_wdata[367]`, `u_steer.u_w_slice.hold_data[432]`), which the tree stage's scan reorder changed when it moved a scan-out buffer that repair had shared with functional loads. With the fix (b0275a9), `equiv` proves every register on the tree stage of the same placement; the layout has not been rebuilt past it: open | sign-off, `runs/routed_eco.rst` |
 | Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist of 226d172 | `make scan-sim` |
 | No control output unknown after reset | passes on the same final netlist | `make reset-sim` |
@@ -83,40 +92,39 @@ the port registers' arrivals only.
 Open work, in order:
 
 - A whole `make signoff` from a clean checkout with the flow's fixes since 226d172 (distinct net
-  names for the inserted buffers, and the scan-out buffer that keeps `rtl` and `equiv` whole), and
-  with the RTL changes on the branch `next-rtl`: copies of the steerer's selects and the rotator's
-  step (the worst routed paths) and an ungated ingress slice (the `rx_tvalid` paths into gate
-  enables). The bench, coverage and mutants pass on that branch; it has not been placed. The
-  select copies alone lost 27 ps at placement elsewhere in one trial (`runs/rtl_timing.rst`), and
-  the drop's mutant draw on it leaves survivor 95 (`rxd_srq_prefetch`, line 271), which needs a
-  better test.
+  names for the inserted buffers, the scan-out buffer that keeps `rtl` and `equiv` whole, the
+  span cut of clock clusters and the ungated ingress slice, all in main). The copies of the
+  steerer's selects and the rotator's step (the worst routed paths at 226d172) are on the branch
+  `next-rtl` and have not been placed with the rest; the select copies alone lost 27 ps at
+  placement in one trial (`runs/rtl_timing.rst`).
+- The detailed route of the rebuilt base: 59 violations left after the 10th iteration, not yet
+  read (`runs/rebuilt_base.rst`).
+- The loss from global route to the routed database (-26.7 ps estimated against -101.5 ps
+  extracted on the worst path at 226d172, about 38 ps of it on the clock and 34 ps on the data
+  wires). `make correlate` compares the global-route estimate with the extraction net by net and
+  layer by layer on a routed checkpoint and fits each layer's R and C; it has not yet run on a
+  routed database.
 - Clock-pin slew after the ECO's new route (144 pins over 60 ps at TT) and slew on an `rx_tdata`
   input net (154 pins at SS), neither analysed yet.
-- The ECO stage: its repairs need a route that keeps the wires they did not change, in a session
-  that does not hold the extracted parasitics (42.7 GB at 8 threads with them), and the SRAM branch
-  must leave the clock-tree stage balanced on the routed wires instead of being trimmed afterwards
-  (`runs/routed_eco.rst`).
+- The ECO stage keeps the routed guides now and routes in a session of its own (38.8 GB at 5
+  threads). On 226d172's routed database that carried hold (-1.9 ps) and slew (25 misses) over,
+  but setup read -104.8 ps after its route against -39.1 ps in its own view, so the repairs need
+  an estimate that agrees with the extraction (`runs/kept_guides.rst`). The SRAM branch still
+  moves apart after the clock-tree stage (7.6 ps at FF there, 29.3 ps at global route).
 - Utilization: 49.6% routed, below the base window of 50 to 54%. The outline may be derived once
   more, smaller, from the closed base.
 - The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
   allows; the argument is in the design review (section Surviving mutants).
 - The event-moderation drop: its RTL and testbench are patches in `eco/` (reviewed plan, design
   review rows E1 to E5). Its testbench passes on the patched RTL in CI, with 100% of lines and
-  99.45% of branches, and its mutants run caught 27 of 30 and 18 of 20 (the same five survivors).
-  It adds about 3,480 synthesized cells (73 a CQ). Placed in the base's outline (`make em-dplace`
-  at commit 843d09e) it fills 48.2% against the base's 46.2% at the same stage, with -23.2 ps of
-  setup before the tree. After the tree (`make em-cts`) its flops lay within 43.6 ps at SS and
-  19.7 ps at FF, with 2,696 hold buffers and 51.0%, and setup was -135.7 ps, worst from the
-  moderation's visit station to the per-CQ count gates, with the `cq0_ready` paths at -80.4 ps
-  (the base's clock-tree stage: -47.5 ps). At global route (`make em-groute`) setup was -128.1 ps
-  on 1,943 register paths and -63.3 ps from `hw_awready`, hold +5.0 ps, with 3,165 hold buffers,
-  51.3% and 161 slew misses; the SRAM pins were 71.3 ps ahead at FF and 11.5 ps apart. Those
-  layouts took the count's clear from the moderation's decision into every count gate's enable.
-  The clear now comes one edge after the posting from a register, so each count gate's enable is
-  a few gates from a flop (`doc/plan.rst`, Final RTL drop, Timing); that RTL has not been placed
-  yet. The drop's 20 macros stand where the base's do (`make check-floorplan-em`, which fails on a
-  copy with one macro moved). Its routing and sign-off, the views of both revisions and release 1.0
-  are not done.
+  99.45% of branches, and its mutants run caught 27 of 30 and 18 of 20 with the base's five
+  survivors. It adds about 3,900 synthesized cells (95,402 against 91,482 at 289e82e). Rebuilt at
+  289e82e in the base's outline (`runs/rebuilt_base.rst`) it placed at -20.6 ps and 48.8%, gave
+  -19.4 ps after the clock-tree stage with its flops within 29.2 ps at SS and 14.3 ps at FF, and
+  -4.8 ps at global route with 1,277 hold buffers, 51.6% and 37 slew misses; its SRAM pins were
+  47.8 ps ahead at FF and 22.2 ps apart. The drop's 20 macros stand where the base's do (`make
+  check-floorplan-em`, which fails on a copy with one macro moved). Its routing and sign-off, the
+  views of both revisions and release 1.0 are not done.
 
 ## Layout of the repository
 
@@ -151,7 +159,8 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make dplace` | synthesis through detailed placement; stages rerun only when their inputs' content changes |
 | `make cts`, `make groute`, `make droute`, `make gds` | the flow on through the clock tree, global route, detailed route, and the ECO stage, fill, extraction and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/rxd.toml --record` and the project's own checks (`scripts/own_checks.sh`), which fail only on a miss that `signoff/pending` does not list |
-| `make eco` | the ECO stage on the routed database, between `droute` and `finish`: extraction, SRAM lead and spread trims, design rule, setup and hold repair on the extracted wires, and a whole new route (`runs/routed_eco.rst`) |
+| `make eco` | the ECO stage on the routed database, between `droute` and `finish`: extraction, SRAM lead and spread trims, design rule, setup and hold repair on the extracted wires, new guides for the changed nets alone, and a new route in the kept guides in a session of its own (`runs/kept_guides.rst`) |
+| `make correlate` | on a routed checkpoint (`CORRELATE_STAGE`, default `droute`), each net's wires as the global-route estimate and as the extraction give them, each layer's guide and wire length, the worst setup endpoints in both views, and a fit of each layer's R and C to the extraction; `make correlate-selftest` runs the fit on bad tables |
 | `make final-slack` | setup and hold at every corner and mode on the final database, each corner in a session of its own as sign-off times it; part of `make signoff` |
 | `make views` | the hand-off views of the routed block in `build/rxd/views`: GDS, LEF, a Liberty model for each corner, netlist, SPEF, both SDC files and the pin order (`doc/integration.rst`) |
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
