@@ -45,12 +45,12 @@ balances them on placement estimates, and the routed guides of those branches di
 Base detailed route
 -------------------
 
-The route started at 11:26 with 8 threads. The router gave its peak as 39,583 MB. After
-the 10th iteration 59 violations were left, and the 11th and 12th iterations kept them, each
-running on about one core. At 14:20, 2 hours 54 minutes in, it was still in its 12th iteration.
-The same flow had routed 2bf18cb's placement clean in 59 minutes. The violations have not been
-read, and the route was not finished in this run, so neither the wire correlation nor the ECO
-stage has run on it.
+The route started at 11:26 with 8 threads. After the 10th iteration 59 violations were left, and
+the later iterations ran on about one core each, down to 9 after the 13th and 2 after the 24th.
+It ended with no violation after 33 iterations and the antenna check, in 3 hours 29 minutes
+(``/usr/bin/time``, against 59 minutes for 2bf18cb's placement), with 40.5 GB at most. The
+violations were spacing on M1, M3 and M4 and one cut spacing on V4; their places were not read.
+Neither the wire correlation nor the ECO stage has run on this routed database yet.
 
 Drop through global route
 -------------------------

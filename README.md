@@ -38,8 +38,8 @@ Since then both revisions were rebuilt from synthesis with the flow and RTL at c
 that keeps the routed guides and the shift reading of the final slack (`runs/kept_guides.rst`).
 The base reached global route at -38.3 ps (10 endpoints) with 3,317 hold buffers and 50.3%, its
 flops within 33.0 ps at SS and 21.2 ps at FF after the clock-tree stage and 42.0 and 21.9 ps at
-global route. Its detailed route was left with 59 violations after the 10th iteration and had not
-ended after 2 hours 54 minutes, so that build has no routed figures. The drop reached global route
+global route. Its detailed route ended clean after 33 iterations in 3 hours 29 minutes (40.5 GB), most of
+it on the last 59 violations; it has not yet been extracted. The drop reached global route
 at -4.8 ps (3 endpoints), hold +0.1 ps, 1,277 hold buffers and 51.6%; it has not been routed.
 
 What the run at 226d172 found:
@@ -97,8 +97,8 @@ Open work, in order:
   steerer's selects and the rotator's step (the worst routed paths at 226d172) are on the branch
   `next-rtl` and have not been placed with the rest; the select copies alone lost 27 ps at
   placement in one trial (`runs/rtl_timing.rst`).
-- The detailed route of the rebuilt base: 59 violations left after the 10th iteration, not yet
-  read (`runs/rebuilt_base.rst`).
+- The detailed route of the rebuilt base took 3 hours 29 minutes, most of it on its last 59
+  spacing violations, whose places were not read (`runs/rebuilt_base.rst`).
 - The loss from global route to the routed database (-26.7 ps estimated against -101.5 ps
   extracted on the worst path at 226d172, about 38 ps of it on the clock and 34 ps on the data
   wires). `make correlate` compares the global-route estimate with the extraction net by net and
