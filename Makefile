@@ -99,6 +99,15 @@ correlate: libs
 	CORRELATE_STAGE=$(CORRELATE_STAGE) $(OPENROAD) flow/correlate_rc.tcl > $(BUILD_DIR)/logs/correlate.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/correlate.log; exit 1; }
 	python3 scripts/correlate_rc.py $(BUILD_DIR)/reports/correlate_nets.csv | tee $(BUILD_DIR)/reports/correlate_fit.txt
 
+# HOLD BUFFER SOURCES
+# The hold buffers of a checkpoint (HOLD_STAGE, default groute) counted by the
+# start of their chain.
+HOLD_STAGE ?= groute
+.PHONY: hold-sources
+hold-sources:
+	HOLD_STAGE=$(HOLD_STAGE) $(OPENROAD) flow/hold_sources.tcl > $(BUILD_DIR)/logs/hold_sources.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/hold_sources.log; exit 1; }
+	@cat $(BUILD_DIR)/reports/$(HOLD_STAGE)_hold_sources.txt
+
 # The fit must refuse a table with a column missing and one with a line that
 # does not parse.
 correlate-selftest:
