@@ -85,9 +85,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count $endpoint_coun
 }
 set extracted_paths [endpoint_reading $endpoints]
 
-# The estimate again, on the same endpoints.
+# The estimate again, on the same endpoints. It must give the first estimate's
+# worst slack, or the extraction is still in use.
 estimate_parasitics -global_routing
 read_flow_constraints
+if {abs([sta::worst_slack_cmd max] - $estimate_wns) > 0.5e-12} {
+  error "CORRELATE the estimate read again gives [sta::worst_slack_cmd max] s against $estimate_wns s at first"
+}
 set estimate_paths [endpoint_reading $endpoints]
 
 # NETS
@@ -122,6 +126,13 @@ foreach sta_net [get_nets *] {
   }
   set guide_lengths [grt::route_layer_lengths $net]
   set wire_lengths [drt::route_layer_lengths [$net getWire]]
+  # Both lists hold one entry for each of the technology's layers, cut layers
+  # included; any other length would shift the columns.
+  foreach lengths [list $guide_lengths $wire_lengths] {
+    if {[llength $lengths] != [llength [$tech getLayers]]} {
+      error "CORRELATE $sta_name: [llength $lengths] layer lengths for [llength [$tech getLayers]] layers"
+    }
+  }
   set line [join [list $sta_name [string tolower $type] [expr {[$net getITermCount] + [$net getBTermCount] - 1}] \
     {*}$estimate($sta_name) {*}$extracted($sta_name)] ,]
   set vias 0
@@ -129,9 +140,6 @@ foreach sta_net [get_nets *] {
     set index 0
     foreach layer [$tech getLayers] {
       set length [lindex $lengths $index]
-      if {$length eq ""} {
-        set length 0
-      }
       if {[$layer getRoutingLevel] > 0} {
         append line ",[ord::dbu_to_microns $length]"
       } elseif {$part eq "wire"} {
