@@ -1,30 +1,40 @@
 Wimereux-RXD integration notes
 ==============================
 
-The block is delivered as one flat hard macro, ``rxd``, for the chip's top level. These notes give
-what the top needs beyond the interface specification: the views, the pins, the clocks, the power
-connection and the test ports.
+The block is delivered as one flat hard macro, ``rxd``, for the chip's top level, in two revisions
+with the same module name, outline, macro placement and pins. The base revision leaves the CQ event
+port tied off. The revision with event moderation drives it and adds three registers (interface
+specification, section CQ events). The chip instantiates one of them for each port. A chip that
+does not read ``ev_valid`` should take the base, which is smaller and closes with more margin. Software
+tells the two apart by the ID register (0x52584401 for the base, 0x52584402 with event
+moderation). These notes give what the top needs beyond the interface specification.
 
 Views
 -----
 
-``make views`` writes the views of the routed block into ``build/rxd/views`` after the flow has
-reached GDS. The timing models are written in two OpenROAD runs, one corner each, because with both
-corners loaded the fast model was given the slow corner's clock-to-output times.
+``make views`` writes the views of the routed base into ``build/rxd/views`` after the flow has
+reached GDS, and ``make em-views`` those of the revision with event moderation into
+``build/rxd_em/views``. File names are the same in both folders. Each timing model is written in an
+OpenROAD session of its own, because with several corners loaded the fast model was given the slow
+corner's clock-to-output times.
 
-===================== ==================================================================
-File                  Content
-===================== ==================================================================
-``rxd.gds``           layout, standard cells and SRAMs as instances of their libraries
-``rxd.lef``           abstract, pins on M4 and M5, M1 to M7 blocked, supply pins on M7
-``rxd_slow.lib``      timing model at SS (0.63 V, 100 C), arcs from ``clk`` and ``reg_clk``
-``rxd_fast.lib``      timing model at FF (0.77 V, 0 C)
-``rxd.v``             final netlist, fill and decap cells left out
-``rxd.spef``          parasitics extracted from the routed block
-``rxd_func.sdc``      constraints of the functional mode
-``rxd_shift.sdc``     constraints of the scan shift mode
-``rxd.pins``          pin order, by edge, in the format the flow reads
-===================== ==================================================================
+======================== ===============================================================
+File                     Content
+======================== ===============================================================
+``rxd.gds``              layout, standard cells and SRAMs as instances of their libraries
+``rxd.lef``              abstract, pins on M4 and M5, M1 to M7 blocked, supply pins on M7
+``rxd_slow.lib``         timing model at SS (0.63 V, 100 C), arcs from ``clk`` and ``reg_clk``
+``rxd_typical.lib``      timing model at TT (0.70 V, 25 C)
+``rxd_fast.lib``         timing model at FF (0.77 V, 0 C)
+``rxd.v``                final netlist, fill and decap cells left out
+``rxd_slow.spef``        parasitics extracted from the routed block, also given as
+                         ``rxd_typical.spef`` and ``rxd_fast.spef``
+``rxd_func.sdc``         constraints of the functional mode
+``rxd_shift.sdc``        constraints of the scan shift mode
+``rxd.pins``             pin order, by edge, in the format the flow reads
+======================== ===============================================================
+
+The PDK's extraction rules have one RC corner, so the three SPEF files hold the same extraction.
 
 The timing models are written from the functional constraints without the input driving cell,
 because the top supplies its own drivers, and with the source latency of both clocks set to zero.
@@ -38,6 +48,15 @@ clock-tree paths), and ``clk`` to ``cq0_valid`` as 463 ps at FF and 793 ps at SS
 Both SDC files source ``sdc.tcl`` of the installed sign-off command, which places the port budgets
 against the mean clock arrival at the block's registers. A top that reads them needs the same
 file, or it must replace the two ``at_mean_arrival`` lines with the latency of its own clock.
+
+Timing at the boundary
+----------------------
+
+The block is closed with a minimum outside delay of 0 ps at every port, counted from the mean clock
+arrival at its registers, and with 8 ps of hold and 30 ps of setup uncertainty. The top should
+time the paths to and from the block's pins against the models with at least the same
+uncertainty, and it must not count on hold slack inside the block. The port registers' own clock
+arrivals are inside the models' arcs, so the top adds no skew term of its own for them.
 
 Pins
 ----
@@ -63,6 +82,13 @@ Power
 The block's supply pins are the M7 straps, 0.544 um wide at a pitch of 10.8 um, VDD and VSS
 alternating. The top must cross them with its M8 straps and drop vias at every crossing. The block
 has no M8 or M9 shapes.
+
+The static IR-drop limit is 3% on each rail from the bumps to the cells, and the drops of the chip's
+grid and the block's grid add. The block takes 1.5% of it, counted from the crossings of the chip's
+M8 straps with the block's M7 straps, and the chip's grid must hold the other 1.5% at those
+crossings. Sign-off measured 1.14% on VDD and 1.15% on VSS on the base at commit be0a350
+(``runs/make_signoff.rst``), with 3 mW for each active SRAM and 162.9 mW in all at TT. The revision
+with event moderation has not yet been measured.
 
 Test
 ----
