@@ -36,6 +36,107 @@ global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_design.rpt
 
+# SRAM BRANCH ON THE GUIDES
+# The clock-tree stage sets the SRAM pins within a few ps of each other and
+# about 70 ps ahead of the flop mean at FF, on placement estimates. On the
+# guides the rebuilt base's pins lay 54 to 83 ps ahead (29.3 ps apart), and
+# each read bit of a macro further ahead than its read paths' hold allows took
+# hold buffers: 2,460 of that run's 3,317 sat on SRAM read data, whose setup
+# had over 300 ps to spare at SS. So before the timing repair the early pins get
+# trims, as in the ECO stage, and the branch root moves to the ungated tree net
+# that gives the lead nearest above the one wanted here.
+set groute_sram_lead 55.0                       ;# ps at the fast corner, 45 needed
+set groute_sram_tolerance 5.0                   ;# ps at the fast corner, 15 allowed
+set groute_trim_step 9.5                        ;# ps, one trim buffer at the fast corner
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -global_routing
+puts [format "GROUTE SRAM lead %.1f ps at the fast corner on the guides" [sram_clock_lead fast]]
+
+global_route -start_incremental
+set arrivals [sram_arrivals]
+set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+set trims {}
+foreach entry $arrivals {
+  lassign $entry pin arrival
+  set early [expr {$latest - $arrival}]
+  if {$early <= $groute_sram_tolerance} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set leaf [get_full_name [get_cells -of_objects $driver]]
+  lassign [[$block findInst $leaf] getLocation] x y
+  set count [expr {round($early / $groute_trim_step)}]
+  for {set step 0} {$step < $count} {incr step} {
+    set name sram_clock_groute_trim_[llength $trims]
+    insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins $leaf/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_clock
+    lappend trims $name
+  }
+  puts [format "GROUTE %s %.1f ps ahead of the latest, %d trims" [get_full_name $pin] $early $count]
+}
+detailed_placement -max_displacement $repair_displacement
+# insert_buffer numbers the names that it is given, so the trims are found by
+# their prefix.
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_groute_trim_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_sram.rpt
+puts "GROUTE [llength $trims] SRAM clock trims"
+
+estimate_parasitics -global_routing
+set root [$block findInst sram_clock_root]
+lassign [$root getLocation] root_x root_y
+set branch [expr {[tcl::mathfunc::max {*}[lmap entry [sram_arrivals] {lindex $entry 1}]] \
+  - [get_property [get_pins sram_clock_root/A] arrival_min_rise]}]
+lassign [arrival_stats [clk_flop_pins] fast] mean
+set wanted [expr {$mean - $groute_sram_lead - $branch}]
+# The latest tap that still gives the lead; failing that, the earliest.
+set best ""
+set best_arrival -1e9
+set earliest ""
+set earliest_arrival 1e9
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [string match *sram_clock* [$net getName]]} continue
+  if {![ungated_tree_net $net]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $sram_tap_distance} continue
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
+    if {$arrival <= $wanted && $arrival > $best_arrival} {
+      set best $net
+      set best_arrival $arrival
+    }
+    if {$arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
+  }
+}
+if {$best eq ""} {
+  set best $earliest
+  set best_arrival $earliest_arrival
+}
+if {$best eq ""} {
+  error "no ungated tree net within $sram_tap_distance um of the SRAM branch root"
+}
+global_route -start_incremental
+[$root findITerm A] disconnect
+[$root findITerm A] connect $best
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_sram.rpt
+
+# The root pin is moved in the database, and the estimate from the guides
+# alone leaves both nets stale for the repairs (EST-0104), so the placement
+# estimate runs first.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+read_flow_constraints
+lassign [arrival_stats [sram_clock_pins] fast] sram_mean sram_low sram_high
+puts [format "GROUTE SRAM root on %s (%.1f ps, %.1f wanted): lead %.1f ps, spread %.1f ps at the fast corner" \
+  [$best getName] $best_arrival $wanted [sram_clock_lead fast] [expr {$sram_high - $sram_low}]]
+
 # TIMING
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
