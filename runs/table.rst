@@ -63,6 +63,9 @@ ECO with kept guides, on        7587548    final       -104.8   -9,410     -1.9 
 drop, span cut, placement       289e82e    dplace      -20.6    -1,942     -13.2     not routed n/a   15,569
 drop, span cut, clock tree      289e82e    cts         -19.4    -86        +4.0      not routed n/a   16,406
 drop, span cut, global route    289e82e    groute      -4.8     -8         +0.1      0          n/a   16,473
+SRAM trims on the guides,       b89bbd8    groute      -18.0    -100       +5.0      0          n/a   15,999
+global route
+drop, SRAM trims on the guides  b89bbd8    groute      -5.9     -12        +5.0      0          n/a   16,458
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
@@ -76,4 +79,5 @@ wires of nets named like cells; the row after it is the same database with those
 first pass's routed database before it was routed again, and its row names the commit of the
 script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst``,
-``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst`` and ``rebuilt_base.rst``.
+``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst``, ``rebuilt_base.rst`` and
+``sram_groute.rst``.

@@ -41,6 +41,11 @@ flops within 33.0 ps at SS and 21.2 ps at FF after the clock-tree stage and 42.0
 global route. Its detailed route ended clean after 33 iterations in 3 hours 29 minutes (40.5 GB), most of
 it on the last 59 violations; it has not yet been extracted. The drop reached global route
 at -4.8 ps (3 endpoints), hold +0.1 ps, 1,277 hold buffers and 51.6%; it has not been routed.
+Since commit b89bbd8 the global-route stage trims the SRAM branch on the guides before its timing
+repair (`runs/sram_groute.rst`). Rebuilt from synthesis with it, the base reached global route at
+-18.0 ps (9 endpoints) with 2,865 hold buffers and 50.2%, its SRAM pins 49.6 ps ahead of the flop
+mean and 8.2 ps apart at FF, and the drop at -5.9 ps (4 endpoints) with 1,112 hold buffers and
+51.6%, its SRAM pins 41.4 ps ahead and 11.8 ps apart. Neither has been routed with it yet.
 
 What the run at 226d172 found:
 
@@ -109,8 +114,13 @@ Open work, in order:
 - The ECO stage keeps the routed guides now and routes in a session of its own (38.8 GB at 5
   threads). On 226d172's routed database that carried hold (-1.9 ps) and slew (25 misses) over,
   but setup read -104.8 ps after its route against -39.1 ps in its own view, so the repairs need
-  an estimate that agrees with the extraction (`runs/kept_guides.rst`). The SRAM branch still
-  moves apart after the clock-tree stage (7.6 ps at FF there, 29.3 ps at global route).
+  an estimate that agrees with the extraction (`runs/kept_guides.rst`).
+- The SRAM branch on the routed and extracted database. Trimmed on the guides, it lies 8.2 ps
+  apart at FF (base), but the drop's lead is 41.4 ps, under the 45 ps needed, because no ungated
+  tree net near its branch root arrives early enough (`runs/sram_groute.rst`).
+- Hold buffers: 2,841 of the base's 2,865 come from the clock-tree stage's repair, 1,669 of them on
+  the steerer's SRAM read data, where one path read shows about 100 ps of hold slack at FF without
+  its buffer. Why that repair placed them is not yet found.
 - Utilization: 49.6% routed, below the base window of 50 to 54%. The outline may be derived once
   more, smaller, from the closed base.
 - The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
