@@ -64,11 +64,22 @@ QP context SRAM read data           141    90
 =================================== ====== ======
 
 Of the base's 2,865 hold buffers 2,841 were already placed by the clock-tree stage, so global
-route now adds 24 (476 before). The buffers on SRAM read data from the clock-tree stage do not
-look needed on this checkpoint. On ``u_steer.g_stage_bank[0].g_half[0]``'s ``rd_out[155]`` into
-``slot[155]`` the hold slack is 152.2 ps at FF with its 52.0 ps buffer (``hold33459``) and 144.8 ps
-at SS with 90.0 ps, so about 100 and 55 ps without it. Why that stage's hold repair placed them is
-not yet found.
+route now adds 24 (476 before). Those on SRAM read data are placed for the slow corner. We ran the
+clock-tree stage again from the tree checkpoint up to its hold repair and read
+``u_steer.g_stage_bank[0].g_half[0]``'s ``rd_out[155]`` into ``slot[155]``:
+
+=============================== ========= =========
+Hold slack (ps)                 FF        SS
+=============================== ========= =========
+before the hold repair          +74.3     -16.3
+after it                        +127.5    +97.6
+=============================== ========= =========
+
+The macros have a typical view only, so their clock-to-output time is 218 ps less the 10% early
+derate (196.2 ps) at both corners, while the branch's lead over the flops grows with the corner's
+cell delays. The clock-tree stage's target of 60 ps at FF gives 69.3 ps at FF and 137.9 ps at SS,
+where the plan counts on about 80 ps. A lower target at that stage should remove most of these
+buffers; it has not been tried yet.
 
 The drop's lead falls to 41.4 ps, under the 45 ps needed. The earliest ungated tree net within the
 tap distance of its branch root arrives at 58.8 ps at FF, later than the 49.4 ps that the lead

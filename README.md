@@ -119,8 +119,9 @@ Open work, in order:
   apart at FF (base), but the drop's lead is 41.4 ps, under the 45 ps needed, because no ungated
   tree net near its branch root arrives early enough (`runs/sram_groute.rst`).
 - Hold buffers: 2,841 of the base's 2,865 come from the clock-tree stage's repair, 1,669 of them on
-  the steerer's SRAM read data, where one path read shows about 100 ps of hold slack at FF without
-  its buffer. Why that repair placed them is not yet found.
+  the steerer's SRAM read data. They are placed for hold at SS, where the SRAM branch's lead is
+  137.9 ps (69.3 ps at FF) while the macros' typical view gives the same read time at both
+  corners. A lower lead target at the clock-tree stage has not been tried (`runs/sram_groute.rst`).
 - Utilization: 49.6% routed, below the base window of 50 to 54%. The outline may be derived once
   more, smaller, from the closed base.
 - The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
@@ -156,7 +157,8 @@ Open work, in order:
 ## Tools
 
 The flow needs Yosys with `read_slang`, OpenROAD, Verilator, GNU make, KLayout (for the GDS) and
-the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The netlist
+the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`. The detailed route
+and the ECO route run with jemalloc, from the Debian package `libjemalloc2`. The netlist
 simulations need Icarus Verilog 12 or later and Python 3. Sign-off is the installed `signoff`
 command, which the project needs and does not contain. The design is one flat level, so
 sign-off's timing is its flat timing and no timing across a hierarchy is needed.
