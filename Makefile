@@ -85,8 +85,18 @@ groute: cts
 	$(call run_stage,groute,flow/groute.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/cts.odb,$(BUILD_DIR)/groute.odb,$(OPENROAD) flow/groute.tcl)
 	@cat $(BUILD_DIR)/reports/groute_summary.txt
 
-droute: groute
-	$(call run_stage,droute,flow/droute.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/groute.odb,$(BUILD_DIR)/droute.odb,$(OPENROAD) flow/droute.tcl)
+# The detailed router keeps every worker of a batch until the batch ends, about
+# 20 GB on this block. The default allocator keeps what they free, and the
+# process grew to 40 GB. jemalloc gives it back after each batch.
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTER := LD_PRELOAD=$(JEMALLOC) $(OPENROAD)
+
+.PHONY: jemalloc
+jemalloc:
+	@test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing: install the package libjemalloc2"; exit 1; }
+
+droute: groute jemalloc
+	$(call run_stage,droute,flow/droute.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/groute.odb,$(BUILD_DIR)/droute.odb,$(ROUTER) flow/droute.tcl)
 
 # WIRE CORRELATION
 # The global-route estimate against the extraction on a routed checkpoint
@@ -121,8 +131,8 @@ correlate-selftest:
 # branch's lead, design rules, setup and hold, with new guides for the changed
 # nets; then, in a session of its own, routes the block again in those guides.
 .PHONY: eco
-eco: droute
-	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(OPENROAD) flow/eco_route.tcl')
+eco: droute jemalloc
+	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(ROUTER) flow/eco_route.tcl')
 	@cat $(BUILD_DIR)/reports/eco_routed_summary.txt
 
 finish: eco
