@@ -78,8 +78,26 @@ after it                        +127.5    +97.6
 The macros have a typical view only, so their clock-to-output time is 218 ps less the 10% early
 derate (196.2 ps) at both corners, while the branch's lead over the flops grows with the corner's
 cell delays. The clock-tree stage's target of 60 ps at FF gives 69.3 ps at FF and 137.9 ps at SS,
-where the plan counts on about 80 ps. A lower target at that stage should remove most of these
-buffers; it has not been tried yet.
+where the plan counts on about 80 ps.
+
+We then ran the clock-tree stage from the same tree checkpoint with a target of 45 ps
+(``SETTINGS_OVERRIDE`` with ``set sram_lead_target 45.0``):
+
+=============================== ============ ============
+Clock-tree stage                Target 60    Target 45
+=============================== ============ ============
+SRAM lead, FF / SS              69.3 / 137.9 43.5 / 87.7
+SRAM spread, FF                 7.6          7.6
+endpoints with hold misses      3,314        1,298
+hold buffers                    2,841        828
+on SRAM read data               2,008        0
+setup, SS                       -12.0 (3)    -12.0 (3)
+utilization                     50.0%        49.4%
+=============================== ============ ============
+
+No hold buffer is left on SRAM read data, and the rest sit mostly on ``rx_tdata`` (454),
+``df_rsp_desc`` (128) and the input buffers (92). The lead at FF, however, falls under the 45 ps
+needed, because the branch root can only move between tree nets.
 
 The drop's lead falls to 41.4 ps, under the 45 ps needed. The earliest ungated tree net within the
 tap distance of its branch root arrives at 58.8 ps at FF, later than the 49.4 ps that the lead

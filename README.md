@@ -121,7 +121,9 @@ Open work, in order:
 - Hold buffers: 2,841 of the base's 2,865 come from the clock-tree stage's repair, 1,669 of them on
   the steerer's SRAM read data. They are placed for hold at SS, where the SRAM branch's lead is
   137.9 ps (69.3 ps at FF) while the macros' typical view gives the same read time at both
-  corners. A lower lead target at the clock-tree stage has not been tried (`runs/sram_groute.rst`).
+  corners. A trial of that stage with a 45 ps target left 828 hold buffers, none on SRAM read
+  data, but a lead of 43.5 ps at FF, under the 45 ps needed (`runs/sram_groute.rst`). The
+  target is not yet changed in the flow.
 - Utilization: 49.6% routed, below the base window of 50 to 54%. The outline may be derived once
   more, smaller, from the closed base.
 - The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
