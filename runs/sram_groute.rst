@@ -107,3 +107,11 @@ figures have an aim.
 
 Not yet checked: the lead and spread on the routed and extracted database, where the ECO stage has
 its own trims.
+
+A second trial with a 50 ps target at the clock-tree stage and 50 ps at global route chose the
+same tree net at the clock-tree stage (43.5 ps, 828 hold buffers). At global route the pins lay
+42.5 ps ahead, and the root moved to the only nearby tree net early enough, which gave 55.5 ps
+and 10.9 ps apart at FF. That trial was stopped before its timing repair, so its hold buffer count
+is not known. Both trials show that the root's tap alone steps the lead by about 25 ps, so a fine
+setting needs a delay at the branch root after the tap is chosen; this is not yet written.
+

@@ -66,6 +66,8 @@ drop, span cut, global route    289e82e    groute      -4.8     -8         +0.1 
 SRAM trims on the guides,       b89bbd8    groute      -18.0    -100       +5.0      0          n/a   15,999
 global route
 drop, SRAM trims on the guides  b89bbd8    groute      -5.9     -12        +5.0      0          n/a   16,458
+SRAM lead target 45 (trial),    b5a7b52    cts         -12.0    -19        +4.1      not routed n/a   15,746
+clock tree
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

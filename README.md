@@ -118,6 +118,10 @@ Open work, in order:
 - The SRAM branch on the routed and extracted database. Trimmed on the guides, it lies 8.2 ps
   apart at FF (base), but the drop's lead is 41.4 ps, under the 45 ps needed, because no ungated
   tree net near its branch root arrives early enough (`runs/sram_groute.rst`).
+- Detailed route memory follows the router's batches, about 30 GB each on this block. jemalloc
+  returns each batch's memory and took the peak from 40.5 to 35.2 GB with 8 threads; two detailed
+  routes still do not fit side by side (`runs/droute_memory.rst`). The base's route with b89bbd8's
+  global route was stopped unfinished at 5 violations.
 - Hold buffers: 2,841 of the base's 2,865 come from the clock-tree stage's repair, 1,669 of them on
   the steerer's SRAM read data. They are placed for hold at SS, where the SRAM branch's lead is
   137.9 ps (69.3 ps at FF) while the macros' typical view gives the same read time at both
