@@ -82,7 +82,7 @@ cts: tree
 	@cat $(BUILD_DIR)/reports/cts_summary.txt
 
 groute: cts
-	$(call run_stage,groute,flow/groute.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/cts.odb,$(BUILD_DIR)/groute.odb,$(OPENROAD) flow/groute.tcl)
+	$(call run_stage,groute,flow/groute.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/cts.odb,$(BUILD_DIR)/groute.odb,$(OPENROAD) flow/groute.tcl)
 	@cat $(BUILD_DIR)/reports/groute_summary.txt
 
 # The detailed router keeps every worker of a batch until the batch ends, about

@@ -198,46 +198,177 @@ proc balance_sram_clocks {trim_buffer lead distance} {
     estimate_parasitics -placement
   }
 
-  # ROOT TAP
-  set root [$block findInst sram_clock_root]
-  lassign [$root getLocation] root_x root_y
-  set candidates {}
+  # ROOT TAP AND DELAY
+  set_sram_lead $lead $::sram_delay_step $distance {
+    detailed_placement
+    estimate_parasitics -placement
+  } 1
+}
+
+# BRANCH DELAY
+# The root's taps on the flop tree lie about 25 ps apart at the fast corner,
+# too coarse for a lead that must stay above 45 ps there while the slow
+# corner's lead, about twice as large, stays small enough for the macros' read
+# data to keep their hold without buffers. So the branch takes the latest tap
+# that still gives the lead, and a chain of buffers ahead of the root
+# (sram_clock_delay*) takes up the rest, one buffer's delay at a time.
+
+# The chain's buffers from its head to the root.
+proc sram_branch_chain {} {
+  set chain {}
+  set inst [[ord::get_db_block] findInst sram_clock_root]
+  while {1} {
+    set driver ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sram_clock_delay* [$driver getName]]} {
+      return $chain
+    }
+    set chain [linsert $chain 0 $driver]
+    set inst $driver
+  }
+}
+
+# The cell whose input takes the branch from its tap.
+proc sram_branch_head {} {
+  set chain [sram_branch_chain]
+  if {[llength $chain]} {
+    return [lindex $chain 0]
+  }
+  return [[ord::get_db_block] findInst sram_clock_root]
+}
+
+# The head buffer of the chain leaves; its input net takes over its load.
+proc remove_sram_delay {} {
+  set inst [lindex [sram_branch_chain] 0]
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
+# A new head buffer at the old head's place.
+proc add_sram_delay {buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set head [sram_branch_head]
+  lassign [$head getLocation] x y
+  set index 0
+  while {[$block findInst sram_clock_delay_$index] ne "NULL" || [$block findNet sram_clock_delay_${index}_clock] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -buffer_cell $buffer -load_pins [get_pins [$head getName]/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name sram_clock_delay_$index -net_name sram_clock_delay_${index}_clock
+}
+
+# Moves the head's input to the latest ungated tree net within reach of the
+# root whose arrival gives the lead at the fast corner, or else the earliest.
+proc tap_sram_branch {lead distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set head [sram_branch_head]
+  lassign [[$block findInst sram_clock_root] getLocation] root_x root_y
+  set latest [tcl::mathfunc::max {*}[lmap entry [sram_arrivals] {lindex $entry 1}]]
+  set branch [expr {$latest - [get_property [get_pins [$head getName]/A] arrival_min_rise]}]
+  lassign [arrival_stats [clk_flop_pins] fast] mean
+  set wanted [expr {$mean - $lead - $branch}]
+  set best ""
+  set best_arrival -1e9
+  set earliest ""
+  set earliest_arrival 1e9
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [string match *sram_clock* [$net getName]]} continue
     if {![ungated_tree_net $net]} continue
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       lassign [[$iterm getInst] getLocation] x y
-      set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-      if {$length <= $distance} {
-        set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
-        lappend candidates [list $net $arrival]
+      if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $distance} continue
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
+      if {$arrival <= $wanted && $arrival > $best_arrival} {
+        set best $net
+        set best_arrival $arrival
+      }
+      if {$arrival < $earliest_arrival} {
+        set earliest $net
+        set earliest_arrival $arrival
       }
     }
   }
-  if {[llength $candidates] == 0} {
+  if {$best eq ""} {
+    set best $earliest
+    set best_arrival $earliest_arrival
+  }
+  if {$best eq ""} {
     error "no ungated tree net within $distance um of the SRAM branch root"
   }
-  for {set pass 1} {$pass <= 2} {incr pass} {
-    lassign [arrival_stats [clk_flop_pins] fast] mean
-    set latest [tcl::mathfunc::max {*}[lmap entry [sram_arrivals] {lindex $entry 1}]]
-    set branch [expr {$latest - [get_property [get_pins sram_clock_root/Y] arrival_min_rise]}]
-    set wanted [expr {$mean - $lead - $branch}]
-    set best ""
-    set best_error 1e9
-    foreach candidate $candidates {
-      lassign $candidate net arrival
-      if {abs($arrival - $wanted) < $best_error} {
-        set best $net
-        set best_error [expr {abs($arrival - $wanted)}]
-      }
+  puts [format "SRAM branch taps %s (%.1f ps, %.1f wanted, branch %.1f ps)" [$best getName] \
+    $best_arrival $wanted $branch]
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $best
+}
+
+# Sets the lead at the fast corner to between LEAD and one buffer's delay
+# (STEP, a first guess) above it. ESTIMATE is run after each change of the
+# branch (legalization and parasitics). With RETAP the tap is chosen again
+# whatever the lead; otherwise only when the chain alone can't give the lead.
+proc set_sram_lead {lead step distance estimate {retap 0}} {
+  set measured [sram_clock_lead fast]
+  puts [format "SRAM lead %.1f ps at the fast corner, %d delay buffers" $measured [llength [sram_branch_chain]]]
+  if {$measured < $lead && [llength [sram_branch_chain]] && !$retap} {
+    set count [expr {min([llength [sram_branch_chain]], int(ceil(($lead - $measured) / $step)))}]
+    for {set i 0} {$i < $count} {incr i} {
+      remove_sram_delay
     }
-    puts [format "CTS SRAM lead %.1f ps, branch %.1f ps, root moves to %s (%.1f ps off)" \
-      [expr {$mean - $latest}] $branch [$best getName] $best_error]
-    [$root findITerm A] disconnect
-    [$root findITerm A] connect $best
-    estimate_parasitics -placement
+    uplevel #0 $estimate
+    set measured [sram_clock_lead fast]
+    puts [format "SRAM lead %.1f ps with %d delay buffers taken off" $measured $count]
   }
+  if {$measured < $lead || $retap} {
+    while {[llength [sram_branch_chain]]} {
+      remove_sram_delay
+    }
+    tap_sram_branch $lead $distance
+    uplevel #0 $estimate
+    set measured [sram_clock_lead fast]
+    puts [format "SRAM lead %.1f ps on the new tap" $measured]
+  }
+  # Two rounds: the first on the guessed step, the second on the step measured.
+  for {set round 1} {$round <= 2} {incr round} {
+    if {$measured - $lead < $step} break
+    set count [expr {int(floor(($measured - $lead) / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      add_sram_delay $::sram_trim_buffer
+    }
+    uplevel #0 $estimate
+    set before $measured
+    set measured [sram_clock_lead fast]
+    set step [expr {max(2.0, ($before - $measured) / $count)}]
+    puts [format "SRAM lead %.1f ps with %d delay buffers added, %.1f ps each" $measured $count $step]
+    if {$measured < $lead} {
+      remove_sram_delay
+      uplevel #0 $estimate
+      set measured [sram_clock_lead fast]
+      puts [format "SRAM lead %.1f ps with one taken off again" $measured]
+      break
+    }
+  }
+  puts [format "SRAM lead %.1f ps at the fast corner (%.1f wanted), %d delay buffers" $measured $lead \
+    [llength [sram_branch_chain]]]
+  return $measured
 }
 
 # CLOCK CELLS

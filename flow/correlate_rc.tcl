@@ -14,6 +14,8 @@ source flow/extract.tcl
 set stage [expr {[info exists ::env(CORRELATE_STAGE)] ? $::env(CORRELATE_STAGE) : "droute"}]
 set endpoint_count 500
 open_checkpoint $stage
+# The estimate is the global-route stage's, with the fitted layers.
+source flow/layer_rc.tcl
 file mkdir $report_dir
 rename_nets_named_like_cells
 set tech [ord::get_db_tech]
@@ -39,10 +41,15 @@ proc record_wires {name} {
 proc endpoint_reading {pins} {
   set reading [dict create]
   foreach pin $pins {
-    set path [find_timing_paths -to $pin -path_delay max]
-    if {[llength $path] == 0} {
+    # An endpoint can give more than one path (one for each group it lies
+    # in); the worst one is read.
+    set path [lindex [find_timing_paths -to $pin -path_delay max -sort_by_slack] 0]
+    if {$path eq ""} {
       continue
     }
+    # A clock arrival read below may update the timing and free the path,
+    # so every property of the path is read first.
+    set slack [get_property $path slack]
     set start [get_property $path startpoint]
     # A register path starts at the launching register's output, an input
     # path at its port (clock arrival 0).
@@ -64,12 +71,16 @@ proc endpoint_reading {pins} {
         set capture [get_property [lindex $clock_pin 0] arrival_max_rise]
       }
     }
-    dict set reading [get_full_name $pin] [list [get_property $path slack] [get_full_name $start] $launch $capture]
+    dict set reading [get_full_name $pin] [list $slack [get_full_name $start] $launch $capture]
   }
   return $reading
 }
 
 # GLOBAL-ROUTE ESTIMATE
+# The clock is propagated, as in every stage after the tree. (Without this the
+# first reading took ideal clocks, +14.5 ps against -18.0 ps, and the check
+# below stopped the run.)
+set ::clock_tree_built 1
 estimate_parasitics -global_routing
 read_flow_constraints
 record_wires estimate

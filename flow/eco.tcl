@@ -69,14 +69,15 @@ foreach net [$block getNets] {
 # The branch was set ahead of the flop mean on estimated wires. Where the
 # extracted lead at the fast corner falls short, the branch root moves to the
 # latest ungated tree net near it that still gives the lead; only the two tap
-# nets change.
+# nets change. The branch's input is that of the delay chain ahead of the root
+# where there is one.
 set lead [sram_clock_lead fast]
 puts [format "ECO SRAM lead %.1f ps at the fast corner on the extracted wires" $lead]
 if {$lead < $eco_sram_lead} {
-  set root [$block findInst sram_clock_root]
+  set root [sram_branch_head]
   lassign [$root getLocation] root_x root_y
   set branch [expr {[tcl::mathfunc::max {*}[lmap entry [sram_arrivals] {lindex $entry 1}]] \
-    - [get_property [get_pins sram_clock_root/A] arrival_min_rise]}]
+    - [get_property [get_pins [$root getName]/A] arrival_min_rise]}]
   lassign [arrival_stats [clk_flop_pins] fast] mean
   set wanted [expr {$mean - $eco_sram_lead - $branch}]
   set best ""
@@ -108,7 +109,7 @@ if {$lead < $eco_sram_lead} {
   if {$best eq ""} {
     error "no ungated tree net within $sram_tap_distance um of the SRAM branch root"
   }
-  set old_arrival [get_property [get_pins sram_clock_root/A] arrival_min_rise]
+  set old_arrival [get_property [get_pins [$root getName]/A] arrival_min_rise]
   [$root findITerm A] disconnect
   [$root findITerm A] connect $best
   puts [format "ECO SRAM root moves to %s (%.1f ps, %.1f wanted), lead about %.1f ps" [$best getName] \

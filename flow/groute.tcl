@@ -3,6 +3,14 @@ source flow/measure.tcl
 source flow/clock_report.tcl
 source flow/clock_clusters.tcl
 open_checkpoint cts
+# WIRE ESTIMATE
+# From here on the guides' wires are estimated with each layer's resistance and
+# capacitance per micron of guide as fitted to the extraction of a routed
+# database of this block (flow/layer_rc.tcl, written by make correlate). With
+# the platform's figures the worst routed paths read 50 to 85 ps slower
+# extracted than estimated, most of it on long nets of upper layers (M3, M5,
+# M7 fitted 15 to 47% above the platform's capacitance per micron).
+source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_flow_constraints
 file mkdir $report_dir
@@ -43,9 +51,8 @@ global_route -end_incremental -congestion_report_file $report_dir/groute_congest
 # each read bit of a macro further ahead than its read paths' hold allows took
 # hold buffers: 2,460 of that run's 3,317 sat on SRAM read data, whose setup
 # had over 300 ps to spare at SS. So before the timing repair the early pins get
-# trims, as in the ECO stage, and the branch root moves to the ungated tree net
-# that gives the lead nearest above the one wanted here.
-set groute_sram_lead 55.0                       ;# ps at the fast corner, 45 needed
+# trims, as in the ECO stage, and the lead is set again (below).
+set groute_sram_lead 48.0                       ;# ps at the fast corner, 45 needed
 set groute_sram_tolerance 5.0                   ;# ps at the fast corner, 15 allowed
 set groute_trim_step 9.5                        ;# ps, one trim buffer at the fast corner
 set block [ord::get_db_block]
@@ -85,57 +92,33 @@ foreach inst [$block getInsts] {
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_sram.rpt
 puts "GROUTE [llength $trims] SRAM clock trims"
 
+# The lead is set again on the guides: delay buffers come off the chain ahead
+# of the root, or go on, and the tap moves only when the chain alone can't give
+# the lead. The root's pins are moved in the database, and the estimate from
+# the guides alone leaves the changed nets stale for the repairs (EST-0104), so
+# the placement estimate runs first.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
-set root [$block findInst sram_clock_root]
-lassign [$root getLocation] root_x root_y
-set branch [expr {[tcl::mathfunc::max {*}[lmap entry [sram_arrivals] {lindex $entry 1}]] \
-  - [get_property [get_pins sram_clock_root/A] arrival_min_rise]}]
-lassign [arrival_stats [clk_flop_pins] fast] mean
-set wanted [expr {$mean - $groute_sram_lead - $branch}]
-# The latest tap that still gives the lead; failing that, the earliest.
-set best ""
-set best_arrival -1e9
-set earliest ""
-set earliest_arrival 1e9
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [string match *sram_clock* [$net getName]]} continue
-  if {![ungated_tree_net $net]} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $sram_tap_distance} continue
-    set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
-    if {$arrival <= $wanted && $arrival > $best_arrival} {
-      set best $net
-      set best_arrival $arrival
-    }
-    if {$arrival < $earliest_arrival} {
-      set earliest $net
-      set earliest_arrival $arrival
+global_route -start_incremental
+set_sram_lead $groute_sram_lead $sram_delay_step $sram_tap_distance {
+  detailed_placement -max_displacement $repair_displacement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sram_clock_delay_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
     }
   }
+  global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_sram.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  global_route -start_incremental
 }
-if {$best eq ""} {
-  set best $earliest
-  set best_arrival $earliest_arrival
-}
-if {$best eq ""} {
-  error "no ungated tree net within $sram_tap_distance um of the SRAM branch root"
-}
-global_route -start_incremental
-[$root findITerm A] disconnect
-[$root findITerm A] connect $best
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_sram.rpt
-
-# The root pin is moved in the database, and the estimate from the guides
-# alone leaves both nets stale for the repairs (EST-0104), so the placement
-# estimate runs first.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 read_flow_constraints
 lassign [arrival_stats [sram_clock_pins] fast] sram_mean sram_low sram_high
-puts [format "GROUTE SRAM root on %s (%.1f ps, %.1f wanted): lead %.1f ps, spread %.1f ps at the fast corner" \
-  [$best getName] $best_arrival $wanted [sram_clock_lead fast] [expr {$sram_high - $sram_low}]]
+puts [format "GROUTE SRAM lead %.1f ps, spread %.1f ps at the fast corner; lead %.1f ps at the slow corner" \
+  [sram_clock_lead fast] [expr {$sram_high - $sram_low}] [sram_clock_lead slow]]
 
 # TIMING
 estimate_parasitics -global_routing

@@ -129,7 +129,8 @@ set clock_size_tolerance 4.0                   ;# ps
 set clock_balance_corners {slow fast}
 set sram_leaf_buffer BUFx4_ASAP7_75t_L
 set sram_trim_buffer BUFx2_ASAP7_75t_L
-set sram_lead_target 60.0                      ;# ps at the fast corner, 45 needed
+set sram_lead_target 48.0                      ;# ps at the fast corner, 45 needed
+set sram_delay_step 8.0                        ;# ps at the fast corner, one delay buffer ahead of the branch root (a first guess)
 set sram_tolerance 6.0                         ;# ps, spread of the macro pins, 15 allowed
 set sram_trim_passes 4
 set sram_tap_distance 60.0                     ;# um from the branch root to its tap net, the last trunk buffer among them
@@ -146,7 +147,10 @@ set min_clock_layer M4
 # their pins' nets cross the macros, while M6 was 27% used and M7 20% overall.
 # The upper layers carry no pin access, so they keep back less.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
-set groute_setup_margin 5                      ;# ps
+# Even with the fitted layers, a net's extracted capacitance scatters by about
+# a third about the estimate (rms over mean on the base's routed database), so
+# global route repairs to a margin that its worst paths can lose.
+set groute_setup_margin 15                     ;# ps
 set droute_iterations 64
 # The detailed router held about 29 GB whatever its threads, plus about 1.2 GB
 # a thread: 38.7 GB at 8 threads and 43.5 GB at 12 on this block.

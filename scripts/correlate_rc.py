@@ -93,8 +93,12 @@ def main():
     print(f"signal nets: {len(signal)} of {len(rows)}")
     print(f"wire capacitance, extracted over estimate: {extracted_c / estimate_c:.3f} "
           f"({extracted_c * 1e12:.1f} pF against {estimate_c * 1e12:.1f} pF)")
+    # The global-route estimate may leave no resistor network to sum; its
+    # resistance then reads zero on every net, and no ratio is given for it.
     if estimate_r > 0:
         print(f"wire resistance, extracted over estimate: {extracted_r / estimate_r:.3f}")
+    else:
+        print("wire resistance, extracted over estimate: not measured, the estimate's resistance reads zero on every net")
     print()
     print("fanout    nets  C extracted/estimate  R extracted/estimate")
     for low, high in ((1, 1), (2, 3), (4, 7), (8, 15), (16, 10**9)):
@@ -102,9 +106,10 @@ def main():
         if not group:
             continue
         c_ratio = sum(row["extracted_c"] for row in group) / max(sum(row["estimate_c"] for row in group), 1e-30)
-        r_ratio = sum(row["extracted_r"] for row in group) / max(sum(row["estimate_r"] for row in group), 1e-30)
+        group_r = sum(row["estimate_r"] for row in group)
+        r_ratio = f"{sum(row['extracted_r'] for row in group) / group_r:20.3f}" if group_r > 0 else f"{'not measured':>20s}"
         label = f"{low}-{high}" if high < 10**9 else f"{low}+"
-        print(f"{label:>7} {len(group):7d}  {c_ratio:20.3f}  {r_ratio:20.3f}")
+        print(f"{label:>7} {len(group):7d}  {c_ratio:20.3f}  {r_ratio}")
     print()
 
     guide_total = np.sum([row["guide"] for row in signal], axis=0)
