@@ -358,10 +358,14 @@ signoff-early: place
 # From a clean checkout: the flow to GDS, the sign-off command with its figures
 # recorded in runs/signoff.csv, then the project's own checks. Both always run.
 .PHONY: signoff
-signoff: gds final-slack
+# Both revisions: the base, then the drop, which starts from the base's final
+# database. Every check runs whatever the others gave.
+signoff: gds final-slack em-gds em-final-slack
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --record || status=1; \
-	scripts/own_checks.sh || status=1; \
+	signoff run signoff/rxd.toml -j $(NUM_THREADS) --record || status=1; \
+	scripts/own_checks.sh rxd || status=1; \
+	signoff run signoff/rxd_em.toml -j $(NUM_THREADS) --record || status=1; \
+	scripts/own_checks.sh rxd_em || status=1; \
 	exit $$status
 
 # FINAL RTL DROP

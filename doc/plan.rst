@@ -206,9 +206,16 @@ output registers' enables without any clock offset.
 
 Each SRAM clock pin has a buffer of its own just outside its keep-out. The builder joins these
 buffers into one branch, early ones are trimmed with a buffer each until the pins lie within 6 ps
-at the fast corner, and the branch root is then tapped from the trunk or tree net whose arrival
-gives a lead of 60 ps at the fast corner. ``reg_clk`` takes the same clusters (five drivers) under
-the stock builder.
+at the fast corner. The branch root is then tapped from the latest trunk or tree net whose arrival
+still gives a lead of 48 ps at the fast corner, and a chain of small buffers ahead of the root
+takes up the rest, one buffer (about 10 ps at the fast corner) at a time, since the taps lie about
+25 ps apart. The lead at the slow corner is about twice that at the fast one, and the macros'
+typical-only view gives them the same read time at both corners, so a lead much above the 45 ps
+needed at the fast corner puts hold buffers on the macros' read data at the slow corner (a 60 ps
+target, 69 ps at the fast corner and 138 ps at the slow one, left 1,669 hold buffers on the
+steerer's read data). The global-route stage trims the pins and sets the lead again on the guides,
+taking buffers off the chain or adding them. ``reg_clk`` takes the same clusters (five drivers)
+under the stock builder.
 
 The aims for ``clk`` are 40 ps at the slow corner and 25 ps at the fast one between the 1st and
 99th percentiles of the flop arrivals, and at most 3,000 hold buffers after routing. Hold repair

@@ -49,9 +49,11 @@ and stop if it is missing. The thread count stays at 8 for both routes.
 Not checked
 -----------
 
-The run was stopped unfinished, 2 hours 34 minutes after it started, with 5 violations left (38,353
-after iteration 0, 7,075 after iteration 1, 91 after the ninth report). Its total time and result
-are not known. A drop route with the default allocator limited to two arenas
+An earlier version of this record said that the run was stopped at 5 violations. It was not: it
+went on and ended with no violation after 15 iterations (0 to 14) (38,353 after iteration 0, 7,075 after
+iteration 1, 91 after the ninth, 5 after the twelfth, 1 after the thirteenth), 2 hours 25 minutes
+of routing by the router's own count (DRT-0267), 35.2 GB at most, no antenna violation, and the
+stage wrote its checkpoint. That database is the one of ``runs/wire_correlation.rst``. A drop route with the default allocator limited to two arenas
 (``MALLOC_ARENA_MAX=2``) with 6 threads spent over 48 minutes in pin access, against 10 minutes
 46 seconds for the base with 8 threads, while it shared the machine with the base's route, and was
 stopped before it reached the routing. Whether the thread count changes the peak with jemalloc was

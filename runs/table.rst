@@ -68,6 +68,12 @@ global route
 drop, SRAM trims on the guides  b89bbd8    groute      -5.9     -12        +5.0      0          n/a   16,458
 SRAM lead target 45 (trial),    b5a7b52    cts         -12.0    -19        +4.1      not routed n/a   15,746
 clock tree
+routed, flow of 7104fd1         7104fd1    droute      -53.9    -3,932     -2.3      0          0     15,999
+(extracted)
+SRAM delay chain, 48 ps lead,   e55d50f    cts         -12.0    -19        +4.2      not routed n/a   15,746
+clock tree
+SRAM delay chain, fitted       e55d50f    groute      +11.8    0          +5.0      0          n/a   15,899
+layers, global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
@@ -81,5 +87,5 @@ wires of nets named like cells; the row after it is the same database with those
 first pass's routed database before it was routed again, and its row names the commit of the
 script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst``,
-``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst``, ``rebuilt_base.rst`` and
-``sram_groute.rst``.
+``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst``, ``rebuilt_base.rst``,
+``sram_groute.rst``, ``droute_memory.rst``, ``wire_correlation.rst`` and ``sram_delay_chain.rst``.

@@ -1,0 +1,85 @@
+Wire estimate against extraction on the base's routed database
+==============================================================
+
+``make correlate`` ran on the base's detailed route made with the flow of 7104fd1 (jemalloc, 8
+threads: 0 violations after 15 iterations, 2 hours 25 minutes of routing, 35.2 GB at most,
+``runs/droute_memory.rst``). It reads each net's wires twice, as the
+global-route stage estimates them from the kept guides and as the platform's extraction rules
+give them on the detailed wires, and the worst 500 setup endpoints of the extraction in both
+views. Figures below are from ``build/rxd/reports/correlate_fit.txt`` and
+``correlate_endpoints.txt`` of that run; they are not committed as files.
+
+The script's first three runs stopped
+-------------------------------------
+
+- A segmentation fault in ``sta::Properties::getProperty(PathEnd*)``, then STA-2201: an endpoint
+  can give more than one path (``find_timing_paths -to`` returns a list), and the script read
+  properties of the list. It now takes the worst path and reads all of the path's properties
+  before any clock arrival, which may update the timing and free the path.
+- The script's own check then stopped it: the estimate read a second time gave -18.0 ps against
+  +14.5 ps at first. The first reading had ideal clocks, because the propagated clock was set
+  only with the extraction. It is now set before both readings; the second run of the check
+  agreed to the tenth of a ps.
+- The estimate's resistance read zero on every net (the global-route estimate leaves no resistor
+  network to sum), and the fit printed ratios of 1e37. It now prints "not measured" for the
+  estimate's resistance. The per-layer fit of resistance is against guide lengths and does not
+  use the estimate.
+
+Capacitance
+-----------
+
+Over 102,044 signal nets the extraction gave 209.4 pF against 205.9 pF estimated (1.017). By
+fanout: 1.012 (one load, 56,919 nets), 1.068 (2 to 3), 0.989 (4 to 7), 1.024 (8 to 15), 0.860
+(16 and more). The rms residual of the per-net fit is 0.35 of the mean.
+
+By layer, per micron of guide:
+
+======= ============ ============ ========== ================ ================ ============ ============
+Layer   Guide um     Wire um      Wire/guide C fitted fF/um   C platform fF/um R fitted     R platform
+                                                                               ohm/um       ohm/um
+======= ============ ============ ========== ================ ================ ============ ============
+M2      270,817      132,475      0.489      0.1335           0.1845           23.10        46.23
+M3      351,373      355,667      1.012      0.1834           0.1540           31.78        36.33
+M4      138,919      172,401      1.241      0.1787           0.1894           18.47        20.31
+M5      226,903      229,128      1.010      0.1968           0.1716           18.41        19.30
+M6      128,564      128,639      1.001      0.1777           0.1761           11.39        11.86
+M7      99,699       99,536       0.998      0.2162           0.1470           11.69        12.53
+======= ============ ============ ========== ================ ================ ============ ============
+
+Vias fitted at 16.6 ohm each (the platform gives 17.2 on V1 to V3, 11.8 on V4 and V5). The
+guides on M2 hold about twice the wire that is routed there, so M2's figures per micron of
+guide are about half the platform's per micron of wire; M3, M5 and M7 carry 19%, 15% and 47%
+more capacitance per micron than the platform gives.
+
+Paths
+-----
+
+Worst setup slack at SS: -18.0 ps estimated, -53.9 ps extracted. The clock arrivals of the worst
+endpoints moved by less than 12 ps; their data paths lost the rest:
+
+==================================================== ========== ========== ==================================
+Endpoint                                             Estimate   Extracted  Largest stage change
+==================================================== ========== ========== ==================================
+``u_steer.cq_entry_in[98]`` D                        +31.7 ps   -53.9 ps   OA211x2 on one load, 15.7 fF to
+                                                                           24.8 fF: slew 131 to 207 ps, the
+                                                                           next NOR2x1 +25 ps
+``stage_write_data[479]`` D                          +2.2 ps    -52.6 ps   AO21x1 on two loads, 14.8 fF to
+                                                                           17.7 fF: slew 231 to 277 ps
+``u_steer.u_rotator.coarse[181]`` D                  +6.9 ps    -43.5 ps   fanout buffers of 24 loads, wire
+                                                                           delays up to 32 ps
+==================================================== ========== ========== ==================================
+
+The largest losses sit on long nets driven by small cells, whose estimate lay under the slew and
+setup limits and so got no repair.
+
+What changed (e55d50f)
+----------------------
+
+- ``flow/layer_rc.tcl`` holds the fitted resistance and capacitance of M2 to M7, written by
+  ``scripts/correlate_rc.py --write`` from this table. The global-route stage and
+  ``make correlate`` read it after the platform's figures; the stages before global route keep
+  the platform's figures, so the clock tree is built as before.
+- The global-route stage repairs setup to a 15 ps margin (5 before), for the per-net scatter that
+  the fit leaves.
+
+The effect is judged on the next global route and routed database of the base.
