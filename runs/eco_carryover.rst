@@ -1,0 +1,71 @@
+ECO stage on the routed database of the flow of 7104fd1
+=======================================================
+
+``make eco``, ``make gds final-slack`` and a partial sign-off ran in a worktree of 7104fd1 on a
+copy of the build folder whose routed database is that of ``runs/wire_correlation.rst`` (the
+flow before e55d50f: no SRAM delay chain, the platform's layer figures). ``make eco`` ran at 7
+threads beside other runs.
+
+ECO repairs on the extracted wires
+----------------------------------
+
+From ``build/rxd/logs/eco.log``:
+
+::
+
+    setup worst slack, slow    -53.9 ps     (305 endpoints, TNS -3.93 ns)
+    hold worst slack, fast      -2.3 ps
+    max slew violations          499
+    ECO SRAM lead 51.0 ps at the fast corner on the extracted wires
+    ECO 16 SRAM clock trims
+    [INFO RSZ-0038] Inserted 249 buffers in 240 nets.
+    [INFO RSZ-0051] Resized 162 instances: 57 up, 0 up match, 0 down, 105 VT
+    [INFO RSZ-0043] Swapped pins on 31 instances.
+    [INFO RSZ-0049] Cloned 2 instances.
+       final |       0 |     162 |        0 |      2 |    31 |    +0.0% |    0.065 |   -62903.8 |        0.0 |      0
+    [INFO RSZ-0032] Inserted 72 hold buffers.
+    ECO 1353 nets changed
+    ECO 0 unchanged nets have new guides
+    ECO 103091 nets lose their wires and keep their guides
+
+The repairs took about 5 minutes. The route in the kept guides took 3 hours 5 minutes by the
+router's count (19 iterations, 40,380 violations after the first, none after the last), and the
+whole stage 3 hours 24 minutes with 35.7 GB at most (``/usr/bin/time``).
+
+Finish and final slack
+----------------------
+
+``make gds final-slack`` (6 threads) took 12 minutes. The flow's final slack, each corner in a
+session of its own:
+
+========== ============================== ==============================
+Corner     func                           shift
+========== ============================== ==============================
+SS         setup -38.7 ps (115, -1.10 ns) setup -2.0 ps (1)
+           hold +15.4 ps                  hold +13.0 ps
+TT         setup +91.4, hold +9.8 ps      setup +280.6, hold +9.8 ps
+FF         setup +141.2, hold +4.5 ps     setup +441.9, hold +3.3 ps
+========== ============================== ==============================
+
+The final database has 2,937 hold buffers, 50.2% utilization, 15 slew misses on extracted wires
+(499 before the ECO), and the SRAM branch 45.9 ps ahead of the flop mean at FF with its pins 9.1 ps
+apart (85.0 and 25.3 ps at SS).
+
+What carried over
+-----------------
+
+Setup went from -53.9 ps to +0.1 ps in the repairs' own view and to -38.7 ps after the new route:
+about 30% of the repair held, against none on 226d172's database (-39.1 ps in its own view,
+-104.8 ps final, ``runs/kept_guides.rst``). Hold, slew and the SRAM lead carried over. The
+repairs are sized on one route's extraction; the route that follows them, in the same guides,
+gives the unchanged nets other wires, and the paths that were repaired to a few ps lose them
+again. The route itself (3 hours) costs about what the detailed route does.
+
+Partial sign-off
+----------------
+
+A whole ``signoff run`` started beside the base's detailed route of e55d50f. Its ``design``,
+``size`` and ``structure`` checks passed, and ``equiv`` proved every register: its only failure
+was the pending row ``rxd:equiv:registers``, under which nothing failed any more (the scan-out
+buffer fix of b0275a9 is in this layout). The run was stopped after 7 minutes when the machine's
+free memory fell under 3 GB, to keep the detailed route alive; it does not count as a sign-off.
