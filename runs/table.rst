@@ -70,9 +70,16 @@ SRAM lead target 45 (trial),    b5a7b52    cts         -12.0    -19        +4.1 
 clock tree
 routed, flow of 7104fd1         7104fd1    droute      -53.9    -3,932     -2.3      0          0     15,999
 (extracted)
+ECO and finish, flow of 7104fd1 7104fd1    final       -38.7    -1,097     +4.5      0          0     16,029
+partial sign-off (slack,        7104fd1    signoff     -38.7    -1,097     +4.5      0          n/a   16,029
+clocks, electrical)
 SRAM delay chain, 48 ps lead,   e55d50f    cts         -12.0    -19        +4.2      not routed n/a   15,746
 clock tree
 SRAM delay chain, fitted       e55d50f    groute      +11.8    0          +5.0      0          n/a   15,899
+layers, global route
+SRAM delay chain, fitted       e55d50f    droute      -72.4    n/a        n/a       0          0     15,899
+layers, routed (extracted)
+drop, delay chain, fitted       e55d50f    groute      -49.2    -522       +5.2      0          n/a   16,465
 layers, global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 

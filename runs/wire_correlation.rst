@@ -83,3 +83,23 @@ What changed (e55d50f)
   the fit leaves.
 
 The effect is judged on the next global route and routed database of the base.
+
+After the fit (e55d50f)
+-----------------------
+
+The base rebuilt with e55d50f routed clean in 9 iterations (2 hours 5 minutes of routing, 35.0 GB
+at most, 8 threads). ``make correlate`` on it, with the fitted layers in the estimate:
+
+- wire capacitance, extracted over estimate 0.975 (207.0 pF against 212.3 pF); by fanout 0.956,
+  0.993, 0.965, 1.036 and 0.940; the layers fit within 1.5% of the fitted figures, rms residual
+  0.351 as before.
+- worst setup slack at SS: +11.8 ps estimated, -72.4 ps extracted (``u_steer.u_rotator.coarse[7]``,
+  from ``u_steer.low_select[4]``).
+
+The clock now moves most: on the worst endpoints the capture clock arrives 14 to 46 ps earlier
+extracted than estimated (``stage_write_data[394]``: 551.1 ps estimated, 504.8 ps extracted) and
+the launch 14 to 25 ps earlier. The fit was made over all nets, most of them signals; the clock
+nets are routed with the tree's non-default rule (double spacing), which carries less
+capacitance per micron, so the fitted figures make the estimated clock late and uneven, and the
+global-route stage repaired against that skew. The clock nets need their own figures, or an
+estimate taken from their routed wires, before the repairs; this is not done yet.

@@ -41,16 +41,19 @@ Since commit e55d50f the SRAM branch takes a delay chain ahead of its root and a
 and repairs setup to 15 ps. Rebuilt from synthesis with it, the base's clock-tree stage gave
 -12.0 ps with 832 hold buffers (2,841 before), and its global route +11.8 ps at SS, hold +5.0 ps,
 1,397 hold buffers (2,865), 49.8% and 31 slew misses on the guides, with the SRAM pins 57.0 ps
-ahead of the flop mean and 9.9 ps apart at FF. Its detailed route was running when these figures
-were written; it has not been extracted, repaired or signed off. The drop has not been rebuilt
-past placement with it.
+ahead of the flop mean and 9.9 ps apart at FF. Its detailed route ended clean in 9 iterations,
+but extracted it misses setup by 72.4 ps at SS: the fit, made over all nets, makes the estimated
+clock on its double-spaced wires late and uneven, and the extracted clock arrives 14 to 46 ps
+earlier at the worst endpoints (`runs/wire_correlation.rst`). It has not been repaired or signed
+off. The drop, rebuilt with it, reached global route at -49.2 ps (19 endpoints), hold +5.2 ps,
+761 hold buffers and 51.6%.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -38.7 ps worst setup slack in `func` at SS, 115 of 47,210 endpoints (TNS -1.10 ns), worst `u_qp_lookup.request_fresh` into the enables of the SRQ write gate's copies, on the final database of the flow of 7104fd1, sign-off's slack and the flow's final slack alike; TT (+91.4 ps) and FF (+141.2 ps) meet setup. Global route of e55d50f: +11.8 ps at SS, not yet routed: open | sign-off's slack check, `make final-slack` |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -38.7 ps worst setup slack in `func` at SS, 115 of 47,210 endpoints (TNS -1.10 ns), worst `u_qp_lookup.request_fresh` into the enables of the SRQ write gate's copies, on the final database of the flow of 7104fd1, sign-off's slack and the flow's final slack alike; TT (+91.4 ps) and FF (+141.2 ps) meet setup. Global route of e55d50f: +11.8 ps at SS estimated, -72.4 ps extracted once routed: open | sign-off's slack check, `make final-slack` |
 | Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 7104fd1: +15.4, +9.8 and +4.5 ps at SS, TT and FF in `func`, +3.3 ps at FF in `shift` | sign-off's slack check |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner on the final database of the flow of 7104fd1; `shift` misses setup at SS by 2.0 ps on one path (`u_regs.held_word[1]` to `u_regs.core_rdata[7]`) and meets hold: open | sign-off's slack check |
@@ -78,8 +81,9 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- The base with the flow of e55d50f: its detailed route, `make correlate` on it (the residual of
-  the fitted layers), the ECO stage, finish and a whole `make signoff` from a clean checkout.
+- The clock nets' estimate on the guides: separate figures for the clock nets (or their routed
+  wires) so that global route repairs against the skew that the extraction gives; then the ECO
+  stage, finish and a whole `make signoff` from a clean checkout.
 - Setup after the ECO: its repairs took the base from -53.9 ps to +0.1 ps in their own view, but
   the new route that follows them, in the same guides, left -38.7 ps (`runs/eco_carryover.rst`),
   and the route costs about 3 hours. Global route now aims to reach routing with margin, so that
