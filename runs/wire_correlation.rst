@@ -98,8 +98,10 @@ at most, 8 threads). ``make correlate`` on it, with the fitted layers in the est
 
 The clock now moves most: on the worst endpoints the capture clock arrives 14 to 46 ps earlier
 extracted than estimated (``stage_write_data[394]``: 551.1 ps estimated, 504.8 ps extracted) and
-the launch 14 to 25 ps earlier. The fit was made over all nets, most of them signals; the clock
-nets are routed with the tree's non-default rule (double spacing), which carries less
-capacitance per micron, so the fitted figures make the estimated clock late and uneven, and the
-global-route stage repaired against that skew. The clock nets need their own figures, or an
-estimate taken from their routed wires, before the repairs; this is not done yet.
+the launch 14 to 25 ps earlier; on the database routed before the fit they moved by less than
+12 ps. Summed over the 2,126 clock nets the extracted capacitance is 0.969 of the estimate (9.7
+against 10.0 pF, 0.160 fF per micron of guide against 0.171 for signal nets, the tree's nets being
+routed with double spacing), so the total capacitance does not explain it. The estimate's
+resistance is not measured (it reads zero), and the clock nets have not been compared branch by
+branch; the cause is not found yet. Global route repaired against the estimated skew, so until the
+clock's estimate agrees with its extraction, its repairs do not hold once routed.
