@@ -101,7 +101,24 @@ extracted than estimated (``stage_write_data[394]``: 551.1 ps estimated, 504.8 p
 the launch 14 to 25 ps earlier; on the database routed before the fit they moved by less than
 12 ps. Summed over the 2,126 clock nets the extracted capacitance is 0.969 of the estimate (9.7
 against 10.0 pF, 0.160 fF per micron of guide against 0.171 for signal nets, the tree's nets being
-routed with double spacing), so the total capacitance does not explain it. The estimate's
-resistance is not measured (it reads zero), and the clock nets have not been compared branch by
-branch; the cause is not found yet. Global route repaired against the estimated skew, so until the
-clock's estimate agrees with its extraction, its repairs do not hold once routed.
+routed with double spacing), so the total capacitance does not explain it. One capture
+clock path read stage by stage in both views (``report_checks -format full_clock_expanded`` to
+``stage_write_data[394]``) puts the difference on the tree's upper nets, the long ones:
+
+======================================== ============= ============== ==============
+Net driven by                            Load, est.    Load, extr.    Wire delay
+                                         (fF)          (fF)           est. / extr.
+======================================== ============= ============== ==============
+``clock_input30369``                     10.1          5.8            5.0 / 3.2 ps
+``clock_tree_7_254``                     35.2          26.6           28.5 / 20.1 ps
+``clock_tree_6_253``                     19.0          16.4           3.1 / 3.3 ps
+``clock_tree_5_189``                     15.7          12.4           6.6 / 5.6 ps
+``clock_tree_4_188``                     9.5           6.0            2.0 / 1.2 ps
+``clock_tree_0_158`` (14 loads)          31.9          28.1           3.0 / 2.2 ps
+======================================== ============= ============== ==============
+
+The pin reads 1422.1 ps estimated and 1380.4 ps extracted (41.7 ps). The fitted figures for M5
+to M7 are those of signal nets; the tree's long nets on those layers, routed with double spacing,
+carry less. The clock nets' total stays within 3% because the leaf nets, short and many, weigh
+most. Global route repaired against the estimated skew, so until the tree's nets get their own
+figures its repairs do not hold once routed. This is not done yet.

@@ -43,8 +43,9 @@ and repairs setup to 15 ps. Rebuilt from synthesis with it, the base's clock-tre
 1,397 hold buffers (2,865), 49.8% and 31 slew misses on the guides, with the SRAM pins 57.0 ps
 ahead of the flop mean and 9.9 ps apart at FF. Its detailed route ended clean in 9 iterations,
 but extracted it misses setup by 72.4 ps at SS: at the worst endpoints the extracted capture
-clock arrives 14 to 46 ps earlier than estimated, although the clock nets' total capacitance is
-within 3% of the estimate; the cause is not found yet (`runs/wire_correlation.rst`). It has not been repaired or signed
+clock arrives 14 to 46 ps earlier than estimated. The fitted layer figures are those of signal
+nets, and the tree's long, double-spaced nets carry less: on one capture path their loads read 15
+to 70% over the extraction, 41.7 ps of latency in all (`runs/wire_correlation.rst`). It has not been repaired or signed
 off. The drop, rebuilt with it, reached global route at -49.2 ps (19 endpoints), hold +5.2 ps,
 761 hold buffers and 51.6%.
 
@@ -81,9 +82,9 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- The clock's estimate on the guides against its extraction, branch by branch, so that global
-  route repairs against the skew that the routed clock gives; then the ECO stage, finish and a
-  whole `make signoff` from a clean checkout.
+- Figures of their own for the tree's nets in the global-route estimate, so that global route
+  repairs against the skew that the routed clock gives; then the ECO stage, finish and a whole
+  `make signoff` from a clean checkout.
 - Setup after the ECO: its repairs took the base from -53.9 ps to +0.1 ps in their own view, but
   the new route that follows them, in the same guides, left -38.7 ps (`runs/eco_carryover.rst`),
   and the route costs about 3 hours. Global route now aims to reach routing with margin, so that
