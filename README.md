@@ -44,8 +44,8 @@ and repairs setup to 15 ps. Rebuilt from synthesis with it, the base's clock-tre
 ahead of the flop mean and 9.9 ps apart at FF. Its detailed route ended clean in 9 iterations,
 but extracted it misses setup by 72.4 ps at SS: at the worst endpoints the extracted capture
 clock arrives 14 to 46 ps earlier than estimated. The fitted layer figures are those of signal
-nets, and the tree's long, double-spaced nets carry less: on one capture path their loads read 15
-to 70% over the extraction, 41.7 ps of latency in all (`runs/wire_correlation.rst`). It has not been repaired or signed
+nets, and the tree's long, double-spaced nets carry less: on one capture path their loads read 14
+to 74% over the extraction, 41.7 ps of latency in all (`runs/wire_correlation.rst`). It has not been repaired or signed
 off. The drop, rebuilt with it, reached global route at -49.2 ps (19 endpoints), hold +5.2 ps,
 761 hold buffers and 51.6%.
 
