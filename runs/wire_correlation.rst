@@ -122,3 +122,11 @@ to M7 are those of signal nets; the tree's long nets on those layers, routed wit
 carry less. The clock nets' total stays within 3% because the leaf nets, short and many, weigh
 most. Global route repaired against the estimated skew, so until the tree's nets get their own
 figures its repairs do not hold once routed. This is not done yet.
+
+By fanout, over all 2,126 clock nets of that database (a fit of the same table restricted to
+them): the 130 single-load clock nets, the trunk and the tree's chains, carry 0.726 of their
+estimated capacitance; those of 2 to 7 loads 0.952, the leaf nets of 8 and more 0.974. Fitted on
+the clock nets alone, M4 and M5 carry 0.157 and 0.155 fF per micron of guide, against 0.179 and
+0.196 for signal nets and 0.189 and 0.172 in the platform's figures. The estimate takes one set of
+figures per layer for every net, so the tree's nets need theirs set apart after the estimate
+(for example as a pi model on each tree driver), which is for the next global route.
