@@ -69,3 +69,26 @@ A whole ``signoff run`` started beside the base's detailed route of e55d50f. Its
 was the pending row ``rxd:equiv:registers``, under which nothing failed any more (the scan-out
 buffer fix of b0275a9 is in this layout). The run was stopped after 7 minutes when the machine's
 free memory fell under 3 GB, to keep the detailed route alive; it does not count as a sign-off.
+
+``signoff run --only slack,clocks,electrical -j 1`` then ran on the final database by itself
+(beside the detailed route of e55d50f, 1 hour 53 minutes, most of it in the clocks check):
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 2100 s
+    FAIL  slack        46 of 49 items passed, 2103 s
+    OPEN  clocks       14 of 16 items passed, 5833 s
+    figures: period_ns=0.943 setup_slack_ns=-0.038689 hold_slack_ns=0.004517
+
+- slack: -38.7 ps in ``func`` at SS (115 of 47,210 endpoints, 1.097 ns in all), worst
+  ``u_qp_lookup.request_fresh`` to ``u_srq_prefetch.u_write_gate.u_cell_copy_7/ENA``; -2.0 ps in
+  ``shift`` at SS on one path (``u_regs.held_word[1]`` to ``u_regs.core_rdata[7]``); hold met
+  everywhere (+4.5 ps), so the pending row for hold at FF no longer holds anything.
+- electrical: 15 pins over the 320 ps slew limit at SS and 2 at TT and FF, worst 373 ps at the
+  D pin of ``u_steer.g_stage_bank[1].g_half[0].u_sram.write_data[39]``; no capacitance miss.
+- clocks: every port register inside the 47.2 ps window (worst 34.8 ps at SS, 2,559 ``clk``
+  port registers); clock-pin slew at TT 66.2 ps, 71 of 21,440 pins over 60 ps, worst
+  ``u_steer.g_stage_bank[1].slot[174]``.
+
+The flow's final slack and sign-off's agree to the tenth of a ps at SS in both modes. The lock
+check did not run (the worktree has no locked copy beside it).

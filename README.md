@@ -58,8 +58,8 @@ off. The drop, rebuilt with it, reached global route at -49.2 ps (19 endpoints),
 | Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 7104fd1: +15.4, +9.8 and +4.5 ps at SS, TT and FF in `func`, +3.3 ps at FF in `shift` | sign-off's slack check |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner on the final database of the flow of 7104fd1; `shift` misses setup at SS by 2.0 ps on one path (`u_regs.held_word[1]` to `u_regs.core_rdata[7]`) and meets hold: open | sign-off's slack check |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside the 47.2 ps window at every corner on the routed database of 226d172 (514 outside at be0a350) | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | 151.4 ps, 144 pins over, worst behind a copy of a staging slot gate (`u_steer.g_stage_bank[3].slot[355]`), on the routed database of 226d172 after the ECO's whole new route (32 pins and 63.0 ps at 3deb8bc, 237.7 ps at be0a350); not yet analysed: open | sign-off's clocks check |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; all 2,559 `clk` port registers inside the 47.2 ps window at every corner in `func` on the final database of the flow of 7104fd1 (worst 34.8 ps at SS), and the 82 `reg_clk` ones inside 250 ps | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | 66.2 ps, 71 of 21,440 pins over, worst `u_steer.g_stage_bank[1].slot[174]`, on the final database of the flow of 7104fd1 (144 pins and 151.4 ps at 226d172); not analysed yet: open | sign-off's clocks check |
 | Liberty slew and capacitance limits | 15 pins over the 320 ps slew limit at SS and 2 at TT and FF, worst 373 ps at the D pin of `u_steer.g_stage_bank[1].g_half[0].u_sram.write_data[39]`; no pin over the capacitance limit, on the final database of the flow of 7104fd1: open | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 50.2% of the free core of 184.95 x 295.92 um on the final database of the flow of 7104fd1, by the flow's final report (window 50 to 54%; `make measure-utilization` not run on it); 49.8% at the global route of e55d50f | the flow's final report, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
