@@ -109,6 +109,28 @@ correlate: libs
 	CORRELATE_STAGE=$(CORRELATE_STAGE) $(OPENROAD) flow/correlate_rc.tcl > $(BUILD_DIR)/logs/correlate.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/correlate.log; exit 1; }
 	python3 scripts/correlate_rc.py $(BUILD_DIR)/reports/correlate_nets.csv | tee $(BUILD_DIR)/reports/correlate_fit.txt
 
+# The clock tree's nets in the estimate: figures fitted on the clock nets of
+# make correlate's table, the clock arrivals in the estimate with and without
+# them against the extraction, and the error that each stage of the tree adds.
+.PHONY: probe-clock-estimate
+probe-clock-estimate: libs
+	@mkdir -p $(BUILD_DIR)/logs
+	python3 scripts/correlate_rc.py $(BUILD_DIR)/reports/correlate_nets.csv --nets clock \
+	  --write $(BUILD_DIR)/reports/layer_rc_clock.tcl > $(BUILD_DIR)/reports/correlate_fit_clock.txt
+	PROBE_CLOCK_RC=$(BUILD_DIR)/reports/layer_rc_clock.tcl $(OPENROAD) flow/probe_clock_estimate.tcl \
+	  > $(BUILD_DIR)/logs/probe_clock_estimate.log 2>&1 || { tail -n 20 $(BUILD_DIR)/logs/probe_clock_estimate.log; exit 1; }
+	@grep '^PROBE' $(BUILD_DIR)/logs/probe_clock_estimate.log
+	python3 scripts/clock_error_levels.py $(BUILD_DIR)/reports | tee $(BUILD_DIR)/reports/probe_clock_levels.txt
+
+# The cluster drivers' flavour on the routed checkpoint of make correlate.
+.PHONY: probe-clock-flavour
+probe-clock-flavour: libs
+	@mkdir -p $(BUILD_DIR)/logs
+	$(OPENROAD) flow/probe_clock_flavour.tcl > $(BUILD_DIR)/logs/probe_clock_flavour.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/probe_clock_flavour.log; exit 1; }
+	@grep '^PROBE' $(BUILD_DIR)/logs/probe_clock_flavour.log
+	@cat $(BUILD_DIR)/reports/probe_flavour_spread_regular.txt $(BUILD_DIR)/reports/probe_flavour_spread_lvt.txt
+
 # HOLD BUFFER SOURCES
 # The hold buffers of a checkpoint (HOLD_STAGE, default groute) counted by the
 # start of their chain.
@@ -119,13 +141,19 @@ hold-sources:
 	@cat $(BUILD_DIR)/reports/$(HOLD_STAGE)_hold_sources.txt
 
 # The fit must refuse a table with a column missing and one with a line that
-# does not parse.
+# does not parse; the clock probe's scripts a missing view and a missing net.
 correlate-selftest:
 	@for case in correlate_missing_column correlate_unparsed; do \
 	  if python3 scripts/correlate_rc.py tests/cases/$$case.csv > /dev/null 2>&1; then \
 	    echo "correlate-selftest: $$case passed"; exit 1; \
 	  fi; \
 	done; echo "correlate-selftest: the fit failed on both bad tables"
+	@if python3 scripts/clock_error_levels.py tests/cases/probe_clock_missing_view > /dev/null 2>&1; then \
+	  echo "correlate-selftest: clock_error_levels.py passed with a view missing"; exit 1; fi
+	@if python3 scripts/merge_spef.py tests/cases/merge_spef_missing_net/base.spef tests/cases/merge_spef_missing_net/other.spef \
+	    tests/cases/merge_spef_missing_net/names.txt /tmp/merge_spef_selftest.spef > /dev/null 2>&1; then \
+	  echo "correlate-selftest: merge_spef.py passed with a listed net missing"; exit 1; fi
+	@echo "correlate-selftest: the clock probe's scripts failed on a missing view and a missing net"
 
 # The ECO stage repairs the routed database on its extracted wires: the SRAM
 # branch's lead, design rules, setup and hold, with new guides for the changed

@@ -274,8 +274,10 @@ rebuilt around the flow's own flop tree, against the specification.
      - medium
      - A gate with its enable tied high was not taken, because OpenSTA passes no rising edge through
        such a gate and the flow would leave those registers untimed. Leaf buffers are the gates'
-       RVT flavour and every tree buffer is LVT. Each branch point equalizes the wire down to the
-       taps, and a child is resized only where it is late, or early, at both corners. On
+       flavour and every tree buffer is LVT; the gates and leaves were RVT up to the run of
+       ``runs/clock_gate_flavour.rst`` and are LVT since, with the tree buffers and the flops.
+       Each branch point equalizes the wire down to the taps, and a child is resized only where
+       it is late, or early, at both corners. On
        be0a350's placement that gave 42.9 ps at SS and 19.1 ps at FF.
      - the clock tree record (rebuilt tree), the tree and global-route stages' arrival reports,
        sign-off's clocks check on the port registers

@@ -113,12 +113,17 @@ set repair_displacement {30 15}                 ;# um, after the tree; up to 21 
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_input_buffer BUFx6f_ASAP7_75t_L
-set clock_leaf_buffer BUFx4_ASAP7_75t_R       ;# same flavour as the clock gates
+set clock_leaf_buffer BUFx4_ASAP7_75t_L       ;# same flavour as the clock gates
 set clock_cluster_size 16                      ;# registers on one gate copy or leaf buffer
 set clock_cluster_span 30.0                    ;# um, width plus height of a cluster's box
 set clock_cluster_minimum 6                    ;# flops, below which a box is not cut for its size
-set clock_gate_sizes {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
-set clock_leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R}
+# The cluster drivers take the flavour of the tree buffers and the flops, so
+# that every stage of the clock path scales alike between the corners. In the
+# regular flavour a gate's enable setup was 60 to 70 ps at the slow corner (45
+# to 55 ps in this one), and the clock gates' enables were the worst class of
+# the base's routed paths.
+set clock_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set clock_leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 set clock_size_passes 10
 set clock_tree_buffer BUFx12_ASAP7_75t_L
 set clock_tap_buffer BUFx12_ASAP7_75t_L

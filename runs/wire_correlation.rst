@@ -100,8 +100,9 @@ The clock now moves most: on the worst endpoints the capture clock arrives 14 to
 extracted than estimated (``stage_write_data[394]``: 551.1 ps estimated, 504.8 ps extracted) and
 the launch 14 to 25 ps earlier; on the database routed before the fit they moved by less than
 12 ps. Summed over the 2,126 clock nets the extracted capacitance is 0.969 of the estimate (9.7
-against 10.0 pF, 0.160 fF per micron of guide against 0.171 for signal nets, the tree's nets being
-routed with double spacing), so the total capacitance does not explain it. One capture
+against 10.0 pF, 0.160 fF per micron of guide against 0.171 for signal nets; the flow gives clock
+nets no non-default rule, so this is not a spacing that the flow asks for), so the total
+capacitance does not explain it. One capture
 clock path read stage by stage in both views (``report_checks -format full_clock_expanded`` to
 ``stage_write_data[394]``) puts the difference on the tree's upper nets, the long ones:
 
@@ -118,15 +119,62 @@ Net driven by                            Load, est.    Load, extr.    Wire delay
 ======================================== ============= ============== ==============
 
 The pin reads 1422.1 ps estimated and 1380.4 ps extracted (41.7 ps). The fitted figures for M5
-to M7 are those of signal nets; the tree's long nets on those layers, routed with double spacing,
-carry less. The clock nets' total stays within 3% because the leaf nets, short and many, weigh
-most. Global route repaired against the estimated skew, so until the tree's nets get their own
-figures its repairs do not hold once routed. This is not done yet.
+to M7 are those of signal nets; the tree's long nets on those layers carry less. The clock nets'
+total stays within 3% because the leaf nets, short and many, weigh most. The section below
+measures how much of the lost setup this explains: little.
 
 By fanout, over all 2,126 clock nets of that database (a fit of the same table restricted to
 them): the 130 single-load clock nets, the trunk and the tree's chains, carry 0.726 of their
 estimated capacitance; those of 2 to 7 loads 0.952, the leaf nets of 8 and more 0.974. Fitted on
 the clock nets alone, M4 and M5 carry 0.157 and 0.155 fF per micron of guide, against 0.179 and
 0.196 for signal nets and 0.189 and 0.172 in the platform's figures. The estimate takes one set of
-figures per layer for every net, so the tree's nets need theirs set apart after the estimate
-(for example as a pi model on each tree driver), which is for the next global route.
+figures per layer for every net.
+
+The tree's nets with their own figures
+--------------------------------------
+
+``make probe-clock-estimate`` (``flow/probe_clock_estimate.tcl``, ``scripts/merge_spef.py``,
+``scripts/clock_error_levels.py``) ran on the same routed database. ``scripts/correlate_rc.py
+--nets clock`` fits the clock nets alone (M2 to M7: 0.140, 0.184, 0.157, 0.155, 0.192, 0.179 fF
+per micron of guide; rms residual 0.145 of the mean; the single-load nets still carry 0.799 of
+what this fit predicts). The probe writes the global-route estimate twice as SPEF, once with the
+signal figures and once with the clock figures, and reads one SPEF in which every clock net takes
+the second. (A SPEF read in OpenROAD here replaces the estimate of every net, not only of those in
+the file: read alone over the estimate, the clock nets' SPEF left the data net with the longest
+guides, ``net28759``, with 0.00 fF of wire capacitance against 49.42 fF, and the worst setup
+slack at +77.1 ps.) From ``build/rxd/logs/probe_clock_estimate.log``
+and ``build/rxd/reports/probe_clock_levels.txt``:
+
+=========================== ================ ================= ================
+                            Signal figures   Clock nets with   Extracted
+                            on every net     their own figures
+=========================== ================ ================= ================
+worst setup at SS           +15.4 ps         +10.6 ps          -72.4 ps
+worst hold at FF            +4.9 ps          -1.0 ps           -15.1 ps
+flop arrival, SS, mean      536.2 ps         511.6 ps          510.0 ps
+flop arrival, SS, p1-p99    41.5 ps          41.2 ps           62.5 ps
+flop arrival, FF, mean      277.3 ps         263.5 ps          265.4 ps
+flop arrival, FF, p1-p99    25.5 ps          21.6 ps           30.7 ps
+=========================== ================ ================= ================
+
+(The signal figures read as SPEF give +15.4 ps where the estimate in memory gave +11.8 ps: the
+SPEF rounds each value.) With their own figures the tree's nets put the mean arrival within
+2 ps of the extraction at both corners (26.2 ps late at SS before), and each flop's error (extracted
+minus estimated) falls from a standard deviation of 14.7 to 10.0 ps at SS (6.0 at FF), between
+-23.5 and +17.9 ps (1st and 99th percentiles). The worst setup and hold slacks do not follow: the
+mean does not count in a path, and the error left is as wide as the spread that the tree was
+built to. Counted stage by stage up from the flop, each stage of the tree adds an error with a
+standard deviation of 1.1 to 2.4 ps at SS (the largest on the levels 4 to 7, the long nets above
+the taps), and a branch keeps the same sign through its stages, so the errors add up to the 10 ps.
+
+The worst path read in both views (``report_checks -fields {cap slew fanout}`` to
+``u_steer.u_rotator.coarse[7]``) shows where the rest goes. Its clock moves by the mean alone:
+the launch at 531.1 and 506.1 ps, the capture at 470.2 and 444.7 ps (estimated and extracted),
+61 ps before the launch in both views. Its data path grew by 65 ps, most of it behind one
+``AO221x1`` that drives a long net: 15.7 fF estimated and 19.6 fF extracted, its output slew 245
+and 309 ps, 22 ps more in its own delay and 23 ps more in the next gate's. Every other stage adds
+a few ps. So the worst paths are lost on weak gates that drive long wires at a slew close to the
+limit, where a few fF more cost tens of ps, and on pairs of flops at the two ends of the tree's
+spread; the tree's own figures would not change them, and the global-route stage keeps the signal
+figures on every net. The ECO stage, which repairs on the extracted wires, is where they are
+met.

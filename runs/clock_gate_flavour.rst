@@ -1,0 +1,48 @@
+Cluster drivers in the flops' flavour
+=====================================
+
+Why
+---
+
+The clock-gate enables were the worst class of setup paths left on the base's final database of
+the flow of 7104fd1 (-38.7 ps, ``u_qp_lookup.request_fresh`` into the SRQ write gate's copies,
+``runs/eco_carryover.rst``) and at the drop's global route of e55d50f (-49.2 ps, into the copies of
+the SRQ response slice's output gate). The tree built every gate copy and leaf buffer in the
+regular flavour (RVT), one step slower than the tree buffers and the flops (LVT). The kit's
+Liberty gives ``ICGx3`` an enable setup at the slow corner, for the smaller clock and data slews of
+its table, of 59.6 to 73.9 ps in RVT, 44.5 to 57.3 ps in LVT and 36.1 to 52.6 ps in SLVT
+(``asap7sc7p5t_SEQ_*_SS_nldm_220123``, cell ``ICGx3``, pin ``ENA``, ``setup_rising``). The
+design review's row C2 notes that gate copies and leaf buffers, being other cells than the tree
+buffers, do not keep one delay ratio from SS to FF; in one flavour with the tree they at least
+share its threshold.
+
+Probe on the routed base
+------------------------
+
+``make probe-clock-flavour`` (``flow/probe_clock_flavour.tcl``) on the base's routed database of
+e55d50f and its extraction swaps each of the 1,772 clock gates and leaf buffers of the regular
+flavour for the same size in LVT (one footprint, so the extracted wires stand) and reads the
+timing before and after (``build/rxd/logs/probe_clock_flavour.log``):
+
+=========================================== ============ ============
+Figure                                      RVT drivers  LVT drivers
+=========================================== ============ ============
+worst setup, SS                             -72.4 ps     -70.9 ps
+worst hold, FF                              -15.1 ps     -12.4 ps
+worst of the 30 enables among the worst 200 -33.8 ps     -1.9 ps
+flop arrivals p1-p99, SS                    62.0 ps      58.6 ps
+flop arrivals p1-p99, FF                    30.3 ps      29.5 ps
+=========================================== ============ ============
+
+The enables gain about 32 ps: the gate's setup falls, and its output comes earlier while its
+clock pin stays. The worst path (``u_steer.u_rotator.coarse[7]``, ``runs/wire_correlation.rst``)
+does not pass a gate's enable and moves by 1.5 ps. The flops come 14 ps earlier on average at SS;
+in a tree built with these cells the balance passes would place them again.
+
+Change
+------
+
+``flow/settings.tcl`` gives the tree LVT gate copies and leaf buffers (``clock_gate_sizes``,
+``clock_leaf_sizes``, ``clock_leaf_buffer``). The RTL's clock-gate cell stays ``ICGx2`` in RVT;
+the tree swaps each gate to the first size of its ladder when it clones it. The base is rebuilt
+from synthesis with it; its figures follow below when its stages have run.

@@ -42,11 +42,13 @@ and repairs setup to 15 ps. Rebuilt from synthesis with it, the base's clock-tre
 -12.0 ps with 832 hold buffers (2,841 before), and its global route +11.8 ps at SS, hold +5.0 ps,
 1,397 hold buffers (2,865), 49.8% and 31 slew misses on the guides, with the SRAM pins 57.0 ps
 ahead of the flop mean and 9.9 ps apart at FF. Its detailed route ended clean in 9 iterations,
-but extracted it misses setup by 72.4 ps at SS: at the worst endpoints the extracted capture
-clock arrives 14 to 46 ps earlier than estimated. The fitted layer figures are those of signal
-nets, and the tree's long, double-spaced nets carry less: on one capture path their loads read 14
-to 74% over the extraction, 41.7 ps of latency in all (`runs/wire_correlation.rst`). It has not been repaired or signed
-off. The drop, rebuilt with it, reached global route at -49.2 ps (19 endpoints), hold +5.2 ps,
+but extracted it misses setup by 72.4 ps at SS. The tree's nets carry less capacitance than the
+signal nets' layer figures give them, which puts the estimated clock 26 ps late on average at SS;
+with figures of their own (`make probe-clock-estimate`) the mean agrees within 2 ps, but the worst
+slack does not move (+10.6 ps), because the paths are lost elsewhere: on weak gates that drive long
+nets near the slew limit (65 ps on the worst path), and on flops at the two ends of the routed
+tree's spread, 62.5 ps at SS between the 1st and 99th percentiles against 41 ps estimated
+(`runs/wire_correlation.rst`). The drop, rebuilt with it, reached global route at -49.2 ps (19 endpoints), hold +5.2 ps,
 761 hold buffers and 51.6%.
 
 | Target (requirements) | Measured | Source |
@@ -82,9 +84,13 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- Figures of their own for the tree's nets in the global-route estimate, so that global route
-  repairs against the skew that the routed clock gives; then the ECO stage, finish and a whole
+- The routed tree's spread at SS (62.5 ps between the 1st and 99th percentiles, 41 ps
+  estimated; aim 40): each stage of the tree adds 1 to 2.4 ps of error once routed, with one sign
+  along a branch (`runs/wire_correlation.rst`). Then the ECO stage, finish and a whole
   `make signoff` from a clean checkout.
+- The clock gates and leaf buffers move to the flops' flavour (`runs/clock_gate_flavour.rst`):
+  on the routed base the enables' worst setup goes from -33.8 to -1.9 ps. The base is being
+  rebuilt with it.
 - Setup after the ECO: its repairs took the base from -53.9 ps to +0.1 ps in their own view, but
   the new route that follows them, in the same guides, left -38.7 ps (`runs/eco_carryover.rst`),
   and the route costs about 3 hours. Global route now aims to reach routing with margin, so that
@@ -149,7 +155,9 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make signoff` | both revisions: the whole flow to GDS for the base and then for the drop, `signoff run signoff/rxd.toml --record` and `signoff run signoff/rxd_em.toml --record`, and the project's own checks on each (`scripts/own_checks.sh rxd`, `scripts/own_checks.sh rxd_em`), which fail only on a miss that `signoff/pending` does not list |
 | `make eco` | the ECO stage on the routed database, between `droute` and `finish`: extraction, SRAM lead and spread trims, design rule, setup and hold repair on the extracted wires, new guides for the changed nets alone, and a new route in the kept guides in a session of its own (`runs/kept_guides.rst`) |
 | `make hold-sources` | the hold buffers of a checkpoint (`HOLD_STAGE`, default `groute`) counted by the start of their chain: a macro or register output or an input port |
-| `make correlate` | on a routed checkpoint (`CORRELATE_STAGE`, default `droute`), each net's wires as the global-route estimate and as the extraction give them, each layer's guide and wire length, the worst setup endpoints in both views, and a fit of each layer's R and C to the extraction; `python3 scripts/correlate_rc.py TABLE --write flow/layer_rc.tcl` writes the fit for the global-route stage's estimate; `make correlate-selftest` runs the fit on bad tables |
+| `make correlate` | on a routed checkpoint (`CORRELATE_STAGE`, default `droute`), each net's wires as the global-route estimate and as the extraction give them, each layer's guide and wire length, the worst setup endpoints in both views, and a fit of each layer's R and C to the extraction; `python3 scripts/correlate_rc.py TABLE --write flow/layer_rc.tcl` writes the fit for the global-route stage's estimate; `make correlate-selftest` runs the fit and the clock probe's scripts on bad inputs |
+| `make probe-clock-estimate` | after `make correlate`: the clock nets' own layer figures (`scripts/correlate_rc.py --nets clock`), the flop clock arrivals with the global-route estimate, with the clock nets estimated with their own figures, and extracted, and the error that each stage of the tree adds (`runs/wire_correlation.rst`) |
+| `make probe-clock-flavour` | after `make correlate`: the routed timing with the clock gates and leaf buffers in the regular flavour and swapped to the flops' (`runs/clock_gate_flavour.rst`) |
 | `make final-slack` | setup and hold at every corner and mode on the final database, each corner in a session of its own as sign-off times it; part of `make signoff` |
 | `make views` | the hand-off views of the routed block in `build/rxd/views`: GDS, LEF, a Liberty model for each corner, netlist, SPEF, both SDC files and the pin order (`doc/integration.rst`) |
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
