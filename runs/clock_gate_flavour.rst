@@ -44,5 +44,32 @@ Change
 
 ``flow/settings.tcl`` gives the tree LVT gate copies and leaf buffers (``clock_gate_sizes``,
 ``clock_leaf_sizes``, ``clock_leaf_buffer``). The RTL's clock-gate cell stays ``ICGx2`` in RVT;
-the tree swaps each gate to the first size of its ladder when it clones it. The base is rebuilt
-from synthesis with it; its figures follow below when its stages have run.
+the tree swaps each gate to the first size of its ladder when it clones it. The base was rebuilt
+from synthesis with it (``make groute BUILD_DIR=build/rxd_l``, 8 threads), beside the base of
+e55d50f in its own build folder.
+
+Rebuilt base through global route
+---------------------------------
+
+From ``build/rxd_l/reports/*_spread.txt``, ``*_summary.txt`` and ``groute_clock.txt``, against
+the same stages of e55d50f (``build/rxd/reports``):
+
+=============================================== ================== ==================
+Figure                                          e55d50f (RVT)      LVT drivers
+=============================================== ================== ==================
+flops p1-p99 after the tree, SS / FF            33.0 / 21.2 ps     33.5 / 18.3 ps
+setup after the clock-tree stage, SS            -12.0 ps           -23.2 ps
+hold buffers after the clock-tree stage         832                806
+global route: setup SS / hold FF                +11.8 / +5.0 ps    +9.2 / +4.0 ps
+global route: hold buffers                      1,397              879
+global route: utilization, slew misses          49.8%, 31          49.7%, 9
+global route: flops p1-p99, SS / FF             41.0 / 24.8 ps     43.9 / 28.6 ps
+global route: flop mean, SS                     540.1 ps           520.7 ps
+global route: SRAM lead FF, spread FF / SS      57.0, 9.9 / 42.7   56.5, 7.9 / 33.4
+=============================================== ================== ==================
+
+The hold buffers fall by 37% and the SRAM pins' spread at SS by 9 ps. The flops' spread on the
+guides is 3 to 4 ps wider than before, although the tree stage had it narrower at FF, so the
+balance passes, which run on placement estimates, do not hold it on the guides; the routed
+spread, which decides the paths (``runs/wire_correlation.rst``), is read once this database is
+routed. Its detailed route was started after this global route.

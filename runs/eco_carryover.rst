@@ -92,3 +92,24 @@ free memory fell under 3 GB, to keep the detailed route alive; it does not count
 
 The flow's final slack and sign-off's agree to the tenth of a ps at SS in both modes. The lock
 check did not run (the worktree has no locked copy beside it).
+
+Wires kept on the unchanged nets (trial, not kept)
+--------------------------------------------------
+
+The ECO stage was run again, by hand with ``BUILD_DIR=build/rxd``, on the base's routed database of
+e55d50f (-72.4 ps extracted, ``runs/wire_correlation.rst``), with a trial version of
+``flow/eco.tcl`` and ``flow/eco_route.tcl`` that took the wires off the changed nets alone and let
+the router route them among the kept wires of every other net, as the closing notes of the
+sign-off tool describe for an ECO on a routed block. The repairs (10 minutes 32 seconds, 7.0 GB
+at most, ``build/rxd/logs/eco.log``): 11 SRAM clock trims, 115 buffers and 11 resized cells for
+design rules, 212 resized cells (124 of them by flavour), 6 clones and 62 pin swaps for setup,
+which reached +0.2 ps in their own view, and 198 hold buffers. 1,280 nets changed, 950 of them with
+wires to take off; no unchanged net got a new guide.
+
+The router's first iteration went over the whole block all the same. It held 15.7 GB at 10% of
+it and 29.1 GB at 20% (18.4 GB at 20% in the detailed route of the same database from no wires,
+``build/rxd/logs/droute.log``), logged markers on kept wires of unchanged nets (``scan_enable_*``
+among them), and was stopped by the memory guard after 20 minutes at 39.3 GB, with 1 GB left
+beside the rebuilt base's clock-tree stage. The stage keeps taking every wire off and routing in
+the kept guides, which fits (35.7 GB); a route among kept wires would need the machine to itself
+and more memory than it has at 8 threads. The trial scripts are not in the repository.

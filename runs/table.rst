@@ -81,6 +81,10 @@ SRAM delay chain, fitted       e55d50f    droute      -72.4    n/a        n/a   
 layers, routed (extracted)
 drop, delay chain, fitted       e55d50f    groute      -49.2    -522       +5.2      0          n/a   16,465
 layers, global route
+LVT clock gates and leaves,     d4639b1    cts         -23.2    -103       +4.0      not routed n/a   15,743
+clock tree
+LVT clock gates and leaves,     d4639b1    groute      +9.2     0          +4.0      0          n/a   15,853
+global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
@@ -95,4 +99,5 @@ first pass's routed database before it was routed again, and its row names the c
 script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_placement.rst``,
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst``,
 ``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst``, ``rebuilt_base.rst``,
-``sram_groute.rst``, ``droute_memory.rst``, ``wire_correlation.rst`` and ``sram_delay_chain.rst``.
+``sram_groute.rst``, ``droute_memory.rst``, ``wire_correlation.rst``, ``sram_delay_chain.rst``,
+``eco_carryover.rst`` and ``clock_gate_flavour.rst``.
