@@ -48,8 +48,18 @@ with figures of their own (`make probe-clock-estimate`) the mean agrees within 2
 slack does not move (+10.6 ps), because the paths are lost elsewhere: on weak gates that drive long
 nets near the slew limit (65 ps on the worst path), and on flops at the two ends of the routed
 tree's spread, 62.5 ps at SS between the 1st and 99th percentiles against 41 ps estimated
-(`runs/wire_correlation.rst`). The drop, rebuilt with it, reached global route at -49.2 ps (19 endpoints), hold +5.2 ps,
-761 hold buffers and 51.6%.
+(`runs/wire_correlation.rst`). The drop, rebuilt with it, reached global route at -49.2 ps (19
+endpoints, clock-gate enables), hold +5.2 ps, 761 hold buffers and 51.6%.
+
+Since commit d4639b1 the clock gates and leaf buffers are LVT like the tree buffers and the flops
+(`runs/clock_gate_flavour.rst`): on the routed base of e55d50f the swap alone raised the enables'
+worst setup from -33.8 to -1.9 ps. The base rebuilt from synthesis with it reached global route at
++9.2 ps at SS, hold +4.0 ps, with 879 hold buffers (1,397), 49.7% and 9 slew misses, the SRAM pins
+56.5 ps ahead and 7.9 ps apart at FF (33.4 ps apart at SS, 42.7 before); its detailed route was
+running when these figures were written, and the drop was being rebuilt with it. An ECO route
+among the kept wires of unchanged nets ran out of memory in its first iteration
+(`runs/eco_carryover.rst`), so the ECO stage still routes the whole block again in the kept
+guides.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
@@ -93,8 +103,9 @@ Open work, in order:
   rebuilt with it.
 - Setup after the ECO: its repairs took the base from -53.9 ps to +0.1 ps in their own view, but
   the new route that follows them, in the same guides, left -38.7 ps (`runs/eco_carryover.rst`),
-  and the route costs about 3 hours. Global route now aims to reach routing with margin, so that
-  the ECO has less to do.
+  and the route costs about 3 hours. A route among the kept wires of the unchanged nets passed
+  39 GB in its first iteration and was stopped. The worst routed paths run through weak gates
+  driving long nets near the slew limit, where a few fF of extraction cost tens of ps.
 - Slew at the D pins of two staging write registers (`write_data[39]` of banks 0 and 1), 373 ps at
   SS, and the `shift` path `u_regs.held_word[1]` to `u_regs.core_rdata[7]` (-2.0 ps at SS).
 - The clocks check (clock-pin slew at TT, port-register skew) on a routed database of the current
