@@ -72,4 +72,16 @@ The hold buffers fall by 37% and the SRAM pins' spread at SS by 9 ps. The flops'
 guides is 3 to 4 ps wider than before, although the tree stage had it narrower at FF, so the
 balance passes, which run on placement estimates, do not hold it on the guides; the routed
 spread, which decides the paths (``runs/wire_correlation.rst``), is read once this database is
-routed. Its detailed route was started after this global route.
+routed.
+
+Routed
+------
+
+``make droute BUILD_DIR=build/rxd_l`` (8 threads, jemalloc) ended with no violation: 1 hour 57
+minutes of routing, 2 hours 8 minutes in all, 35.8 GB at most (``/usr/bin/time``). ``make
+correlate BUILD_DIR=build/rxd_l`` on it: worst setup at SS +9.2 ps estimated, -71.7 ps extracted
+(-72.4 ps on the route of e55d50f), at ``stage_write_data[411]`` from ``beat_data[6]``; its
+launch clock came 17.2 ps and its capture clock 6.7 ps earlier than estimated, and its data path
+lost the other 78 ps. The enables are no longer among the worst endpoints; the staging write data
+from ``beat_data[6]`` are (``build/rxd_l/reports/correlate_endpoints.txt``). This database has not
+been through the ECO stage.

@@ -85,6 +85,8 @@ LVT clock gates and leaves,     d4639b1    cts         -23.2    -103       +4.0 
 clock tree
 LVT clock gates and leaves,     d4639b1    groute      +9.2     0          +4.0      0          n/a   15,853
 global route
+LVT clock gates and leaves,     d4639b1    droute      -71.7    n/a        n/a       0          0     15,853
+routed (extracted)
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
