@@ -82,6 +82,9 @@ minutes of routing, 2 hours 8 minutes in all, 35.8 GB at most (``/usr/bin/time``
 correlate BUILD_DIR=build/rxd_l`` on it: worst setup at SS +9.2 ps estimated, -71.7 ps extracted
 (-72.4 ps on the route of e55d50f), at ``stage_write_data[411]`` from ``beat_data[6]``; its
 launch clock came 17.2 ps and its capture clock 6.7 ps earlier than estimated, and its data path
-lost the other 78 ps. The enables are no longer among the worst endpoints; the staging write data
-from ``beat_data[6]`` are (``build/rxd_l/reports/correlate_endpoints.txt``). This database has not
+lost the other 78 ps. The staging write data from ``beat_data[6]`` lead the list; the enables of the SRQ write
+gate's copies still miss, by 33.3 ps at worst (35th endpoint), about as on the route of e55d50f
+(-33.8 ps): their capture clock came 38 to 42 ps earlier extracted than estimated
+(``build/rxd_l/reports/correlate_endpoints.txt``), so the gain of the flavour went to the global
+route's repairs on a clock that the route then moved. This database has not
 been through the ECO stage.

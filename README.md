@@ -57,8 +57,8 @@ worst setup from -33.8 to -1.9 ps. The base rebuilt from synthesis with it reach
 +9.2 ps at SS, hold +4.0 ps, with 879 hold buffers (1,397), 49.7% and 9 slew misses, the SRAM pins
 56.5 ps ahead and 7.9 ps apart at FF (33.4 ps apart at SS, 42.7 before); its detailed route ended
 clean (1 hour 57 minutes of routing, 35.8 GB), and extracted it misses setup by 71.7 ps at SS,
-on the staging write data from `beat_data[6]`: the enables have left the worst paths, and the
-long data nets remain. It has not been through the ECO stage. The drop was being rebuilt with it. An ECO route
+on the staging write data from `beat_data[6]`; the SRQ write gate's enables still miss by
+33.3 ps, their routed capture clock about 40 ps earlier than estimated. It has not been through the ECO stage. The drop was being rebuilt with it. An ECO route
 among the kept wires of unchanged nets ran out of memory in its first iteration
 (`runs/eco_carryover.rst`), so the ECO stage still routes the whole block again in the kept
 guides.
