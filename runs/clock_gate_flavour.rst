@@ -85,6 +85,6 @@ launch clock came 17.2 ps and its capture clock 6.7 ps earlier than estimated, a
 lost the other 78 ps. The staging write data from ``beat_data[6]`` lead the list; the enables of the SRQ write
 gate's copies still miss, by 33.3 ps at worst (35th endpoint), about as on the route of e55d50f
 (-33.8 ps): their capture clock came 38 to 42 ps earlier extracted than estimated
-(``build/rxd_l/reports/correlate_endpoints.txt``), so the gain of the flavour went to the global
+(``build/rxd_l/reports/correlate_endpoints.txt``); that suggests, without a probe to show it, that the flavour's gain went to the global
 route's repairs on a clock that the route then moved. This database has not
 been through the ECO stage.
