@@ -131,6 +131,20 @@ probe-clock-flavour: libs
 	@grep '^PROBE' $(BUILD_DIR)/logs/probe_clock_flavour.log
 	@cat $(BUILD_DIR)/reports/probe_flavour_spread_regular.txt $(BUILD_DIR)/reports/probe_flavour_spread_lvt.txt
 
+# Wire and cell delay of the extraction's worst paths against the global-route
+# estimate, with each layer-figure file of PROBE_LAYER_RC (default
+# flow/layer_rc.tcl), on the routed checkpoint of make correlate.
+PROBE_LAYER_RC ?= flow/layer_rc.tcl
+.PHONY: probe-wire-delay
+probe-wire-delay: libs
+	@mkdir -p $(BUILD_DIR)/logs
+	PROBE_LAYER_RC="$(PROBE_LAYER_RC)" $(OPENROAD) flow/probe_wire_delay.tcl > $(BUILD_DIR)/logs/probe_wire_delay.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/logs/probe_wire_delay.log; exit 1; }
+	@grep '^PROBE' $(BUILD_DIR)/logs/probe_wire_delay.log
+	python3 scripts/wire_delay_arcs.py $(BUILD_DIR)/reports/probe_wire_delay_extracted.rpt \
+	  $$(n=0; for f in $(PROBE_LAYER_RC); do echo $(BUILD_DIR)/reports/probe_wire_delay_estimate_$$n.rpt; n=$$((n+1)); done) \
+	  | tee $(BUILD_DIR)/reports/probe_wire_delay.txt
+
 # HOLD BUFFER SOURCES
 # The hold buffers of a checkpoint (HOLD_STAGE, default groute) counted by the
 # start of their chain.
@@ -154,6 +168,10 @@ correlate-selftest:
 	    tests/cases/merge_spef_missing_net/names.txt /tmp/merge_spef_selftest.spef > /dev/null 2>&1; then \
 	  echo "correlate-selftest: merge_spef.py passed with a listed net missing"; exit 1; fi
 	@echo "correlate-selftest: the clock probe's scripts failed on a missing view and a missing net"
+	@if python3 scripts/wire_delay_arcs.py tests/cases/wire_delay_no_slack/extracted.rpt \
+	    tests/cases/wire_delay_no_slack/estimate.rpt > /dev/null 2>&1; then \
+	  echo "correlate-selftest: wire_delay_arcs.py passed with a path that has no slack"; exit 1; fi
+	@echo "correlate-selftest: the wire delay probe's script failed on a path without its slack"
 
 # The ECO stage repairs the routed database on its extracted wires: the SRAM
 # branch's lead, design rules, setup and hold, with new guides for the changed

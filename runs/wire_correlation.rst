@@ -178,3 +178,50 @@ limit, where a few fF more cost tens of ps, and on pairs of flops at the two end
 spread; the tree's own figures would not change them, and the global-route stage keeps the signal
 figures on every net. The ECO stage, which repairs on the extracted wires, is where they are
 met.
+
+Resistance and the detailed wires' vias (LVT base)
+--------------------------------------------------
+
+``make correlate`` on the routed LVT base (the flow of d4639b1, ``build/rxd_l``: routed clean,
+``runs/clock_gate_flavour.rst``) gave +9.2 ps estimated against -71.7 ps extracted at SS, with
+the capacitance close (206.0 pF extracted against 211.3 pF estimated over 100,277 signal nets).
+``make probe-wire-delay`` (``flow/probe_wire_delay.tcl``, ``scripts/wire_delay_arcs.py``) then
+read the worst setup path to each of the extraction's 580 worst endpoints in both views and split
+each path's difference into wire arcs (a driver's output to a load's input) and cell arcs. With
+the layer figures of 1ef0640 (``git show 1ef0640:flow/layer_rc.tcl``), over the 456 paths that
+pass the same pins in both views, the wire arcs lost 19.2 ps a path on average (sd 20.9 ps) and
+the cell arcs gained 3.7 ps (sd 13.5 ps). The loss grows with the wire: arcs estimated at 20 to
+40 ps came out 9.2 ps slower on average, those over 40 ps 21.5 ps slower. The largest were the
+loads of ``fanout25016`` (``BUFx5``, 24 loads, 33.5 fF) on the staging write data: 40.7 ps
+estimated and 69.4 ps extracted to ``_109190_/B1``, the slew there 130 and 211 ps.
+
+The capacitance being close, the missing delay is resistance. The fit of 1ef0640 took the
+extracted resistance of each net as its guide lengths times a figure per layer plus its wires'
+vias times one figure (16.7 ohm each); but the estimate has only the guides' vias, where a guide
+changes layer, while the detailed wires have 11.0 vias a net on average (182 on
+``net25016``: 3.0 of its 6.2 kohm). The extracted resistance of all signal nets is 1.66 times
+their guide lengths times the layer figures of 1ef0640 (2.05 times for nets of 12 loads and
+more). ``scripts/correlate_rc.py`` now fits the resistance to guide length alone, so that each
+layer's figure carries the vias that its wires take (M2 to M7: 60.2, 44.3, 21.3, 21.5, 13.7
+and 14.6 ohm per micron of guide, against 23.1, 31.8, 18.5, 18.4, 11.4 and 11.7 beside a via
+column; rms residual 0.33 of the mean), and ``flow/layer_rc.tcl`` is that fit of the LVT base's
+table. On the same routed database and endpoints, from ``build/rxd_l/reports/probe_wire_delay.txt``:
+
+=============================================== ================== ==================
+                                                Figures of 1ef0640 Vias in the figures
+=============================================== ================== ==================
+worst setup at SS, estimated (extracted -71.7)  +9.2 ps            -49.3 ps
+slack, extracted less estimated, 580 endpoints  -23.4 / 36.0 ps    +0.7 / 24.7 ps
+(mean / sd)
+the same, 100 worst by extraction               -62.0 / 14.8 ps    -20.3 / 20.8 ps
+wire arcs, a path's sum (mean / sd)             +19.2 / 20.9 ps    -1.9 / 9.2 ps
+cell arcs, a path's sum (mean / sd)             -3.7 / 13.5 ps     -0.8 / 13.4 ps
+wire arcs estimated over 40 ps, mean            +21.5 ps (5 arcs)  +1.2 ps (37 arcs)
+=============================================== ================== ==================
+
+The figures apply to clock nets too (their extracted resistance is 1.93 times their guide lengths
+times the figures of 1ef0640). On the 100 worst by extraction the estimate is still 20.3 ps
+optimistic. Part of that comes from the choice itself, since endpoints picked as the worst once
+extracted are those that the extraction happened to slow; the rest is in the cell arcs (sd
+13.4 ps over a path) and the clock arrivals, not split here. The guides' own vias still take the platform's 17.2 ohm, so
+the estimate counts them twice; they are a few a net against the wires' 11.

@@ -8,8 +8,12 @@ each layer's guide and wire length) and prints:
 - the extraction against the estimate, summed over signal nets and by fanout;
 - each layer's wire length against its guide length;
 - a least-squares fit of the extracted wire capacitance and resistance of each
-  net to its per-layer guide lengths (and via count for resistance), which is
-  what the estimate would need per micron of guide to read as the extraction.
+  net to its per-layer guide lengths, which is what the estimate would need per
+  micron of guide to read as the extraction. The detailed wires' vias (about
+  11 a net on the base, against the few where a guide changes layer) are part
+  of the extracted resistance; the guides do not know them, so the resistance
+  is fitted to guide length alone and carries them. A second fit, with the
+  wires' via count as a column of its own, is printed beside it for reference.
 
 With --write FILE it writes the fitted values as set_layer_rc commands, for the
 flow's rc_file. With --nets clock the fit is made on the clock nets instead of
@@ -134,15 +138,18 @@ def main():
     c_target = np.array([row["extracted_c"] for row in signal])
     c_fit, c_spread = fit(lengths, c_target, names)
     r_rows = [row for row in signal if row["extracted_r"] > 0]
-    r_lengths = np.array([np.append(row["guide"][fitted], row["vias"]) for row in r_rows])
     r_target = np.array([row["extracted_r"] for row in r_rows])
-    r_fit, r_spread = fit(r_lengths, r_target, names + ["via"])
+    r_fit, r_spread = fit(np.array([row["guide"][fitted] for row in r_rows]), r_target, names)
+    r_via_lengths = np.array([np.append(row["guide"][fitted], row["vias"]) for row in r_rows])
+    r_via_fit, r_via_spread = fit(r_via_lengths, r_target, names + ["via"])
     print("fit per micron of guide (extraction of the detailed wires):")
-    print("layer   C fF/um   R ohm/um")
-    for name, c_value, r_value in zip(names, c_fit, r_fit):
-        print(f"{name:5s} {c_value * 1e15:9.4f} {r_value:10.4f}")
-    print(f"via   {'':9s} {r_fit[-1]:10.4f} ohm each")
-    print(f"rms residual over mean: capacitance {c_spread:.3f}, resistance {r_spread:.3f}")
+    print("layer   C fF/um   R ohm/um   R ohm/um beside a via column")
+    for name, c_value, r_value, r_via_value in zip(names, c_fit, r_fit, r_via_fit):
+        print(f"{name:5s} {c_value * 1e15:9.4f} {r_value:10.4f} {r_via_value:10.4f}")
+    print(f"via   {'':9s} {'':10s} {r_via_fit[-1]:10.4f} ohm each, "
+          f"{sum(row['vias'] for row in r_rows) / len(r_rows):.1f} vias a net in the wires")
+    print(f"rms residual over mean: capacitance {c_spread:.3f}, resistance {r_spread:.3f} "
+          f"({r_via_spread:.3f} beside a via column)")
     predicted = lengths @ c_fit
     print("fanout    nets  C extracted/fitted")
     for low, high in ((1, 1), (2, 3), (4, 7), (8, 15), (16, 10**9)):
@@ -157,7 +164,8 @@ def main():
                          f"{' of ' + args.source if args.source else ''}, fitted on its {args.nets} nets: each routing layer's\n"
                          "# resistance and capacitance per micron of global-route guide, fitted to the\n"
                          "# extraction of the detailed wires, in the libraries' units (kohm and fF per um).\n"
-                         "# The vias keep the platform's values, which the flow reads first.\n")
+                         "# The resistance carries the detailed wires' vias, which the guides do not have;\n"
+                         "# the guides' own vias keep the platform's values, which the flow reads first.\n")
             for name, c_value, r_value in zip(names, c_fit, r_fit):
                 stream.write(f"set_layer_rc -layer {name} -resistance {r_value / 1e3:.5e} -capacitance {c_value * 1e15:.5e}\n")
         print(f"wrote {args.write}")
