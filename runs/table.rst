@@ -87,6 +87,8 @@ LVT clock gates and leaves,     d4639b1    groute      +9.2     0          +4.0 
 global route
 LVT clock gates and leaves,     d4639b1    droute      -71.7    n/a        n/a       0          0     15,853
 routed (extracted)
+vias in the layer resistance,   60be72c    groute      -10.5    -76        +5.0      0          n/a   15,886
+global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

@@ -225,3 +225,29 @@ optimistic. Part of that comes from the choice itself, since endpoints picked as
 extracted are those that the extraction happened to slow; the rest is in the cell arcs (sd
 13.4 ps over a path) and the clock arrivals, not split here. The guides' own vias still take the platform's 17.2 ohm, so
 the estimate counts them twice; they are a few a net against the wires' 11.
+
+The LVT base's global route was run again from its clock-tree checkpoint with these figures
+(the flow of 60be72c, ``make groute``; the stages before it unchanged). Its report, against the
+same stage with the figures of 1ef0640:
+
+=============================== ================== ===================
+                                Figures of 1ef0640 Vias in the figures
+=============================== ================== ===================
+setup at SS (endpoints failing) +9.2 ps (0)        -10.5 ps (19)
+setup TNS at SS                 0                  -75.7 ps
+hold at FF                      +4.0 ps            +5.0 ps
+hold buffers                    879                933
+utilization                     49.7%              49.8%
+slew misses on the guides       9                  36 (worst 599 ps)
+SRAM lead / spread at FF        56.5 / 7.9 ps      41.1 / 28.3 ps
+flop spread SS / FF (p1-p99)    43.9 / 28.6 ps     45.0 / 28.4 ps
+=============================== ================== ===================
+
+The timing repair started from 2,501 failing endpoints and stopped at -10.3 ps (RSZ-0062); the
+worst paths left are input paths from ``cq0_ready`` into the completion port's slice and
+register paths into ``cq1_cqn``. On the guides the SRAM pins lay 21 ps apart before the trims;
+the stage put 20 trim buffers at 9.5 ps each, and the pins came out 28.3 ps apart with the lead
+under the 45 ps needed, probably because a trim adds more delay with the new figures than the
+9.5 ps step that the stage assumes (not measured). The ECO stage sets the lead and the spread again on the extracted wires. The slew misses
+are counted after the timing repair, which runs after the design-rule repair (which nets it
+changed was not read); the ECO stage repairs design rules on the extracted wires.

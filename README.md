@@ -170,6 +170,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make hold-sources` | the hold buffers of a checkpoint (`HOLD_STAGE`, default `groute`) counted by the start of their chain: a macro or register output or an input port |
 | `make correlate` | on a routed checkpoint (`CORRELATE_STAGE`, default `droute`), each net's wires as the global-route estimate and as the extraction give them, each layer's guide and wire length, the worst setup endpoints in both views, and a fit of each layer's R and C to the extraction; `python3 scripts/correlate_rc.py TABLE --write flow/layer_rc.tcl` writes the fit for the global-route stage's estimate; `make correlate-selftest` runs the fit and the clock probe's scripts on bad inputs |
 | `make probe-clock-estimate` | after `make correlate`: the clock nets' own layer figures (`scripts/correlate_rc.py --nets clock`), the flop clock arrivals with the global-route estimate, with the clock nets estimated with their own figures, and extracted, and the error that each stage of the tree adds (`runs/wire_correlation.rst`) |
+| `make probe-wire-delay` | after `make correlate`: the worst setup paths of the extraction read again in the global-route estimate with each layer-figure file of `PROBE_LAYER_RC`, split into wire and cell arcs (`scripts/wire_delay_arcs.py`, `runs/wire_correlation.rst`) |
 | `make probe-clock-flavour` | after `make correlate`: the routed timing with the clock gates and leaf buffers in the regular flavour and swapped to the flops' (`runs/clock_gate_flavour.rst`) |
 | `make final-slack` | setup and hold at every corner and mode on the final database, each corner in a session of its own as sign-off times it; part of `make signoff` |
 | `make views` | the hand-off views of the routed block in `build/rxd/views`: GDS, LEF, a Liberty model for each corner, netlist, SPEF, both SDC files and the pin order (`doc/integration.rst`) |
