@@ -15,10 +15,6 @@ set eco_max_displacement {20 10}                ;# um, x and y
 set eco_sram_lead 50.0                          ;# ps at the fast corner, 45 needed
 set eco_design_margin 5                         ;# percent of the slew and capacitance limits
 
-read_extracted $build_dir/eco_routed.spef
-report_stage_summary eco_routed
-report_clock_arrivals $report_dir/eco_routed_clock.txt
-
 # GLOBAL ROUTE STATE
 # The routed database keeps every net's guides. The router takes them up
 # again here, so that the repairs' changed nets get new guides and every other
@@ -28,6 +24,20 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# PARASITICS
+# The wires are estimated from the guides first, with the global-route stage's
+# layer figures, and the extraction is read over that estimate: every routed net
+# then times on its extracted wires, and a net that a repair makes or changes
+# gets an estimate from its new guides. Without the estimate such a net has no
+# parasitics at all (EST-0027, "Using wire load models"), its wire counts as
+# nothing, and on the routed LVT base the repairs' +0.1 ps in their own view
+# came out at -63.7 ps once routed (runs/eco_carryover.rst).
+source flow/layer_rc.tcl
+estimate_parasitics -global_routing
+read_extracted $build_dir/eco_routed.spef
+report_stage_summary eco_routed
+report_clock_arrivals $report_dir/eco_routed_clock.txt
 
 # SNAPSHOT
 # Nets whose pins changed or moved lose their wires before the router runs

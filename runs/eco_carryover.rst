@@ -113,3 +113,51 @@ among them), and was stopped by the memory guard after 20 minutes at 39.3 GB, wi
 beside the rebuilt base's clock-tree stage. The stage keeps taking every wire off and routing in
 the kept guides, which fits (35.7 GB); a route among kept wires would need the machine to itself
 and more memory than it has at 8 threads. The trial scripts are not in the repository.
+
+ECO stage on the routed LVT base
+--------------------------------
+
+``make eco`` (8 threads) then ``make final-slack`` (4 threads) ran with the flow of 1ef0640 on the
+LVT base's routed database (``build/rxd_l``, -71.7 ps extracted, ``runs/clock_gate_flavour.rst``).
+From ``build/rxd_l/logs/eco.log``: SRAM lead 49.7 ps at FF on the extracted wires, the root moved
+and 19 trims; 95 slew misses mended with 104 buffers; the setup repair resized 188 cells, swapped
+pins on 51 and cloned 9, and ended at +0.1 ps in its own view; 294 hold buffers; 1,433 nets
+changed, the block routed again in the kept guides in 1 hour 40 minutes (0 violations, 34.7 GB at
+most by the router's lines). The finish stage and the flow's final slack, each corner in a session
+of its own:
+
+========== ============================== ==============================
+Corner     func                           shift
+========== ============================== ==============================
+SS         setup -63.7 ps (356, -5.87 ns) setup +11.8 ps
+           hold +16.7 ps                  hold +16.7 ps
+TT         setup +98.9, hold +10.6 ps     setup +287.4, hold +10.6 ps
+FF         setup +146.5, hold +3.5 ps     setup +447.1, hold +3.5 ps
+========== ============================== ==============================
+
+The final database has 1,173 hold buffers, 49.8% utilization, 15 slew misses (worst 381 ps), and
+the SRAM branch 41.5 ps ahead of the flop mean at FF (45 needed) with its pins 10.4 ps apart.
+About 11% of the setup repair held (-71.7 to +0.1 to -63.7 ps), and the worst endpoints are the
+ones that the repair had met: ``stage_write_data[406]``, ``[411]`` and ``[400]`` from
+``beat_data[6]`` at -63.7, -61.2 and -57.4 ps.
+
+The stage's repairs read the SPEF alone, with no wire estimate set up, and the log warns three
+times ``[WARNING EST-0027] no estimated parasitics. Using wire load models.``: once before the
+design-rule repair, once before the setup repair and once before the hold repair. A net that a
+repair makes or changes then has no parasitics from the SPEF and none from an estimate, so its
+wire counts as nothing in the repairs' own view.
+
+A probe session on the same routed database (not part of the flow; the flow's layer figures of
+60be72c, the incremental global-route state of the ECO stage, the extraction of
+``make correlate``, then ``repair_timing -setup -setup_margin 0 -max_passes 20``) compared the
+two orders. With the guides' estimate set up before the SPEF was read, the SPEF still gave the
+extraction's -71.7 ps; the repair inserted 67 buffers, resized 335 cells and ended at -6.1 ps in
+its own view, and every one of the 77 nets that it made had wire capacitance from the estimate
+(193.9 fF in all, none at zero), with no EST-0027 warning and none of the stage's 72
+``RSZ-0075 makeBufferedNet failed`` warnings. With the SPEF alone, as in the stage, the same
+repair printed 31 ``RSZ-0075`` warnings and then stopped with a segmentation fault, so that
+order gave no figure to compare.
+
+Fix: the ECO stage now sets up the guides' estimate with the global-route stage's layer figures
+before it reads the extraction (``flow/eco.tcl``, section PARASITICS), and the stage reruns when
+those figures change. It has not yet been run through a whole ECO stage.

@@ -89,6 +89,8 @@ LVT clock gates and leaves,     d4639b1    droute      -71.7    n/a        n/a  
 routed (extracted)
 vias in the layer resistance,   60be72c    groute      -10.5    -76        +5.0      0          n/a   15,886
 global route
+drop, vias in the layer        54b84c6    groute      -279.0   -4,010     +4.8      0          n/a   16,643
+resistance, global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

@@ -251,3 +251,19 @@ under the 45 ps needed, probably because a trim adds more delay with the new fig
 9.5 ps step that the stage assumes (not measured). The ECO stage sets the lead and the spread again on the extracted wires. The slew misses
 are counted after the timing repair, which runs after the design-rule repair (which nets it
 changed was not read); the ECO stage repairs design rules on the extracted wires.
+
+The drop's global route was run again the same way from its clock-tree checkpoint (LVT clock
+gates and leaves, ``make em-groute`` at 54b84c6). It came out far worse: -279.0 ps at SS (133
+endpoints, TNS -4.01 ns), hold +4.8 ps with 2,099 hold buffers (860 after its clock tree), 52.2%,
+79 slew and 2 capacitance misses. From ``build/rxd_em/logs/groute.log``: on the guides its SRAM
+pins lay up to 38.5 ps apart and 31.8 ps ahead of the flop mean at FF; the stage put 48 trim
+buffers on the early pins, which brought them to the latest and the lead down to 18.6 ps; the
+branch already hung from the earliest tap with no delay buffer left to take off, so the lead stayed
+at 18.6 ps (48 wanted) with the pins 46.0 ps apart. The timing repair stopped at -74.3 ps on the
+response slice's gate enables, and the hold repair then put 669 buffers on SRAM write data
+(``wd_in``), after which the worst path, ``u_steer.g_stage_bank[2].slot[173]`` into
+``u_steer.u_rotator.coarse[109]``, shows the flop driving 50.7 fF at 661 ps slew and an
+``AND2x2`` 54.0 fF at 300 ps. Which change loaded those nets was not read. The SRAM branch's
+trims, which take the early pins to the latest and so spend the lead, and the hold repair on
+SRAM inputs behind a short lead are the first causes to look at; the drop is not routed with
+these figures.
