@@ -87,8 +87,12 @@ LVT clock gates and leaves,     d4639b1    groute      +9.2     0          +4.0 
 global route
 LVT clock gates and leaves,     d4639b1    droute      -71.7    n/a        n/a       0          0     15,853
 routed (extracted)
+LVT clock gates and leaves,     1ef0640    final       -63.7    -5,863     +3.5      0          0     15,896
+ECO stage, final
 vias in the layer resistance,   60be72c    groute      -10.5    -76        +5.0      0          n/a   15,886
 global route
+vias in the layer resistance,   60be72c    droute      -51.4    n/a        n/a       0          0     15,886
+routed (extracted)
 drop, vias in the layer        54b84c6    groute      -279.0   -4,010     +4.8      0          n/a   16,643
 resistance, global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
