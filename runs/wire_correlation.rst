@@ -267,3 +267,33 @@ response slice's gate enables, and the hold repair then put 669 buffers on SRAM 
 trims, which take the early pins to the latest and so spend the lead, and the hold repair on
 SRAM inputs behind a short lead are the first causes to look at; the drop is not routed with
 these figures.
+
+Routed with the via-carrying figures
+------------------------------------
+
+The base of 60be72c (the global route above) was routed (``make droute``, 8 threads, jemalloc:
+0 violations, 1 hour 39 minutes of routing, 35.0 GB at most by the router's lines), and
+``make correlate`` and ``make probe-wire-delay`` ran on it (``build/rxd_l`` of a worktree at
+54b84c6; the stages up to the clock tree are those of the LVT base). Extracted, it misses setup by
+51.4 ps at SS (estimated -10.5 ps), against -71.7 ps (estimated +9.2 ps) for the LVT base with
+the figures of 1ef0640. The fit of this route's table gives the same figures within 0.5%. From
+``reports/probe_wire_delay.txt`` (578 endpoints, 498 paths through the same pins in both views):
+
+=============================================== ==================
+slack, extracted less estimated (mean / sd)     -0.5 / 26.0 ps
+the same, 100 worst by extraction               -26.0 / 21.0 ps
+wire arcs, a path's sum (mean / sd)             -2.2 / 8.6 ps
+cell arcs, a path's sum (mean / sd)             -2.0 / 11.3 ps
+=============================================== ==================
+
+The estimate no longer leans either way; what is left is a spread of about 26 ps an endpoint. The
+worst endpoint, ``u_steer.u_rotator.coarse[469]`` from ``u_steer.high_select[1]``, was estimated
+at +21.6 ps: its clock pair lost 10 ps (launch 23 ps and capture 33 ps earlier extracted) and its
+data path 64 ps, of which 30 ps in an ``AO221x1`` (``_089831_``, 3 loads, its output slew 251 ps
+estimated and 374 ps extracted), 18 ps on that net's wire to ``_089833_/B`` and 13 ps in
+``_089833_`` behind the slower ramp. The largest wire and cell differences of the probe sit on such
+weak gates with long nets near the slew limit, but by the estimate's output slew the cell arcs'
+mean difference stays within 2 ps in every band up to 250 ps (an uncommitted reading of the same
+reports), so a slew target alone would not remove the spread. An ECO stage that repairs on the
+extracted wires and gives the nets that it changes an estimate (``runs/eco_carryover.rst``) was
+started on this route and had not ended when this record was written.

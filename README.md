@@ -27,8 +27,9 @@ at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL. Routing, DRC,
 power, the gate-level bench, coverage, mutants and the bench goals passed there, and `make views`
 wrote the hand-off views from that build.
 
-The latest finished layout is the base built with the flow of commit 7104fd1 in the cached build
-folder: detailed route (no violation, `runs/droute_memory.rst`), the ECO stage on its extracted
+The latest layout with sign-off figures is the base built with the flow of commit 7104fd1 in the
+cached build folder (a later one, the LVT base through the ECO and finish stages of 1ef0640, has
+only the flow's own figures, given below and in the target rows): detailed route (no violation, `runs/droute_memory.rst`), the ECO stage on its extracted
 wires with a new route in the kept guides, fill, extraction and GDS (`runs/eco_carryover.rst`).
 Its figures in the table below come from the flow's final report, `make final-slack`, and
 `signoff run --only slack,clocks,electrical` on it; rows that name another commit come from the
@@ -58,20 +59,39 @@ worst setup from -33.8 to -1.9 ps. The base rebuilt from synthesis with it reach
 56.5 ps ahead and 7.9 ps apart at FF (33.4 ps apart at SS, 42.7 before); its detailed route ended
 clean (1 hour 57 minutes of routing, 35.8 GB), and extracted it misses setup by 71.7 ps at SS,
 on the staging write data from `beat_data[6]`; the SRQ write gate's enables still miss by
-33.3 ps, their routed capture clock about 40 ps earlier than estimated. It has not been through the ECO stage. The drop was being rebuilt with it. An ECO route
+33.3 ps, their routed capture clock about 40 ps earlier than estimated (its ECO stage is below). The
+drop's rebuild with it did not reach the end of its global route. An ECO route
 among the kept wires of unchanged nets ran out of memory in its first iteration
 (`runs/eco_carryover.rst`), so the ECO stage still routes the whole block again in the kept
 guides.
+
+Since commit 60be72c the global-route estimate's layer resistance carries the detailed wires'
+vias (11 a net, which the guides lack; `runs/wire_correlation.rst`, section Resistance and the
+detailed wires' vias). On the LVT base's routed database this took the estimate from +9.2 to
+-49.3 ps against -71.7 ps extracted, and its mean error on the worst endpoints to under 1 ps.
+Rebuilt from the clock-tree checkpoint with it, the base's global route gave -10.5 ps at SS, hold
++5.0 ps, 933 hold buffers and 49.8%, and its detailed route (clean, 1 hour 39 minutes, 35.0 GB)
+-51.4 ps extracted: the error left is a spread of about 26 ps an endpoint, not a bias. The drop,
+rebuilt the same way, reached global route at -279.0 ps, its SRAM lead spent by the branch's trims
+and its hold repair then loading nets on the rotator's paths: open, not routed.
+
+The ECO stage of 1ef0640 on the routed LVT base repaired to +0.1 ps in its own view and came out
+at -63.7 ps after its new route, with hold met at every corner in both modes, `shift` setup at
++11.8 ps and the SRAM lead at 41.5 ps (45 needed) (`runs/eco_carryover.rst`). Its repairs read the
+SPEF with no wire estimate set up (EST-0027), so the nets that they made or changed counted with
+no wire. Since commit fc1cc29 the stage sets up the guides' estimate before it reads the
+extraction; that stage was started on the routed base of 60be72c and had not ended at this
+README's commit.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -38.7 ps worst setup slack in `func` at SS, 115 of 47,210 endpoints (TNS -1.10 ns), worst `u_qp_lookup.request_fresh` into the enables of the SRQ write gate's copies, on the final database of the flow of 7104fd1, sign-off's slack and the flow's final slack alike; TT (+91.4 ps) and FF (+141.2 ps) meet setup. Global route of e55d50f: +11.8 ps at SS estimated, -72.4 ps extracted once routed: open | sign-off's slack check, `make final-slack` |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -38.7 ps worst setup slack in `func` at SS, 115 of 47,210 endpoints (TNS -1.10 ns), worst `u_qp_lookup.request_fresh` into the enables of the SRQ write gate's copies, on the final database of the flow of 7104fd1, sign-off's slack and the flow's final slack alike; TT (+91.4 ps) and FF (+141.2 ps) meet setup. Global route of e55d50f: +11.8 ps at SS estimated, -72.4 ps extracted once routed. The flow's final slack on the LVT base after the ECO stage of 1ef0640: -63.7 ps at SS (356 endpoints), +98.9 ps at TT, +146.5 ps at FF. The base of 60be72c routed: -51.4 ps extracted at SS (flow's report, not through the ECO stage): open | sign-off's slack check, `make final-slack` |
 | Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 7104fd1: +15.4, +9.8 and +4.5 ps at SS, TT and FF in `func`, +3.3 ps at FF in `shift` | sign-off's slack check |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner on the final database of the flow of 7104fd1; `shift` misses setup at SS by 2.0 ps on one path (`u_regs.held_word[1]` to `u_regs.core_rdata[7]`) and meets hold: open | sign-off's slack check |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner on the final database of the flow of 7104fd1; `shift` misses setup at SS by 2.0 ps on one path (`u_regs.held_word[1]` to `u_regs.core_rdata[7]`) and meets hold; on the LVT base after the ECO stage of 1ef0640 `shift` meets setup (+11.8 ps at SS) and hold (+3.5 ps at FF) by the flow's final slack, not by sign-off: open | sign-off's slack check |
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; all 2,559 `clk` port registers inside the 47.2 ps window at every corner in `func` on the final database of the flow of 7104fd1 (worst 34.8 ps at SS), and the 82 `reg_clk` ones inside 250 ps | sign-off's clocks check |
 | Clock-pin slew at most 60 ps at TT | 66.2 ps, 71 of 21,440 pins over, worst `u_steer.g_stage_bank[1].slot[174]`, on the final database of the flow of 7104fd1 (144 pins and 151.4 ps at 226d172); not analysed yet: open | sign-off's clocks check |
 | Liberty slew and capacitance limits | 15 pins over the 320 ps slew limit at SS and 2 at TT and FF, worst 373 ps at the D pin of `u_steer.g_stage_bank[1].g_half[0].u_sram.write_data[39]`; no pin over the capacitance limit, on the final database of the flow of 7104fd1: open | sign-off's electrical check |
