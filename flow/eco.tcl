@@ -124,6 +124,17 @@ if {$lead < $eco_sram_lead} {
   [$root findITerm A] connect $best
   puts [format "ECO SRAM root moves to %s (%.1f ps, %.1f wanted), lead about %.1f ps" [$best getName] \
     $best_arrival $wanted [expr {$lead + $old_arrival - $best_arrival}]]
+  # The root's pins are moved in the database, which leaves the estimate of
+  # the two tap nets stale (EST-0104, "inconsistent parasitics state", at the
+  # next arrival read). As in the global-route stage, the placement estimate
+  # runs first, then the guides' estimate, and the extraction is read over
+  # them again.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_routed.spef
+  }
+  read_flow_constraints
 }
 
 # SRAM SPREAD

@@ -160,4 +160,10 @@ order gave no figure to compare.
 
 Fix: the ECO stage now sets up the guides' estimate with the global-route stage's layer figures
 before it reads the extraction (``flow/eco.tcl``, section PARASITICS), and the stage reruns when
-those figures change. It has not yet been run through a whole ECO stage.
+those figures change. Its first run, on the routed base of 60be72c (-51.4 ps extracted; SRAM lead
+39.6 ps at FF on the extracted wires, so the branch root moved), stopped at the next arrival read
+after the move with ``[ERROR EST-0104] inconsistent parasitics state``: the move changes the tap
+nets in the database under the guides' estimate. As in the global-route stage, the placement
+estimate and the guides' estimate now run after the move, and the extraction is read over them
+again. The stage was started again with that change and had not ended when this record was
+written.
