@@ -141,6 +141,14 @@ if {$lead < $eco_sram_lead} {
 # A macro pin ahead of the latest gets as many trim buffers ahead of its leaf
 # as bring it nearest to the latest. A BUFx2 trim on these leaves adds 9 to
 # 10 ps at the fast corner on the extracted wires.
+#
+# With the guides' estimate in use, insert_buffer legalizes each new buffer
+# through the detailed placer, whose grid must be set up first: without it the
+# first trim stopped the stage (a floating point exception in
+# dpl::Opendp::pointOffMacro). The routed database is legal, so this
+# detailed_placement should move nothing; its movement summary in the log
+# shows what it did.
+detailed_placement -max_displacement $eco_max_displacement
 set eco_sram_tolerance 5.0                      ;# ps at the fast corner, 15 allowed
 set eco_trim_step 9.5                           ;# ps at the fast corner
 set arrivals [sram_arrivals]

@@ -165,5 +165,9 @@ those figures change. Its first run, on the routed base of 60be72c (-51.4 ps ext
 after the move with ``[ERROR EST-0104] inconsistent parasitics state``: the move changes the tap
 nets in the database under the guides' estimate. As in the global-route stage, the placement
 estimate and the guides' estimate now run after the move, and the extraction is read over them
-again. The stage was started again with that change and had not ended when this record was
-written.
+again. The second run passed that point and stopped at the first SRAM trim with a floating point
+exception in ``dpl::Opendp::pointOffMacro`` (under ``rsz::Resizer::insertBufferPostProcess``):
+with the guides' estimate in use, ``insert_buffer`` legalizes each new buffer through the detailed
+placer, whose grid had not been set up in this session. A ``detailed_placement`` now runs ahead
+of the trims. The stage was started a third time with both changes and had not ended when this
+record was written.
