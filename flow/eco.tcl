@@ -26,15 +26,16 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -start_incremental
 
 # PARASITICS
-# The wires are estimated from the guides first, with the global-route stage's
-# layer figures, and the extraction is read over that estimate: every routed net
-# then times on its extracted wires, and a net that a repair makes or changes
-# gets an estimate from its new guides. Without the estimate such a net has no
-# parasitics at all (EST-0027, "Using wire load models"), its wire counts as
-# nothing, and on the routed LVT base the repairs' +0.1 ps in their own view
-# came out at -63.7 ps once routed (runs/eco_carryover.rst).
-source flow/layer_rc.tcl
-estimate_parasitics -global_routing
+# The wires are estimated from the placement first, and the extraction is read
+# over that estimate: every routed net then times on its extracted wires, and a
+# net that a repair makes or changes gets a placement estimate. Without an
+# estimate such a net has no parasitics at all (EST-0027, "Using wire load
+# models"), its wire counts as nothing, and on the routed LVT base the repairs'
+# +0.1 ps in their own view came out at -63.7 ps once routed
+# (runs/eco_carryover.rst). The guides' estimate served in a probe, but in the
+# stage the incremental global route could not follow the design-rule repair's
+# new buffers (GRT-0304, then GRT-0228 in the setup repair).
+estimate_parasitics -placement
 read_extracted $build_dir/eco_routed.spef
 report_stage_summary eco_routed
 report_clock_arrivals $report_dir/eco_routed_clock.txt
@@ -126,11 +127,9 @@ if {$lead < $eco_sram_lead} {
     $best_arrival $wanted [expr {$lead + $old_arrival - $best_arrival}]]
   # The root's pins are moved in the database, which leaves the estimate of
   # the two tap nets stale (EST-0104, "inconsistent parasitics state", at the
-  # next arrival read). As in the global-route stage, the placement estimate
-  # runs first, then the guides' estimate, and the extraction is read over
-  # them again.
+  # next arrival read with the guides' estimate). The estimate runs again and
+  # the extraction is read over it again.
   estimate_parasitics -placement
-  estimate_parasitics -global_routing
   foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/eco_routed.spef
   }

@@ -158,16 +158,23 @@ its own view, and every one of the 77 nets that it made had wire capacitance fro
 repair printed 31 ``RSZ-0075`` warnings and then stopped with a segmentation fault, so that
 order gave no figure to compare.
 
-Fix: the ECO stage now sets up the guides' estimate with the global-route stage's layer figures
-before it reads the extraction (``flow/eco.tcl``, section PARASITICS), and the stage reruns when
-those figures change. Its first run, on the routed base of 60be72c (-51.4 ps extracted; SRAM lead
-39.6 ps at FF on the extracted wires, so the branch root moved), stopped at the next arrival read
-after the move with ``[ERROR EST-0104] inconsistent parasitics state``: the move changes the tap
-nets in the database under the guides' estimate. As in the global-route stage, the placement
-estimate and the guides' estimate now run after the move, and the extraction is read over them
-again. The second run passed that point and stopped at the first SRAM trim with a floating point
-exception in ``dpl::Opendp::pointOffMacro`` (under ``rsz::Resizer::insertBufferPostProcess``):
-with the guides' estimate in use, ``insert_buffer`` legalizes each new buffer through the detailed
-placer, whose grid had not been set up in this session. A ``detailed_placement`` now runs ahead
-of the trims. The stage was started a third time with both changes and had not ended when this
-record was written.
+Fix, first form (fc1cc29): the ECO stage set up the guides' estimate with the global-route
+stage's layer figures before it read the extraction, and the stage reruns when those figures
+change. Its first run, on the routed base of 60be72c (-51.4 ps extracted; SRAM lead 39.6 ps at FF
+on the extracted wires, so the branch root moved), stopped at the next arrival read after the
+move with ``[ERROR EST-0104] inconsistent parasitics state``: the move changes the tap nets in the
+database under the guides' estimate. The estimates then ran again after the move, with the
+extraction read over them (0fcd406). The second run passed that point and stopped at the first
+SRAM trim with a floating point exception in ``dpl::Opendp::pointOffMacro`` (under
+``rsz::Resizer::insertBufferPostProcess``): with the guides' estimate in use, ``insert_buffer``
+legalizes each new buffer through the detailed placer, whose grid had not been set up in this
+session; a ``detailed_placement`` now runs ahead of the trims (620c35d; it moved nothing, 0.0 um
+in all). The third run placed 37 trims, and its design-rule repair 166 buffers on 100 nets; the
+setup repair then started from -86.0 ps (``hw_wdata[414]``) and stopped with
+``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed`` (usage 65535) after
+``GRT-0304`` warnings that the guides of two changed nets no longer covered a new buffer's pin:
+the incremental global route did not follow the repairs' new buffers.
+
+Fix, second form: the stage sets up the placement estimate instead (the platform's wire figures
+per micron, no global route involved) before it reads the extraction, and again after the root
+move. A fourth run was started with it and had not ended when this record was written.

@@ -79,9 +79,10 @@ The ECO stage of 1ef0640 on the routed LVT base repaired to +0.1 ps in its own v
 at -63.7 ps after its new route, with hold met at every corner in both modes, `shift` setup at
 +11.8 ps and the SRAM lead at 41.5 ps (45 needed) (`runs/eco_carryover.rst`). Its repairs read the
 SPEF with no wire estimate set up (EST-0027), so the nets that they made or changed counted with
-no wire. Since commit fc1cc29 the stage sets up the guides' estimate before it reads the
-extraction; that stage was started on the routed base of 60be72c and had not ended at this
-README's commit.
+no wire. The stage now sets up a placement estimate before it reads the extraction,
+so that those nets get wires; a first form with the guides' estimate (fc1cc29) stopped three times
+in the stage (`runs/eco_carryover.rst`), and the stage with the placement estimate was started on
+the routed base of 60be72c and had not ended at this README's commit.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
