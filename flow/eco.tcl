@@ -15,6 +15,10 @@ set eco_max_displacement {20 10}                ;# um, x and y
 set eco_sram_lead 50.0                          ;# ps at the fast corner, 45 needed
 set eco_design_margin 5                         ;# percent of the slew and capacitance limits
 
+read_extracted $build_dir/eco_routed.spef
+report_stage_summary eco_routed
+report_clock_arrivals $report_dir/eco_routed_clock.txt
+
 # GLOBAL ROUTE STATE
 # The routed database keeps every net's guides. The router takes them up
 # again here, so that the repairs' changed nets get new guides and every other
@@ -24,21 +28,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-
-# PARASITICS
-# The wires are estimated from the placement first, and the extraction is read
-# over that estimate: every routed net then times on its extracted wires, and a
-# net that a repair makes or changes gets a placement estimate. Without an
-# estimate such a net has no parasitics at all (EST-0027, "Using wire load
-# models"), its wire counts as nothing, and on the routed LVT base the repairs'
-# +0.1 ps in their own view came out at -63.7 ps once routed
-# (runs/eco_carryover.rst). The guides' estimate served in a probe, but in the
-# stage the incremental global route could not follow the design-rule repair's
-# new buffers (GRT-0304, then GRT-0228 in the setup repair).
-estimate_parasitics -placement
-read_extracted $build_dir/eco_routed.spef
-report_stage_summary eco_routed
-report_clock_arrivals $report_dir/eco_routed_clock.txt
 
 # SNAPSHOT
 # Nets whose pins changed or moved lose their wires before the router runs
@@ -125,29 +114,12 @@ if {$lead < $eco_sram_lead} {
   [$root findITerm A] connect $best
   puts [format "ECO SRAM root moves to %s (%.1f ps, %.1f wanted), lead about %.1f ps" [$best getName] \
     $best_arrival $wanted [expr {$lead + $old_arrival - $best_arrival}]]
-  # The root's pins are moved in the database, which leaves the estimate of
-  # the two tap nets stale (EST-0104, "inconsistent parasitics state", at the
-  # next arrival read with the guides' estimate). The estimate runs again and
-  # the extraction is read over it again.
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_routed.spef
-  }
-  read_flow_constraints
 }
 
 # SRAM SPREAD
 # A macro pin ahead of the latest gets as many trim buffers ahead of its leaf
 # as bring it nearest to the latest. A BUFx2 trim on these leaves adds 9 to
 # 10 ps at the fast corner on the extracted wires.
-#
-# With the guides' estimate in use, insert_buffer legalizes each new buffer
-# through the detailed placer, whose grid must be set up first: without it the
-# first trim stopped the stage (a floating point exception in
-# dpl::Opendp::pointOffMacro). The routed database is legal, so this
-# detailed_placement should move nothing; its movement summary in the log
-# shows what it did.
-detailed_placement -max_displacement $eco_max_displacement
 set eco_sram_tolerance 5.0                      ;# ps at the fast corner, 15 allowed
 set eco_trim_step 9.5                           ;# ps at the fast corner
 set arrivals [sram_arrivals]

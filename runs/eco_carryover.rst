@@ -175,6 +175,16 @@ setup repair then started from -86.0 ps (``hw_wdata[414]``) and stopped with
 ``GRT-0304`` warnings that the guides of two changed nets no longer covered a new buffer's pin:
 the incremental global route did not follow the repairs' new buffers.
 
-Fix, second form: the stage sets up the placement estimate instead (the platform's wire figures
-per micron, no global route involved) before it reads the extraction, and again after the root
-move. A fourth run was started with it and had not ended when this record was written.
+Second form: the placement estimate instead (the platform's wire figures per micron), before the
+extraction and again after the root move. Its run placed the same 37 trims, the design-rule
+repair 107 buffers on 100 nets, and the setup repair, starting from -80.7 ps, stopped with
+``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.`` With
+any estimate in use the repairs update the incremental global route that the stage starts before
+them (for the changed nets' guides), and that route fails on the repairs' new buffers; with no
+estimate, as in the stage of 1ef0640, the repairs do not touch it.
+
+Neither form ran through, so the stage is back in its form of 1ef0640 (SPEF alone, EST-0027), which
+runs to the end but whose repairs do not count the wires of the nets that they make. Giving those
+nets wires needs the guides for the changed nets made in another way (for example the estimate
+with no incremental route during the repairs, and the changed nets found and routed afterwards);
+that is open.

@@ -79,10 +79,10 @@ The ECO stage of 1ef0640 on the routed LVT base repaired to +0.1 ps in its own v
 at -63.7 ps after its new route, with hold met at every corner in both modes, `shift` setup at
 +11.8 ps and the SRAM lead at 41.5 ps (45 needed) (`runs/eco_carryover.rst`). Its repairs read the
 SPEF with no wire estimate set up (EST-0027), so the nets that they made or changed counted with
-no wire. The stage now sets up a placement estimate before it reads the extraction,
-so that those nets get wires; a first form with the guides' estimate (fc1cc29) stopped three times
-in the stage (`runs/eco_carryover.rst`), and the stage with the placement estimate was started on
-the routed base of 60be72c and had not ended at this README's commit.
+no wire. Setting up an estimate before the extraction, first from the guides (fc1cc29)
+and then from the placement, stopped the stage four times on the routed base of 60be72c, the last
+two in the incremental global route that the repairs update (GRT-0228, GRT-0703;
+`runs/eco_carryover.rst`), so the stage is back in its form of 1ef0640 and this cause is open.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
