@@ -178,7 +178,7 @@ correlate-selftest:
 # nets; then, in a session of its own, routes the block again in those guides.
 .PHONY: eco
 eco: droute jemalloc
-	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(ROUTER) flow/eco_route.tcl')
+	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(ROUTER) flow/eco_route.tcl')
 	@cat $(BUILD_DIR)/reports/eco_routed_summary.txt
 
 finish: eco

@@ -13,21 +13,69 @@ set eco_setup_margin 0                          ;# ps, on extracted parasitics
 set eco_hold_margin 5                           ;# ps, on extracted parasitics
 set eco_max_displacement {20 10}                ;# um, x and y
 set eco_sram_lead 50.0                          ;# ps at the fast corner, 45 needed
+set eco_sram_tap_distance 110.0                 ;# um, as in the global-route stage
 set eco_design_margin 5                         ;# percent of the slew and capacitance limits
 
-read_extracted $build_dir/eco_routed.spef
-report_stage_summary eco_routed
-report_clock_arrivals $report_dir/eco_routed_clock.txt
-
-# GLOBAL ROUTE STATE
-# The routed database keeps every net's guides. The router takes them up
-# again here, so that the repairs' changed nets get new guides and every other
-# net keeps the guides that its wires were routed in.
+# GLOBAL ROUTE STATE AND PARASITICS
+# The routed database keeps every net's guides; the global router takes them
+# up again, so that the nets that the trims and repairs change get new guides
+# and every other net keeps the guides that its wires were routed in. The
+# wires are estimated from those guides with the global-route stage's layer
+# figures, and the extraction is read over the estimate: every routed net then
+# times on its extracted wires, and a net that a repair makes or changes gets
+# an estimate from its new guides. With the extraction alone such a net had no
+# parasitics at all (EST-0027), and on the routed LVT base the repairs' +0.1 ps
+# in their own view came out at -63.7 ps once routed (runs/eco_carryover.rst).
+#
+# The repairs keep the global route up to date themselves while the guides'
+# estimate is in use, as in the global-route stage. An incremental route of the
+# stage's own, held open around them, failed on their new buffers (GRT-0228,
+# GRT-0703), so each incremental route here closes before the next repair
+# starts, and the last one only legalizes and routes what the repairs left.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+source flow/layer_rc.tcl
+set eco_spef $build_dir/eco_routed.spef
+
+# The guides' estimate, then the extraction's SPEF over it (read_extracted
+# extracts and writes it once, on the routed wires).
+proc eco_parasitics {{extract 0}} {
+  global eco_spef
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {$extract} {
+    read_extracted $eco_spef
+  } else {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $eco_spef
+    }
+    read_flow_constraints
+  }
+}
+
+# An incremental global route around a change of the netlist, closed before
+# the parasitics are read again.
+proc eco_incremental {body} {
+  global report_dir
+  global_route -start_incremental
+  uplevel 1 $body
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  eco_parasitics
+}
+
+eco_parasitics 1
+report_stage_summary eco_routed
+report_clock_arrivals $report_dir/eco_routed_clock.txt
+puts [format "ECO SRAM lead %.1f ps at the fast corner on the extracted wires" [sram_clock_lead fast]]
+
+# The routed database is legal, so this legalization should move nothing (its
+# summary in the log says); it sets up the detailed placer, through which
+# insert_buffer legalizes each new buffer while the guides' estimate is in use
+# (without it the first trim stopped with a floating point exception in
+# dpl::Opendp::pointOffMacro).
+detailed_placement -max_displacement $eco_max_displacement
 
 # SNAPSHOT
 # Nets whose pins changed or moved lose their wires before the router runs
@@ -65,6 +113,118 @@ foreach net [$block getNets] {
   dict set guides_before [$net getName] [guide_key $net]
 }
 
+# SRAM SPREAD
+# Each macro has a leaf of its own, and the earlier stages put trim buffers
+# ahead of the leaves of the early macros until every macro lay within a few
+# ps of the latest. In the first global route with several trim rounds most
+# leaves carried five to seven trims and the two latest (the steerer's bank 0
+# and 1, first halves) one or two, so that the trims set the whole branch late
+# and its lead fell short. Here the macros are balanced to a target instead of
+# to the latest: a macro later than the target loses trims, one earlier gains
+# them, counted down to whole trims so that none passes the target. The target
+# is the arrival that gives the wanted lead, or the earliest that every macro
+# can reach with all its trims taken off, whichever is later. A BUFx2 trim on
+# these leaves adds 9 to 10 ps at the fast corner on the extracted wires.
+set eco_trim_step 9.5                           ;# ps at the fast corner
+
+# The trims ahead of a leaf, nearest the leaf first.
+proc sram_leaf_trims {leaf} {
+  set trims {}
+  set inst $leaf
+  while {1} {
+    set up ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set up [$iterm getInst]
+      }
+    }
+    if {$up eq "" || ![string match sram_clock*trim* [$up getName]]} {
+      return $trims
+    }
+    lappend trims $up
+    set inst $up
+  }
+}
+
+# The trim nearest the leaf leaves; its input net takes over the leaf.
+proc remove_sram_trim {leaf} {
+  set trim [lindex [sram_leaf_trims $leaf] 0]
+  set out_net [[$trim findITerm Y] getNet]
+  set in_net [[$trim findITerm A] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $out_net
+}
+
+lassign [arrival_stats [clk_flop_pins] fast] flop_mean
+set plan {}
+set floor -1e9
+foreach entry [sram_arrivals] {
+  lassign $entry pin arrival
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  set leaf [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  set count [llength [sram_leaf_trims $leaf]]
+  lappend plan [list [get_full_name $pin] $leaf $arrival $count]
+  set floor [expr {max($floor, $arrival - $eco_trim_step * $count)}]
+}
+set target [expr {max($floor, $flop_mean - $eco_sram_lead)}]
+puts [format "ECO SRAM target %.1f ps at the fast corner (flop mean %.1f, earliest reachable %.1f)" \
+  $target $flop_mean $floor]
+# Trims come off first and go on after, each in an incremental route of its
+# own: in one, the first insert_buffer after a removal stopped the stage with
+# EST-0104 (inconsistent parasitics state), since a removal changes the
+# database under the estimate.
+set changes {}
+foreach entry $plan {
+  lassign $entry pin leaf arrival count
+  set change [expr {max(-$count, int(floor(($target - $arrival) / $eco_trim_step)))}]
+  if {$change != 0} {
+    lappend changes [list $pin $leaf $change]
+    puts [format "ECO %s at %.1f ps, %d trims, %+d" $pin $arrival $count $change]
+  }
+}
+set added 0
+set removed 0
+eco_incremental {
+  foreach entry $changes {
+    lassign $entry pin leaf change
+    for {set step 0} {$step < -$change} {incr step} {
+      remove_sram_trim $leaf
+      incr removed
+    }
+  }
+}
+puts "ECO SRAM trims removed: $removed"
+eco_incremental {
+  foreach entry $changes {
+    lassign $entry pin leaf change
+    lassign [$leaf getLocation] x y
+    for {set step 0} {$step < $change} {incr step} {
+      set index 0
+      while {[$block findInst sram_clock_eco_trim_$index] ne "NULL" || [$block findNet sram_clock_eco_trim_${index}_clock] ne "NULL"} {
+        incr index
+      }
+      insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins [$leaf getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name sram_clock_eco_trim_$index -net_name sram_clock_eco_trim_${index}_clock
+      incr added
+    }
+  }
+}
+puts "ECO SRAM clock trims: $added added, $removed removed"
+lassign [arrival_stats [sram_clock_pins] fast] sram_mean sram_low sram_high
+puts [format "ECO SRAM lead %.1f ps, spread %.1f ps at the fast corner after the trims" \
+  [sram_clock_lead fast] [expr {$sram_high - $sram_low}]]
+
 # SRAM LEAD
 # The branch was set ahead of the flop mean on estimated wires. Where the
 # extracted lead at the fast corner falls short, the branch root moves to the
@@ -72,7 +232,6 @@ foreach net [$block getNets] {
 # nets change. The branch's input is that of the delay chain ahead of the root
 # where there is one.
 set lead [sram_clock_lead fast]
-puts [format "ECO SRAM lead %.1f ps at the fast corner on the extracted wires" $lead]
 if {$lead < $eco_sram_lead} {
   set root [sram_branch_head]
   lassign [$root getLocation] root_x root_y
@@ -90,7 +249,7 @@ if {$lead < $eco_sram_lead} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       lassign [[$iterm getInst] getLocation] x y
-      if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $sram_tap_distance} continue
+      if {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu) > $eco_sram_tap_distance} continue
       set arrival [get_property [get_pins [[$iterm getInst] getName]/Y] arrival_min_rise]
       if {$arrival <= $wanted && $arrival > $best_arrival} {
         set best $net
@@ -107,41 +266,17 @@ if {$lead < $eco_sram_lead} {
     set best_arrival $earliest_arrival
   }
   if {$best eq ""} {
-    error "no ungated tree net within $sram_tap_distance um of the SRAM branch root"
+    error "no ungated tree net within $eco_sram_tap_distance um of the SRAM branch root"
   }
   set old_arrival [get_property [get_pins [$root getName]/A] arrival_min_rise]
-  [$root findITerm A] disconnect
-  [$root findITerm A] connect $best
+  eco_incremental {
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $best
+  }
   puts [format "ECO SRAM root moves to %s (%.1f ps, %.1f wanted), lead about %.1f ps" [$best getName] \
     $best_arrival $wanted [expr {$lead + $old_arrival - $best_arrival}]]
 }
 
-# SRAM SPREAD
-# A macro pin ahead of the latest gets as many trim buffers ahead of its leaf
-# as bring it nearest to the latest. A BUFx2 trim on these leaves adds 9 to
-# 10 ps at the fast corner on the extracted wires.
-set eco_sram_tolerance 5.0                      ;# ps at the fast corner, 15 allowed
-set eco_trim_step 9.5                           ;# ps at the fast corner
-set arrivals [sram_arrivals]
-set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
-set trims 0
-foreach entry $arrivals {
-  lassign $entry pin arrival
-  set early [expr {$latest - $arrival}]
-  if {$early <= $eco_sram_tolerance} continue
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  set leaf [get_full_name [get_cells -of_objects $driver]]
-  lassign [[$block findInst $leaf] getLocation] x y
-  for {set step 0} {$step < round($early / $eco_trim_step)} {incr step} {
-    insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins $leaf/A] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name sram_clock_eco_trim_$trims -net_name sram_clock_eco_trim_${trims}_clock
-    incr trims
-  }
-  puts [format "ECO %s %.1f ps ahead of the latest, %d trims" [get_full_name $pin] $early \
-    [expr {round($early / $eco_trim_step)}]]
-}
-puts "ECO $trims SRAM clock trims"
 
 # REPAIR
 # The routed wires stay in place for every net that the repairs leave alone.
@@ -153,6 +288,9 @@ repair_hold $eco_hold_margin
 
 # PLACEMENT
 # Cells that the repairs kept are locked, so that only new and resized cells move.
+# The incremental global route opened here gives the moved cells' nets new
+# guides; it closes below, once the changed nets are known.
+global_route -start_incremental
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

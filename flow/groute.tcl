@@ -35,9 +35,14 @@ estimate_parasitics -global_routing
 read_flow_constraints
 
 # DESIGN RULES
-# The same limits and margins as at the clock tree stage.
+# The clock tree stage's limits, with a wider slew margin: the worst routed
+# paths of the base of 60be72c lost their setup behind weak gates on long nets
+# near the slew limit (an AO221x1 at 251 ps estimated, 374 ps extracted, 64 ps
+# lost on the path), where a few fF of extraction cost tens of ps. A target of
+# 70% of the limit (224 ps at the slow corner) sizes or buffers those drivers
+# before the timing repair.
 set_max_fanout $max_fanout [current_design]
-set design_slew_margin 10                      ;# percent
+set design_slew_margin 30                      ;# percent
 set design_cap_margin 10                       ;# percent
 repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 global_route -start_incremental
@@ -60,36 +65,68 @@ set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -global_routing
 puts [format "GROUTE SRAM lead %.1f ps at the fast corner on the guides" [sram_clock_lead fast]]
 
-global_route -start_incremental
-set arrivals [sram_arrivals]
-set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+# The trims go on in rounds, each measured on the guides before the next. A
+# trim's delay depends on where legalization puts it and on the wire to the
+# leaf: with the layer figures of 60be72c and one round at a fixed 9.5 ps a
+# trim, the drop's global route ended with its SRAM pins 46 ps apart at the
+# fast corner. So each round counts its trims with the step that the previous
+# round measured and rounds down, and a pin that a round put past the others is
+# left for the next round to match.
+set groute_trim_rounds 5
 set trims {}
-foreach entry $arrivals {
-  lassign $entry pin arrival
-  set early [expr {$latest - $arrival}]
-  if {$early <= $groute_sram_tolerance} continue
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  set leaf [get_full_name [get_cells -of_objects $driver]]
-  lassign [[$block findInst $leaf] getLocation] x y
-  set count [expr {round($early / $groute_trim_step)}]
-  for {set step 0} {$step < $count} {incr step} {
-    set name sram_clock_groute_trim_[llength $trims]
-    insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins $leaf/A] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_clock
-    lappend trims $name
+for {set round 1} {$round <= $groute_trim_rounds} {incr round} {
+  set arrivals [sram_arrivals]
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  set planned {}
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    set early [expr {$latest - $arrival}]
+    if {$early <= $groute_sram_tolerance} continue
+    dict set planned [get_full_name $pin] [list $arrival [expr {max(1, int(floor($early / $groute_trim_step)))}] $early]
   }
-  puts [format "GROUTE %s %.1f ps ahead of the latest, %d trims" [get_full_name $pin] $early $count]
-}
-detailed_placement -max_displacement $repair_displacement
-# insert_buffer numbers the names that it is given, so the trims are found by
-# their prefix.
-foreach inst [$block getInsts] {
-  if {[string match sram_clock_groute_trim_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
+  puts [format "GROUTE trim round %d: %d macro pins more than %.1f ps ahead of the latest, step %.1f ps" \
+    $round [dict size $planned] $groute_sram_tolerance $groute_trim_step]
+  if {[dict size $planned] == 0} break
+  global_route -start_incremental
+  dict for {pin plan} $planned {
+    lassign $plan arrival count early
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    lassign [[$block findInst $leaf] getLocation] x y
+    for {set step 0} {$step < $count} {incr step} {
+      set name sram_clock_groute_trim_[llength $trims]
+      insert_buffer -buffer_cell $sram_trim_buffer -load_pins [get_pins $leaf/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_clock
+      lappend trims $name
+    }
+    puts [format "GROUTE %s %.1f ps ahead of the latest, %d trims" $pin $early $count]
+  }
+  detailed_placement -max_displacement $repair_displacement
+  # insert_buffer numbers the names that it is given, so the trims are found by
+  # their prefix.
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_groute_trim_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_sram.rpt
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  # The step that this round's trims gave, the median over the pins trimmed.
+  set steps {}
+  dict for {pin plan} $planned {
+    lassign $plan arrival count
+    lappend steps [expr {([get_property [get_pins $pin] arrival_min_rise] - $arrival) / $count}]
+  }
+  set steps [lsort -real $steps]
+  set measured [lindex $steps [expr {[llength $steps] / 2}]]
+  puts [format "GROUTE trim round %d: %.1f to %.1f ps a trim, median %.1f ps" $round \
+    [lindex $steps 0] [lindex $steps end] $measured]
+  if {$measured > 2.0} {
+    set groute_trim_step $measured
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_sram.rpt
 puts "GROUTE [llength $trims] SRAM clock trims"
 
 # The lead is set again on the guides: delay buffers come off the chain ahead
@@ -100,7 +137,14 @@ puts "GROUTE [llength $trims] SRAM clock trims"
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
-set_sram_lead $groute_sram_lead $sram_delay_step $sram_tap_distance {
+# The trims make the branch longer (175 ps from the root to the latest macro at
+# the fast corner in the first run with them), and the trunk net nearest the
+# root (clock_trunk_2, 59 um away) then lies too late to give the lead: that
+# run ended at 41.0 ps. The tap may go to the trunk net before it
+# (clock_trunk_1, 101 um away, about 21 ps earlier), and the delay chain takes
+# up what is too much.
+set groute_sram_tap_distance 110.0              ;# um from the branch root to its tap net
+set_sram_lead $groute_sram_lead $sram_delay_step $groute_sram_tap_distance {
   detailed_placement -max_displacement $repair_displacement
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match sram_clock_delay_* [$inst getName]]} {
@@ -121,7 +165,15 @@ puts [format "GROUTE SRAM lead %.1f ps, spread %.1f ps at the fast corner; lead 
   [sram_clock_lead fast] [expr {$sram_high - $sram_low}] [sram_clock_lead slow]]
 
 # TIMING
+# The timing repair's resized cells and clones left slew misses on the guides
+# (36 at the global route of 60be72c, worst 599 ps), which the design rule
+# repair mends with the same margins. Its fanout repair can then put a small
+# buffer on a critical net (a BUFx2 on 24 loads of hw_wready's enable cost
+# 112 ps in the first run with it), so setup is repaired again after it, and
+# hold last.
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
 repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
 repair_hold $hold_margin
 global_route -start_incremental

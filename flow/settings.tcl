@@ -154,8 +154,12 @@ set min_clock_layer M4
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.10}
 # Even with the fitted layers, a net's extracted capacitance scatters by about
 # a third about the estimate (rms over mean on the base's routed database), so
-# global route repairs to a margin that its worst paths can lose.
-set groute_setup_margin 15                     ;# ps
+# global route repairs to a margin that its worst paths can lose. With the
+# layer resistance of 60be72c the estimate's error on the worst endpoints of the
+# routed base was unbiased with a spread of about 26 ps an endpoint
+# (runs/wire_correlation.rst); 15 ps left the routed base at -51.4 ps from
+# -10.5 ps estimated, so the margin covers a little more than that spread.
+set groute_setup_margin 30                     ;# ps
 set droute_iterations 64
 # The detailed router held about 29 GB whatever its threads, plus about 1.2 GB
 # a thread: 38.7 GB at 8 threads and 43.5 GB at 12 on this block.
