@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SETTINGS
-set eco_setup_margin 0                          ;# ps, on extracted parasitics
+# The route after the repairs takes every wire off and routes the block again
+# in its guides, so even an unchanged net's extracted wire moves a little; the
+# setup repair keeps a margin for that.
+set eco_setup_margin 10                         ;# ps, on extracted parasitics
 set eco_hold_margin 5                           ;# ps, on extracted parasitics
 set eco_max_displacement {20 10}                ;# um, x and y
 set eco_sram_lead 50.0                          ;# ps at the fast corner, 45 needed

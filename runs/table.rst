@@ -95,6 +95,10 @@ vias in the layer resistance,   60be72c    droute      -51.4    n/a        n/a  
 routed (extracted)
 drop, vias in the layer        54b84c6    groute      -279.0   -4,010     +4.8      0          n/a   16,643
 resistance, global route
+global-route margins,          f77da2a    groute      -40.0    -346       +4.8      0          n/a   16,000
+measured trims, global route
+drop, global-route margins,    f77da2a    groute      -60.0    -1,037     +5.0      0          n/a   16,654
+measured trims, global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
@@ -110,4 +114,4 @@ script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_place
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst``,
 ``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst``, ``rebuilt_base.rst``,
 ``sram_groute.rst``, ``droute_memory.rst``, ``wire_correlation.rst``, ``sram_delay_chain.rst``,
-``eco_carryover.rst`` and ``clock_gate_flavour.rst``.
+``eco_carryover.rst``, ``clock_gate_flavour.rst`` and ``groute_margins.rst``.
