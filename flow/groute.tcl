@@ -179,6 +179,21 @@ repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
+
+# REPAIR AFTER LEGALIZATION
+# The legalization of the repairs' cells and the incremental route of their
+# nets took the base from -6.8 ps in the repairs' view to -40.0 ps, with 22
+# slew misses on nets that the route sent round (runs/groute_margins.rst). One
+# more pass of the same repairs on the new guides met its own view again, and
+# its legalization moved cells by 804 um in all (4,315 um the first), which
+# left -9.2 ps and no slew miss in a probe on that database.
+estimate_parasitics -global_routing
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100
+repair_hold $hold_margin
+global_route -start_incremental
+detailed_placement -max_displacement $repair_displacement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
 check_placement -verbose
 global_connect
 

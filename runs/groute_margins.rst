@@ -116,3 +116,24 @@ nets changed, and 7,988 unchanged nets got new guides from the repairs' own incr
 before, target 232.2 ps (flop mean 282.2 ps), 13 trims taken off and 2 put on, lead 50.1 ps and
 spread 7.6 ps at FF after, on the guides' estimate. The routed result is in
 ``runs/eco_carryover.rst``.
+
+Repair after the last legalization
+----------------------------------
+
+A probe on the base's global-route database of f77da2a (not part of the flow: the guides'
+estimate, then the same design-rule, setup and hold repairs, a legalization and an incremental
+route) found the slew misses mended (14 buffers and 2 resized cells), repaired setup from -6.7 ps
+(828 endpoints short of the 30 ps margin) to -3.3 ps in its own view, placed one hold buffer, and
+its legalization moved cells by 804 um in all (4,315 um in the stage's); after it the estimate read
+-9.2 ps at SS, hold +4.8 ps at FF and no slew miss, against -40.0 ps and 22 misses before. The
+global-route stage now ends with that pass (commit after f77da2a; ``flow/groute.tcl``, section
+Repair after legalization). The base's routed database of this record was made before it.
+
+The drop's global route rebuilt with it (``make em-groute NUM_THREADS=6``, beside the base's
+detailed route): -69.4 ps at SS with 28 endpoints failing (TNS -0.82 ns), hold +5.0 ps, 1,162
+hold buffers, 52.3%, no slew miss, against -60.0 ps, 39 endpoints (TNS -1.04 ns) and 4 slew
+misses without it. Its worst path runs from ``u_steer.low_select[1]`` through a BUFx2 of the
+fanout tree (127 ps) and an OR3x2 that drives 27.8 fF (150 ps slew) into ``coarse[34]`` of the
+rotator; the next worst are the enables of the SRQ response slice's output gate copies, where
+the setup repair stopped at -51.1 ps. Both are the rotator's and the slice's placement, which the
+margins do not reach.

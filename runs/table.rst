@@ -99,6 +99,8 @@ global-route margins,          f77da2a    groute      -40.0    -346       +4.8  
 measured trims, global route
 drop, global-route margins,    f77da2a    groute      -60.0    -1,037     +5.0      0          n/a   16,654
 measured trims, global route
+drop, repair after the last    see record groute      -69.4    -820       +5.0      0          n/a   16,668
+legalization, global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
