@@ -188,3 +188,54 @@ runs to the end but whose repairs do not count the wires of the nets that they m
 nets wires needs the guides for the changed nets made in another way (for example the estimate
 with no incremental route during the repairs, and the changed nets found and routed afterwards);
 that is open.
+
+Third form: the global-route stage's pattern (commits f77da2a and 26fc55f)
+---------------------------------------------------------------------------
+
+The stage now sets up the guides' estimate, reads the extraction over it, and holds no
+incremental route open across the repairs, which keep the global route up to date themselves
+while the guides' estimate is in use (``runs/groute_margins.rst``). Its SRAM trims balance the
+macros to a target, taking trims off as well as putting them on, and its setup repair keeps a
+10 ps margin for the route that follows.
+
+The base was rebuilt from synthesis with the flow of f77da2a (global route -40.0 ps estimated,
+``runs/groute_margins.rst``), routed with ``make droute NUM_THREADS=8`` (no violation, 58
+minutes), and ``make eco NUM_THREADS=8`` then ``make final-slack NUM_THREADS=8`` ran on it from a
+worktree of 26fc55f, whose ``flow/groute.tcl`` is the one that built that database. From
+``build/rxd/logs/eco.log``:
+
+- Routed and extracted, before the repairs: -48.6 ps at SS with 21 endpoints failing (TNS
+  -0.27 ns), hold -9.0 ps at FF, 13 slew misses, 50.2%; the SRAM branch 28.3 ps ahead of the
+  flop mean at FF.
+- SRAM balance: target 216.3 ps at FF (flop mean 266.3 ps, earliest reachable 192.8 ps), 36
+  trims taken off and none put on, lead 51.4 ps and spread 8.3 ps at FF on the extracted wires;
+  the root did not move.
+- Design rules: 9 slew violations, 2 resized cells and 14 buffers in 10 nets.
+- Setup: 61 endpoints short of the 10 ps margin, worst -37.1 ps
+  (``u_steer.u_rotator.coarse[241]``), repaired to +9.4 ps in the stage's own view with 48
+  resized cells, 2 buffers put in and 2 taken out, and 8 pin swaps.
+- Hold: 163 endpoints, worst -16.2 ps against the 5 ps margin, 72 hold buffers.
+- 535 nets changed; 8,039 unchanged nets got new guides from the repairs' own incremental routes.
+  The route in the kept guides ended with no violation in 1 hour 5 minutes (34.9 GB at most by the
+  router's lines).
+
+No EST-0027, GRT or EST-0104 error or warning stopped it. The finish stage and the flow's final
+slack, each corner in a session of its own:
+
+========== ============================== ==============================
+Corner     func                           shift
+========== ============================== ==============================
+SS         setup -6.1 ps (2, -10.7 ps)    setup +33.3 ps
+           hold +2.1 ps                   hold +2.1 ps
+TT         setup +108.9, hold +9.2 ps     setup +297.2, hold +9.2 ps
+FF         setup +159.2, hold +4.8 ps     setup +450.2, hold +4.0 ps
+========== ============================== ==============================
+
+The final database has 1,092 hold buffers, 50.2% utilization, no slew or capacitance miss by the
+flow's report, and the SRAM branch 51.0 ps ahead of the flop mean at FF with its pins 9.3 ps apart
+(87.5 ps and 47.0 ps at SS), by the finish stage's clock report. The repairs' +9.4 ps in their own
+view came out at -6.1 ps routed: the stage now carries most of its repair, where the form of
+1ef0640 carried 11%. The two endpoints left are the rotator's ``coarse[248]`` (-6.1 ps) and
+``coarse[116]`` (-4.7 ps) from the select registers (``u_steer.low_select[1]``,
+``u_steer.high_select[3]``). Open: a second pass of the stage for them, and sign-off's own
+figures on this database (below, where they were run).

@@ -126,7 +126,7 @@ route) found the slew misses mended (14 buffers and 2 resized cells), repaired s
 (828 endpoints short of the 30 ps margin) to -3.3 ps in its own view, placed one hold buffer, and
 its legalization moved cells by 804 um in all (4,315 um in the stage's); after it the estimate read
 -9.2 ps at SS, hold +4.8 ps at FF and no slew miss, against -40.0 ps and 22 misses before. The
-global-route stage now ends with that pass (commit after f77da2a; ``flow/groute.tcl``, section
+global-route stage now ends with that pass (commit f984779; ``flow/groute.tcl``, section
 Repair after legalization). The base's routed database of this record was made before it.
 
 The drop's global route rebuilt with it (``make em-groute NUM_THREADS=6``, beside the base's

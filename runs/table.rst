@@ -99,8 +99,11 @@ global-route margins,          f77da2a    groute      -40.0    -346       +4.8  
 measured trims, global route
 drop, global-route margins,    f77da2a    groute      -60.0    -1,037     +5.0      0          n/a   16,654
 measured trims, global route
-drop, repair after the last    see record groute      -69.4    -820       +5.0      0          n/a   16,668
+drop, repair after the last    f984779    groute      -69.4    -820       +5.0      0          n/a   16,668
 legalization, global route
+global-route margins,          f77da2a    droute      -48.6    -268       -9.0      0          0     16,000
+routed (extracted)
+ECO third form, final          26fc55f    final       -6.1     -11        +4.8      0          0     16,017
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

@@ -11,10 +11,10 @@ keep the same outline and pins.
 ![Routed base revision](doc/images/routed.png)
 
 The picture is the routed base revision in the derived outline (184.95 x 295.92 um), from the
-final database of the flow of commit 7104fd1 (`runs/eco_carryover.rst`), reduced by `make
-routed-picture`. Wires and fill are hidden, so that the four SRAM columns, the west band and south
-strip of logic, and the placement density show. The signal pins are marked in red on the west,
-east, north and south edges.
+final database of the flow of commit 26fc55f (`runs/eco_carryover.rst`, section Third form),
+reduced by `make routed-picture`. Wires and fill are hidden, so that the four SRAM columns, the
+west band and south strip of logic, and the placement density show. The signal pins are marked in
+red on the west, east, north and south edges.
 
 ## Status
 
@@ -27,84 +27,60 @@ at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL. Routing, DRC,
 power, the gate-level bench, coverage, mutants and the bench goals passed there, and `make views`
 wrote the hand-off views from that build.
 
-The latest layout with sign-off figures is the base built with the flow of commit 7104fd1 in the
-cached build folder (a later one, the LVT base through the ECO and finish stages of 1ef0640, has
-only the flow's own figures, given below and in the target rows): detailed route (no violation, `runs/droute_memory.rst`), the ECO stage on its extracted
-wires with a new route in the kept guides, fill, extraction and GDS (`runs/eco_carryover.rst`).
-Its figures in the table below come from the flow's final report, `make final-slack`, and
-`signoff run --only slack,clocks,electrical` on it; rows that name another commit come from the
-runs they name. Its routed database before the ECO gave the wire correlation of
-`runs/wire_correlation.rst`: -18.0 ps estimated against -53.9 ps extracted, lost on long nets of
-M3, M5 and M7, whose capacitance per micron the fit puts 15 to 47% above the platform's.
+The latest layout is the base rebuilt from synthesis with the flow of commit f77da2a (global
+route), routed, and taken through the ECO stage, finish and final slack of commit 26fc55f, in the
+build cache (`runs/groute_margins.rst`, `runs/eco_carryover.rst`, section Third form). The
+figures in the table below that name that commit come from the flow's final report, its final
+slack (each corner in a session of its own, as sign-off times it; the two agreed to the tenth of
+a ps at SS on the earlier final database of 7104fd1) and the finish stage's clock report; rows
+that name another commit come from the runs they name. Sign-off's own checks on this database
+are in `runs/eco_carryover.rst` where they were run.
 
-Since commit e55d50f the SRAM branch takes a delay chain ahead of its root and a 48 ps lead
-(`runs/sram_delay_chain.rst`), and the global-route stage estimates wires with the fitted layers
-and repairs setup to 15 ps. Rebuilt from synthesis with it, the base's clock-tree stage gave
--12.0 ps with 832 hold buffers (2,841 before), and its global route +11.8 ps at SS, hold +5.0 ps,
-1,397 hold buffers (2,865), 49.8% and 31 slew misses on the guides, with the SRAM pins 57.0 ps
-ahead of the flop mean and 9.9 ps apart at FF. Its detailed route ended clean in 9 iterations,
-but extracted it misses setup by 72.4 ps at SS. The tree's nets carry less capacitance than the
-signal nets' layer figures give them, which puts the estimated clock 26 ps late on average at SS;
-with figures of their own (`make probe-clock-estimate`) the mean agrees within 2 ps, but the worst
-slack does not move (+10.6 ps), because the paths are lost elsewhere: on weak gates that drive long
-nets near the slew limit (65 ps on the worst path), and on flops at the two ends of the routed
-tree's spread, 62.5 ps at SS between the 1st and 99th percentiles against 41 ps estimated
-(`runs/wire_correlation.rst`). The drop, rebuilt with it, reached global route at -49.2 ps (19
-endpoints, clock-gate enables), hold +5.2 ps, 761 hold buffers and 51.6%.
+What changed to get there:
 
-Since commit d4639b1 the clock gates and leaf buffers are LVT like the tree buffers and the flops
-(`runs/clock_gate_flavour.rst`): on the routed base of e55d50f the swap alone raised the enables'
-worst setup from -33.8 to -1.9 ps. The base rebuilt from synthesis with it reached global route at
-+9.2 ps at SS, hold +4.0 ps, with 879 hold buffers (1,397), 49.7% and 9 slew misses, the SRAM pins
-56.5 ps ahead and 7.9 ps apart at FF (33.4 ps apart at SS, 42.7 before); its detailed route ended
-clean (1 hour 57 minutes of routing, 35.8 GB), and extracted it misses setup by 71.7 ps at SS,
-on the staging write data from `beat_data[6]`; the SRQ write gate's enables still miss by
-33.3 ps, their routed capture clock about 40 ps earlier than estimated (its ECO stage is below). The
-drop's rebuild with it did not reach the end of its global route. An ECO route
-among the kept wires of unchanged nets ran out of memory in its first iteration
-(`runs/eco_carryover.rst`), so the ECO stage still routes the whole block again in the kept
-guides.
+- Global route (f77da2a): design rules at a 30% slew margin, setup to a 30 ps margin, a second
+  design-rule and setup repair after the first, SRAM trims in measured rounds, and a tap up to
+  110 um from the branch root. The base's global route read -40.0 ps estimated, and routed and
+  extracted -48.6 ps with 21 endpoints failing (TNS -0.27 ns), against -51.4 ps at 60be72c.
+- ECO stage (f77da2a, 26fc55f): the guides' estimate under the extraction, so that the nets that
+  the repairs make have wires, with no incremental route held open across the repairs (the
+  earlier attempts stopped there, `runs/eco_carryover.rst`); the SRAM macros balanced to a
+  target by taking trims off as well as putting them on; setup repaired to a 10 ps margin. Its
+  repairs reached +9.4 ps in their own view and -6.1 ps routed (2 endpoints, the rotator's
+  `coarse` registers), where the stage of 1ef0640 went from +0.1 to -63.7 ps. Hold is met at
+  every corner in both modes, `shift` meets setup, the flow's report finds no slew or
+  capacitance miss, and the SRAM branch is 51.0 ps ahead of the flop mean at FF with its pins
+  9.3 ps apart.
+- Global route (f984779): one more pass of the repairs after the last legalization, which took
+  the base's global-route estimate from -40.0 to -9.2 ps and its slew misses from 22 to none in a
+  probe; the drop's global route with it read -69.4 ps. The base has not been rebuilt with it.
 
-Since commit 60be72c the global-route estimate's layer resistance carries the detailed wires'
-vias (11 a net, which the guides lack; `runs/wire_correlation.rst`, section Resistance and the
-detailed wires' vias). On the LVT base's routed database this took the estimate from +9.2 to
--49.3 ps against -71.7 ps extracted, and its mean error on the worst endpoints to under 1 ps.
-Rebuilt from the clock-tree checkpoint with it, the base's global route gave -10.5 ps at SS, hold
-+5.0 ps, 933 hold buffers and 49.8%, and its detailed route (clean, 1 hour 39 minutes, 35.0 GB)
--51.4 ps extracted: the error left is a spread of about 26 ps an endpoint, not a bias. The drop,
-rebuilt the same way, reached global route at -279.0 ps, its SRAM lead spent by the branch's trims
-and its hold repair then loading nets on the rotator's paths: open, not routed.
-
-The ECO stage of 1ef0640 on the routed LVT base repaired to +0.1 ps in its own view and came out
-at -63.7 ps after its new route, with hold met at every corner in both modes, `shift` setup at
-+11.8 ps and the SRAM lead at 41.5 ps (45 needed) (`runs/eco_carryover.rst`). Its repairs read the
-SPEF with no wire estimate set up (EST-0027), so the nets that they made or changed counted with
-no wire. Setting up an estimate before the extraction, first from the guides (fc1cc29)
-and then from the placement, stopped the stage four times on the routed base of 60be72c, the last
-two in the incremental global route that the repairs update (GRT-0228, GRT-0703;
-`runs/eco_carryover.rst`), so the stage is back in its form of 1ef0640 and this cause is open.
+Earlier steps, each with its record: the SRAM branch's delay chain and lead (e55d50f,
+`runs/sram_delay_chain.rst`), layer figures fitted to the extraction (`runs/wire_correlation.rst`),
+LVT clock gates and leaf buffers (d4639b1, `runs/clock_gate_flavour.rst`), and the layer
+resistance carrying the detailed wires' vias (60be72c, `runs/wire_correlation.rst`).
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -38.7 ps worst setup slack in `func` at SS, 115 of 47,210 endpoints (TNS -1.10 ns), worst `u_qp_lookup.request_fresh` into the enables of the SRQ write gate's copies, on the final database of the flow of 7104fd1, sign-off's slack and the flow's final slack alike; TT (+91.4 ps) and FF (+141.2 ps) meet setup. Global route of e55d50f: +11.8 ps at SS estimated, -72.4 ps extracted once routed. The flow's final slack on the LVT base after the ECO stage of 1ef0640: -63.7 ps at SS (356 endpoints), +98.9 ps at TT, +146.5 ps at FF. The base of 60be72c routed: -51.4 ps extracted at SS (flow's report, not through the ECO stage): open | sign-off's slack check, `make final-slack` |
-| Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 7104fd1: +15.4, +9.8 and +4.5 ps at SS, TT and FF in `func`, +3.3 ps at FF in `shift` | sign-off's slack check |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -6.1 ps worst setup slack in `func` at SS, 2 endpoints (TNS -10.7 ps), `u_steer.u_rotator.coarse[248]` and `[116]` from the select registers, on the final database of the flow of 26fc55f by the flow's final slack; TT (+108.9 ps) and FF (+159.2 ps) meet setup. Before: -38.7 ps by sign-off on the final database of 7104fd1, -63.7 ps by the flow after the ECO stage of 1ef0640: open | `make final-slack`, sign-off's slack check |
+| Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 26fc55f: +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`, by the flow's final slack; sign-off's slack check met them on the final database of 7104fd1 | `make final-slack`, sign-off's slack check |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner on the final database of the flow of 7104fd1; `shift` misses setup at SS by 2.0 ps on one path (`u_regs.held_word[1]` to `u_regs.core_rdata[7]`) and meets hold; on the LVT base after the ECO stage of 1ef0640 `shift` meets setup (+11.8 ps at SS) and hold (+3.5 ps at FF) by the flow's final slack, not by sign-off: open | sign-off's slack check |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner; on the final database of the flow of 26fc55f `shift` meets setup (+33.3 ps at SS) and hold (+2.1 ps at SS, +4.0 ps at FF) by the flow's final slack; on that of 7104fd1 sign-off found `shift` 2.0 ps short at SS on one path | `make final-slack`, sign-off's slack check |
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; all 2,559 `clk` port registers inside the 47.2 ps window at every corner in `func` on the final database of the flow of 7104fd1 (worst 34.8 ps at SS), and the 82 `reg_clk` ones inside 250 ps | sign-off's clocks check |
 | Clock-pin slew at most 60 ps at TT | 66.2 ps, 71 of 21,440 pins over, worst `u_steer.g_stage_bank[1].slot[174]`, on the final database of the flow of 7104fd1 (144 pins and 151.4 ps at 226d172); not analysed yet: open | sign-off's clocks check |
-| Liberty slew and capacitance limits | 15 pins over the 320 ps slew limit at SS and 2 at TT and FF, worst 373 ps at the D pin of `u_steer.g_stage_bank[1].g_half[0].u_sram.write_data[39]`; no pin over the capacitance limit, on the final database of the flow of 7104fd1: open | sign-off's electrical check |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 50.2% of the free core of 184.95 x 295.92 um on the final database of the flow of 7104fd1, by the flow's final report (window 50 to 54%; `make measure-utilization` not run on it); 49.8% at the global route of e55d50f | the flow's final report, `doc/plan.rst` |
+| Liberty slew and capacitance limits | no pin over the slew or capacitance limit by the flow's final report on the final database of the flow of 26fc55f (the ECO stage mended the 13 slew misses of the routed database); on that of 7104fd1 sign-off found 15 pins over the 320 ps slew limit at SS: open until sign-off's electrical check runs on the new one | the flow's final report, sign-off's electrical check |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 50.2% of the free core of 184.95 x 295.92 um on the final database of the flow of 26fc55f, inside the window of 50 to 54%, and 1.6000 tall to wide (`make measure-utilization` passes); the drop's global route of f984779 52.3% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Signal routing M1 to M7 | routed on M2 to M7, 1,163,563 um of wire and 1,187,962 vias, no open, short or rule violation, on the routed database of 226d172 | sign-off's routing check |
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
 | Static IR drop at most 3% per rail | 1.14% on VDD and 1.15% on VSS at 162.9 mW (TT workload) | sign-off's ir and power checks |
-| SLVT at most 35% of cells | 6.5% by the flow's final report on the final database of the flow of 7104fd1 (8.8% by `make measure-vt-share` at 226d172) | the flow's final report |
+| SLVT at most 35% of cells | 7.6% of standard cells on the final database of the flow of 26fc55f | `make measure-vt-share` |
 | About 48,000 cells (the specification's estimate) | 90,281 synthesized cells at `NUM_CQ` = 48, against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling; 106,373 instances after routing at 226d172, fill aside | sign-off's size check, `runs/make_signoff.rst` |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | 45.9 ps ahead and 9.1 ps apart at FF (85.0 and 25.3 ps at SS) on the final database of the flow of 7104fd1, by the finish stage's clock report; `make measure-clock` not run on it | the finish stage's clock report |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | at least 55.9 ps ahead and 10.2 ps apart at FF on the extracted wires of the final database of the flow of 26fc55f (`make measure-clock` passes; the finish stage's report gives 51.0 and 9.3 ps against the latest pin) | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants). The drop's draw leaves the same five since the `srq` run's sweep of every SRQ (b400630) catches its mutant 95 | sign-off's mutants check, also in CI for the base |
 | Equivalence of layout netlist and RTL | `equiv` proved every register of the final database of the flow of 7104fd1 against the synthesized netlist (its only failure was a pending row that nothing failed under); `rtl` was not run on it: open | sign-off's equiv check, `runs/eco_carryover.rst` |
@@ -117,41 +93,31 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- The routed tree's spread at SS (62.5 ps between the 1st and 99th percentiles, 41 ps
-  estimated; aim 40): each stage of the tree adds 1 to 2.4 ps of error once routed, with one sign
-  along a branch (`runs/wire_correlation.rst`). Then the ECO stage, finish and a whole
-  `make signoff` from a clean checkout.
-- The clock gates and leaf buffers move to the flops' flavour (`runs/clock_gate_flavour.rst`):
-  on the routed base the enables' worst setup goes from -33.8 to -1.9 ps. The base is being
-  rebuilt with it.
-- Setup after the ECO: its repairs took the base from -53.9 ps to +0.1 ps in their own view, but
-  the new route that follows them, in the same guides, left -38.7 ps (`runs/eco_carryover.rst`),
-  and the route costs about 3 hours. A route among the kept wires of the unchanged nets passed
-  39 GB in its first iteration and was stopped. The worst routed paths run through weak gates
-  driving long nets near the slew limit, where a few fF of extraction cost tens of ps.
-- Slew at the D pins of two staging write registers (`write_data[39]` of banks 0 and 1), 373 ps at
-  SS, and the `shift` path `u_regs.held_word[1]` to `u_regs.core_rdata[7]` (-2.0 ps at SS).
-- The clocks check (clock-pin slew at TT, port-register skew) on a routed database of the current
-  flow; at 226d172 144 clock pins were over 60 ps at TT.
-- The SRAM branch at SS: the trims balance the fast corner, and the steerer's branches, with more
-  wire, lie up to 42.7 ps earlier at SS than the others (`runs/sram_delay_chain.rst`), which puts
-  about 520 hold buffers on SRAM read data at global route. The total (1,397) is within the aim of
-  3,000.
-- Input hold: 459 hold buffers on `rx_tdata` and 150 on `df_rsp_desc`, whose minimum input delay
-  is 0 ps against the mean register arrival.
-- Utilization: 49.8% at global route of e55d50f, at the bottom of the base window of 50 to 54%.
-  The outline may be derived once more, smaller, from the closed base.
+- Setup: two endpoints of the rotator's `coarse` registers miss by 6.1 and 4.7 ps at SS on the
+  final database of 26fc55f. A second pass of the ECO stage, or the base rebuilt with the
+  global route of f984779 (-9.2 ps estimated in a probe against -40.0), then routed and taken
+  through the ECO stage.
+- Sign-off's own checks (slack, clocks, electrical, routing, equiv, rtl) on that final database,
+  then a whole `make signoff` from a clean checkout. The clocks check found 71 clock pins over
+  60 ps at TT on the final database of 7104fd1; the tree's slew repair works to 90 ps at SS on
+  placement estimates and has not been set against the TT limit on routed wires.
+- The global-route stage's SRAM trims chase the latest macro: a trim on a pin 5 to 10 ps ahead
+  puts it past the others, and the next round trims every other pin to it (84 trims on the base,
+  191 ps from the branch root to the latest macro at FF, lead 38.4 ps;
+  `runs/groute_margins.rst`). The ECO stage's balance to a target mends it on the routed wires
+  (36 trims taken off); the global-route stage should balance the same way.
+- The drop: its global route reads -69.4 ps (the rotator's select fanout and the SRQ response
+  slice's output gate enables); its detailed route, ECO stage and sign-off, the views of both
+  revisions and release 1.0 are not done. Its RTL and testbench are patches in `eco/` (design
+  review rows E1 to E5); its bench passes on the patched RTL in CI with 100% of lines and
+  99.45% of branches, its mutants run caught 27 of 30 with the base's five survivors, and its
+  20 macros stand where the base's do (`make check-floorplan-em`).
+- Utilization: 50.2% on the final database, at the bottom of the base window of 50 to 54%. The
+  outline may be derived once more, smaller, from the closed base.
+- Input hold: the hold buffers on `rx_tdata` and `df_rsp_desc`, whose minimum input delay is
+  0 ps against the mean register arrival.
 - The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
   allows; the argument is in the design review (section Surviving mutants).
-- The event-moderation drop: its RTL and testbench are patches in `eco/` (reviewed plan, design
-  review rows E1 to E5). Its testbench passes on the patched RTL in CI, with 100% of lines and
-  99.45% of branches, and its mutants run caught 27 of 30 and 18 of 20 with the base's five
-  survivors. It adds about 3,900 synthesized cells (95,402 against 91,482 at 289e82e). At b89bbd8
-  it reached global route at -5.9 ps with 1,112 hold buffers and 51.6% in the base's outline, its
-  SRAM pins 41.4 ps ahead at FF (under 45). Its 20 macros stand where the base's do (`make
-  check-floorplan-em`, which fails on a copy with one macro moved). `make signoff` now signs off
-  both revisions. The drop's routing and sign-off, the views of both revisions and release 1.0
-  are not done.
 
 ## Layout of the repository
 
