@@ -83,7 +83,7 @@ resistance carrying the detailed wires' vias (60be72c, `runs/wire_correlation.rs
 | SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | at least 55.9 ps ahead and 10.2 ps apart at FF on the extracted wires of the final database of the flow of 26fc55f (`make measure-clock` passes; the finish stage's report gives 51.0 and 9.3 ps against the latest pin) | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants). The drop's draw leaves the same five since the `srq` run's sweep of every SRQ (b400630) catches its mutant 95 | sign-off's mutants check, also in CI for the base |
-| Equivalence of layout netlist and RTL | `equiv` proved every register of the final database of the flow of 7104fd1 against the synthesized netlist (its only failure was a pending row that nothing failed under); `rtl` was not run on it: open | sign-off's equiv check, `runs/eco_carryover.rst` |
+| Equivalence of layout netlist and RTL | `equiv` (against the synthesized netlist) and `rtl` (against the RTL) prove every item of the final database of the flow of 26fc55f in functional mode (`scan_en` held at 0); the `rtl` pending row of 226d172 no longer holds anything and is gone | sign-off's equiv and rtl checks, `runs/eco_carryover.rst` |
 | Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist of 226d172 | `make scan-sim` |
 | No control output unknown after reset | passes on the same final netlist | `make reset-sim` |
 
