@@ -65,13 +65,13 @@ resistance carrying the detailed wires' vias (60be72c, `runs/wire_correlation.rs
 | 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -6.1 ps worst setup slack in `func` at SS, 2 endpoints (TNS -10.7 ps), `u_steer.u_rotator.coarse[248]` and `[116]` from the select registers, on the final database of the flow of 26fc55f by the flow's final slack; TT (+108.9 ps) and FF (+159.2 ps) meet setup. Before: -38.7 ps by sign-off on the final database of 7104fd1, -63.7 ps by the flow after the ECO stage of 1ef0640: open | `make final-slack`, sign-off's slack check |
-| Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 26fc55f: +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`, by the flow's final slack; sign-off's slack check met them on the final database of 7104fd1 | `make final-slack`, sign-off's slack check |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]` from the select registers, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) meet setup. Before: -38.7 ps by sign-off on the final database of 7104fd1, -63.7 ps by the flow after the ECO stage of 1ef0640: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
+| Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner; on the final database of the flow of 26fc55f `shift` meets setup (+33.3 ps at SS) and hold (+2.1 ps at SS, +4.0 ps at FF) by the flow's final slack; on that of 7104fd1 sign-off found `shift` 2.0 ps short at SS on one path | `make final-slack`, sign-off's slack check |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner; on the final database of the flow of 26fc55f `shift` meets setup (+33.3 ps at SS by the flow) and hold, by sign-off's slack check | sign-off's slack check |
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; all 2,559 `clk` port registers inside the 47.2 ps window at every corner in `func` on the final database of the flow of 7104fd1 (worst 34.8 ps at SS), and the 82 `reg_clk` ones inside 250 ps | sign-off's clocks check |
 | Clock-pin slew at most 60 ps at TT | 66.2 ps, 71 of 21,440 pins over, worst `u_steer.g_stage_bank[1].slot[174]`, on the final database of the flow of 7104fd1 (144 pins and 151.4 ps at 226d172); not analysed yet: open | sign-off's clocks check |
-| Liberty slew and capacitance limits | no pin over the slew or capacitance limit by the flow's final report on the final database of the flow of 26fc55f (the ECO stage mended the 13 slew misses of the routed database); on that of 7104fd1 sign-off found 15 pins over the 320 ps slew limit at SS: open until sign-off's electrical check runs on the new one | the flow's final report, sign-off's electrical check |
+| Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the final database of the flow of 26fc55f (the ECO stage mended the 13 slew misses of the routed database) | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 50.2% of the free core of 184.95 x 295.92 um on the final database of the flow of 26fc55f, inside the window of 50 to 54%, and 1.6000 tall to wide (`make measure-utilization` passes); the drop's global route of f984779 52.3% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Signal routing M1 to M7 | routed on M2 to M7, 1,163,563 um of wire and 1,187,962 vias, no open, short or rule violation, on the routed database of 226d172 | sign-off's routing check |
