@@ -249,4 +249,14 @@ removed. ``make measure`` on it passes: utilization 50.2% (window 50 to 54%), SL
 branch at least 55.9 ps ahead of the flop mean at FF on the extracted wires with its pins 10.2 ps
 apart, and every port register within -27.9 to +17.8 ps of the flop mean at SS.
 
-Open: a second pass of the stage for the two endpoints.
+A second pass of the stage on its own route, for the two endpoints, was tried from the same
+worktree with a trial Makefile stage (not committed) that ran ``flow/eco.tcl`` and
+``flow/eco_route.tcl`` in a folder of its own whose ``droute`` checkpoint was the first pass's
+result. It balanced the SRAM macros (3 trims put on, lead 51.0 ps, spread 6.9 ps at FF) and then
+stopped in its design-rule repair with ``[ERROR RSZ-0074] Failed to build tree from global
+routes for pin 'load_slew28020/Y' and net 'net28020' at grid (180405, 257355): found route to 2
+pins, expected 3``. The net has four pins near the east edge (x = 180.2 to 181.6 um): its driver
+and ``fanout28018/A`` about 0.3 um apart at y = 257.4 um, and two loads at y = 273.6 um. The same
+stop came with the first pass's guides and with a new global route of every net made ahead of the
+pass, so the guides' age is not the cause; the repair's tree builder does not count the two near
+pins as reached. Open: the cause of RSZ-0074 on that net, then the second pass.
