@@ -94,13 +94,14 @@ the port registers' arrivals only.
 Open work, in order:
 
 - Setup: two endpoints of the rotator's `coarse` registers miss by 6.1 and 4.7 ps at SS on the
-  final database of 26fc55f. A second pass of the ECO stage, or the base rebuilt with the
-  global route of f984779 (-9.2 ps estimated in a probe against -40.0), then routed and taken
-  through the ECO stage.
-- Sign-off's own checks (slack, clocks, electrical, routing, equiv, rtl) on that final database,
-  then a whole `make signoff` from a clean checkout. The clocks check found 71 clock pins over
-  60 ps at TT on the final database of 7104fd1; the tree's slew repair works to 90 ps at SS on
-  placement estimates and has not been set against the TT limit on routed wires.
+  final database of 26fc55f, by sign-off and the flow alike. A second pass of the ECO stage on
+  its own route stopped in its design-rule repair with RSZ-0074 on one net
+  (`runs/eco_carryover.rst`); the base rebuilt with the global route of f984779 (-9.2 ps
+  estimated in a probe against -40.0) is the other way.
+- Sign-off's clocks and routing checks on that final database, then a whole `make signoff` from
+  a clean checkout. The clocks check found 71 clock pins over 60 ps at TT on the final database of
+  7104fd1; the tree's slew repair works to 90 ps at SS on placement estimates and has not been set
+  against the TT limit on routed wires.
 - The global-route stage's SRAM trims chase the latest macro: a trim on a pin 5 to 10 ps ahead
   puts it past the others, and the next round trims every other pin to it (84 trims on the base,
   191 ps from the branch root to the latest macro at FF, lead 38.4 ps;
