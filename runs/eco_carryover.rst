@@ -245,7 +245,9 @@ on the same two endpoints (10.7 ps in all) and passes every other item, hold and
 included; the electrical check finds no pin over a slew or capacitance limit; ``equiv`` and
 ``rtl`` prove every item in functional mode. Their only other failures were pending rows that
 nothing failed under (``shift`` setup, slew at three corners, ``rtl`` registers), which are
-removed. ``make measure`` on it passes: utilization 50.2% (window 50 to 54%), SLVT 7.6%, the SRAM
+removed. The clocks check passes every item (no clock pin over 60 ps at TT, every port register
+inside its window), and its pending row for the TT clock-pin slew is removed; the routing check
+passes (1,164,700 um of wire). ``make measure`` on it passes: utilization 50.2% (window 50 to 54%), SLVT 7.6%, the SRAM
 branch at least 55.9 ps ahead of the flop mean at FF on the extracted wires with its pins 10.2 ps
 apart, and every port register within -27.9 to +17.8 ps of the flop mean at SS.
 

@@ -69,12 +69,12 @@ resistance carrying the detailed wires' vias (60be72c, `runs/wire_correlation.rs
 | Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner; on the final database of the flow of 26fc55f `shift` meets setup (+33.3 ps at SS by the flow) and hold, by sign-off's slack check | sign-off's slack check |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; all 2,559 `clk` port registers inside the 47.2 ps window at every corner in `func` on the final database of the flow of 7104fd1 (worst 34.8 ps at SS), and the 82 `reg_clk` ones inside 250 ps | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | 66.2 ps, 71 of 21,440 pins over, worst `u_steer.g_stage_bank[1].slot[174]`, on the final database of the flow of 7104fd1 (144 pins and 151.4 ps at 226d172); not analysed yet: open | sign-off's clocks check |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on the final database of the flow of 26fc55f (`make measure-clock`: the 2,561 `clk` port registers within -27.9 to +17.8 ps of the flop mean at SS) | sign-off's clocks check, `make measure-clock` |
+| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the final database of the flow of 26fc55f (71 pins, worst 66.2 ps, on that of 7104fd1) | sign-off's clocks check |
 | Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the final database of the flow of 26fc55f (the ECO stage mended the 13 slew misses of the routed database) | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 50.2% of the free core of 184.95 x 295.92 um on the final database of the flow of 26fc55f, inside the window of 50 to 54%, and 1.6000 tall to wide (`make measure-utilization` passes); the drop's global route of f984779 52.3% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | routed on M2 to M7, 1,163,563 um of wire and 1,187,962 vias, no open, short or rule violation, on the routed database of 226d172 | sign-off's routing check |
+| Signal routing M1 to M7 | routed on M2 to M7, 1,164,700 um of wire, no open, short or rule violation, on the final database of the flow of 26fc55f | sign-off's routing check |
 | DRC and LVS | the kit's deck finds nothing in the GDS; LVS traced every pin (no device deck in the kit) | sign-off's drc and lvs checks |
 | Static IR drop at most 3% per rail | 1.14% on VDD and 1.15% on VSS at 162.9 mW (TT workload) | sign-off's ir and power checks |
 | SLVT at most 35% of cells | 7.6% of standard cells on the final database of the flow of 26fc55f | `make measure-vt-share` |
@@ -98,10 +98,9 @@ Open work, in order:
   its own route stopped in its design-rule repair with RSZ-0074 on one net
   (`runs/eco_carryover.rst`); the base rebuilt with the global route of f984779 (-9.2 ps
   estimated in a probe against -40.0) is the other way.
-- Sign-off's clocks and routing checks on that final database, then a whole `make signoff` from
-  a clean checkout. The clocks check found 71 clock pins over 60 ps at TT on the final database of
-  7104fd1; the tree's slew repair works to 90 ps at SS on placement estimates and has not been set
-  against the TT limit on routed wires.
+- A whole `make signoff` from a clean checkout. On the final database of 26fc55f sign-off's
+  slack, clocks, electrical, routing, equiv and rtl checks were run (`runs/signoff_eco_third_partial.txt`):
+  only the two setup endpoints miss; DRC, LVS, IR drop, power and the rest were not run on it.
 - The global-route stage's SRAM trims chase the latest macro: a trim on a pin 5 to 10 ps ahead
   puts it past the others, and the next round trims every other pin to it (84 trims on the base,
   191 ps from the branch root to the latest macro at FF, lead 38.4 ps;
