@@ -137,3 +137,8 @@ fanout tree (127 ps) and an OR3x2 that drives 27.8 fF (150 ps slew) into ``coars
 rotator; the next worst are the enables of the SRQ response slice's output gate copies, where
 the setup repair stopped at -51.1 ps. Both are the rotator's and the slice's placement, which the
 margins do not reach.
+
+The drop's detailed route on that database (``make em-droute NUM_THREADS=6``, beside sign-off's
+checks of the base) was stopped in its second iteration, before it could end: its first iteration
+left 38,875 violations in 26 minutes (34.4 GB at most by the router's lines), against 37,882 in
+the base's detailed route of f77da2a, which ended clean.
