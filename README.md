@@ -75,8 +75,8 @@ resistance carrying the detailed wires' vias (60be72c, `runs/wire_correlation.rs
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 50.2% of the free core of 184.95 x 295.92 um on the final database of the flow of 26fc55f, inside the window of 50 to 54%, and 1.6000 tall to wide (`make measure-utilization` passes); the drop's global route of f984779 52.3% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Signal routing M1 to M7 | routed on M2 to M7, 1,164,700 um of wire, no open, short or rule violation, on the final database of the flow of 26fc55f | sign-off's routing check |
-| DRC and LVS | the kit's deck finds nothing in the GDS of the final database of the flow of 26fc55f (114 of 570 windows, as sign-off draws them); LVS traced every pin (no device deck in the kit); the power grid, power and parasitics checks pass on it too (`runs/signoff_eco_third_layout.txt`) | sign-off's drc, lvs, grid, power and parasitics checks |
-| Static IR drop at most 3% per rail | 1.14% on VDD and 1.15% on VSS at 162.9 mW (TT workload) | sign-off's ir and power checks |
+| DRC and LVS | the kit's deck finds nothing in the GDS of the final database of the flow of 26fc55f (114 of 570 windows, as sign-off draws them); LVS traced every pin (no device deck in the kit); the power grid, power, parasitics and macros checks pass on it too (`runs/signoff_eco_third_layout.txt`) | sign-off's drc, lvs, grid, power and parasitics checks |
+| Static IR drop at most 3% per rail | 1.06% on VDD and 1.15% on VSS at 159 mW (TT workload) on the final database of the flow of 26fc55f | sign-off's ir and power checks (`runs/signoff_eco_third_layout.txt`) |
 | SLVT at most 35% of cells | 7.6% of standard cells on the final database of the flow of 26fc55f | `make measure-vt-share` |
 | About 48,000 cells (the specification's estimate) | 90,281 synthesized cells at `NUM_CQ` = 48, against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling; 106,373 instances after routing at 226d172, fill aside | sign-off's size check, `runs/make_signoff.rst` |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
@@ -101,8 +101,8 @@ Open work, in order:
 - A whole `make signoff` from a clean checkout. On the final database of 26fc55f sign-off's
   slack, clocks, electrical, routing, equiv, rtl, drc, lvs, grid, power and parasitics checks
   were run (`runs/signoff_eco_third_partial.txt`, `runs/signoff_eco_third_layout.txt`): only the
-  two setup endpoints miss; the IR drop and macros checks had not ended when the record was
-  written, and the logic, bench and goal checks were not run on it.
+  two setup endpoints miss; the IR drop and macros checks pass too, and the logic, bench and goal
+  checks were not run on it.
 - The global-route stage's SRAM trims chase the latest macro: a trim on a pin 5 to 10 ps ahead
   puts it past the others, and the next round trims every other pin to it (84 trims on the base,
   191 ps from the branch root to the latest macro at FF, lead 38.4 ps;
