@@ -50,7 +50,7 @@ $(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 libs: $(LIB_COPIES)
 
 # STAGES
-.PHONY: synth floorplan pdn place repair dplace tree cts groute droute eco finish gds
+.PHONY: synth floorplan pdn place repair dplace tree cts groute droute eco eco2 finish gds
 
 synth: libs
 	$(call run_stage,synth,flow/synth.tcl flow/settings.tcl $(SETTINGS_OVERRIDE) $(RTL_FILES),$(BUILD_DIR)/synth.v,yosys -c flow/synth.tcl)
@@ -181,8 +181,16 @@ eco: droute jemalloc
 	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(ROUTER) flow/eco_route.tcl')
 	@cat $(BUILD_DIR)/reports/eco_routed_summary.txt
 
-finish: eco
-	$(call run_stage,finish,flow/finish.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+# The second pass repairs the first pass's route in the same way, and routes
+# again only where it changed something; otherwise eco2 is a copy of eco
+# (flow/eco_pass2.tcl, reports/eco2_outcome.txt).
+.PHONY: eco2
+eco2: eco jemalloc
+	$(call run_stage,eco2,flow/eco.tcl flow/eco_pass2.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco.odb,$(BUILD_DIR)/eco2.odb,bash -ec 'ECO_PASS=2 $(OPENROAD) flow/eco.tcl; if [ -f $(BUILD_DIR)/eco2_repaired.odb ]; then ECO_PASS=2 $(ROUTER) flow/eco_route.tcl; fi')
+	@cat $(BUILD_DIR)/reports/eco2_routed_summary.txt $(BUILD_DIR)/reports/eco2_outcome.txt
+
+finish: eco2
+	$(call run_stage,finish,flow/finish.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	@cat $(BUILD_DIR)/reports/final_summary.txt
 
 # The final slack at each corner and mode, each corner in a session of its own

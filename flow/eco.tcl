@@ -2,7 +2,19 @@ source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
 source flow/extract.tcl
-open_checkpoint droute
+
+# PASSES
+# The stage runs once on the detailed route (pass 1, checkpoint eco) and once
+# more on that pass's route (ECO_PASS=2, checkpoint eco2). The second pass
+# repairs what the first one's new route lost; where the first pass's route
+# meets every target in this stage's view, it copies that database unchanged.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$eco_pass ni {1 2}} {
+  error "ECO_PASS is $eco_pass: 1 or 2"
+}
+set eco_name [expr {$eco_pass == 1 ? "eco" : "eco2"}]
+file delete -force $build_dir/${eco_name}_repaired.odb
+open_checkpoint [expr {$eco_pass == 1 ? "droute" : "eco"}]
 file mkdir $report_dir
 rename_nets_named_like_cells
 set block [ord::get_db_block]
@@ -40,7 +52,7 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 source flow/layer_rc.tcl
-set eco_spef $build_dir/eco_routed.spef
+set eco_spef $build_dir/${eco_name}_routed.spef
 
 # The guides' estimate, then the extraction's SPEF over it (read_extracted
 # extracts and writes it once, on the routed wires).
@@ -64,14 +76,22 @@ proc eco_incremental {body} {
   global report_dir
   global_route -start_incremental
   uplevel 1 $body
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/${::eco_name}_congestion.rpt
   eco_parasitics
 }
 
 eco_parasitics 1
-report_stage_summary eco_routed
-report_clock_arrivals $report_dir/eco_routed_clock.txt
+report_stage_summary ${eco_name}_routed
+report_clock_arrivals $report_dir/${eco_name}_routed_clock.txt
 puts [format "ECO SRAM lead %.1f ps at the fast corner on the extracted wires" [sram_clock_lead fast]]
+
+# The second pass's own steps (flow/eco_pass2.tcl): it keeps the database
+# where the first pass's route meets every target in this view, and it guards
+# its repairs.
+if {$eco_pass > 1} {
+  source flow/eco_pass2.tcl
+  eco_pass2_keep_if_met
+}
 
 # The routed database is legal, so this legalization should move nothing (its
 # summary in the log says); it sets up the detailed placer, through which
@@ -285,9 +305,13 @@ if {$lead < $eco_sram_lead} {
 # The routed wires stay in place for every net that the repairs leave alone.
 # Hold repair may not break setup, as in the earlier stages.
 set_max_fanout $max_fanout [current_design]
-repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_hold $eco_hold_margin
+if {$eco_pass == 1} {
+  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_hold $eco_hold_margin
+} else {
+  eco_pass2_repairs
+}
 
 # PLACEMENT
 # Cells that the repairs kept are locked, so that only new and resized cells move.
@@ -348,7 +372,7 @@ puts "ECO [llength $changed] nets changed"
 # net, and the repairs did not carry over to that route.) The detailed route
 # runs in a session of its own, which does not hold the extracted parasitics
 # (flow/eco_route.tcl).
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
 # The count of unchanged nets that the global router moved is reported; the
 # detailed route takes every wire off in any case.
@@ -367,4 +391,4 @@ puts "ECO $rerouted unchanged nets have new guides"
 check_placement -verbose
 global_connect
 
-save_checkpoint eco_repaired
+save_checkpoint ${eco_name}_repaired

@@ -1,5 +1,9 @@
 source flow/open.tcl
-open_checkpoint eco_repaired
+# ECO_PASS as in flow/eco.tcl: pass 1 routes eco_repaired into eco, pass 2
+# eco2_repaired into eco2.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_name [expr {$eco_pass == 1 ? "eco" : "eco2"}]
+open_checkpoint ${eco_name}_repaired
 file mkdir $report_dir
 
 # DETAILED ROUTE
@@ -22,18 +26,18 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO $unwired nets lose their wires and keep their guides"
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
 # ANTENNAS
 set eco_max_displacement {20 10}                ;# um, x and y, as in the repairs
 set round 0
-while {[check_antennas -report_file $report_dir/eco_antennas.rpt] && $round < 3} {
+while {[check_antennas -report_file $report_dir/${eco_name}_antennas.rpt] && $round < 3} {
   repair_antennas
   detailed_placement -max_displacement $eco_max_displacement
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
   incr round
 }
 check_placement -verbose
 global_connect
 
-save_checkpoint eco
+save_checkpoint $eco_name
