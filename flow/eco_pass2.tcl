@@ -77,7 +77,7 @@ proc eco_pass2_run {body} {
 }
 
 proc eco_pass2_repairs {} {
-  global eco_setup_margin eco_hold_margin eco_pass2_excluded
+  global eco_setup_margin eco_hold_margin eco_pass2_excluded eco_pass2_stopped
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     eco_pass2_run {repair_design}
   } else {
