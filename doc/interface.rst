@@ -235,9 +235,11 @@ Port            Dir   Description
 
 Each CQ has a 16-bit producer index that starts at 0 after reset and wraps at 65,536. The
 completions of one CQ take consecutive indices in datagram arrival order. Completions leave the
-block in datagram order, up to two in a cycle. When two leave in one cycle, the older goes to port 0
-and the younger to port 1. When one leaves, it goes to port 0 if port 0 can take it and to port 1
-otherwise. The two ports are independent, so a completion with a higher index may be accepted on one
+block in datagram order, up to two in a cycle. A completion leaves when it is first presented on
+``cqN_valid``. When two leave in one cycle, the older goes to port 0 and the younger to port 1. When
+one leaves, it goes to port 0 if port 0 can take it and to port 1 otherwise. Port 0 can take one
+when ``cq0_valid`` is low. At an edge at which port 0's completion is accepted, which port takes the
+next one is free. The two ports are independent, so a completion with a higher index may be accepted on one
 port before a lower index is accepted on the other. The consumer orders them by index.
 
 Two completions for one CQ that leave in the same cycle take indices ``n`` on port 0 and ``n + 1``

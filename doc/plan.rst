@@ -51,9 +51,9 @@ budget below.
 
 Every data and valid input goes straight to a flop and every output comes straight from one. The
 interfaces that bring data in (ingress, fetch response and B) have a full register slice, so their
-ready outputs are registered. On the interfaces that the block drives (AW, W, the completion ports,
-the event port and the fetch request) the ready input drives only the load enable of that
-interface's output register, through one hold mux, and the handshake flops. The hold register of a
+ready outputs are registered. On the interfaces that the block drives (AW, W, the event port and
+the fetch request) the ready input drives only the load enable of that interface's output
+register, through one hold mux, and the handshake flops. The hold register of a
 slice loads in every cycle in which ``in_ready`` is high, which is safe because ``in_ready`` is low
 whenever it is full, so neither the ready input nor the input valid reaches its enables. A
 clock-gated slice loads it only with an accepted transfer, to save clock power. The ingress slice
@@ -62,6 +62,12 @@ is not gated, because its gate enables would then carry ``rx_tvalid`` to the gat
 the clock tree. Slices on these
 interfaces are not clock-gated on ready, because a gated slice would hold a beat on the pins for a
 second cycle.
+
+The completion ports have no hold register. A port takes a completion only while its valid is low,
+so a completion is presented at once and never waits unseen behind a stalled one, and the ready
+input drives only the valid flop and its copy. Each port then carries a completion every two
+cycles at most, and the two together one a cycle, twice the completion rate of single-beat
+datagrams at one every two cycles.
 
 Pipeline and latency
 --------------------
@@ -458,7 +464,7 @@ The figures below are for RVT cells at the slow corner.
 * The ready paths of the output slices are the tightest. ``hw_wready`` drives the hold mux of 578
   flops (``wdata``, ``wstrb``, ``wlast`` and ``wvalid``). The port buffer, three levels of
   ``BUFx4f`` at about 50 ps, the mux (about 40 ps) and setup (about 25 ps) use about 265 ps of the
-  422 ps, which leaves about 155 ps for wire. ``cq0_ready`` and ``cq1_ready`` each drive about 280 flops and the
+  422 ps, which leaves about 155 ps for wire. ``cq0_ready`` and ``cq1_ready`` each drive two flops and the
   AW slice about 80, so they have more room.
 
 These paths are timed against the budgets with no exception.
@@ -498,8 +504,10 @@ due, the status and the CQ of each datagram. The 256-bit records sit in 20 slots
 the two oldest are always in opposite halves of the slots and are read by two narrower muxes. The
 selects of these muxes are registered in 16 copies, one for each 16 bits of the record, which
 keeps every select flop under 100 loads. B responses return in burst order and are applied to the
-oldest position that still waits for one. The two oldest entries can leave in one cycle, one on
-each completion port.
+oldest position that still waits for one. An entry leaves only to a port whose valid is low. When
+both are low, the two oldest entries can leave in one cycle, the older on port 0, and a lone entry
+goes to port 0 whenever port 0 is free. Copies of the two valid flops drive the queue, so the
+ready pins never reach it.
 
 Descriptor fetch
 ~~~~~~~~~~~~~~~~
@@ -580,7 +588,7 @@ chosen      48         90,062            83,106
 
 Each CQ costs about 190 synthesized cells, against the 80 of the estimate. Most of the excess over
 48,000 sits in the steerer (the 512-bit rotator and the W output slice) and the completion writer
-(queue entries and two 278-bit output slices), as the Units table shows, because ASAP7 has no 2:1
+(queue entries and two 278-bit output registers), as the Units table shows, because ASAP7 has no 2:1
 multiplexer cell and every wide register with a hold path costs a gate a bit. The outline is
 derived from the measured cell area, so the excess widens the die and not the utilization.
 
@@ -632,7 +640,7 @@ hold back the completion ports. Rate and latency are therefore those of the base
 Place in the completion path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rxd_cq_moderation`` is instantiated in ``rxd_cq_writer`` behind the two completion output slices,
+``rxd_cq_moderation`` is instantiated in ``rxd_cq_writer`` behind the two completion output registers,
 in place of the event port's tie-off, so the event decision sits on the completion write path. The
 queue, the producer indices and the completion ports are unchanged. The three registers live in
 ``rxd_regs`` on its core clock side, next to the context registers, and reach the writer through
@@ -838,7 +846,7 @@ Timing
 
 Every data and valid input of the unit goes to a flop, and every output comes from one, as in the
 base. The ready inputs of the completion ports each gain one AND and one flop in the acceptance
-register, beside the roughly 280 flops that they already drive. ``ev_ready`` drives only the load
+register, beside the two valid flops that they already drive. ``ev_ready`` drives only the load
 enable of the event register and its handshake flops, and ``ev_valid`` and ``ev_cqn`` come straight
 from that register. The ``ev_`` paths have the 470 ps budget of the completion ports and much
 smaller loads.

@@ -336,7 +336,7 @@ index 0000000..1fd3a78
 +
 +endmodule
 diff --git a/rtl/rxd_cq_writer.sv b/rtl/rxd_cq_writer.sv
-index a29ffdf..cd9c1f7 100644
+index 660a7ec..9873332 100644
 --- a/rtl/rxd_cq_writer.sv
 +++ b/rtl/rxd_cq_writer.sv
 @@ -21,10 +21,9 @@ module rxd_cq_writer
@@ -352,8 +352,8 @@ index a29ffdf..cd9c1f7 100644
    output logic [CQN_W-1:0] ev_cqn,
    output logic write_error_event,
    output logic [1:0] completion_events
-@@ -367,9 +366,23 @@ module rxd_cq_writer
-   );
+@@ -390,9 +389,23 @@ module rxd_cq_writer
+   end
  
    // EVENTS
 -  assign ev_valid = 1'b0;

@@ -115,6 +115,8 @@ module rxd_cq_writer
   end
 
   // DEPARTURES
+  // A port takes a completion only while it presents none, so that a completion
+  // never waits unseen behind a stalled one.
   logic port0_ready;
   logic port1_ready;
   logic first_done;
@@ -316,7 +318,7 @@ module rxd_cq_writer
     end
   end
 
-  // OUTPUT SLICES
+  // PORT PAYLOADS
   logic port1_valid;
   logic [PORT_W-1:0] port0_payload;
   logic [PORT_W-1:0] port1_payload;
@@ -336,35 +338,56 @@ module rxd_cq_writer
   assign port0_payload = {position[0].cqn, first_index, port0_completion};
   assign port1_payload = {port0_ready ? position[1].cqn : position[0].cqn, port0_ready ? pair_index : first_index, port1_completion};
 
-  rxd_slice #(
-    .WIDTH(PORT_W)
-  ) u_port0_slice (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_enable(scan_en),
-    .in_enable(1'b1),
-    .in_valid(first_done),
-    .in_ready(port0_ready),
-    .in_data(port0_payload),
-    .out_valid(cq0_valid),
-    .out_ready(cq0_ready),
-    .out_data({cq0_cqn, cq0_index, cq0_data})
-  );
+  // PORT REGISTERS
+  // Copies of the valid flops drive the queue logic, to keep its load off the
+  // valid ports.
+  logic port0_load;
+  logic port1_load;
+  logic port0_busy;
+  logic port1_busy;
 
-  rxd_slice #(
-    .WIDTH(PORT_W)
-  ) u_port1_slice (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_enable(scan_en),
-    .in_enable(1'b1),
-    .in_valid(port1_valid),
-    .in_ready(port1_ready),
-    .in_data(port1_payload),
-    .out_valid(cq1_valid),
-    .out_ready(cq1_ready),
-    .out_data({cq1_cqn, cq1_index, cq1_data})
-  );
+  assign port0_load = first_done & port0_ready;
+  assign port1_load = port1_valid & port1_ready;
+  assign port0_ready = ~port0_busy;
+  assign port1_ready = ~port1_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cq0_valid <= 1'b0;
+      cq1_valid <= 1'b0;
+    end else begin
+      if (cq0_ready | ~cq0_valid) begin
+        cq0_valid <= port0_load;
+      end
+      if (cq1_ready | ~cq1_valid) begin
+        cq1_valid <= port1_load;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port0_busy <= 1'b0;
+      port1_busy <= 1'b0;
+    end else begin
+      if (cq0_ready | ~port0_busy) begin
+        port0_busy <= port0_load;
+      end
+      if (cq1_ready | ~port1_busy) begin
+        port1_busy <= port1_load;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port0_ready) begin
+      {cq0_cqn, cq0_index, cq0_data} <= port0_payload;
+    end
+    if (port1_ready) begin
+      {cq1_cqn, cq1_index, cq1_data} <= port1_payload;
+    end
+  end
 
   // EVENTS
   assign ev_valid = 1'b0;

@@ -1552,8 +1552,8 @@ module rxd_tb;
   // DESCRIPTOR FETCH
   // Held completions back the datagrams up to the SRQ stage, and the last one waits there for an empty
   // SRQ. The completion ports and the empty answer are then released at a range of offsets. Twenty queue
-  // places, two completion ports and the stages between them hold about 24 to 28 datagrams, so at one
-  // depth and offset the answer lands in the cycle the datagram ahead is handed on.
+  // places, the two completion port registers and the stages between them hold about 22 to 26
+  // datagrams, so at one depth and offset the answer lands in the cycle the datagram ahead is handed on.
   task automatic handoff_sweep();
     rxd_packet packet;
     int starved;
@@ -1564,7 +1564,7 @@ module rxd_tb;
     starved = add_pair(free_srq(), pairs[ready_pairs[0]].cqn, 2'd1);
     load_pair(starved);
     srq = pairs[starved].srq;
-    for (int ahead = 24; ahead <= 28; ahead++) begin
+    for (int ahead = 22; ahead <= 26; ahead++) begin
       for (int answer = 0; answer < 16; answer++) begin
         cq_ready_percent[0] = 0;
         cq_ready_percent[1] = 0;
@@ -1612,7 +1612,7 @@ module rxd_tb;
     starved = add_pair(free_srq(), pairs[ready_pairs[0]].cqn, 2'd1);
     load_pair(starved);
     srq = pairs[starved].srq;
-    for (int ahead = 24; ahead <= 28; ahead++) begin
+    for (int ahead = 22; ahead <= 26; ahead++) begin
       cq_ready_percent[0] = 0;
       cq_ready_percent[1] = 0;
       fetch_held_srq = srq;
