@@ -96,8 +96,8 @@ Order Drop reason      Condition
 3     state            context state other than ready (1), or context CQ number of
                        ``NUM_CQ`` or more
 4     P_Key            the BTH P_Key does not match the P_Key table entry that the context
-                       selects: a match needs equal low 15 bits and bit 15 set in at least
-                       one of the two
+                       selects: a match needs low 15 bits that are equal and not 0, and
+                       bit 15 set in at least one of the two
 5     Q_Key            DETH Q_Key differs from the context's Q_Key
 6     no buffer        the SRQ is empty after a fetch (see below)
 ===== ================ ===================================================================

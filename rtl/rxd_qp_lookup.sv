@@ -223,12 +223,17 @@ module rxd_qp_lookup
   end
 
   // The P_Key compare against every entry is done while the context is
-  // read, so only a one-bit select is left for the check cycle.
+  // read, so only a one-bit select is left for the check cycle. A key portion
+  // of 0 is the invalid P_Key, which matches nothing.
+  logic pkey_valid;
+
+  assign pkey_valid = |request.pkey[14:0];
+
   for (genvar i = 0; i < PKEY_ENTRIES; i++) begin : g_pkey_match
     always_ff @(posedge clk) begin
       if (request_fresh) begin
         pkey_match[i] <= (request.pkey[14:0] == pkey_entries[i][14:0])
-                       & (request.pkey[15] | pkey_entries[i][15]);
+                       & (request.pkey[15] | pkey_entries[i][15]) & pkey_valid;
       end
     end
   end
