@@ -8,10 +8,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# SHIFT
-# scan_en high selects every scan input and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -32,6 +28,8 @@ set core_outside [at_mean_arrival clk]
 set register_outside [at_mean_arrival reg_clk]
 
 # scan
+# scan_en is left free and timed from its budget to every scan enable and
+# clock-gate test enable, so the capture paths are timed at this period too.
 set core_scan_inputs [get_ports scan_en]
 set core_scan_outputs {}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -66,12 +64,14 @@ set_output_delay {*}$register_outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # CROSSINGS
 # Register requests cross into clk through rxd_sync while address and data stay
 # still, so bound the skew of the held bits to one core period instead of timing them.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# The bounds start at the registers, because scan_en is timed to clk and reaches
+# the reg_clk flops of the last chain, where it keeps its setup and hold checks.
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks clk]
 
 # Acknowledge and read data cross back the same way, held until the request drops.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 943 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks reg_clk]
 
 # RESETS
 # rst_n is asserted asynchronously and released through rxd_reset_sync, so

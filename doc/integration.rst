@@ -30,7 +30,7 @@ File                     Content
 ``rxd_slow.spef``        parasitics extracted from the routed block, also given as
                          ``rxd_typical.spef`` and ``rxd_fast.spef``
 ``rxd_func.sdc``         constraints of the functional mode
-``rxd_shift.sdc``        constraints of the scan shift mode
+``rxd_shift.sdc``        constraints of the scan mode
 ``rxd.pins``             pin order, by edge, in the format the flow reads
 ======================== ===============================================================
 
@@ -97,3 +97,10 @@ Scan uses 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]``, with ``sca
 shift. Chain 15 holds the ``reg_clk`` flops alone, so both clocks must pulse during shift. Each
 chain inverts, because the ASAP7 scan flop has only an inverted output, and the chain lengths and
 inversions are found by ``make scan-sim``. In functional operation ``scan_en`` must be held low.
+
+The scan mode (``rxd_shift.sdc``) runs both clocks at 100 MHz and times ``scan_en`` like the other
+ports, with an input budget of 0 to 2.5 ns after the rising edge of ``clk``, to every scan enable
+and every clock-gate test enable, for setup and hold at every corner. A change of ``scan_en`` that
+reaches the pin inside that budget has settled at every flop before the next rising edge, so the
+tester can switch between shift and capture on any cycle. The capture paths are timed at the same
+period.

@@ -48,7 +48,8 @@ proc save_checkpoint {stage} {
 }
 
 # The flow leaves scan_en free, so that the shift paths get their hold repair,
-# and leaves its setup to the shift mode, where it is timed at 10 ns.
+# and leaves its setup to the shift mode, where it is timed at 10 ns against its
+# 2.5 ns budget.
 proc read_flow_constraints {} {
   read_sdc constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
