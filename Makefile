@@ -401,6 +401,22 @@ check-floorplan-em-selftest:
 	fi
 	@grep -E 'FAIL +base macros +20 macros compared with .*, 1 differ' $(EM_BUILD_DIR)/logs/selftest_macro_moved.log
 
+# The drop's final database against the base's, macro by macro, one of the
+# drop's own checks; and the same check on the base against a copy of itself
+# with one macro moved, which must fail.
+.PHONY: check-macros-em check-macros-selftest
+check-macros-em:
+	DB=$(EM_BUILD_DIR)/final.odb BASE_DB=build/$(DESIGN)/final.odb $(OPENROAD) scripts/check_macros.tcl
+
+check-macros-selftest:
+	@mkdir -p build/$(DESIGN)/selftest build/$(DESIGN)/logs
+	BASE_DB=build/$(DESIGN)/final.odb MOVED_DB=build/$(DESIGN)/selftest/macro_moved.odb $(OPENROAD) tests/cases/macro_moved.tcl
+	@if DB=build/$(DESIGN)/final.odb BASE_DB=build/$(DESIGN)/selftest/macro_moved.odb $(OPENROAD) scripts/check_macros.tcl \
+	    > build/$(DESIGN)/logs/selftest_check_macros.log 2>&1; then \
+	  echo "check-macros-selftest: a moved macro passed"; exit 1; \
+	fi
+	@grep -E 'FAIL +base macros +20 macros of .* compared with .*, 1 differ' build/$(DESIGN)/logs/selftest_check_macros.log
+
 # The drop's testbench on its patched sources; its mutants run in its whole run.
 signoff-ci-em: em-src
 	signoff run signoff/rxd_em.toml --only design,bench,coverage -j $(NUM_THREADS) --out build/signoff/ci_em

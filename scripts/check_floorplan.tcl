@@ -90,23 +90,8 @@ verdict "macro count" [expr {$macros == 20}] "$macros macros"
 # database, every macro must stand where it stands there, in the same
 # orientation.
 if {[info exists ::env(BASE_DB)] && $::env(BASE_DB) ne ""} {
-  set base_db [odb::dbDatabase_create]
-  odb::read_db $base_db $::env(BASE_DB)
-  set base_block [[$base_db getChip] getBlock]
-  set compared 0
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set base_inst [$base_block findInst [$inst getName]]
-    if {$base_inst eq "NULL"} {
-      lappend moved "[$inst getName] (not in the base)"
-      continue
-    }
-    incr compared
-    if {[$inst getLocation] ne [$base_inst getLocation] || [$inst getOrient] ne [$base_inst getOrient]} {
-      lappend moved "[$inst getName] at [$inst getLocation] [$inst getOrient], base [$base_inst getLocation] [$base_inst getOrient]"
-    }
-  }
+  source scripts/macro_places.tcl
+  lassign [macro_differences $block $::env(BASE_DB)] compared moved
   verdict "base macros" [expr {$compared > 0 && [llength $moved] == 0}] \
     "$compared macros compared with $::env(BASE_DB), [llength $moved] differ[expr {[llength $moved] ? ": [lindex $moved 0]" : ""}]"
 }

@@ -36,7 +36,10 @@ check ${prefix}clock_tree make --no-print-directory "${vars[@]}" measure-clock
 check ${prefix}scan_shift make --no-print-directory "${vars[@]}" scan-sim
 check ${prefix}reset_unknowns make --no-print-directory "${vars[@]}" reset-sim
 if [ $design = rxd ]; then
-  check own_check_selftests make --no-print-directory "${vars[@]}" measure-selftest scan-sim-selftest reset-sim-selftest
+  check own_check_selftests make --no-print-directory "${vars[@]}" measure-selftest scan-sim-selftest reset-sim-selftest \
+    check-macros-selftest
+else
+  check ${prefix}base_macros make --no-print-directory check-macros-em
 fi
 
 if [ ${#failed[@]} -gt 0 ]; then
