@@ -11,6 +11,13 @@ synth = "build/rxd_em/synth.v"
 odb = "build/rxd_em/$stage.odb"
 gds = "build/rxd_em/final.gds"
 
+# The block takes half of the 3% static IR drop and leaves the other half to the
+# chip's grid, since the drops of the two levels add. A configuration cannot set
+# a limit that its locked file sets, so the tighter bar is a goal on the figure.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["build/rxd_em/src/sim/fakeram_256x64.sv"]
