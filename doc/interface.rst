@@ -25,13 +25,13 @@ Signal         Use
 ``rst_n`` resets the whole core clock domain of the port. The packet buffer, the host write target,
 the completion consumer and the descriptor fetch peer are reset with it, so a transfer that is open
 when ``rst_n`` falls is abandoned on both sides. After ``rst_n`` rises the block clears all 1,024 QP
-contexts, which takes 256 cycles plus a few cycles of synchronisation. ``rx_tready`` stays low until
-the clear is done. The P_Key table, the counters, the CQ producer indices and all prefetched
-descriptors return to zero.
+contexts in 256 cycles. ``rx_tready`` stays low until the clear is done and is first high after the
+260th rising edge of ``clk`` that follows the rise of ``rst_n``. The P_Key table, the counters, the
+CQ producer indices and all prefetched descriptors return to zero.
 
 ``reg_rst_n`` resets only the register port. The core keeps running and no datagram is lost. A
-register access that was open is abandoned, and a context write that it carried is either applied
-whole or not at all.
+register access that was open is abandoned. A write that is open when ``reg_rst_n`` is asserted is
+applied whole or not at all, and a read afterwards shows which.
 
 While a domain is in reset, none of its ports accepts a transfer. Every valid and ready output of
 the domain is low from the moment its reset is asserted, including at the first clock edge of the
@@ -159,12 +159,15 @@ The block requests descriptors in these cases:
   it, for all of its free places.
 
 An answer that ends empty marks its SRQ dry. A dry SRQ is not requested again until a datagram for
-it arrives, which removes the mark. A datagram that finds its SRQ empty waits, and the datagrams
-behind it wait with it, until an answer for that SRQ delivers a descriptor, which it then takes, or
-until an answer ends empty while the SRQ still holds none, and then it is dropped with the
-no-buffer reason. A single idle application can therefore hold the port for no longer than one
-fetch round trip. Two requests in flight keep a single SRQ at full rate when answers start within
-4 cycles, because eight descriptors last 16 cycles at one datagram every two cycles.
+it arrives, which removes the mark. A datagram arrives at its SRQ at the 6th rising edge of ``clk``
+(IPv4) or the 7th (IPv6) after the edge that accepted its header at the ``rx_`` pins, when nothing
+is ahead of it, and later while datagrams ahead of it wait. A datagram that finds its SRQ empty
+waits, and the datagrams behind it wait with it, until an answer for that SRQ delivers a descriptor,
+which it then takes, or until an answer ends empty while the SRQ still holds none, and then it is
+dropped with the no-buffer reason. A single idle application can therefore hold the port for no
+longer than one fetch round trip. Two requests in flight keep a single SRQ at full rate with fetch
+answers as fast as Rate and latency requires, because eight descriptors last 16 cycles at one
+datagram every two cycles.
 
 Receive descriptor:
 
@@ -399,8 +402,7 @@ raised until a threshold is written again. Completions accepted before the reset
 event consumer is reset with the core, like the other peers on ``clk``.
 
 ``reg_rst_n`` alone has no effect on event moderation. Counting, visits and events continue, and
-the three registers keep their values. A write to one of them that is open when ``reg_rst_n`` is
-asserted is either applied whole or not at all, and a read of the register afterwards shows which.
+the three registers keep their values.
 
 Register port (``reg_``)
 ------------------------
@@ -446,14 +448,16 @@ Address     Name           Type Reset      Description
 0x0C8       EVENT_TICK     RW   21         [9:0] rounds in a tick, less one (event moderation only)
 =========== ============== ==== ========== =============================================================
 
-CONTEXT_WRITE reads as 0. Counters are 32 bits wide, wrap, and are cleared only by ``rst_n``. Other addresses read as 0 and
-ignore writes. ``reg_ack`` for a CONTEXT_WRITE rises after the context has been written, so a
-datagram whose header arrives after that ack sees the new context.
+Bits outside a register's fields read as 0 and ignore writes. CONTEXT_WRITE ignores bits 31:10 and
+reads as 0. Counters are 32 bits wide, wrap, and are cleared only by ``rst_n``. Other addresses read
+as 0 and ignore writes. CONTEXT_LOW, CONTEXT_HIGH and the P_Key table belong to the core clock
+domain. ``rst_n`` resets them and ``reg_rst_n`` leaves them. ``reg_ack`` for a CONTEXT_WRITE rises
+after the context has been written, so a datagram whose header arrives after that ack sees the new
+context.
 
 EVENT_COUNT, EVENT_TIMER and EVENT_TICK exist only in the revision with event moderation. In the
 base revision they read as 0 and ignore writes like any other unused address, and ID tells the two
-revisions apart. In the revision with event moderation the bits above each field read as 0 and
-ignore writes. The three registers belong to the core clock domain and are reset by ``rst_n``
+revisions apart. The three registers belong to the core clock domain and are reset by ``rst_n``
 only. A write takes effect at a core clock edge after ``reg_req`` rises and before ``reg_ack``
 rises, so a visit in that window may use the old or the new value, and every later visit uses the
 new one. When a write to EVENT_COUNT or EVENT_TIMER leaves both at 0 or moves one from 0, whether a
@@ -469,7 +473,9 @@ two cycles, under these conditions:
 
 * the receive buffer starts at most 12 bytes into a 64-byte line;
 * AW, W and both completion ports are always ready, and B responses return within 32 cycles;
-* fetch answers start within 4 cycles of the request and deliver one descriptor per cycle.
+* the first transfer of each fetch answer is accepted no later than the fourth rising edge of
+  ``clk`` after the edge that accepted its request, and the answer delivers one descriptor per
+  cycle.
 
 The GRH is 12 bytes shorter than the IPv4 headers and ICRC together, and 32 bytes shorter than the
 IPv6 ones, so below that offset a datagram never needs more W beats than it brought in. A buffer
@@ -497,7 +503,7 @@ Context write and lookup of the same QP              the lookup sees the whole o
                                                      context; which one is free unless the write
                                                      was acked before the header arrived
 P_Key write and lookup                               as for a context write
-Empty answer and a datagram for the same SRQ         a datagram that reaches its SRQ within two
+Empty answer and a datagram for the same SRQ         a datagram that arrives at its SRQ within two
 within two cycles                                    cycles after an empty answer was accepted may
                                                      be dropped by that answer or may wait for a
                                                      new request; either is correct
