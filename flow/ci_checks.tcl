@@ -21,68 +21,14 @@ if {[catch {tee -variable sdc_log -quiet [list read_sdc $sdc_file]} error]} {
   verdict "$mode sdc read" [expr {[llength $warnings] == 0}] [join $warnings "; "]
 }
 
-# With scan_en held at 1, OpenSTA passes no rising edge through an ICG, so in
-# shift mode the registers behind a clock gate, and endpoints fed only by them,
-# show as unclocked. Those alone are set aside there; signoff times them.
-proc gated_register {inst} {
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL"} {
-    return 0
-  }
-  set net [$clock getNet]
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      return 1
-    }
-    if {[$driver findITerm A] eq "NULL"} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc behind_clock_gate {name} {
-  if {[string first / $name] < 0} {
-    set endpoint [get_ports $name]
-  } else {
-    set endpoint [get_pins $name]
-    if {[gated_register [sta::sta_to_db_inst [$endpoint instance]]]} {
-      return 1
-    }
-  }
-  set starts [get_fanin -to $endpoint -flat -startpoints_only]
-  foreach start $starts {
-    if {[$start is_top_level_port] || ![gated_register [sta::sta_to_db_inst [$start instance]]]} {
-      return 0
-    }
-  }
-  return [expr {[llength $starts] > 0}]
-}
-
 tee -variable setup_log -quiet {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks}
 set problems {}
-set gated 0
 foreach line [split [string trim $setup_log] "\n"] {
   if {[string match "Warning:*" $line]} continue
-  set name [string trim $line]
-  if {$mode eq "shift" && [behind_clock_gate $name]} {
-    incr gated
-  } else {
-    lappend problems $name
-  }
+  lappend problems [string trim $line]
 }
 verdict "$mode constrained" [expr {[llength $problems] == 0}] \
-  "[llength $problems] unconstrained or unclocked [lrange $problems 0 9], $gated behind clock gates"
+  "[llength $problems] unconstrained or unclocked [lrange $problems 0 9]"
 
 # MACROS
 set block [ord::get_db_block]

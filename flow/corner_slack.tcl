@@ -27,18 +27,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_thread_count $threads
 
-# OpenSTA passes no rising edge through a clock gate whose SE pin is held at 1,
-# so with scan_en set to 1 at the port every gated register went untimed in
-# shift mode (setup +428.8 ps at SS where sign-off, which times them, read
-# +61.1 on the same database). The constant is set on the flops' scan enables
-# instead. scan_en stays high through the shift, as the constant says, so no
-# path starts from it.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
-  set_false_path -from [get_ports scan_en]
-}
-
 set out [open $report_dir/final_slack_${mode}_$process.txt w]
 foreach check {max min} {
   set kind [expr {$check eq "max" ? "setup" : "hold"}]
