@@ -360,8 +360,10 @@ Surviving mutants
 Five mutants of sign-off's draw survive the base testbench. None of them was killed by a better
 test, because none changes a port under the inputs that the interface specification allows. Each
 was simulated beside the unmutated design over all twelve runs and six more seeds, comparing every
-output in every cycle, and no output differed. The rows give the argument from the RTL for why
-this holds beyond those runs. It is an argument, not a formal proof. Mutants 5 and 105 change no
+output in every cycle, and no output differed. That comparison was made on the RTL before the
+completion ports lost their hold registers (commit e6482b4), where mutants 104 and 106 were
+numbered 105 and 107; it has not been repeated since. The rows give the argument from the RTL for why
+this holds beyond those runs. It is an argument, not a formal proof. Mutants 5 and 104 change no
 port for any input, and the other three show only under an input that the interface
 specification excludes. The drop's bench on the patched RTL leaves the same five, numbered 6, 16,
 19, 107 and 109 in its draw.
@@ -381,7 +383,7 @@ specification excludes. The drop's bench on the patched RTL leaves the same five
        taken before that beat is accepted, and the previous record was taken no later than the
        next header's acceptance, so no record ever holds a value from the extra loads.
      - none
-   * - 105
+   * - 104
      - ``rxd_slice`` of the SRQ response: the output register's gate opens on every load
      - The register then also loads in cycles where ``out_valid`` falls or stays low. Every reader
        of the response fields (refill, ``response_ready``, the taken and event stages) is
@@ -395,7 +397,7 @@ specification excludes. The drop's bench on the patched RTL leaves the same five
        entry, and the AW of a datagram's first burst waits until its completion entry is queued, so
        every legal B finds a real entry below the stale one.
      - a B response with no burst outstanding, which AXI forbids
-   * - 107
+   * - 106
      - ``rxd_steer``: ``start_reached`` stuck at 1
      - It matters only when the active read job has nothing left to read (a drop, a length error, or
        a write whose pad and ICRC beats are not read). The job then ends early and the free pointer
