@@ -58,10 +58,10 @@
       "+test=workload",
       "+test=latency",
       "+test=offsets",
-      "+test=drops",
+      "+test=pkey_invalid+drops",
       "+test=srq",
       "+test=errors",
-      "+test=completions",
+      "+test=completions+order_held+order_port1",
       "+test=queues",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -512,10 +512,16 @@ package rxd_model_pkg;
     int last_datagram[2];
     int writes_checked;
     int completions_checked;
+    int unseen[$];                             // completing datagrams not yet presented, oldest first
+    int overtaken[int];                        // younger completions presented ahead of a waiting one
+    int late_completions;
+    int worst_overtaken;
 
     function new();
       writes_checked = 0;
       completions_checked = 0;
+      late_completions = 0;
+      worst_overtaken = 0;
       reset();
     endfunction
 
@@ -523,6 +529,8 @@ package rxd_model_pkg;
       lines.delete();
       bursts.delete();
       completions.delete();
+      unseen.delete();
+      overtaken.delete();
       last_datagram[0] = -1;
       last_datagram[1] = -1;
     endfunction
@@ -578,6 +586,7 @@ package rxd_model_pkg;
       expected.data = outcome.completion;
       expected.datagram = outcome.id;
       completions[key(outcome.cqn, outcome.index)] = expected;
+      unseen.push_back(outcome.id);
     endfunction
 
     function string check_address(logic [63:0] address, logic [7:0] length, logic [2:0] size, logic [1:0] burst_type,
@@ -673,6 +682,88 @@ package rxd_model_pkg;
                          cqn, index, expected.datagram, entry.responses, entry.bursts);
       end
       return "";
+    endfunction
+
+    function int datagram_of(int cqn, int index);
+      return completions.exists(key(cqn, index)) ? completions[key(cqn, index)].datagram : -1;
+    endfunction
+
+    // Every older completion that is still unseen when this one appears has been overtaken. Each is
+    // reported once, at the first completion that passes it.
+    function string take_unseen(int port, int datagram);
+      int at;
+      int passed;
+      string message;
+      at = -1;
+      foreach (unseen[i]) begin
+        if (unseen[i] == datagram) begin
+          at = i;
+          break;
+        end
+      end
+      if (at < 0) begin
+        return "";
+      end
+      message = "";
+      passed = 0;
+      for (int i = 0; i < at; i++) begin
+        if (!overtaken.exists(unseen[i])) begin
+          overtaken[unseen[i]] = 0;
+          late_completions++;
+          passed++;
+          message = {message, $sformatf(" %0d", unseen[i])};
+        end
+        overtaken[unseen[i]]++;
+      end
+      if (overtaken.exists(datagram)) begin
+        worst_overtaken = overtaken[datagram] > worst_overtaken ? overtaken[datagram] : worst_overtaken;
+        overtaken.delete(datagram);
+      end
+      unseen.delete(at);
+      if (passed == 1) begin
+        return $sformatf("port %0d presents the completion of datagram %0d while that of older datagram%s is unseen",
+                         port, datagram, message);
+      end
+      if (passed > 1) begin
+        return $sformatf("port %0d presents the completion of datagram %0d while those of older datagrams%s are unseen",
+                         port, datagram, message);
+      end
+      return "";
+    endfunction
+
+    static function string joined(string first, string second);
+      if (first == "" || second == "") begin
+        return {first, second};
+      end
+      return {first, "; ", second};
+    endfunction
+
+    // Completions first presented at one edge, with -1 for a port that shows none and for one that is not
+    // expected. They must leave in datagram order over both ports, the older of two on port 0, and one
+    // alone on port 1 only while port 0 held a completion before the edge.
+    function string check_order(bit fresh[2], int datagram[2], bit port0_busy);
+      string message;
+      int first;
+      int port;
+      message = "";
+      if (datagram[0] >= 0 && datagram[1] >= 0 && datagram[1] < datagram[0]) begin
+        message = $sformatf("completions of datagrams %0d and %0d presented together, the older on port 1",
+                            datagram[0], datagram[1]);
+      end
+      if (fresh[1] && !fresh[0] && !port0_busy) begin
+        message = joined(message, $sformatf("port 1 presents the completion of datagram %0d alone, with port 0 empty",
+                                            datagram[1]));
+      end
+
+      // the older one first
+      first = datagram[1] >= 0 && (datagram[0] < 0 || datagram[1] < datagram[0]) ? 1 : 0;
+      for (int n = 0; n < 2; n++) begin
+        port = n == 0 ? first : 1 - first;
+        if (datagram[port] >= 0) begin
+          message = joined(message, take_unseen(port, datagram[port]));
+        end
+      end
+      return message;
     endfunction
 
     function string check_completion(int port, int cqn, int index, logic [255:0] data);

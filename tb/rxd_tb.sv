@@ -173,6 +173,7 @@ module rxd_tb;
   int aw_ready_percent = 100;
   int w_ready_percent = 100;
   int cq_ready_percent[2] = '{100, 100};
+  bit cq_sparse[2] = '{default: 1'b0};         // ready one or two cycles in every 100 to 300
   int fetch_ready_percent = 100;
   int event_ready_percent = 50;
   int source_gap_percent = 0;
@@ -438,6 +439,12 @@ module rxd_tb;
   int completions_per_port[2] = '{default: 0};
   bit cq_waiting[2] = '{default: 1'b0};
   logic [CQN_W+16+255:0] cq_held[2] = '{default: '0};
+  int sparse_count[2] = '{default: 0};
+  int sparse_width[2] = '{default: 0};
+  bit cq0_valid_before = 1'b0;
+  int shown_port[int];                         // port and edge at which each datagram's completion appeared
+  longint shown_edge[int];
+  int passes_by_stall = 0;                     // new completions on port 0 while port 1 holds one back
 
   function automatic void completion_port(int port, logic valid, logic ready, logic [CQN_W-1:0] cqn,
                                           logic [15:0] index, logic [255:0] data);
@@ -465,21 +472,63 @@ module rxd_tb;
     end
   endfunction
 
+  // A completion is new on a port when the port did not hold it unaccepted at the edge before.
+  function automatic void completion_order();
+    bit fresh[2];
+    int datagram[2];
+    string message;
+    fresh[0] = cq0_valid && !cq_waiting[0];
+    fresh[1] = cq1_valid && !cq_waiting[1];
+    datagram[0] = fresh[0] ? board.datagram_of(int'(cq0_cqn), int'(cq0_index)) : -1;
+    datagram[1] = fresh[1] ? board.datagram_of(int'(cq1_cqn), int'(cq1_index)) : -1;
+    message = board.check_order(fresh, datagram, cq0_valid_before);
+    if (message != "") begin
+      fail(message);
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (datagram[port] >= 0) begin
+        shown_port[datagram[port]] = port;
+        shown_edge[datagram[port]] = cycle;
+      end
+    end
+    if (fresh[0] && cq_waiting[1]) begin
+      passes_by_stall++;
+    end
+    cq0_valid_before = cq0_valid;
+  endfunction
+
+  function automatic bit completion_ready(int port);
+    if (readies_low) begin
+      return 1'b0;
+    end
+    if (!cq_sparse[port]) begin
+      return chance(cq_ready_percent[port]);
+    end
+    if (sparse_count[port] == 0) begin
+      sparse_count[port] = between(100, 300);
+      sparse_width[port] = between(1, 2);
+    end
+    sparse_count[port]--;
+    return sparse_count[port] < sparse_width[port];
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       cq0_ready <= 1'b0;
       cq1_ready <= 1'b0;
+      cq0_valid_before = 1'b0;
     end else begin
       if (!traffic_since_reset && (cq0_valid || cq1_valid)) begin
         fail("completion presented with no datagram accepted since reset");
       end
+      completion_order();
       completion_port(0, cq0_valid, cq0_ready, cq0_cqn, cq0_index, cq0_data);
       completion_port(1, cq1_valid, cq1_ready, cq1_cqn, cq1_index, cq1_data);
       if (cq0_valid && cq0_ready && cq1_valid && cq1_ready && cq0_cqn == cq1_cqn && cq1_index == cq0_index + 16'd1) begin
         completion_pairs++;
       end
-      cq0_ready <= !readies_low && chance(cq_ready_percent[0]);
-      cq1_ready <= !readies_low && chance(cq_ready_percent[1]);
+      cq0_ready <= completion_ready(0);
+      cq1_ready <= completion_ready(1);
     end
   end
 
@@ -832,6 +881,16 @@ module rxd_tb;
     do begin
       srq = int'($urandom % NUM_SRQ);
     end while (srq inside {srq_list});
+    srq_list.push_back(srq);
+    return srq;
+  endfunction
+
+  // An SRQ whose every posted descriptor has been taken, so the block holds none for it.
+  function automatic int empty_srq();
+    int srq;
+    do begin
+      srq = int'($urandom % NUM_SRQ);
+    end while (srq inside {srq_list} || store.consumed[srq] != store.posted[srq].size());
     srq_list.push_back(srq);
     return srq;
   endfunction
@@ -1549,6 +1608,96 @@ module rxd_tb;
     check_counters();
   endtask
 
+  // INVALID P_KEY
+  // A P_Key whose low 15 bits are all 0 matches no P_Key, in the packet or in the table. PKEY_0 keeps its
+  // reset value unless an earlier run of the join wrote it. The outcome is read at the pins and the
+  // counter, so a model with the older match rule can't hide it.
+  task automatic run_pkey_invalid();
+    rxd_packet packet;
+    rxd_packet spoiled[$];
+    int pair_a;
+    int pair_b;
+    int pair_c;
+    int srq;
+    int bursts;
+    int beats;
+    int taken;
+    logic [31:0] value;
+    logic [31:0] drops;
+    logic [15:0] packet_keys[3] = '{16'h8000, 16'h0000, 16'h8000};
+    srq_list.delete();
+    cq_list.delete();
+    cq_list.push_back(int'($urandom % NUM_CQ));
+    srq = empty_srq();
+    for (int i = 0; i < PKEY_ENTRIES; i++) begin
+      pkeys[i] = {i % 2 == 0, 15'($urandom)};
+    end
+    pkeys[0] = 16'h0000;
+    pkeys[1] = 16'h8000;
+    pkeys[2] = {1'b1, 15'(between(1, 32767))};
+    read_register(REG_PKEY, value);
+    if (value !== 32'h0) begin
+      write_pkey(0, 16'h0000);
+    end
+    for (int i = 1; i < PKEY_ENTRIES; i++) begin
+      write_pkey(i, pkeys[i]);
+    end
+    pair_a = add_pair(srq, cq_list[0], 2'd1);
+    pair_b = add_pair(srq, cq_list[0], 2'd1);
+    pair_c = add_pair(srq, cq_list[0], 2'd1);
+    pairs[pair_a].pkey_index = 0;
+    pairs[pair_b].pkey_index = 1;
+    pairs[pair_c].pkey_index = 2;
+    load_pair(pair_a);
+    load_pair(pair_b);
+    load_pair(pair_c);
+    ready_pairs.push_back(pair_c);
+    set_ideal_behaviour(8);
+
+    // The SRQ holds a descriptor for each spoiled datagram, and the warm-up leaves them there.
+    packet = datagram(pair_c, 1'b0, 1'b0, 8);
+    post_for(packet, 64, 0);
+    foreach (packet_keys[i]) begin
+      spoiled.push_back(datagram(i == 0 ? pair_a : pair_b, 1'b0, 1'b0, between(0, 12)));
+      spoiled[i].pkey = packet_keys[i];
+      spoiled[i].build();
+      post_for(spoiled[i], 64, 0);
+    end
+    send(packet);
+    drain();
+
+    read_register(REG_COUNTERS + 16'(4 * DROP_PKEY), drops);
+    bursts = host_bursts.size();
+    beats = board.writes_checked;
+    taken = completions_per_port[0] + completions_per_port[1];
+    foreach (spoiled[i]) begin
+      send(spoiled[i]);
+    end
+    drain();
+    read_register(REG_COUNTERS + 16'(4 * DROP_PKEY), value);
+    $display("invalid P_Key: DROP_PKEY moved by %0d, %0d AW and %0d W beats, %0d completions", value - drops,
+             host_bursts.size() - bursts, board.writes_checked - beats,
+             completions_per_port[0] + completions_per_port[1] - taken);
+    if (value - drops != 32'd3) begin
+      fail($sformatf("DROP_PKEY moved by %0d for three datagrams with an invalid P_Key, expected 3", value - drops));
+    end
+    if (host_bursts.size() != bursts || board.writes_checked != beats) begin
+      fail($sformatf("%0d AW and %0d W beats for datagrams with an invalid P_Key", host_bursts.size() - bursts,
+                     board.writes_checked - beats));
+    end
+    if (completions_per_port[0] + completions_per_port[1] != taken) begin
+      fail($sformatf("%0d completions for datagrams with an invalid P_Key",
+                     completions_per_port[0] + completions_per_port[1] - taken));
+    end
+
+    // the descriptors left by the drops go to the next datagrams
+    for (int i = 0; i < 3; i++) begin
+      send(datagram(pair_c, 1'b0, 1'b0, between(0, 12)));
+    end
+    drain();
+    check_counters();
+  endtask
+
   // DESCRIPTOR FETCH
   // Held completions back the datagrams up to the SRQ stage, and the last one waits there for an empty
   // SRQ. The completion ports and the empty answer are then released at a range of offsets. Twenty queue
@@ -2060,6 +2209,138 @@ module rxd_tb;
     check_counters();
   endtask
 
+  // COMPLETION ORDER
+  // Edges count from the one that accepts the first header. A completion shown at the sample of edge
+  // e was presented after edge e - 1.
+  task automatic run_order_held();
+    rxd_packet packet;
+    rxd_packet held[$];
+    int pair;
+    int waited;
+    longint first_header;
+    longint opened;
+    longint shown[4];
+    int port[4];
+    setup(2, 2, 2);
+    set_ideal_behaviour(1);
+    pair = add_pair(empty_srq(), cq_list[0], 2'd1);
+    load_pair(pair);
+
+    // the warm-up fetch brings the four descriptors in
+    packet = datagram(pair, 1'b0, 1'b0, 8);
+    post_for(packet, 64, 0);
+    for (int i = 0; i < 4; i++) begin
+      held.push_back(datagram(pair, 1'b0, 1'b0, between(0, 12)));
+      post_for(held[i], 64, 0);
+    end
+    send(packet);
+    drain();
+
+    @(negedge clk);
+    cq_ready_percent[0] = 0;
+    cq_ready_percent[1] = 0;
+    wait_cycles(4);
+    foreach (held[i]) begin
+      send(held[i]);
+    end
+    waited = 0;
+    while (held[0].id < 0) begin
+      @(posedge clk);
+      if (++waited > 1000) begin
+        fail("the first of four held datagrams was not accepted");
+        finish_run();
+      end
+    end
+    first_header = board.progress[held[0].id].header_cycle;
+    opened = first_header + 300;
+
+    // The ready set at an edge is seen at the next one, so both rise at edge 299 to take at edge 300.
+    while (cycle < opened - 1) begin
+      @(negedge clk);
+    end
+    cq_ready_percent[0] = 100;
+    cq_ready_percent[1] = 100;
+    drain();
+
+    foreach (held[i]) begin
+      port[i] = shown_port.exists(held[i].id) ? shown_port[held[i].id] : -1;
+      shown[i] = shown_edge.exists(held[i].id) ? shown_edge[held[i].id] - first_header - 1 : -1;
+      $display("held ports: D%0d (datagram %0d) header at edge %0d, presented on port %0d after edge %0d", i, held[i].id,
+               board.progress[held[i].id].header_cycle - first_header, port[i], shown[i]);
+      if (port[i] < 0) begin
+        fail($sformatf("D%0d (datagram %0d) was never presented", i, held[i].id));
+      end
+    end
+    if (port[0] != 0 || shown[0] >= 300) begin
+      fail($sformatf("D0 presented on port %0d after edge %0d, expected on port 0 before the ports opened at edge 300",
+                     port[0], shown[0]));
+    end
+    if (port[1] != 1 || shown[1] >= 300) begin
+      fail($sformatf("D1 presented on port %0d after edge %0d, expected on port 1 beside D0 before edge 300", port[1],
+                     shown[1]));
+    end
+    for (int i = 2; i < 4; i++) begin
+      if (shown[i] < 300) begin
+        fail($sformatf("D%0d presented on port %0d after edge %0d, while both ports held older completions", i, port[i],
+                       shown[i]));
+      end
+    end
+    if (shown[3] < shown[2] || (shown[3] == shown[2] && port[2] != 0)) begin
+      fail($sformatf("D3 presented on port %0d after edge %0d, ahead of D2 on port %0d after edge %0d", port[3],
+                     shown[3], port[2], shown[2]));
+    end
+    check_counters();
+  endtask
+
+  // Port 0 takes every completion at once and port 1 takes one only now and then. Short buffers complete
+  // in their turn right behind writes, so completions leave in pairs and port 1 is often left holding one.
+  task automatic run_order_port1();
+    rxd_packet packet;
+    int earlier[2];
+    int late;
+    int passes;
+    int needed;
+    bit immediate;
+    setup(6, 3, 3);
+    set_ideal_behaviour(8);
+    b_latency_min = 1;
+    b_latency_max = 24;
+    warm_up();
+
+    earlier[0] = completions_per_port[0];
+    earlier[1] = completions_per_port[1];
+    late = board.late_completions;
+    passes = passes_by_stall;
+    @(negedge clk);
+    cq_sparse[1] = 1'b1;
+    for (int i = 0; i < 1200; i++) begin
+      immediate = chance(20);
+      packet = datagram(ready_pairs[$urandom % ready_pairs.size()], 1'b0, immediate, between(0, immediate ? 8 : 12));
+      needed = needed_bytes(packet);
+      if (chance(25)) begin
+        post_for(packet, -between(1, needed), 0);
+      end else begin
+        post_for(packet, between(0, 64), 0);
+      end
+      send(packet);
+    end
+    drain();
+    cq_sparse[1] = 1'b0;
+
+    $display("port 1 ready one or two cycles in 100 to 300: port 0 took %0d and port 1 %0d completions",
+             completions_per_port[0] - earlier[0], completions_per_port[1] - earlier[1]);
+    $display("%0d new on port 0 while port 1 held one, %0d presented late, the worst behind %0d younger ones",
+             passes_by_stall - passes, board.late_completions - late, board.worst_overtaken);
+    if (board.late_completions != late) begin
+      fail($sformatf("%0d completions waited unseen while younger ones were presented, the worst behind %0d",
+                     board.late_completions - late, board.worst_overtaken));
+    end
+    if (completions_per_port[1] - earlier[1] < 5 || passes_by_stall - passes < 100) begin
+      fail("port 1 was seldom left holding a completion while port 0 took others");
+    end
+    check_counters();
+  endtask
+
   // EVERY SRQ AND CQ
   task automatic run_queues();
     rxd_packet packet;
@@ -2352,27 +2633,23 @@ module rxd_tb;
   endtask
 
   // TEST SELECTION
-  initial begin
-    int watchdog_us;
-    void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    store = new();
-    model = new(NUM_CQ, store);
-    board = new();
-    next_free = {16'h00a5, 16'($urandom), 20'($urandom), 12'h000};
+  // Runs joined with + share one power-up and keep the block's state, with new tables for each.
+  task automatic fresh_tables();
+    pairs.delete();
+    ready_pairs.delete();
+    blocked_pairs.delete();
+    pair_of_qpn.delete();
+    srq_list.delete();
+    cq_list.delete();
+    set_ideal_behaviour(12);
+    fetch_held_srq = -1;
+    source_hold = 1'b0;
+    cq_sparse[0] = 1'b0;
+    cq_sparse[1] = 1'b0;
+  endtask
 
-    watchdog_us = 150;
-    fork
-      begin
-        #(watchdog_us * 1000.0);
-        $display("BENCH FAIL: watchdog after %0d us in test %s", watchdog_us, test);
-        $finish;
-      end
-    join_none
-
-    power_up();
-    case (test)
+  task automatic run_one(string name);
+    case (name)
       "workload": run_workload();
       "latency": run_latency();
       "offsets": run_offsets();
@@ -2384,8 +2661,48 @@ module rxd_tb;
       "queues": run_queues();
       "core_reset": run_core_reset();
       "register_reset": run_register_reset();
-      default: fail($sformatf("unknown test %s", test));
+      "order_held": run_order_held();
+      "order_port1": run_order_port1();
+      "pkey_invalid": run_pkey_invalid();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int watchdog_us;
+    string names[$];
+    int start;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    store = new();
+    model = new(NUM_CQ, store);
+    board = new();
+    next_free = {16'h00a5, 16'($urandom), 20'($urandom), 12'h000};
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == "+") begin
+        names.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+
+    watchdog_us = 150 * names.size();
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL: watchdog after %0d us in test %s", watchdog_us, test);
+        $finish;
+      end
+    join_none
+
+    power_up();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        fresh_tables();
+      end
+      run_one(names[i]);
+    end
     finish_run();
   end
 
