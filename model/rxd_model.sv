@@ -85,8 +85,10 @@ package rxd_model_pkg;
     return {reserved, tag, length, address};
   endfunction
 
+  // A key portion of 0 is the invalid P_Key and matches nothing (InfiniBand Architecture Specification,
+  // Volume 1, C10-116).
   function automatic bit pkey_match(logic [15:0] packet_pkey, logic [15:0] entry);
-    return packet_pkey[14:0] == entry[14:0] && (packet_pkey[15] || entry[15]);
+    return packet_pkey[14:0] == entry[14:0] && packet_pkey[14:0] != 15'd0 && (packet_pkey[15] || entry[15]);
   endfunction
 
   // PACKET
