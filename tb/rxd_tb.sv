@@ -1610,8 +1610,8 @@ module rxd_tb;
 
   // INVALID P_KEY
   // A P_Key whose low 15 bits are all 0 matches no P_Key, in the packet or in the table. PKEY_0 keeps its
-  // reset value unless an earlier run of the join wrote it. The outcome is read at the pins and the
-  // counter, so a model with the older match rule can't hide it.
+  // reset value unless an earlier run of the join wrote it. The outcome is read at the pins and at the
+  // counter as well as through the model.
   task automatic run_pkey_invalid();
     rxd_packet packet;
     rxd_packet spoiled[$];
