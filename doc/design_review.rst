@@ -366,7 +366,7 @@ numbered 105 and 107; it has not been repeated since. The rows give the argument
 this holds beyond those runs. It is an argument, not a formal proof. Mutants 5 and 104 change no
 port for any input, and the other three show only under an input that the interface
 specification excludes. The drop's bench on the patched RTL leaves the same five, numbered 6, 16,
-19, 107 and 109 in its draw.
+19, 106 and 108 in its draw.
 
 .. list-table::
    :header-rows: 1

@@ -954,14 +954,15 @@ Run                        Covers
 
 Sign-off takes at most twelve runs, so the drop's design file joins runs with ``+``. A joined run
 powers the block up once, and each part loads its own tables. The twelve runs are ``workload``,
-``latency``, ``offsets+errors``, ``drops+srq``, ``completions+event_pair+event_stall``,
+``latency``, ``offsets+errors``, ``pkey_invalid+drops+srq``,
+``completions+event_pair+event_stall+order_held+order_port1``,
 ``queues+event_count``, ``random`` with seeds 1 and 2, ``event_timer+event_writes``,
 ``event_backpressure``, ``core_reset+event_core_reset`` and ``register_reset+event_register_reset``.
 
 ``signoff run signoff/rxd_em.toml --only design,bench,coverage`` reports the base's figures
 (``bench_rx_beats_per_cycle`` = 1.0, ``bench_datagrams_per_cycle`` = 0.5 and
-``bench_header_to_write_cycles`` = 15) after 10.0 s of simulation over the twelve runs. Coverage gives
-100% of lines and 99.45% of branches. The mutant check catches 27 of 30 mutants in the draw over all
+``bench_header_to_write_cycles`` = 15) after 12.4 s of simulation over the twelve runs. Coverage gives
+100% of lines and 99.48% of branches. The mutant check catches 27 of 30 mutants in the draw over all
 modules and 18 of 20 in the control logic. The five survivors are the base's, and every mutant drawn
 in ``rxd_cq_moderation`` and the EVENT registers is caught, also in the draws with ``--seed`` 1, 2
 and 3.
@@ -977,12 +978,17 @@ The self-checking top-level testbench ``rxd_tb`` drives every port from models o
 checks the block against the reference model ``rxd_model``. Every AW is compared with the expected
 burst, and every W byte is compared with the expected buffer contents, with each strobed byte
 written exactly once and ``hw_wlast`` on the last beat. Every completion is checked field by field,
-in order on each port, and never before all B responses of its datagram. The bench also holds the
+in order on each port, and never before all B responses of its datagram. The order in which
+completions are first presented is checked over both ports together. A completion must not wait
+unseen while a younger one is presented, the older of two that appear at one edge must be on port 0,
+and one that appears alone on port 1 needs ``cq0_valid`` high before that edge. The bench also holds the
 fetch requests to the fetch protocol, checks that every handshake stays stable until it is
 taken and that the event port stays tied off, reads the counters back against the model and ends
 each run only when nothing is left outstanding. After the first reset no handshake output may be
 high at an edge in reset, and no control output may be unknown. The runs are selected with
-``+test=`` and are listed in ``design.json``.
+``+test=`` and are listed in ``design.json``. Sign-off takes at most twelve runs, so names joined
+with ``+`` run one after the other in one simulation (``pkey_invalid+drops`` and
+``completions+order_held+order_port1``).
 
 ===================== ================================================================================
 Run                   Covers
@@ -996,6 +1002,8 @@ Run                   Covers
                       throttling without loss at offset 40, and ImmDt at spread offsets
 ``drops``             register map, every drop reason between good datagrams, unused QPNs, buffers
                       too short and an SRQ with no descriptors
+``pkey_invalid``      table entries 0x0000 and 0x8000 with packet P_Keys 0x8000 and 0x0000, each
+                      dropped for its P_Key with DROP_PKEY read back, no write and no completion
 ``srq``               partial, late and interleaved fetch answers, empty answers and the dry mark,
                       an empty answer meeting the handover of the datagram ahead, a descriptor for a
                       waiting datagram behind a held job, context writes while a lookup waits, the
@@ -1005,6 +1013,10 @@ Run                   Covers
                       in a full completion queue, and B latency of 32 and 64 cycles
 ``completions``       two completions to one CQ in one cycle, one port never ready, and one CQ under
                       random readies on both ports
+``order_held``        four completions with both ports held from before the first header and
+                      released at one edge, each checked for its port and the edge it appears at
+``order_port1``       port 0 always ready and port 1 ready for one or two cycles in every 100 to 300,
+                      with single-beat datagrams, a quarter of them into short buffers
 ``queues``            every SRQ and every CQ under random readies, then a core reset with every ready
                       low after which every producer index starts again at 0
 ``random`` (seed 1)   pauses after the header and around a host stall, then three phases of random
@@ -1018,7 +1030,7 @@ Run                   Covers
 
 ``signoff run signoff/rxd.toml --only design,bench`` reports ``bench_rx_beats_per_cycle`` = 1.0,
 ``bench_datagrams_per_cycle`` = 0.5 and ``bench_header_to_write_cycles`` = 15. Its coverage check
-gives 100% of lines and 99.41% of branches, and its mutant check finds 27 of 30 mutants caught in
+gives 100% of lines and 99.43% of branches, and its mutant check finds 27 of 30 mutants caught in
 the draw over all modules and 18 of 20 in the control logic.
 
 Our own scripts cover what sign-off does not measure:
