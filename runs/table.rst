@@ -104,6 +104,19 @@ legalization, global route
 global-route margins,          f77da2a    droute      -48.6    -268       -9.0      0          0     16,000
 routed (extracted)
 ECO third form, final          26fc55f    final       -6.1     -11        +4.8      0          0     16,017
+repair after the last           f984779    groute      -9.5     -70        +4.8      0          n/a   16,021
+legalization, global route
+repair after the last           f984779    droute      -37.9    -419       -10.6     0          0     16,021
+legalization, routed
+(extracted)
+completion ports and P_Key,     43291bb    synth       n/a      n/a        n/a       n/a        n/a   n/a (88,482 cells)
+synthesis
+completion ports and P_Key,     43291bb    cts         +7.6     0          +3.7      not routed n/a   15,270
+clock tree
+completion ports and P_Key,     43291bb    groute      -19.6    -72        +5.1      0          n/a   15,535
+global route
+drop, completion ports and      43291bb    groute      -48.8    -193       +5.1      0          n/a   16,208
+P_Key, global route
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
@@ -119,4 +132,5 @@ script. Records: ``synth_calibration.rst``, ``trial_outline.rst``, ``trial_place
 ``rtl_timing.rst``, ``clock_tree.rst``, ``first_pass.rst``, ``eco_trial.rst``,
 ``make_signoff.rst``, ``routed_eco.rst``, ``kept_guides.rst``, ``rebuilt_base.rst``,
 ``sram_groute.rst``, ``droute_memory.rst``, ``wire_correlation.rst``, ``sram_delay_chain.rst``,
-``eco_carryover.rst``, ``clock_gate_flavour.rst`` and ``groute_margins.rst``.
+``eco_carryover.rst``, ``clock_gate_flavour.rst``, ``groute_margins.rst`` and
+``completion_ports.rst``.
