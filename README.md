@@ -11,81 +11,61 @@ keep the same outline and pins.
 ![Routed base revision](doc/images/routed.png)
 
 The picture is the routed base revision in the derived outline (184.95 x 295.92 um), from the
-final database of the flow of commit 26fc55f (`runs/eco_carryover.rst`, section Third form),
-reduced by `make routed-picture`. Wires and fill are hidden, so that the four SRAM columns, the
+final database of the flow of commit 26fc55f, on the RTL before e6482b4 (`runs/eco_carryover.rst`,
+section Third form), reduced by `make routed-picture`. Wires and fill are hidden, so that the four SRAM columns, the
 west band and south strip of logic, and the placement density show. The signal pins are marked in
 red on the west, east, north and south edges.
 
 ## Status
 
 RTL freeze: commit 1846479. Later RTL changes need a reason from a report, a review or a failing
-test. The die is 184.95 x 295.92 um (width by height), derived in the plan (section Outline on
-the routed base) from the first pass's routed base.
+test. Since the freeze two faults against the interface specification were mended, each with tests
+that fail on the earlier RTL: the completion ports (e6482b4), which now take a completion only
+while they present none, so that no completion waits unseen behind a stalled one, and the P_Key
+check (eced407), in which a key portion of 0 now matches nothing. The shift mode times `scan_en`
+since 43291bb. The die is 184.95 x 295.92 um (width by height), derived in the plan (section
+Outline on the routed base) from the first pass's routed base.
 
 The block is not signed off. The last complete `make signoff NUM_THREADS=12` ran from a clean clone
-at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL. Routing, DRC, LVS, IR drop,
-power, the gate-level bench, coverage, mutants and the bench goals passed there, and `make views`
-wrote the hand-off views from that build.
+at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL.
 
-The latest layout is the base rebuilt from synthesis with the flow of commit f77da2a (global
-route), routed, and taken through the ECO stage, finish and final slack of commit 26fc55f, in the
-build cache (`runs/groute_margins.rst`, `runs/eco_carryover.rst`, section Third form). The
-figures in the table below that name that commit come from the flow's final report, its final
-slack (each corner in a session of its own, as sign-off times it; the two agreed to the tenth of
-a ps at SS on the earlier final database of 7104fd1) and the finish stage's clock report; rows
-that name another commit come from the runs they name. Sign-off's own checks on this database
-are in `runs/eco_carryover.rst` where they were run.
-
-What changed to get there:
-
-- Global route (f77da2a): design rules at a 30% slew margin, setup to a 30 ps margin, a second
-  design-rule and setup repair after the first, SRAM trims in measured rounds, and a tap up to
-  110 um from the branch root. The base's global route read -40.0 ps estimated, and routed and
-  extracted -48.6 ps with 21 endpoints failing (TNS -0.27 ns), against -51.4 ps at 60be72c.
-- ECO stage (f77da2a, 26fc55f): the guides' estimate under the extraction, so that the nets that
-  the repairs make have wires, with no incremental route held open across the repairs (the
-  earlier attempts stopped there, `runs/eco_carryover.rst`); the SRAM macros balanced to a
-  target by taking trims off as well as putting them on; setup repaired to a 10 ps margin. Its
-  repairs reached +9.4 ps in their own view and -6.1 ps routed (2 endpoints, the rotator's
-  `coarse` registers), where the stage of 1ef0640 went from +0.1 to -63.7 ps. Hold is met at
-  every corner in both modes, `shift` meets setup, the flow's report finds no slew or
-  capacitance miss, and the SRAM branch is 51.0 ps ahead of the flop mean at FF with its pins
-  9.3 ps apart.
-- Global route (f984779): one more pass of the repairs after the last legalization, which took
-  the base's global-route estimate from -40.0 to -9.2 ps and its slew misses from 22 to none in a
-  probe; the drop's global route with it read -69.4 ps. The base has not been rebuilt with it.
-
-Earlier steps, each with its record: the SRAM branch's delay chain and lead (e55d50f,
-`runs/sram_delay_chain.rst`), layer figures fitted to the extraction (`runs/wire_correlation.rst`),
-LVT clock gates and leaf buffers (d4639b1, `runs/clock_gate_flavour.rst`), and the layer
-resistance carrying the detailed wires' vias (60be72c, `runs/wire_correlation.rst`).
+No layout of the current RTL is finished. Both revisions are being laid out again from synthesis
+with the flow of 43291bb, in the build cache; the base has reached global route at -19.6 ps
+estimated (9 endpoints) and is in detailed route, and the drop has reached global route at
+-48.8 ps (`runs/completion_ports.rst`). Rows of the table below that name commit 26fc55f come from
+the final database of the earlier RTL (the base rebuilt with the global route of f77da2a and taken
+through the ECO stage, finish and final slack of 26fc55f; `runs/eco_carryover.rst`, section Third
+form). They no longer describe the block and stand until the new layout replaces them. Rows that
+name no layout hold for the current RTL.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
-| 1 beat per cycle sustained | 1.0 beats per cycle | `bench_rx_beats_per_cycle`, sign-off's goals |
-| 1 datagram every 2 cycles | 0.5 datagrams per cycle | `bench_datagrams_per_cycle`, same |
+| 1 beat per cycle sustained | 1.0 beats per cycle, both revisions | `bench_rx_beats_per_cycle`, sign-off's goals |
+| 1 datagram every 2 cycles | 0.5 datagrams per cycle, both revisions | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]` from the select registers, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) meet setup. Before: -38.7 ps by sign-off on the final database of 7104fd1, -63.7 ps by the flow after the ECO stage of 1ef0640: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
-| Hold at every corner, 8 ps uncertainty | met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
+| Completions in datagram order at the pins | checked in every run of both revisions, and by `order_held` and `order_port1` | the testbench |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | current RTL: -19.6 ps estimated at global route (9 endpoints), routing. Earlier RTL: -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]`, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) met setup: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
+| Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views: met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner; on the final database of the flow of 26fc55f `shift` meets setup (+33.3 ps at SS by the flow) and hold, by sign-off's slack check | sign-off's slack check |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz (since 43291bb; on the placed base, with ideal clocks, 6.8 ns of setup and 183 ps of hold). On the final database of the flow of 26fc55f, with `scan_en` held at 1, `shift` met setup (+33.3 ps at SS by the flow) and hold | sign-off's slack check, `runs/completion_ports.rst` |
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on the final database of the flow of 26fc55f (`make measure-clock`: the 2,561 `clk` port registers within -27.9 to +17.8 ps of the flop mean at SS) | sign-off's clocks check, `make measure-clock` |
-| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the final database of the flow of 26fc55f (71 pins, worst 66.2 ps, on that of 7104fd1) | sign-off's clocks check |
-| Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the final database of the flow of 26fc55f (the ECO stage mended the 13 slew misses of the routed database) | sign-off's electrical check |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 50.2% of the free core of 184.95 x 295.92 um on the final database of the flow of 26fc55f, inside the window of 50 to 54%, and 1.6000 tall to wide (`make measure-utilization` passes); the drop's global route of f984779 52.3% | `make measure-utilization`, `doc/plan.rst` |
+| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the final database of the flow of 26fc55f | sign-off's clocks check |
+| Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the final database of the flow of 26fc55f | sign-off's electrical check |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 1.6000 tall to wide. Current RTL at global route: base 48.7% of the free core, under the window of 50 to 54% (about 1,800 cells fewer), drop 50.8%. Earlier RTL: 50.2% on the final database of the flow of 26fc55f | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Signal routing M1 to M7 | routed on M2 to M7, 1,164,700 um of wire, no open, short or rule violation, on the final database of the flow of 26fc55f | sign-off's routing check |
-| DRC and LVS | the kit's deck finds nothing in the GDS of the final database of the flow of 26fc55f (114 of 570 windows, as sign-off draws them); LVS traced every pin (no device deck in the kit); the power grid, power, parasitics and macros checks pass on it too (`runs/signoff_eco_third_layout.txt`) | sign-off's drc, lvs, grid, power and parasitics checks |
-| Static IR drop at most 3% per rail | 1.06% on VDD and 1.15% on VSS at 159 mW (TT workload) on the final database of the flow of 26fc55f | sign-off's ir and power checks (`runs/signoff_eco_third_layout.txt`) |
-| SLVT at most 35% of cells | 7.6% of standard cells on the final database of the flow of 26fc55f | `make measure-vt-share` |
-| About 48,000 cells (the specification's estimate) | 90,281 synthesized cells at `NUM_CQ` = 48, against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling; 106,373 instances after routing at 226d172, fill aside | sign-off's size check, `runs/make_signoff.rst` |
+| Drop keeps the base's macro placement | the drop's 20 macros stand where the base's do on the placed databases of 43291bb (`scripts/check_macros.tcl`); the drop's own check `rxd_em.base_macros` compares the final databases in `make signoff` | `make check-macros-em` |
+| Signal routing M1 to M7 | routed on M2 to M7, no open, short or rule violation, on the final database of the flow of 26fc55f | sign-off's routing check |
+| DRC and LVS | the kit's deck found nothing in the GDS of the final database of the flow of 26fc55f; LVS traced every pin (no device deck in the kit) | sign-off's drc, lvs, grid, power and parasitics checks (`runs/signoff_eco_third_layout.txt`) |
+| Static IR drop at most 1.5% per rail in the block (half of the 3%, `doc/integration.rst`, section Power) | estimate, with typical-only SRAM views: 1.06% on VDD and 1.15% on VSS at 159 mW (TT workload) on the final database of the flow of 26fc55f. Sign-off holds each revision to 1.5% by a goal on `ir_drop_pct` (the locked limit, 3%, can't be set lower in a configuration) | sign-off's ir and power checks and goals (`runs/signoff_eco_third_layout.txt`) |
+| SLVT at most 35% of cells | current RTL at global route: 7.9% (base), 8.5% (drop); 7.6% on the final database of the flow of 26fc55f | `make measure-vt-share` |
+| About 48,000 cells (the specification's estimate) | 88,482 synthesized cells at `NUM_CQ` = 48 (92,076 for the drop), against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling | sign-off's size check |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | at least 55.9 ps ahead and 10.2 ps apart at FF on the extracted wires of the final database of the flow of 26fc55f (`make measure-clock` passes; the finish stage's report gives 51.0 and 9.3 ps against the latest pin) | `make measure-clock` |
-| Coverage 90% of lines and branches | 100% lines, 99.41% branches | sign-off's coverage check, also in CI |
-| Mutants | 27 of 30, and 18 of 20 in control logic; the five survivors change no port under the inputs the interface allows (design review, section Surviving mutants). The drop's draw leaves the same five since the `srq` run's sweep of every SRQ (b400630) catches its mutant 95 | sign-off's mutants check, also in CI for the base |
-| Equivalence of layout netlist and RTL | `equiv` (against the synthesized netlist) and `rtl` (against the RTL) prove every item of the final database of the flow of 26fc55f in functional mode (`scan_en` held at 0); the `rtl` pending row of 226d172 no longer holds anything and is gone | sign-off's equiv and rtl checks, `runs/eco_carryover.rst` |
-| Every scan chain shifts in `shift` mode | 16 of 16 chains pass on the final netlist of 226d172 | `make scan-sim` |
-| No control output unknown after reset | passes on the same final netlist | `make reset-sim` |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | estimate, with typical-only SRAM views: at least 55.9 ps ahead and 10.2 ps apart at FF on the extracted wires of the final database of the flow of 26fc55f; current RTL at global route 40.3 ps ahead and 8.9 ps apart (the ECO stage balances the macros again) | `make measure-clock` |
+| Coverage 90% of lines and branches | 100% lines, 99.43% branches (drop 99.48%) | sign-off's coverage check, also in CI |
+| Mutants | 27 of 30, and 18 of 20 in control logic, in both revisions; the five survivors (5, 15, 18, 104 and 106 in the base's draw) change no port under the inputs the interface allows (design review, section Surviving mutants) | sign-off's mutants check, also in CI for the base |
+| Equivalence of layout netlist and RTL | `equiv` and `rtl` proved every item of the final database of the flow of 26fc55f in functional mode (`scan_en` held at 0) | sign-off's equiv and rtl checks, `runs/eco_carryover.rst` |
+| Every scan chain shifts in `shift` mode | 16 of 16 chains passed on the final netlist of 226d172 | `make scan-sim` |
+| No control output unknown after reset | passed on the same final netlist | `make reset-sim` |
 
 The header-to-write latency and the port-register skew are judged by `signoff` itself (its bench
 goal and its clocks check), so no script of the project repeats them. The clock script reports
@@ -93,33 +73,26 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- Setup: two endpoints of the rotator's `coarse` registers miss by 6.1 and 4.7 ps at SS on the
-  final database of 26fc55f, by sign-off and the flow alike. A second pass of the ECO stage on
-  its own route stopped in its design-rule repair with RSZ-0074 on one net
-  (`runs/eco_carryover.rst`); the base rebuilt with the global route of f984779 (-9.2 ps
-  estimated in a probe against -40.0) is the other way.
-- A whole `make signoff` from a clean checkout. On the final database of 26fc55f sign-off's
-  slack, clocks, electrical, routing, equiv, rtl, drc, lvs, grid, power and parasitics checks
-  were run (`runs/signoff_eco_third_partial.txt`, `runs/signoff_eco_third_layout.txt`): only the
-  two setup endpoints miss; the IR drop and macros checks pass too, and the logic, bench and goal
-  checks were not run on it.
+- The layout of the current RTL: the base's detailed route, ECO stage (both passes), finish and
+  final slack, then the drop's, then `make signoff` of both revisions, whose new checks this RTL
+  has not met yet (the order and P_Key runs on the final netlists, `scan_en` in the shift mode's
+  slack, the drop's macros against the base's, and the IR-drop goal of 1.5%).
+- Setup: the base misses by 19.6 ps at global route; on the earlier RTL the same flow routed to
+  -37.9 ps extracted before its ECO stage, and the ECO stage of 26fc55f left -6.1 ps on two
+  endpoints of the rotator's `coarse` registers.
+- Utilization: the base fills 48.7% at global route, under the plan's window of 50 to 54%, since
+  the completion ports lost their hold registers. The outline stays, because the drop shares it
+  and its pins.
 - The global-route stage's SRAM trims chase the latest macro: a trim on a pin 5 to 10 ps ahead
-  puts it past the others, and the next round trims every other pin to it (84 trims on the base,
-  191 ps from the branch root to the latest macro at FF, lead 38.4 ps;
-  `runs/groute_margins.rst`). The ECO stage's balance to a target mends it on the routed wires
-  (36 trims taken off); the global-route stage should balance the same way.
-- The drop: its global route reads -69.4 ps (the rotator's select fanout and the SRQ response
-  slice's output gate enables); its detailed route, ECO stage and sign-off, the views of both
-  revisions and release 1.0 are not done. Its RTL and testbench are patches in `eco/` (design
-  review rows E1 to E5); its bench passes on the patched RTL in CI with 100% of lines and
-  99.45% of branches, its mutants run caught 27 of 30 with the base's five survivors, and its
-  20 macros stand where the base's do (`make check-floorplan-em`).
-- Utilization: 50.2% on the final database, at the bottom of the base window of 50 to 54%. The
-  outline may be derived once more, smaller, from the closed base.
+  puts it past the others, and the next round trims every other pin to it
+  (`runs/groute_margins.rst`). The ECO stage's balance to a target mends it on the routed wires;
+  the global-route stage should balance the same way.
+- The views of both revisions and release 1.0.
 - Input hold: the hold buffers on `rx_tdata` and `df_rsp_desc`, whose minimum input delay is
   0 ps against the mean register arrival.
-- The surviving mutants 5, 15, 18, 105 and 107 change no port under the inputs that the interface
-  allows; the argument is in the design review (section Surviving mutants).
+- The surviving mutants change no port under the inputs that the interface allows; the argument
+  is in the design review (section Surviving mutants). Their side-by-side simulation was made
+  before e6482b4 and has not been repeated.
 
 ## Layout of the repository
 
@@ -167,8 +140,9 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make measure DB=...` | utilization with the outline, SLVT share, and clock insertion and SRAM offsets at each corner; `make measure-selftest` runs them on bad inputs |
 | `signoff run signoff/rxd.toml --only design,bench` | the testbench alone |
 | `make em-src` | the final RTL drop's sources in `build/rxd_em/src`: the base's `rtl`, `tb`, `sim`, `model` and `design.json` with every `eco/rxd_em_*.patch` applied in name order; `signoff run signoff/rxd_em.toml --only design,bench` then runs the testbench on them |
-| `make em-dplace`, `make em-gds`, ... | any stage of the drop on its patched sources in `build/rxd_em`, with the base's settings, outline, macro placement and pins; built through global route so far |
+| `make em-dplace`, `make em-gds`, ... | any stage of the drop on its patched sources in `build/rxd_em`, with the base's settings, outline, macro placement and pins |
 | `make check-floorplan-em`, `make check-floorplan-em-selftest` | the floorplan check on the drop's placed database, with every macro compared with the base's final database; and the same on a copy of the base with one macro moved, which must fail |
+| `make check-macros-em`, `make check-macros-selftest` | every macro of the drop's final database compared with the base's final database, the drop's own check `rxd_em.base_macros` in `make signoff`; and the same comparison of the base with a copy that has one macro moved, which must fail |
 | `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of `NETLIST` (default `build/rxd/final.v`), about 3 minutes and 1 minute |
 | `make scan-sim-selftest`, `make reset-sim-selftest` | the same simulations on the bad inputs, which must fail |
 | `make build/rxd/dplace.v` | the placed checkpoint written as Verilog, for `NETLIST` until `final.v` exists |
