@@ -87,7 +87,8 @@ rebuilt around the flow's own flop tree, against the specification.
      - medium
      - On the interfaces that the block drives, ready feeds only the load enable of the output
        slice through one hold mux, timed against the port budget. These slices are not
-       clock-gated on ready.
+       clock-gated on ready. The completion ports have no hold register, and their ready feeds
+       only the valid flops.
      - ``test=random`` and ``test=queues`` (random ready on every output interface)
    * - R8
      - A B response returns SLVERR after the completion has been presented, and software reads a
