@@ -178,7 +178,7 @@ correlate-selftest:
 # nets; then, in a session of its own, routes the block again in those guides.
 .PHONY: eco
 eco: droute jemalloc
-	$(call run_stage,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(ROUTER) flow/eco_route.tcl')
+	$(call run_stage,eco,flow/eco.tcl flow/eco_repairs.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/droute.odb,$(BUILD_DIR)/eco.odb,bash -ec '$(OPENROAD) flow/eco.tcl; $(ROUTER) flow/eco_route.tcl')
 	@cat $(BUILD_DIR)/reports/eco_routed_summary.txt
 
 # The second pass repairs the first pass's route in the same way, and routes
@@ -186,7 +186,7 @@ eco: droute jemalloc
 # (flow/eco_pass2.tcl, reports/eco2_outcome.txt).
 .PHONY: eco2
 eco2: eco jemalloc
-	$(call run_stage,eco2,flow/eco.tcl flow/eco_pass2.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco.odb,$(BUILD_DIR)/eco2.odb,bash -ec 'ECO_PASS=2 $(OPENROAD) flow/eco.tcl; if [ -f $(BUILD_DIR)/eco2_repaired.odb ]; then ECO_PASS=2 $(ROUTER) flow/eco_route.tcl; fi')
+	$(call run_stage,eco2,flow/eco.tcl flow/eco_repairs.tcl flow/eco_pass2.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco.odb,$(BUILD_DIR)/eco2.odb,bash -ec 'ECO_PASS=2 $(OPENROAD) flow/eco.tcl; if [ -f $(BUILD_DIR)/eco2_repaired.odb ]; then ECO_PASS=2 $(ROUTER) flow/eco_route.tcl; fi')
 	@cat $(BUILD_DIR)/reports/eco2_routed_summary.txt $(BUILD_DIR)/reports/eco2_outcome.txt
 
 finish: eco2

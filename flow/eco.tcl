@@ -2,6 +2,7 @@ source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
 source flow/extract.tcl
+source flow/eco_repairs.tcl
 
 # PASSES
 # The stage runs once on the detailed route (pass 1, checkpoint eco) and once
@@ -306,9 +307,11 @@ if {$lead < $eco_sram_lead} {
 # Hold repair may not break setup, as in the earlier stages.
 set_max_fanout $max_fanout [current_design]
 if {$eco_pass == 1} {
-  repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-  repair_hold $eco_hold_margin
+  eco_run_repair [list repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin] error
+  eco_run_repair [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100] error
+  eco_run_repair [list repair_hold $eco_hold_margin] error
+  eco_release_excluded
+  puts "ECO: [eco_repair_outcome]"
 } else {
   eco_pass2_repairs
 }
