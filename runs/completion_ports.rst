@@ -53,12 +53,34 @@ Global route   -9.5 ps       -19.6 ps      -69.4 ps      -48.8 ps
   failing      6             9             n/a           5
   hold buffers 930           891           n/a           1,027
   utilization  50.2%         48.7%         52.3%         50.8%
-Routed         -37.9 ps      running       not routed    not routed
+Routed         -37.9 ps      -28.7 ps      not routed    waiting
+  failing      33            14
+  hold         -10.6 ps      -9.8 ps
+ECO pass 1     not finished  -17.5 ps
+  failing                    3
+  hold                       -3.0 ps
 ============== ============= ============= ============= =============
 
-The old RTL's base ran in the same flow; its routed figure is extracted, and its ECO stage had not
-finished. The global-route SRAM lead of the base is 40.3 ps at FF with its pins 8.9 ps apart (48
-wanted; the ECO stage balances the macros again on the routed wires).
+Routed and ECO rows are the extracted figures at SS (setup) and FF (hold). The old RTL's base ran
+in the same flow, and its ECO stage had not finished.
+
+The base routed clean in 60.6 minutes (34.7 GB at most). Its ECO stage's first pass then stopped at
+once in the design-rule repair with RSZ-0074 on net ``_058791_`` ("found route to 5 pins, expected
+6"), with no EST-0026 before it, so the net's guides miss a pin from the global route itself. The
+guard that the second pass already had (the net and its driver set dont-touch and the repair run
+again) now serves both passes (``flow/eco_repairs.tcl``, 4826524), and the first pass went on:
+
+- SRAM balance: 43 trims taken off, lead 51.8 ps and spread 9.3 ps at FF (28.7 ps lead before).
+- Setup repair: -28.7 to -9.2 ps in its own view (80 cells resized, 1 buffer), short of its 10 ps
+  margin on the SRQ response slice's output clock-gate enable; hold repair 42 buffers.
+- Route: clean, 34.5 GB at most. Extracted: -17.5 ps on 3 endpoints (TNS -20.3 ps), hold -3.0 ps,
+  no slew or capacitance miss.
+
+The worst path runs from ``u_steer.low_select[1]`` through its buffer tree (seven buffers, 429 ps
+from the flop's output) to ``u_steer.u_rotator.coarse[82]``, as on the earlier RTL. The second pass
+added 3 SRAM trims (lead 51.2 ps, spread 7.9 ps), took setup from -17.5 to -12.7 ps in its own
+view, again short on the same clock-gate enable, added 26 hold buffers, and changed 121 nets. Its
+route had not ended when this record was written.
 
 The base now fills 48.7% of the free core at global route, under the window of 50 to 54% that the
 plan derives for the outline, because the RTL lost about 1,800 cells. The outline stays, since the

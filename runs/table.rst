@@ -75,9 +75,9 @@ partial sign-off (slack,        7104fd1    signoff     -38.7    -1,097     +4.5 
 clocks, electrical)
 SRAM delay chain, 48 ps lead,   e55d50f    cts         -12.0    -19        +4.2      not routed n/a   15,746
 clock tree
-SRAM delay chain, fitted       e55d50f    groute      +11.8    0          +5.0      0          n/a   15,899
+SRAM delay chain, fitted        e55d50f    groute      +11.8    0          +5.0      0          n/a   15,899
 layers, global route
-SRAM delay chain, fitted       e55d50f    droute      -72.4    n/a        n/a       0          0     15,899
+SRAM delay chain, fitted        e55d50f    droute      -72.4    n/a        n/a       0          0     15,899
 layers, routed (extracted)
 drop, delay chain, fitted       e55d50f    groute      -49.2    -522       +5.2      0          n/a   16,465
 layers, global route
@@ -93,17 +93,17 @@ vias in the layer resistance,   60be72c    groute      -10.5    -76        +5.0 
 global route
 vias in the layer resistance,   60be72c    droute      -51.4    n/a        n/a       0          0     15,886
 routed (extracted)
-drop, vias in the layer        54b84c6    groute      -279.0   -4,010     +4.8      0          n/a   16,643
+drop, vias in the layer         54b84c6    groute      -279.0   -4,010     +4.8      0          n/a   16,643
 resistance, global route
-global-route margins,          f77da2a    groute      -40.0    -346       +4.8      0          n/a   16,000
+global-route margins,           f77da2a    groute      -40.0    -346       +4.8      0          n/a   16,000
 measured trims, global route
-drop, global-route margins,    f77da2a    groute      -60.0    -1,037     +5.0      0          n/a   16,654
+drop, global-route margins,     f77da2a    groute      -60.0    -1,037     +5.0      0          n/a   16,654
 measured trims, global route
-drop, repair after the last    f984779    groute      -69.4    -820       +5.0      0          n/a   16,668
+drop, repair after the last     f984779    groute      -69.4    -820       +5.0      0          n/a   16,668
 legalization, global route
-global-route margins,          f77da2a    droute      -48.6    -268       -9.0      0          0     16,000
+global-route margins,           f77da2a    droute      -48.6    -268       -9.0      0          0     16,000
 routed (extracted)
-ECO third form, final          26fc55f    final       -6.1     -11        +4.8      0          0     16,017
+ECO third form, final           26fc55f    final       -6.1     -11        +4.8      0          0     16,017
 repair after the last           f984779    groute      -9.5     -70        +4.8      0          n/a   16,021
 legalization, global route
 repair after the last           f984779    droute      -37.9    -419       -10.6     0          0     16,021
@@ -117,6 +117,10 @@ completion ports and P_Key,     43291bb    groute      -19.6    -72        +5.1 
 global route
 drop, completion ports and      43291bb    groute      -48.8    -193       +5.1      0          n/a   16,208
 P_Key, global route
+completion ports and P_Key,     43291bb    droute      -28.7    -90        -9.8      0          0     15,535
+routed (extracted)
+completion ports and P_Key,     4826524    eco         -17.5    -20        -3.0      0          0     15,550
+ECO first pass (extracted)
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

@@ -30,9 +30,10 @@ The block is not signed off. The last complete `make signoff NUM_THREADS=12` ran
 at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL.
 
 No layout of the current RTL is finished. Both revisions are being laid out again from synthesis
-with the flow of 43291bb, in the build cache; the base has reached global route at -19.6 ps
-estimated (9 endpoints) and is in detailed route, and the drop has reached global route at
--48.8 ps (`runs/completion_ports.rst`). Rows of the table below that name commit 26fc55f come from
+with the flow of 43291bb, in the build cache. The base routed clean at -28.7 ps extracted, and the
+first pass of its ECO stage (flow of 4826524) routed clean at -17.5 ps on 3 endpoints with hold
+at -3.0 ps; its second pass was routing when this was written. The drop has reached global route
+at -48.8 ps (`runs/completion_ports.rst`). Rows of the table below that name commit 26fc55f come from
 the final database of the earlier RTL (the base rebuilt with the global route of f77da2a and taken
 through the ECO stage, finish and final slack of 26fc55f; `runs/eco_carryover.rst`, section Third
 form). They no longer describe the block and stand until the new layout replaces them. Rows that
@@ -44,7 +45,7 @@ name no layout hold for the current RTL.
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle, both revisions | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
 | Completions in datagram order at the pins | checked in every run of both revisions, and by `order_held` and `order_port1` | the testbench |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | current RTL: -19.6 ps estimated at global route (9 endpoints), routing. Earlier RTL: -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]`, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) met setup: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | current RTL: -17.5 ps extracted after the ECO stage's first pass (3 endpoints, worst `u_steer.low_select[1]` to `u_steer.u_rotator.coarse[82]`), second pass routing. Earlier RTL: -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]`, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) met setup: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
 | Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views: met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz (since 43291bb; on the placed base, with ideal clocks, 6.8 ns of setup and 183 ps of hold). On the final database of the flow of 26fc55f, with `scan_en` held at 1, `shift` met setup (+33.3 ps at SS by the flow) and hold | sign-off's slack check, `runs/completion_ports.rst` |
@@ -77,9 +78,10 @@ Open work, in order:
   final slack, then the drop's, then `make signoff` of both revisions, whose new checks this RTL
   has not met yet (the order and P_Key runs on the final netlists, `scan_en` in the shift mode's
   slack, the drop's macros against the base's, and the IR-drop goal of 1.5%).
-- Setup: the base misses by 19.6 ps at global route; on the earlier RTL the same flow routed to
-  -37.9 ps extracted before its ECO stage, and the ECO stage of 26fc55f left -6.1 ps on two
-  endpoints of the rotator's `coarse` registers.
+- Setup and hold: after the ECO stage's first pass the base misses setup by 17.5 ps on 3
+  endpoints (the rotator's `coarse` registers behind the select registers' buffer tree) and hold
+  by 3.0 ps. The second pass's setup repair reached -12.7 ps in its own view and stopped on the
+  SRQ response slice's output clock-gate enable.
 - Utilization: the base fills 48.7% at global route, under the plan's window of 50 to 54%, since
   the completion ports lost their hold registers. The outline stays, because the drop shares it
   and its pins.
