@@ -59,6 +59,9 @@ Routed         -37.9 ps      -28.7 ps      not routed    waiting
 ECO pass 1     not finished  -17.5 ps
   failing                    3
   hold                       -3.0 ps
+Final          not finished  -3.2 ps
+  failing                    1
+  hold                       -1.0 ps
 ============== ============= ============= ============= =============
 
 Routed and ECO rows are the extracted figures at SS (setup) and FF (hold). The old RTL's base ran
@@ -80,7 +83,28 @@ The worst path runs from ``u_steer.low_select[1]`` through its buffer tree (seve
 from the flop's output) to ``u_steer.u_rotator.coarse[82]``, as on the earlier RTL. The second pass
 added 3 SRAM trims (lead 51.2 ps, spread 7.9 ps), took setup from -17.5 to -12.7 ps in its own
 view, again short on the same clock-gate enable, added 26 hold buffers, and changed 121 nets. Its
-route had not ended when this record was written.
+route ended clean after about 70 minutes.
+
+The finish stage and ``make final-slack`` (each corner in a session of its own) give, with the
+failing endpoints in brackets:
+
+====== ====== ============== ==============
+Mode   Corner Setup          Hold
+====== ====== ============== ==============
+func   SS     -3.2 ps (1)    +1.9 ps
+func   TT     +139.3 ps      -0.0 ps (1)
+func   FF     +185.7 ps      -1.0 ps (1)
+shift  SS     +45.4 ps       +1.9 ps
+shift  TT     +323.2 ps      -0.0 ps (1)
+shift  FF     +469.4 ps      -1.0 ps (1)
+====== ====== ============== ==============
+
+The setup miss is ``u_steer.low_select[1]`` to ``u_steer.u_rotator.coarse[82]``, the hold miss
+``rx_tdata[32]`` to ``u_ingress.u_slice.hold_data[97]`` (an input with a minimum delay of 0 ps
+against the mean register arrival). The shift mode now includes ``scan_en`` and the capture paths.
+No slew or capacitance miss is left, utilization is 48.8%, there are 1,096 hold buffers, and the
+finish stage's clock report puts the SRAM pins 49.3 ps ahead of the flop mean at FF and 10.5 ps
+apart (estimates, with typical-only SRAM views). Sign-off has not run on this database.
 
 The base now fills 48.7% of the free core at global route, under the window of 50 to 54% that the
 plan derives for the outline, because the RTL lost about 1,800 cells. The outline stays, since the

@@ -121,6 +121,8 @@ completion ports and P_Key,     43291bb    droute      -28.7    -90        -9.8 
 routed (extracted)
 completion ports and P_Key,     4826524    eco         -17.5    -20        -3.0      0          0     15,550
 ECO first pass (extracted)
+completion ports and P_Key,     4826524    final       -3.2     -3         -1.0      0          0     15,554
+ECO second pass, final
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
