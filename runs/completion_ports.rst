@@ -104,7 +104,19 @@ The setup miss is ``u_steer.low_select[1]`` to ``u_steer.u_rotator.coarse[82]``,
 against the mean register arrival). The shift mode now includes ``scan_en`` and the capture paths.
 No slew or capacitance miss is left, utilization is 48.8%, there are 1,096 hold buffers, and the
 finish stage's clock report puts the SRAM pins 49.3 ps ahead of the flop mean at FF and 10.5 ps
-apart (estimates, with typical-only SRAM views). Sign-off has not run on this database.
+apart (estimates, with typical-only SRAM views).
+
+Own checks on it: ``make measure-clock`` passes (SRAM pins at least 54.6 ps ahead and 11.2 ps
+apart at FF on the extracted wires), ``make measure-vt-share`` passes (8.5% SLVT), and
+``make measure-utilization`` fails at 48.8%. ``make check-macros-selftest`` fails on the moved copy
+of this database, as it must.
+
+Sign-off's timing checks on it (``runs/signoff_completion_ports_timing.txt``) give the flow's
+figures: setup/func/SS -3.2 ps on the same endpoint, and hold at TT (-0.04 ps) and FF (-1.0 ps) in
+both modes on the same input, the only items of 48 that fail. The shift mode, with ``scan_en``
+timed, passes setup at every corner. The clocks (port registers and clock-pin slew), electrical,
+sdc, constrained and exceptions checks pass. The logic, layout and bench checks were not run on
+it.
 
 The base now fills 48.7% of the free core at global route, under the window of 50 to 54% that the
 plan derives for the outline, because the RTL lost about 1,800 cells. The outline stays, since the

@@ -32,7 +32,9 @@ at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL.
 No layout of the current RTL is finished. Both revisions are being laid out again from synthesis
 with the flow of 43291bb, in the build cache. The base routed clean at -28.7 ps extracted, and its
 ECO stage (flow of 4826524, both passes), finish and final slack took it to -3.2 ps of setup at SS
-on one endpoint and -1.0 ps of hold at FF on one input; sign-off has not run on it yet. The drop
+on one endpoint and -1.0 ps of hold at FF on one input. Sign-off's timing checks on that final
+database give the same two misses and pass clocks, electrical, sdc, constrained and exceptions
+(`runs/signoff_completion_ports_timing.txt`); its logic, layout and bench checks were not run. The drop
 has reached global route at -48.8 ps and is in detailed route (`runs/completion_ports.rst`). Rows of the table below that name commit 26fc55f come from
 the final database of the earlier RTL (the base rebuilt with the global route of f77da2a and taken
 through the ECO stage, finish and final slack of 26fc55f; `runs/eco_carryover.rst`, section Third
@@ -45,13 +47,13 @@ name no layout hold for the current RTL.
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle, both revisions | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
 | Completions in datagram order at the pins | checked in every run of both revisions, and by `order_held` and `order_port1` | the testbench |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | current RTL: -3.2 ps at SS on one endpoint (`u_steer.low_select[1]` to `u_steer.u_rotator.coarse[82]`) on the base's final database of 4826524 by the flow's final slack; TT (+139.3 ps) and FF (+185.7 ps) meet setup. Earlier RTL: -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]`, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) met setup: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
-| Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views. Current RTL: -1.0 ps at FF and -0.0 ps at TT in both modes on one input path (`rx_tdata[32]` to `u_ingress.u_slice.hold_data[97]`), +1.9 ps at SS, on the base's final database of 4826524 by the flow's final slack. Earlier RTL: met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | current RTL: -3.2 ps at SS on one endpoint (`u_steer.low_select[1]` to `u_steer.u_rotator.coarse[82]`) on the base's final database of 4826524, by sign-off's slack check and the flow's final slack alike; TT (+139.3 ps) and FF (+185.7 ps) meet setup. Earlier RTL: -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]`, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) met setup: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
+| Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views. Current RTL: -1.0 ps at FF and -0.0 ps at TT in both modes on one input path (`rx_tdata[32]` to `u_ingress.u_slice.hold_data[97]`), +1.9 ps at SS, on the base's final database of 4826524, by sign-off's slack check and the flow's final slack alike. Earlier RTL: met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz (since 43291bb; on the base's final database of 4826524 `shift` meets setup at every corner, +45.4 ps at SS, by the flow's final slack). On the final database of the flow of 26fc55f, with `scan_en` held at 1, `shift` met setup (+33.3 ps at SS by the flow) and hold | sign-off's slack check, `runs/completion_ports.rst` |
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on the final database of the flow of 26fc55f (`make measure-clock`: the 2,561 `clk` port registers within -27.9 to +17.8 ps of the flop mean at SS) | sign-off's clocks check, `make measure-clock` |
-| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the final database of the flow of 26fc55f | sign-off's clocks check |
-| Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the final database of the flow of 26fc55f | sign-off's electrical check |
+| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the base's final database of 4826524 (current RTL), by sign-off's clocks check | sign-off's clocks check |
+| Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the base's final database of 4826524 (current RTL), by sign-off's electrical check | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 1.6000 tall to wide. Current RTL: base 48.8% of the free core on its final database of 4826524, under the window of 50 to 54% (about 1,800 cells fewer), drop 50.8% at global route. Earlier RTL: 50.2% on the final database of the flow of 26fc55f | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Drop keeps the base's macro placement | the drop's 20 macros stand where the base's do on the placed databases of 43291bb (`scripts/check_macros.tcl`); the drop's own check `rxd_em.base_macros` compares the final databases in `make signoff` | `make check-macros-em` |
@@ -61,7 +63,7 @@ name no layout hold for the current RTL.
 | SLVT at most 35% of cells | current RTL at global route: 7.9% (base), 8.5% (drop); 7.6% on the final database of the flow of 26fc55f | `make measure-vt-share` |
 | About 48,000 cells (the specification's estimate) | 88,482 synthesized cells at `NUM_CQ` = 48 (92,076 for the drop), against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling | sign-off's size check |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | estimate, with typical-only SRAM views: current RTL 49.3 ps ahead and 10.5 ps apart at FF by the finish stage's clock report on the base's final database of 4826524 (`make measure-clock` not run on it); earlier RTL at least 55.9 ps ahead and 10.2 ps apart on the final database of 26fc55f | `make measure-clock` |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | estimate, with typical-only SRAM views: current RTL 49.3 ps ahead and 10.5 ps apart at FF by the finish stage's clock report on the base's final database of 4826524 (`make measure-clock` on it: at least 54.6 ps ahead and 11.2 ps apart on the extracted wires, passes); earlier RTL at least 55.9 ps ahead and 10.2 ps apart on the final database of 26fc55f | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.43% branches (drop 99.48%) | sign-off's coverage check, also in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic, in both revisions; the five survivors (5, 15, 18, 104 and 106 in the base's draw) change no port under the inputs the interface allows (design review, section Surviving mutants) | sign-off's mutants check, also in CI for the base |
 | Equivalence of layout netlist and RTL | `equiv` and `rtl` proved every item of the final database of the flow of 26fc55f in functional mode (`scan_en` held at 0) | sign-off's equiv and rtl checks, `runs/eco_carryover.rst` |
