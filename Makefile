@@ -50,7 +50,7 @@ $(BUILD_DIR)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
 libs: $(LIB_COPIES)
 
 # STAGES
-.PHONY: synth floorplan pdn place repair dplace tree cts groute droute eco eco2 finish gds
+.PHONY: synth floorplan pdn place repair dplace tree cts groute droute eco eco2 swap finish gds
 
 synth: libs
 	$(call run_stage,synth,flow/synth.tcl flow/settings.tcl $(SETTINGS_OVERRIDE) $(RTL_FILES),$(BUILD_DIR)/synth.v,yosys -c flow/synth.tcl)
@@ -189,8 +189,15 @@ eco2: eco jemalloc
 	$(call run_stage,eco2,flow/eco.tcl flow/eco_repairs.tcl flow/eco_pass2.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco.odb,$(BUILD_DIR)/eco2.odb,bash -ec 'ECO_PASS=2 $(OPENROAD) flow/eco.tcl; if [ -f $(BUILD_DIR)/eco2_repaired.odb ]; then ECO_PASS=2 $(ROUTER) flow/eco_route.tcl; fi')
 	@cat $(BUILD_DIR)/reports/eco2_routed_summary.txt $(BUILD_DIR)/reports/eco2_outcome.txt
 
-finish: eco2
-	$(call run_stage,finish,flow/finish.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
+# The last setup and hold misses of the second pass's route are mended by
+# swapping cells for another threshold-voltage flavour of the same size and
+# pins, which moves no wire (flow/eco_swap.tcl, reports/swap.txt).
+swap: eco2
+	$(call run_stage,swap,flow/eco_swap.tcl flow/extract.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/swap.odb,$(OPENROAD) flow/eco_swap.tcl)
+	@cat $(BUILD_DIR)/reports/swap.txt
+
+finish: swap
+	$(call run_stage,finish,flow/finish.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/swap.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)
 	@cat $(BUILD_DIR)/reports/final_summary.txt
 
 # The final slack at each corner and mode, each corner in a session of its own

@@ -2,7 +2,7 @@ source flow/open.tcl
 source flow/measure.tcl
 source flow/clock_report.tcl
 source flow/extract.tcl
-open_checkpoint eco2
+open_checkpoint swap
 file mkdir $report_dir
 
 # FILL

@@ -134,6 +134,7 @@ sign-off's timing is its flat timing and no timing across a hierarchy is needed.
 | `make signoff` | both revisions: the whole flow to GDS for the base and then for the drop, `signoff run signoff/rxd.toml --record` and `signoff run signoff/rxd_em.toml --record`, and the project's own checks on each (`scripts/own_checks.sh rxd`, `scripts/own_checks.sh rxd_em`), which fail only on a miss that `signoff/pending` does not list |
 | `make eco` | the ECO stage on the routed database, between `droute` and `finish`: extraction, SRAM lead and spread trims, design rule, setup and hold repair on the extracted wires, new guides for the changed nets alone, and a new route in the kept guides in a session of its own (`runs/kept_guides.rst`) |
 | `make eco2` | the ECO stage's second pass (`ECO_PASS=2`) on the first pass's route, between `eco` and `finish`: where that route meets setup, hold, slew and capacitance in the stage's view, `eco2` is a copy of `eco`; otherwise the same trims and repairs (design rules only where a miss is left, at no margin) and a new route |
+| `make swap` | the ECO stage's last step, between `eco2` and `finish`: the worst setup path at the slow corner under 3 ps and the worst hold path at the fast corner under 2 ps take, one cell at a time, another threshold-voltage flavour of the same cell, which has the same size and pins, so no wire moves; a swap that costs the other check stays undone (`reports/swap.txt`) |
 | `make hold-sources` | the hold buffers of a checkpoint (`HOLD_STAGE`, default `groute`) counted by the start of their chain: a macro or register output or an input port |
 | `make correlate` | on a routed checkpoint (`CORRELATE_STAGE`, default `droute`), each net's wires as the global-route estimate and as the extraction give them, each layer's guide and wire length, the worst setup endpoints in both views, and a fit of each layer's R and C to the extraction; `python3 scripts/correlate_rc.py TABLE --write flow/layer_rc.tcl` writes the fit for the global-route stage's estimate; `make correlate-selftest` runs the fit and the clock probe's scripts on bad inputs |
 | `make probe-clock-estimate` | after `make correlate`: the clock nets' own layer figures (`scripts/correlate_rc.py --nets clock`), the flop clock arrivals with the global-route estimate, with the clock nets estimated with their own figures, and extracted, and the error that each stage of the tree adds (`runs/wire_correlation.rst`) |
