@@ -191,9 +191,10 @@ eco2: eco jemalloc
 
 # The last setup and hold misses of the second pass's route are mended by
 # swapping cells for another threshold-voltage flavour of the same size and
-# pins, which moves no wire (flow/eco_swap.tcl, reports/swap.txt).
+# pins, which moves no wire (flow/eco_swap.tcl, reports/swap.txt); the swaps
+# are made on the database as the router left it (flow/eco_swap_apply.tcl).
 swap: eco2
-	$(call run_stage,swap,flow/eco_swap.tcl flow/extract.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/swap.odb,$(OPENROAD) flow/eco_swap.tcl)
+	$(call run_stage,swap,flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/extract.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/swap.odb,bash -ec '$(OPENROAD) flow/eco_swap.tcl; $(OPENROAD) flow/eco_swap_apply.tcl')
 	@cat $(BUILD_DIR)/reports/swap.txt
 
 finish: swap

@@ -10,6 +10,13 @@ source flow/extract.tcl
 # needs no route; the finish stage extracts the result again. The outcome, with
 # every swap, goes to reports/swap.txt, which make swap prints.
 #
+# The extraction takes the router's patches (the M2 and M3 pads that meet the
+# minimum area on stacked vias) off the database, and a GDS without them breaks
+# the deck's via enclosure and corner spacing rules by the thousand. So this
+# session saves no database: it writes the swaps to swap_list.txt, and
+# flow/eco_swap_apply.tcl makes them on the second pass's database as the
+# router left it.
+#
 # The stage times the functional mode with scan_en free (read_flow_constraints)
 # at the slow corner for setup and the fast corner for hold, on the extracted
 # wires, in one session with both corners. On the base's second-pass database
@@ -28,6 +35,7 @@ set swap_flavours {R L SL}                      ;# slowest first
 set block [ord::get_db_block]
 set swap_log {}
 set swap_tried [dict create]
+set swap_original [dict create]                 ;# instance: its master before any swap
 
 proc swap_note {text} {
   global swap_log
@@ -66,6 +74,10 @@ proc swap_master {inst flavour} {
 }
 
 proc swap_to {inst flavour} {
+  global swap_original
+  if {![dict exists $swap_original [$inst getName]]} {
+    dict set swap_original [$inst getName] [[$inst getMaster] getName]
+  }
   set cell [swap_master $inst $flavour]
   replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $cell] 0]
 }
@@ -223,4 +235,14 @@ summary_line after
 set out [open $report_dir/swap.txt w]
 puts $out [join $swap_log \n]
 close $out
-save_checkpoint swap
+
+# The swaps that stand, one instance and its new master a line.
+set out [open $build_dir/swap_list.txt.partial w]
+dict for {name master} $swap_original {
+  set now [[[$block findInst $name] getMaster] getName]
+  if {$now ne $master} {
+    puts $out "$name $now"
+  }
+}
+close $out
+file rename -force $build_dir/swap_list.txt.partial $build_dir/swap_list.txt
