@@ -80,6 +80,22 @@ to = ["reg_side_rst_n", "u_reg_reset_sync.stage"]
 modes = ["func"]
 reason = "asserted asynchronously, released through rxd_reset_sync"
 
+# The shift mode leaves scan_en free, so the synchronizers' flops take their
+# reset there too.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_rst_n", "u_core_reset_sync.stage"]
+modes = ["shift"]
+reason = "in the shift mode as in the functional mode: asserted asynchronously, released through rxd_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["reg_side_rst_n", "u_reg_reset_sync.stage"]
+modes = ["shift"]
+reason = "in the shift mode as in the functional mode: asserted asynchronously, released through rxd_reset_sync"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.held_write", "u_regs.held_wdata", "u_regs.held_word"]
