@@ -293,6 +293,9 @@ scan-sim-selftest:
 	@mkdir -p $(SIM_DIR)/selftest
 	@for case in scan_swapped_outputs scan_enable_low netlist_unparsed; do \
 	  sed -f tests/cases/$$case.sed $(NETLIST) > $(SIM_DIR)/selftest/$$case.v; \
+	  if cmp -s $(NETLIST) $(SIM_DIR)/selftest/$$case.v; then \
+	    echo "scan-sim-selftest: tests/cases/$$case.sed changed nothing in the netlist"; exit 1; \
+	  fi; \
 	  if scripts/netlist_sim.sh scan $(SIM_DIR)/selftest/$$case.v $(SIM_DIR)/selftest/$$case > $(SIM_DIR)/selftest/$$case.log 2>&1; then \
 	    echo "scan-sim-selftest: $$case passed"; exit 1; \
 	  fi; \
@@ -306,6 +309,9 @@ scan-sim-selftest:
 reset-sim-selftest:
 	@mkdir -p $(SIM_DIR)/selftest
 	@sed -f tests/cases/reset_cq0_valid_unreset.sed $(NETLIST) > $(SIM_DIR)/selftest/reset_cq0_valid_unreset.v
+	@if cmp -s $(NETLIST) $(SIM_DIR)/selftest/reset_cq0_valid_unreset.v; then \
+	  echo "reset-sim-selftest: tests/cases/reset_cq0_valid_unreset.sed changed nothing in the netlist"; exit 1; \
+	fi
 	@if scripts/netlist_sim.sh reset $(SIM_DIR)/selftest/reset_cq0_valid_unreset.v $(SIM_DIR)/selftest/reset_cq0_valid_unreset > $(SIM_DIR)/selftest/reset_cq0_valid_unreset.log 2>&1; then \
 	  echo "reset-sim-selftest: a valid flop without reset passed"; exit 1; \
 	fi
