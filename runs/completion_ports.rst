@@ -121,3 +121,69 @@ it.
 The base now fills 48.7% of the free core at global route, under the window of 50 to 54% that the
 plan derives for the outline, because the RTL lost about 1,800 cells. The outline stays, since the
 drop shares it and its pins.
+
+Flavour swaps on the base
+-------------------------
+
+Both misses were a few ps, on paths with cells of a slower or faster flavour at hand, so the ECO
+stage got a last step (``flow/eco_swap.tcl``, ``make swap``, f5ddad3) that swaps cells between
+the platform's L, R and SL flavours, whose cell LEFs differ only in their implant layers. The route
+stays as the second pass left it. Its report (``reports/swap.txt``) on the base's second-pass
+database::
+
+   before: setup -3.2 ps at slow, hold -1.1 ps at fast, 1 setup and 1 hold endpoints under 0
+   setup: _095580_ AND2x2_ASAP7_75t_R to L, u_steer.u_rotator.coarse[82]$_DFF_P_/D -3.2 ps +18.0, hold through it 117.4 ps
+   hold: input22511 BUFx2_ASAP7_75t_L to R, u_ingress.u_slice.hold_data[97]$_DFFE_PP_/D -1.1 ps +3.9, setup through it 298.5 ps
+   hold: input22478 BUFx2_ASAP7_75t_L to R, u_ingress.u_slice.hold_data[67]$_DFFE_PP_/D 0.2 ps +4.4, setup through it 290.5 ps
+   after: setup 3.9 ps at slow, hold 2.8 ps at fast, 0 setup and 0 hold endpoints under 0
+
+The stage's two-corner session gave the figures of ``make final-slack`` before the swaps (-3.2 ps
+at SS, -1.05 ps at FF).
+
+The first form of the stage saved the database on which it had run the extraction. Sign-off's
+whole run on that GDS (``signoff run signoff/rxd.toml -j 7``, stopped in its routing check) failed
+drc and lvs::
+
+   fail gds/wires: 23 wires, vias or pins of the database are missing from the GDS: on M2 at 152.754 49.797 um, ...
+   fail rule/M2.S.6: 491 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+   fail rule/M3.S.6: 2573 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+   fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' ...
+   fail rule/V1.M2.EN.2: 28644 of 'enclosure of V1 by M2 on one side : 5nm' ...
+   fail rule/V1.S.3: 17 of 'Min. corner-to-corner spacing between two V1 instances—both without a 5 nm M2 end-cap : 30nm' ...
+
+The markers lay on stacked VIA12 and VIA23 over cell pins with no M2 beyond the vias' own pads
+(28 by 18 nm, under the layer's minimum area of 0.000666 um2), where the router puts a patch. The
+DEF of the second pass's database holds 171,762 patch rectangles, that of the first form's final
+database 27: the extraction takes them off the database, as the finish stage's comment already
+said of its own extraction. The stage now chooses the swaps in one session and writes them to
+``swap_list.txt``; a second session (``flow/eco_swap_apply.tcl``) makes them on the second pass's
+database as the router left it. The final DEF then holds the 171,762 rectangles again, and the GDS
+stream gives no joined-path warning (26 before). After the finish stage, ``make final-slack``:
+
+====== ====== ============== ==============
+Mode   Corner Setup          Hold
+====== ====== ============== ==============
+func   SS     +3.9 ps        +4.1 ps
+func   TT     +139.3 ps      +7.3 ps
+func   FF     +185.7 ps      +2.9 ps
+shift  SS     +45.4 ps       +4.1 ps
+shift  TT     +323.2 ps      +7.3 ps
+shift  FF     +469.4 ps      +2.9 ps
+====== ====== ============== ==============
+
+Utilization (48.8%), hold buffers (1,096) and the slew and capacitance figures are those of the
+database before the swaps.
+
+Own checks on the base's final database
+---------------------------------------
+
+``scripts/own_checks.sh rxd`` on the final database of 3185335 (flavour swaps as made on the
+router's database): utilization 48.8% (open, listed), SLVT 8.5%, clock tree (SRAM pins at least
+54.6 ps ahead of the flop mean at FF and 11.2 ps apart), scan shift (16 chains) and reset unknowns
+passed. The self-tests failed: ``scan-sim-selftest`` reported ``scan_enable_low passed``. Its bad
+input, ``tests/cases/scan_enable_low.sed``, ties low the scan enable of the instance
+``\beat_data[0]$_DFF_P_``, which the current RTL makes ``\beat_data[0]$_DFFE_PP_``, so the sed
+changed nothing and the scan simulation passed on a good netlist. The case now matches the flop
+whatever its type, and both netlist self-tests fail first where their sed leaves the netlist as it
+was (seen to fail so on the old case: ``tests/cases/scan_enable_low.sed changed nothing in the
+netlist``).

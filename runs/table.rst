@@ -123,6 +123,10 @@ completion ports and P_Key,     4826524    eco         -17.5    -20        -3.0 
 ECO first pass (extracted)
 completion ports and P_Key,     4826524    final       -3.2     -3         -1.0      0          0     15,554
 ECO second pass, final
+drop, completion ports and      43291bb    droute      -42.3    -152       -13.5     0          0     16,208
+P_Key, routed (extracted)
+completion ports and P_Key,     f5ddad3    final       +3.9     0          +2.9      0          0     15,554
+flavour swaps, final
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
