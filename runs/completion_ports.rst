@@ -187,3 +187,49 @@ changed nothing and the scan simulation passed on a good netlist. The case now m
 whatever its type, and both netlist self-tests fail first where their sed leaves the netlist as it
 was (seen to fail so on the old case: ``tests/cases/scan_enable_low.sed changed nothing in the
 netlist``).
+
+The drop through the ECO stage
+------------------------------
+
+The drop's detailed route ended clean in 59.1 minutes (35.5 GB at most at 8 threads). Extracted:
+-42.3 ps on 7 endpoints (TNS -152.4 ps), hold -13.5 ps, 14 slew misses.
+
+- ECO pass 1: 9 SRAM trims taken off (lead 50.1 ps, spread 9.7 ps at FF); design-rule repair
+  (7 buffers, 2 cells resized), setup repair on 8 endpoints (6 cells resized, 2 buffers), 6 hold
+  buffers; 397 nets changed. Route clean in 58.3 minutes (35.2 GB at most). Extracted: -13.4 ps on
+  1 endpoint, hold -6.9 ps, no slew or capacitance miss.
+- ECO pass 2: 3 trims taken off (lead 50.3 ps, spread 8.9 ps), setup repair on 5 endpoints
+  (5 cells resized), 8 hold buffers; 37 nets changed. Its route was killed by the kernel for memory
+  at 08:11 (``Out of memory: Killed process ... anon-rss:34882660kB``) while the base's sign-off
+  ran beside it, and was run again alone on the saved repair: clean in 73.7 minutes (35.2 GB at
+  most).
+- Flavour swaps (``reports/swap.txt``)::
+
+     before: setup -0.9 ps at slow, hold -8.6 ps at fast, 1 setup and 2 hold endpoints under 0
+     setup: _110220_ AO221x2_ASAP7_75t_L to SL, stage_write_data[434]$_DFF_P_/D -0.9 ps +16.9, hold through it 65.0 ps
+     hold: input23337 BUFx2_ASAP7_75t_L to R, u_ingress.u_slice.hold_data[570]$_DFFE_PP_/D -8.6 ps +4.0, setup through it 300.0 ps
+     hold: input23336 BUFx2_ASAP7_75t_L to R, u_ingress.u_slice.hold_data[569]$_DFFE_PP_/D -5.5 ps +3.6, setup through it 305.0 ps
+     hold: u_ingress.u_slice.hold_data[570]$_DFFE_PP_/D at -4.6 ps has no cell left to swap
+     after: setup 3.9 ps at slow, hold -4.6 ps at fast, 0 setup and 2 hold endpoints under 0
+
+``make final-slack`` on the drop's final database:
+
+====== ====== ============== ==============
+Mode   Corner Setup          Hold
+====== ====== ============== ==============
+func   SS     +3.9 ps        +3.1 ps
+func   TT     +135.0 ps      -0.3 ps (1)
+func   FF     +186.2 ps      -4.4 ps (2)
+shift  SS     +27.0 ps       +3.1 ps
+shift  TT     +302.5 ps      -0.3 ps (1)
+shift  FF     +454.6 ps      -4.4 ps (2)
+====== ====== ============== ==============
+
+The two hold misses are ``rx_tdata[505]`` to ``u_ingress.u_slice.hold_data[570]`` (-4.4 ps) and
+``rx_tdata[504]`` to ``hold_data[569]`` (-1.8 ps): an input buffer (now RVT) and an AO21x1 (RVT)
+ahead of a flop whose clock arrives 52 ps after the mean register arrival at FF, against which the
+inputs' minimum delay of 0 ps is set. A probe on this database (one FF session, the cell replaced
+and the path timed again) gave -5.4 ps with the capture flop in RVT and -4.5 ps in SLVT (-4.4 ps
+in LVT), and -8.4 and -9.6 ps with the AO21x1 in LVT and SLVT. No flavour mends them; a hold
+buffer needs a new route. Utilization 50.9%, 1,204 hold buffers, SLVT 8.5%, no slew or
+capacitance miss.

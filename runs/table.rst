@@ -125,8 +125,12 @@ completion ports and P_Key,     4826524    final       -3.2     -3         -1.0 
 ECO second pass, final
 drop, completion ports and      43291bb    droute      -42.3    -152       -13.5     0          0     16,208
 P_Key, routed (extracted)
-completion ports and P_Key,     f5ddad3    final       +3.9     0          +2.9      0          0     15,554
+completion ports and P_Key,     3185335    final       +3.9     0          +2.9      0          0     15,554
 flavour swaps, final
+drop, completion ports and      4826524    eco         -13.4    -13        -6.9      0          0     16,228
+P_Key, ECO first pass
+drop, completion ports and      3185335    final       +3.9     0          -4.4      0          0     16,228
+P_Key, flavour swaps, final
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the

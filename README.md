@@ -11,8 +11,8 @@ keep the same outline and pins.
 ![Routed base revision](doc/images/routed.png)
 
 The picture is the routed base revision in the derived outline (184.95 x 295.92 um), from the
-final database of the flow of commit 26fc55f, on the RTL before e6482b4 (`runs/eco_carryover.rst`,
-section Third form), reduced by `make routed-picture`. Wires and fill are hidden, so that the four SRAM columns, the
+final database of the flow of commit 3185335 on the current RTL (`runs/completion_ports.rst`),
+reduced by `make routed-picture`. Wires and fill are hidden, so that the four SRAM columns, the
 west band and south strip of logic, and the placement density show. The signal pins are marked in
 red on the west, east, north and south edges.
 
@@ -26,20 +26,23 @@ check (eced407), in which a key portion of 0 now matches nothing. The shift mode
 since 43291bb. The die is 184.95 x 295.92 um (width by height), derived in the plan (section
 Outline on the routed base) from the first pass's routed base.
 
-The block is not signed off. The last complete `make signoff NUM_THREADS=12` ran from a clean clone
-at commit be0a350 (`runs/make_signoff.rst`) and gave SIGNOFF FAIL.
+The block is not signed off. Sign-off's whole runs on the current layouts, made with the configuration of
+commit 4464ff7 on the databases in the build cache, are recorded in `runs/signoff_completion_ports.txt`. When this was written the base's run had
+passed every check that had ended (all but routing and the goals), and the drop's run had passed
+every check that had ended but slack, which is open on the four hold items listed in
+`signoff/pending`; both runs were still going. The last complete `make signoff NUM_THREADS=12` from a clean clone ran at commit
+be0a350 on the earlier RTL (`runs/make_signoff.rst`) and gave SIGNOFF FAIL; the current layouts
+were made stage by stage in the build cache, not by one `make signoff` from a clean clone.
 
-No layout of the current RTL is finished. Both revisions are being laid out again from synthesis
-with the flow of 43291bb, in the build cache. The base routed clean at -28.7 ps extracted, and its
-ECO stage (flow of 4826524, both passes), finish and final slack took it to -3.2 ps of setup at SS
-on one endpoint and -1.0 ps of hold at FF on one input. Sign-off's timing checks on that final
-database give the same two misses and pass clocks, electrical, sdc, constrained and exceptions
-(`runs/signoff_completion_ports_timing.txt`); its logic, layout and bench checks were not run. The drop
-has reached global route at -48.8 ps and is in detailed route (`runs/completion_ports.rst`). Rows of the table below that name commit 26fc55f come from
-the final database of the earlier RTL (the base rebuilt with the global route of f77da2a and taken
-through the ECO stage, finish and final slack of 26fc55f; `runs/eco_carryover.rst`, section Third
-form). They no longer describe the block and stand until the new layout replaces them. Rows that
-name no layout hold for the current RTL.
+Both revisions of the current RTL were laid out again from synthesis, with the flow of 43291bb to
+the detailed route, the ECO stage of 4826524 and its flavour swaps of 3185335
+(`runs/completion_ports.rst`). Rows below that name 3185335 come from those final databases. The
+base meets setup and hold at every corner in both modes: +3.9 ps of setup at SS and +2.9 ps of
+hold at FF by the flow's final slack, and sign-off's slack check passes all 48 items. The drop
+meets setup (+3.9 ps at SS) and misses hold by 4.4 ps at FF and 0.3 ps at TT on two `rx_tdata`
+inputs, listed in `signoff/pending`. Rows that name commit 26fc55f come from the final database of
+the earlier RTL (`runs/eco_carryover.rst`, section Third form) and stand until a check of the new
+layout replaces them. Rows that name no layout hold for the current RTL.
 
 | Target (requirements) | Measured | Source |
 |---|---|---|
@@ -47,28 +50,28 @@ name no layout hold for the current RTL.
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle, both revisions | `bench_datagrams_per_cycle`, same |
 | At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
 | Completions in datagram order at the pins | checked in every run of both revisions, and by `order_held` and `order_port1` | the testbench |
-| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | current RTL: -3.2 ps at SS on one endpoint (`u_steer.low_select[1]` to `u_steer.u_rotator.coarse[82]`) on the base's final database of 4826524, by sign-off's slack check and the flow's final slack alike; TT (+139.3 ps) and FF (+185.7 ps) meet setup. Earlier RTL: -6.1 ps worst setup slack in `func` at SS, 2 of 47,210 endpoints (10.7 ps in all), `u_steer.u_rotator.coarse[248]` and `[116]`, on the final database of the flow of 26fc55f, sign-off's slack check and the flow's final slack alike; TT (+108.9 ps) and FF (+159.2 ps) met setup: open | sign-off's slack check (`runs/signoff_eco_third_partial.txt`), `make final-slack` |
-| Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views. Current RTL: -1.0 ps at FF and -0.0 ps at TT in both modes on one input path (`rx_tdata[32]` to `u_ingress.u_slice.hold_data[97]`), +1.9 ps at SS, on the base's final database of 4826524, by sign-off's slack check and the flow's final slack alike. Earlier RTL: met in both modes at every corner on the final database of the flow of 26fc55f (sign-off's slack check; the flow's final slack gives +2.1, +9.2 and +4.8 ps at SS, TT and FF in `func`, +4.0 ps at FF in `shift`) | sign-off's slack check, `make final-slack` |
-| `reg_clk` 200 MHz, asynchronous | constrained; crossings pass | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz (since 43291bb; on the base's final database of 4826524 `shift` meets setup at every corner, +45.4 ps at SS, by the flow's final slack). On the final database of the flow of 26fc55f, with `scan_en` held at 1, `shift` met setup (+33.3 ps at SS by the flow) and hold | sign-off's slack check, `runs/completion_ports.rst` |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on the final database of the flow of 26fc55f (`make measure-clock`: the 2,561 `clk` port registers within -27.9 to +17.8 ps of the flop mean at SS) | sign-off's clocks check, `make measure-clock` |
-| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the base's final database of 4826524 (current RTL), by sign-off's clocks check | sign-off's clocks check |
-| Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the base's final database of 4826524 (current RTL), by sign-off's electrical check | sign-off's electrical check |
-| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 1.6000 tall to wide. Current RTL: base 48.8% of the free core on its final database of 4826524, under the window of 50 to 54% (about 1,800 cells fewer), drop 50.8% at global route. Earlier RTL: 50.2% on the final database of the flow of 26fc55f | `make measure-utilization`, `doc/plan.rst` |
+| Core clock 1.06 GHz at SS, 30 ps setup uncertainty | met on both final databases of 3185335: base +3.9 ps at SS (TT +139.3 ps, FF +185.7 ps), drop +3.9 ps at SS (TT +135.0 ps, FF +186.2 ps), by the flow's final slack; sign-off's slack check passes every setup item of both | sign-off's slack check, `make final-slack` (`runs/completion_ports.rst`) |
+| Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views. Base: met at every corner in both modes on its final database of 3185335 (+4.1, +7.3 and +2.9 ps at SS, TT and FF by the flow's final slack; sign-off's slack check passes 48 of 48). Drop: -4.4 ps at FF on 2 inputs and -0.3 ps at TT on 1, in both modes, `rx_tdata[505]` and `[504]` to `u_ingress.u_slice.hold_data[570]` and `[569]`, on its final database of 3185335 by the flow's final slack: open (`signoff/pending`) | sign-off's slack check, `make final-slack` |
+| `reg_clk` 200 MHz, asynchronous | constrained; crossings pass in both modes, both revisions (the reset synchronizers listed in the shift mode too) | sign-off's crossings, constrained and sdc checks |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz (since 43291bb); on the final databases of 3185335 `shift` meets setup at every corner (+45.4 ps for the base and +27.0 ps for the drop at SS, by the flow's final slack) | sign-off's slack check, `runs/completion_ports.rst` |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on the base's final database of 3185335 (sign-off's clocks check, 16 of 16 items); the drop's clocks check had not ended when this was written | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the base's final database of 3185335, by sign-off's clocks check; the drop's had not ended when this was written | sign-off's clocks check |
+| Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the final databases of 3185335, by sign-off's electrical check (13 of 13 items each) | sign-off's electrical check |
+| Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 1.6000 tall to wide. Base 48.8% of the free core on its final database of 3185335, under the window of 50 to 54% (about 1,800 cells fewer than the RTL that set the outline): open, listed; drop 50.9% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
-| Drop keeps the base's macro placement | the drop's 20 macros stand where the base's do on the placed databases of 43291bb (`scripts/check_macros.tcl`); the drop's own check `rxd_em.base_macros` compares the final databases in `make signoff` | `make check-macros-em` |
-| Signal routing M1 to M7 | routed on M2 to M7, no open, short or rule violation, on the final database of the flow of 26fc55f | sign-off's routing check |
-| DRC and LVS | the kit's deck found nothing in the GDS of the final database of the flow of 26fc55f; LVS traced every pin (no device deck in the kit) | sign-off's drc, lvs, grid, power and parasitics checks (`runs/signoff_eco_third_layout.txt`) |
-| Static IR drop at most 1.5% per rail in the block (half of the 3%, `doc/integration.rst`, section Power) | estimate, with typical-only SRAM views: 1.06% on VDD and 1.15% on VSS at 159 mW (TT workload) on the final database of the flow of 26fc55f. Sign-off holds each revision to 1.5% by a goal on `ir_drop_pct` (the locked limit, 3%, can't be set lower in a configuration) | sign-off's ir and power checks and goals (`runs/signoff_eco_third_layout.txt`) |
-| SLVT at most 35% of cells | current RTL at global route: 7.9% (base), 8.5% (drop); 7.6% on the final database of the flow of 26fc55f | `make measure-vt-share` |
+| Drop keeps the base's macro placement | the drop's 20 macros stand where the base's do on the final databases of 3185335, by the drop's own check `rxd_em.base_macros` | `make check-macros-em` |
+| Signal routing M1 to M7 | routed on M2 to M7, no open, short or rule violation, on the final database of the flow of 26fc55f; the routing check of the final databases of 3185335 had not ended when this was written | sign-off's routing check |
+| DRC and LVS | the kit's deck finds no marker beyond the rules that stock blocks break in the GDS of either final database of 3185335 (drc 3 of 3 items each, on 114 of the die's 570 windows), and lvs traces every pin to the cells (7 of 7 items each; no device deck in the kit) | sign-off's drc, lvs, grid, power and parasitics checks (`runs/signoff_completion_ports.txt`) |
+| Static IR drop at most 1.5% per rail in the block (half of the 3%, `doc/integration.rst`, section Power) | estimate, with typical-only SRAM views: 1.06% on VDD and 1.15% on VSS at 159 mW (TT workload) on the final database of the flow of 26fc55f; the ir check of the final databases of 3185335 had not ended when this was written. Sign-off holds each revision to 1.5% by a goal on `ir_drop_pct` (the locked limit, 3%, can't be set lower in a configuration) | sign-off's ir and power checks and goals |
+| SLVT at most 35% of cells | 8.5% (base) and 9.1% (drop) of standard cells on the final databases of 3185335 | `make measure-vt-share` |
 | About 48,000 cells (the specification's estimate) | 88,482 synthesized cells at `NUM_CQ` = 48 (92,076 for the drop), against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling | sign-off's size check |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
-| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | estimate, with typical-only SRAM views: current RTL 49.3 ps ahead and 10.5 ps apart at FF by the finish stage's clock report on the base's final database of 4826524 (`make measure-clock` on it: at least 54.6 ps ahead and 11.2 ps apart on the extracted wires, passes); earlier RTL at least 55.9 ps ahead and 10.2 ps apart on the final database of 26fc55f | `make measure-clock` |
+| SRAM clock at least 45 ps ahead of the flop mean at FF, within 15 ps | estimate, with typical-only SRAM views: base at least 54.6 ps ahead and 11.2 ps apart, drop at least 55.4 ps ahead and 13.1 ps apart, at FF on the extracted wires of the final databases of 3185335 | `make measure-clock` |
 | Coverage 90% of lines and branches | 100% lines, 99.43% branches (drop 99.48%) | sign-off's coverage check, also in CI |
 | Mutants | 27 of 30, and 18 of 20 in control logic, in both revisions; the five survivors (5, 15, 18, 104 and 106 in the base's draw) change no port under the inputs the interface allows (design review, section Surviving mutants) | sign-off's mutants check, also in CI for the base |
-| Equivalence of layout netlist and RTL | `equiv` and `rtl` proved every item of the final database of the flow of 26fc55f in functional mode (`scan_en` held at 0) | sign-off's equiv and rtl checks, `runs/eco_carryover.rst` |
-| Every scan chain shifts in `shift` mode | 16 of 16 chains passed on the final netlist of 226d172 | `make scan-sim` |
-| No control output unknown after reset | passed on the same final netlist | `make reset-sim` |
+| Equivalence of layout netlist and RTL | `equiv` and `rtl` prove every item of both final databases of 3185335 in functional mode (`scan_en` held at 0) | sign-off's equiv and rtl checks |
+| Every scan chain shifts in `shift` mode | 16 of 16 chains passed on both final netlists of 3185335 | `make scan-sim` |
+| No control output unknown after reset | passed on both final netlists of 3185335 | `make reset-sim` |
 
 The header-to-write latency and the port-register skew are judged by `signoff` itself (its bench
 goal and its clocks check), so no script of the project repeats them. The clock script reports
@@ -76,24 +79,23 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- The layout of the current RTL: the base's GDS and sign-off, the drop's detailed route, ECO
-  stage, finish and final slack, then `make signoff` of both revisions, whose new checks this RTL
-  has not met yet (the order and P_Key runs on the final netlists, `scan_en` in the shift mode's
-  slack, the drop's macros against the base's, and the IR-drop goal of 1.5%).
-- Setup and hold: the base's final database misses setup by 3.2 ps at SS on one of the rotator's
-  `coarse` registers behind the select registers' buffer tree, and hold by 1.0 ps at FF on one
-  `rx_tdata` input. The second ECO pass's setup repair stopped short on the SRQ response slice's
-  output clock-gate enable.
-- Utilization: the base fills 48.8% on its final database, under the plan's window of 50 to 54%, since
-  the completion ports lost their hold registers. The outline stays, because the drop shares it
-  and its pins.
+- Drop hold: -4.4 ps at FF and -0.3 ps at TT, in both modes, on `rx_tdata[505]` and `[504]` to
+  `u_ingress.u_slice.hold_data[570]` and `[569]`. Every cell on the two paths is already of the
+  slowest flavour, so the flavour swaps cannot mend them; a hold buffer needs another ECO pass with
+  its route. The cause is the inputs' minimum delay of 0 ps against the mean register arrival,
+  with capture clocks up to 52 ps after that mean at FF.
+- `make signoff` of both revisions from a clean checkout on the current RTL: the layouts above
+  were made stage by stage in the build cache, and sign-off's whole runs were made on them there.
+- Utilization: the base fills 48.8% on its final database, under the plan's window of 50 to 54%,
+  since the completion ports lost their hold registers; the drop fills 50.9%. The outline stays,
+  because the drop shares it and its pins; a smaller outline means laying out both revisions again.
+- The flavour swaps stop their hold round at the first endpoint with no cell left to swap, so a
+  later endpoint is not tried (`flow/eco_swap.tcl`).
 - The global-route stage's SRAM trims chase the latest macro: a trim on a pin 5 to 10 ps ahead
   puts it past the others, and the next round trims every other pin to it
   (`runs/groute_margins.rst`). The ECO stage's balance to a target mends it on the routed wires;
   the global-route stage should balance the same way.
 - The views of both revisions and release 1.0.
-- Input hold: the hold buffers on `rx_tdata` and `df_rsp_desc`, whose minimum input delay is
-  0 ps against the mean register arrival.
 - The surviving mutants change no port under the inputs that the interface allows; the argument
   is in the design review (section Surviving mutants). Their side-by-side simulation was made
   before e6482b4 and has not been repeated.
