@@ -29,9 +29,10 @@ Outline on the routed base) from the first pass's routed base.
 The base revision's final database of 3185335 gives SIGNOFF PASS in sign-off's whole run (28
 checks passed, `runs/signoff_completion_ports.txt`), made with the configuration of commit 4464ff7
 on the databases in the build cache; of the project's own checks on it only utilization fails
-(48.8%, listed). The block is not signed off: the drop misses hold by 4.4 ps
-(listed in `signoff/pending`), and its whole run had not ended when this was written (every check
-that had ended passed, but slack, which is open on the four pending hold items). The last complete `make signoff NUM_THREADS=12` from a clean clone ran at commit
+(48.8%, listed). The block is not signed off: in the drop's whole run, which had not ended when this was written,
+slack is open on four hold items (-4.4 ps at FF, listed in `signoff/pending`) and clocks fails on
+the clock-pin slew at TT (63.9 ps on 45 clock pins, against 60; listed since); every other check
+that had ended passed. The last complete `make signoff NUM_THREADS=12` from a clean clone ran at commit
 be0a350 on the earlier RTL (`runs/make_signoff.rst`) and gave SIGNOFF FAIL; the current layouts
 were made stage by stage in the build cache, not by one `make signoff` from a clean clone.
 
@@ -55,8 +56,8 @@ layout replaces them. Rows that name no layout hold for the current RTL.
 | Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views. Base: met at every corner in both modes on its final database of 3185335 (+4.1, +7.3 and +2.9 ps at SS, TT and FF by the flow's final slack; sign-off's slack check passes 48 of 48). Drop: -4.4 ps at FF on 2 inputs and -0.3 ps at TT on 1, in both modes, `rx_tdata[505]` and `[504]` to `u_ingress.u_slice.hold_data[570]` and `[569]`, on its final database of 3185335 by the flow's final slack: open (`signoff/pending`) | sign-off's slack check, `make final-slack` |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass in both modes, both revisions (the reset synchronizers listed in the shift mode too) | sign-off's crossings, constrained and sdc checks |
 | Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz (since 43291bb); on the final databases of 3185335 `shift` meets setup at every corner (+45.4 ps for the base and +27.0 ps for the drop at SS, by the flow's final slack) | sign-off's slack check, `runs/completion_ports.rst` |
-| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on the base's final database of 3185335 (sign-off's clocks check, 16 of 16 items); the drop's clocks check had not ended when this was written | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the base's final database of 3185335, by sign-off's clocks check; the drop's had not ended when this was written | sign-off's clocks check |
+| Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on both final databases of 3185335 (sign-off's clocks check: 16 of 16 items for the base; for the drop every item but the clock-pin slew) | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on the base's final database of 3185335, by sign-off's clocks check. The drop's final database of 3185335 has 45 of 21,807 clock pins over it, at most 63.9 ps (`u_cq_writer.g_slot[6].record[72]`): open | sign-off's clocks check |
 | Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on the final databases of 3185335, by sign-off's electrical check (13 of 13 items each) | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 1.6000 tall to wide. Base 48.8% of the free core on its final database of 3185335, under the window of 50 to 54% (about 1,800 cells fewer than the RTL that set the outline): open, listed; drop 50.9% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
@@ -85,6 +86,8 @@ Open work, in order:
   slowest flavour, so the flavour swaps cannot mend them; a hold buffer needs another ECO pass with
   its route. The cause is the inputs' minimum delay of 0 ps against the mean register arrival,
   with capture clocks up to 52 ps after that mean at FF.
+- Drop clock-pin slew: 45 of 21,807 clock pins reach 63.9 ps at TT, against 60 ps, on the
+  drop's final database (sign-off's clocks check); the base has none. Listed in `signoff/pending`.
 - `make signoff` of both revisions from a clean checkout on the current RTL: the layouts above
   were made stage by stage in the build cache, and sign-off's whole runs were made on them there.
 - Utilization: the base fills 48.8% on its final database, under the plan's window of 50 to 54%,
