@@ -29,10 +29,9 @@ Outline on the routed base) from the first pass's routed base.
 The base revision's final database of 3185335 gives SIGNOFF PASS in sign-off's whole run (28
 checks passed, `runs/signoff_completion_ports.txt`), made with the configuration of commit 4464ff7
 on the databases in the build cache; of the project's own checks on it only utilization fails
-(48.8%, listed). The block is not signed off: in the drop's whole run, which had not ended when this was written,
-slack is open on four hold items (-4.4 ps at FF, listed in `signoff/pending`) and clocks fails on
-the clock-pin slew at TT (63.9 ps on 45 clock pins, against 60; listed since); every other check
-that had ended passed. The last complete `make signoff NUM_THREADS=12` from a clean clone ran at commit
+(48.8%, listed). The block is not signed off: the drop's whole run gives SIGNOFF FAIL, with slack open on four
+hold items (-4.4 ps at FF, listed in `signoff/pending`) and clocks failing on the clock-pin slew
+at TT (63.9 ps on 45 clock pins, against 60; listed since); its other 27 checks passed. The last complete `make signoff NUM_THREADS=12` from a clean clone ran at commit
 be0a350 on the earlier RTL (`runs/make_signoff.rst`) and gave SIGNOFF FAIL; the current layouts
 were made stage by stage in the build cache, not by one `make signoff` from a clean clone.
 
@@ -62,9 +61,9 @@ layout replaces them. Rows that name no layout hold for the current RTL.
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 1.6000 tall to wide. Base 48.8% of the free core on its final database of 3185335, under the window of 50 to 54% (about 1,800 cells fewer than the RTL that set the outline): open, listed; drop 50.9% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
 | Drop keeps the base's macro placement | the drop's 20 macros stand where the base's do on the final databases of 3185335, by the drop's own check `rxd_em.base_macros` | `make check-macros-em` |
-| Signal routing M1 to M7 | routed on M2 to M7, no open, short or rule violation, on the base's final database of 3185335 (5 of 5 items); the drop's routing check had not ended when this was written | sign-off's routing check |
+| Signal routing M1 to M7 | routed on M2 to M7, no open, short or rule violation, on both final databases of 3185335 (5 of 5 items each) | sign-off's routing check |
 | DRC and LVS | the kit's deck finds no marker beyond the rules that stock blocks break in the GDS of either final database of 3185335 (drc 3 of 3 items each, on 114 of the die's 570 windows), and lvs traces every pin to the cells (7 of 7 items each; no device deck in the kit) | sign-off's drc, lvs, grid, power and parasitics checks (`runs/signoff_completion_ports.txt`) |
-| Static IR drop at most 1.5% per rail in the block (half of the 3%, `doc/integration.rst`, section Power) | estimate, with typical-only SRAM views: at most 1.15% (8.03 mV) at 157.8 mW (TT workload) on the base's final database of 3185335, and the IR-drop goal passes; the drop's ir check had not ended when this was written. Sign-off holds each revision to 1.5% by a goal on `ir_drop_pct` (the locked limit, 3%, can't be set lower in a configuration) | sign-off's ir and power checks and goals |
+| Static IR drop at most 1.5% per rail in the block (half of the 3%, `doc/integration.rst`, section Power) | estimate, with typical-only SRAM views: at most 1.15% (8.03 mV) at 157.8 mW for the base and 1.19% (8.32 mV) at 158.8 mW for the drop (TT workload) on the final databases of 3185335; the IR-drop goal passes for both. Sign-off holds each revision to 1.5% by a goal on `ir_drop_pct` (the locked limit, 3%, can't be set lower in a configuration) | sign-off's ir and power checks and goals |
 | SLVT at most 35% of cells | 8.5% (base) and 9.1% (drop) of standard cells on the final databases of 3185335 | `make measure-vt-share` |
 | About 48,000 cells (the specification's estimate) | 88,482 synthesized cells at `NUM_CQ` = 48 (92,076 for the drop), against the plan's calibrated size of about 90,000; the locked figure (180,000) is only a ceiling | sign-off's size check |
 | 20 SRAM macros | 20 placed, their LEF, Liberty and models agree | sign-off's macros check |
