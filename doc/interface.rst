@@ -26,7 +26,7 @@ Signal         Use
 the completion consumer and the descriptor fetch peer are reset with it, so a transfer that is open
 when ``rst_n`` falls is abandoned on both sides. After ``rst_n`` rises the block clears all 1,024 QP
 contexts in 256 cycles. ``rx_tready`` stays low until the clear is done and is first high after the
-260th rising edge of ``clk`` that follows the rise of ``rst_n``. The P_Key table, the counters, the
+259th rising edge of ``clk`` that follows the rise of ``rst_n``. The P_Key table, the counters, the
 CQ producer indices and all prefetched descriptors return to zero.
 
 ``reg_rst_n`` resets only the register port. The core keeps running and no datagram is lost. A
