@@ -189,13 +189,15 @@ eco2: eco jemalloc
 	$(call run_stage,eco2,flow/eco.tcl flow/eco_repairs.tcl flow/eco_pass2.tcl flow/eco_route.tcl flow/extract.tcl flow/layer_rc.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco.odb,$(BUILD_DIR)/eco2.odb,bash -ec 'ECO_PASS=2 $(OPENROAD) flow/eco.tcl; if [ -f $(BUILD_DIR)/eco2_repaired.odb ]; then ECO_PASS=2 $(ROUTER) flow/eco_route.tcl; fi')
 	@cat $(BUILD_DIR)/reports/eco2_routed_summary.txt $(BUILD_DIR)/reports/eco2_outcome.txt
 
-# The last setup and hold misses of the second pass's route are mended by
-# swapping cells for another threshold-voltage flavour of the same size and
-# pins, which moves no wire (flow/eco_swap.tcl, reports/swap.txt); the swaps
-# are made on the database as the router left it (flow/eco_swap_apply.tcl).
-swap: eco2
-	$(call run_stage,swap,flow/eco_swap.tcl flow/eco_swap_apply.tcl flow/extract.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/swap.odb,bash -ec '$(OPENROAD) flow/eco_swap.tcl; $(OPENROAD) flow/eco_swap_apply.tcl')
-	@cat $(BUILD_DIR)/reports/swap.txt
+# The last clock-pin slew misses at the typical corner, then the last setup
+# and hold misses, of the second pass's route are mended by swapping cells for
+# another threshold-voltage flavour of the same size and pins, which moves no
+# wire (flow/eco_swap_clock.tcl and flow/eco_swap.tcl, reports/swap_clock.txt
+# and swap.txt); the swaps are made on the database as the router left it
+# (flow/eco_swap_apply.tcl).
+swap: eco2 libs
+	$(call run_stage,swap,flow/eco_swap_clock.tcl flow/eco_swap.tcl flow/eco_swap_apply.tcl $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/eco2.odb,$(BUILD_DIR)/swap.odb,bash -ec '$(OPENROAD) flow/eco_swap_clock.tcl; $(OPENROAD) flow/eco_swap.tcl; $(OPENROAD) flow/eco_swap_apply.tcl')
+	@cat $(BUILD_DIR)/reports/swap_clock.txt $(BUILD_DIR)/reports/swap.txt
 
 finish: swap
 	$(call run_stage,finish,flow/finish.tcl flow/extract.tcl $(REPORT_TCL) $(COMMON) $(FUNC_SDC) $(BUILD_DIR)/swap.odb,$(BUILD_DIR)/final.odb,$(OPENROAD) flow/finish.tcl)

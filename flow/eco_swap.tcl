@@ -1,21 +1,24 @@
 source flow/open.tcl
-source flow/extract.tcl
 
 # ECO STAGE, FLAVOUR SWAPS
 # The last setup and hold misses of the second ECO pass's route are mended by
 # exchanging cells on their paths for the same cell in another threshold-voltage
-# flavour. The platform's L, R and SL cells of one name differ only in their
-# implant layers: size, pins and obstructions are the same in the three cell
-# LEFs. A swap therefore leaves every wire and via where it is, and the stage
+# flavour: data cells, and for a hold miss with no data cell left, the cells of
+# its capture clock's path. The platform's L, R and SL cells of one name differ
+# only in their implant layers: size, pins and obstructions are the same in the
+# three cell LEFs. A swap therefore leaves every wire and via where it is, and the stage
 # needs no route; the finish stage extracts the result again. The outcome, with
 # every swap, goes to reports/swap.txt, which make swap prints.
 #
+# The stage's first session (flow/eco_swap_clock.tcl) extracted the route and
+# chose the clock cells' swaps for the clock-pin slew at the typical corner.
+# This session reads its SPEF and makes those swaps before it times anything.
 # The extraction takes the router's patches (the M2 and M3 pads that meet the
 # minimum area on stacked vias) off the database, and a GDS without them breaks
-# the deck's via enclosure and corner spacing rules by the thousand. So this
-# session saves no database: it writes the swaps to swap_list.txt, and
-# flow/eco_swap_apply.tcl makes them on the second pass's database as the
-# router left it.
+# the deck's via enclosure and corner spacing rules by the thousand. So neither
+# session saves a database: this one writes every swap, the clock cells' too,
+# to swap_list.txt, and flow/eco_swap_apply.tcl makes them on the second
+# pass's database as the router left it.
 #
 # The stage times the functional mode with scan_en free (read_flow_constraints)
 # at the slow corner for setup and the fast corner for hold, on the extracted
@@ -24,13 +27,18 @@ source flow/extract.tcl
 # figures that flow/corner_slack.tcl gives at SS and FF, one corner a session.
 open_checkpoint eco2
 file mkdir $report_dir
-read_extracted $build_dir/swap_routed.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/swap_routed.spef
+}
+set ::clock_tree_built 1
+read_flow_constraints
 
 # SETTINGS
 set swap_setup_margin 3.0                       ;# ps at the slow corner
 set swap_hold_margin 2.0                        ;# ps at the fast corner
 set swap_rounds 100                             ;# swaps tried, in each of the two loops
 set swap_flavours {R L SL}                      ;# slowest first
+set swap_clock_levels 3                         ;# clock cells tried above a hold endpoint's register
 
 set block [ord::get_db_block]
 set swap_log {}
@@ -94,7 +102,7 @@ proc path_cells {path} {
     set arrival [get_property $point arrival]
     set name [get_full_name $pin]
     if {$previous ne "" && [get_property $pin direction] eq "output"} {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       if {$inst ne "NULL" && [llength [cell_flavour [[$inst getMaster] getName]]] \
           && ![llength [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"]] \
           && ![[$inst getMaster] isSequential]} {
@@ -122,9 +130,77 @@ proc endpoint_slack {pin check scene} {
   return [get_property $path slack]
 }
 
-proc worst_path {check scene margin} {
-  return [lindex [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1 \
-    -endpoint_path_count 1 -slack_max $margin -sort_by_slack] 0]
+# The worst path under the margin whose endpoint is not among those given up;
+# an empty string where there is none.
+proc worst_path {check scene margin given_up} {
+  foreach path [find_timing_paths -path_delay $check -scenes $scene -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    if {![dict exists $given_up [get_full_name [get_property $path endpoint]]]} {
+      return $path
+    }
+  }
+  return ""
+}
+
+# The cells of the clock path into an endpoint's register, from the last (a
+# leaf buffer or a clock gate) up to the given number, as database instances.
+proc capture_clock_cells {endpoint levels} {
+  set cells {}
+  set pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"]
+  while {[llength $pin] == 1 && [llength $cells] < $levels} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    lappend cells [sta::sta_to_db_inst $cell]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] > 1} {
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 1"]
+    }
+    set pin $inputs
+  }
+  return $cells
+}
+
+# The clock pins of the registers and clock gates below a clock cell, through
+# buffers and clock gates: a gate's enable has a setup check like a register's.
+proc clock_sinks {inst} {
+  set sinks {}
+  set cells [list [get_cells [$inst getName]]]
+  while {[llength $cells]} {
+    set next {}
+    foreach cell $cells {
+      foreach driver [get_pins -of_objects $cell -filter "direction == output"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+          set load [get_cells -of_objects $pin]
+          set view [get_lib_cells -of_objects $load]
+          if {[get_property $view is_buffer]} {
+            lappend next $load
+          } elseif {[string match ICG* [get_property $view name]]} {
+            lappend next $load
+            lappend sinks $pin
+          } else {
+            lappend sinks $pin
+          }
+        }
+      }
+    }
+    set cells $next
+  }
+  return $sinks
+}
+
+# The paths go by pins: the sinks' data and enable inputs, and their clock pins.
+proc sink_slacks {sinks} {
+  set data_pins {}
+  foreach pin $sinks {
+    lappend data_pins {*}[get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input && is_clock == 0"]
+  }
+  # A path found is freed by the next search, so each slack is read at once.
+  set setup [lindex [find_timing_paths -path_delay max -scenes slow -to $data_pins -sort_by_slack] 0]
+  set setup_slack [expr {$setup eq "" ? 1e9 : [get_property $setup slack]}]
+  set hold [lindex [find_timing_paths -path_delay min -scenes fast -from $sinks -sort_by_slack] 0]
+  set hold_slack [expr {$hold eq "" ? 1e9 : [get_property $hold slack]}]
+  return [list $setup_slack $hold_slack]
 }
 
 proc summary_line {when} {
@@ -136,6 +212,25 @@ proc summary_line {when} {
   swap_note $line
 }
 
+# The clock cells' swaps of the first session, a name in the database and its
+# new master a line.
+set list [open $build_dir/swap_clock_list.txt]
+set clock_swaps [split [string trim [read $list]] \n]
+close $list
+foreach line $clock_swaps {
+  if {$line eq ""} continue
+  if {[llength $line] != 2} {
+    error "swap_clock_list.txt: unreadable line \"$line\""
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "swap_clock_list.txt: no instance $name"
+  }
+  swap_to $inst [lindex [cell_flavour $master_name] 1]
+  swap_note "clock: $name to $master_name, from the clock-pin slew session"
+}
+
 summary_line before
 
 # SETUP
@@ -143,9 +238,11 @@ summary_line before
 # faster flavour, one flavour faster. The swap stays where the endpoint gains
 # and the hold slack through the cell stays above the hold margin (or does not
 # fall where it was already below); otherwise it is undone, and the cell is not
-# tried again on that path.
+# tried again on that path. An endpoint with no cell left is noted and passed
+# over, and the loop goes on with the next.
+set setup_given_up [dict create]
 for {set round 0} {$round < $swap_rounds} {incr round} {
-  set path [worst_path max slow $swap_setup_margin]
+  set path [worst_path max slow $swap_setup_margin $setup_given_up]
   if {$path eq ""} {
     break
   }
@@ -165,7 +262,8 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
   }
   if {$best eq ""} {
     swap_note [format "setup: %s at %.1f ps has no cell left to swap" $end_name $slack]
-    break
+    dict set setup_given_up $end_name 1
+    continue
   }
   dict set swap_tried $end_name,[$best getName] 1
   set old_master [[$best getMaster] getName]
@@ -190,8 +288,12 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
 # flavour, the one with the most setup slack through it at the slow corner,
 # one flavour slower. The swap stays where the endpoint gains and the setup
 # slack through the cell stays above the setup margin; otherwise it is undone.
+# Where no data cell is left, the capture clock's cells are tried (below).
+# An endpoint with nothing left to try is noted and passed over, and the loop
+# goes on with the next.
+set hold_given_up [dict create]
 for {set round 0} {$round < $swap_rounds} {incr round} {
-  set path [worst_path min fast $swap_hold_margin]
+  set path [worst_path min fast $swap_hold_margin $hold_given_up]
   if {$path eq ""} {
     break
   }
@@ -211,8 +313,43 @@ for {set round 0} {$round < $swap_rounds} {incr round} {
     }
   }
   if {$best eq "" || $best_setup < $swap_setup_margin} {
-    swap_note [format "hold: %s at %.1f ps has no cell left to swap" $end_name $slack]
-    break
+    # No cell on the data path is left: a cell of the capture clock's path,
+    # the last one first and then up the tree, goes one flavour faster, which
+    # brings the capture edge earlier at every register below it. The swap
+    # stays where the endpoint gains and neither the setup paths into those
+    # registers nor the hold paths out of them fall below their margins (or
+    # fall at all where they were below).
+    set clock_cell ""
+    foreach candidate [capture_clock_cells $endpoint $swap_clock_levels] {
+      set clock_flavour [lindex [cell_flavour [[$candidate getMaster] getName]] 1]
+      if {$clock_flavour ni {"" SL} && ![dict exists $swap_tried $end_name,[$candidate getName]]} {
+        set clock_cell $candidate
+        break
+      }
+    }
+    if {$clock_cell eq ""} {
+      swap_note [format "hold: %s at %.1f ps has no cell left to swap" $end_name $slack]
+      dict set hold_given_up $end_name 1
+      continue
+    }
+    dict set swap_tried $end_name,[$clock_cell getName] 1
+    set sinks [clock_sinks $clock_cell]
+    lassign [sink_slacks $sinks] setup_before hold_before
+    set old_master [[$clock_cell getMaster] getName]
+    set new_flavour [lindex $swap_flavours [expr {[lsearch $swap_flavours $clock_flavour] + 1}]]
+    swap_to $clock_cell $new_flavour
+    set gained [expr {[endpoint_slack $endpoint min fast] - $slack}]
+    lassign [sink_slacks $sinks] setup_after hold_after
+    if {$gained <= 0 || ($setup_after < $swap_setup_margin && $setup_after < $setup_before)
+        || ($hold_after < $swap_hold_margin && $hold_after < $hold_before)} {
+      swap_to $clock_cell $clock_flavour
+      swap_note [format "hold: clock %s %s to %s undone (endpoint %+.1f ps, setup into its registers %.1f ps, hold out of them %.1f ps)" \
+        [$clock_cell getName] $old_master $new_flavour $gained $setup_after $hold_after]
+    } else {
+      swap_note [format "hold: clock %s %s to %s, %s %.1f ps %+.1f, setup into its %d registers %.1f ps, hold out of them %.1f ps" \
+        [$clock_cell getName] $old_master $new_flavour $end_name $slack $gained [llength $sinks] $setup_after $hold_after]
+    }
+    continue
   }
   dict set swap_tried $end_name,[$best getName] 1
   set old_master [[$best getMaster] getName]
@@ -241,7 +378,7 @@ set out [open $build_dir/swap_list.txt.partial w]
 dict for {name master} $swap_original {
   set now [[[$block findInst $name] getMaster] getName]
   if {$now ne $master} {
-    puts $out "$name $now"
+    puts $out [list $name $now]
   }
 }
 close $out
