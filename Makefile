@@ -441,12 +441,14 @@ signoff-early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/place.odb
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the sign-off command with its figures
-# recorded in runs/signoff.csv, then the project's own checks. Both always run.
+# From a clean checkout: the flow to GDS and the hand-off views, the sign-off
+# command with its figures recorded in runs/signoff.csv, then the project's own
+# checks. Both always run. Sign-off's rebuilt check compares the views in views/
+# with the ones just built.
 .PHONY: signoff
 # Both revisions: the base, then the drop, which starts from the base's final
 # database. Every check runs whatever the others gave.
-signoff: gds final-slack em-gds em-final-slack
+signoff: gds final-slack views em-gds em-final-slack em-views
 	@status=0; \
 	signoff run signoff/rxd.toml -j $(NUM_THREADS) --record || status=1; \
 	scripts/own_checks.sh rxd || status=1; \

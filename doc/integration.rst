@@ -14,7 +14,9 @@ Views
 
 ``make views`` writes the views of the routed base into ``build/rxd/views`` after the flow has
 reached GDS, and ``make em-views`` those of the revision with event moderation into
-``build/rxd_em/views``. File names are the same in both folders. Each timing model is written in an
+``build/rxd_em/views``. File names are the same in both folders. The abstract and the three
+timing models of each revision are also committed, in ``views/rxd`` and ``views/rxd_em``, and
+sign-off's ``rebuilt`` check holds them equal to the ones the flow builds. Each timing model is written in an
 OpenROAD session of its own, because with several corners loaded the fast model was given the slow
 corner's clock-to-output times.
 
@@ -41,9 +43,15 @@ because the top supplies its own drivers, and with the source latency of both cl
 The clock tree's insertion delay is therefore inside every arc. The SRAMs have a typical view only,
 so every arc that passes through a macro is an estimate at both corners.
 
-The views of the routed base in ``runs/make_signoff.rst`` (flow at commit be0a350) give the clock
-tree on ``clk`` as 281 to 437 ps at FF and 475 to 750 ps at SS (the models' minimum and maximum
-clock-tree paths), and ``clk`` to ``cq0_valid`` as 463 ps at FF and 793 ps at SS into 1.44 fF.
+The committed views (final databases of the flow of e17de25) give the clock tree on ``clk`` (the
+models' minimum and maximum clock-tree paths) and ``clk`` to ``cq0_valid`` into 1.44 fF as:
+
+============ ===================== ===================== ==================== ====================
+Revision     Clock tree, FF        Clock tree, SS        ``cq0_valid``, FF    ``cq0_valid``, SS
+============ ===================== ===================== ==================== ====================
+base         204 to 333 ps         325 to 535 ps         359 ps               618 ps
+moderation   212 to 336 ps         345 to 540 ps         393 ps               693 ps
+============ ===================== ===================== ==================== ====================
 
 Both SDC files source ``sdc.tcl`` of the installed sign-off command, which places the port budgets
 against the mean clock arrival at the block's registers. A top that reads them needs the same

@@ -18,6 +18,16 @@ gds = "build/rxd/final.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
+# The hand-off views committed in views/rxd/ (make views writes them) are the
+# ones that the flow builds from the final database.
+[[rebuilt]]
+committed = "views/rxd/rxd.lef"
+built = "build/rxd/views/rxd.lef"
+
+[[rebuilt]]
+committed = "views/rxd/rxd_*.lib"
+built = "build/rxd/views/rxd_*.lib"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

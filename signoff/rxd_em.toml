@@ -18,6 +18,16 @@ gds = "build/rxd_em/final.gds"
 figure = "ir_drop_pct"
 max = 1.5
 
+# The hand-off views committed in views/rxd_em/ (make em-views writes them) are the
+# ones that the flow builds from the final database.
+[[rebuilt]]
+committed = "views/rxd_em/rxd.lef"
+built = "build/rxd_em/views/rxd.lef"
+
+[[rebuilt]]
+committed = "views/rxd_em/rxd_*.lib"
+built = "build/rxd_em/views/rxd_*.lib"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["build/rxd_em/src/sim/fakeram_256x64.sv"]
