@@ -475,6 +475,30 @@ em-%: em-src
 	$(MAKE) $* BUILD_DIR=$(EM_BUILD_DIR) RTL_DIR=$(EM_BUILD_DIR)/src/rtl \
 	  RTL_FILES="$(EM_BUILD_DIR)/src/rtl/rxd_pkg.sv $$(ls $(EM_BUILD_DIR)/src/rtl/*.sv | grep -v /rxd_pkg.sv | sort | tr '\n' ' ')"
 
+# MUTANT COMPARISON
+# The surviving mutants of tests/cases/mutants, each beside the unmutated design
+# over the bench's runs and six more seeds of the random test. Not part of CI.
+MUTANT_BUILD_DIR ?= build/mutants
+MUTANT_SELFTEST_CASES := $(foreach case,status decerr stale comment,tests/cases/mutants/selftest_base_$(case).patch)
+.PHONY: mutant-compare mutant-compare-selftest
+mutant-compare:
+	scripts/mutant_compare.sh -j 6 -o $(MUTANT_BUILD_DIR)
+
+# The comparison must fail on a completion status changed from the first cycle,
+# on one changed only for SLVERR, on a patch that does not apply and on one that
+# changes only a comment.
+mutant-compare-selftest:
+	@mkdir -p $(MUTANT_BUILD_DIR)/selftest
+	@if scripts/mutant_compare.sh -j 6 -o $(MUTANT_BUILD_DIR)/selftest $(MUTANT_SELFTEST_CASES) \
+	    > $(MUTANT_BUILD_DIR)/selftest/compare.log 2>&1; then \
+	  echo "mutant-compare-selftest: the bad mutants passed"; exit 1; \
+	fi
+	@grep -E '^selftest_base_status: same in 0 of 18 runs, differed in 18' $(MUTANT_BUILD_DIR)/selftest/compare.log
+	@grep -E '^selftest_base_decerr +errors +differed at clk cycle [0-9]+ .* on port cq0_data' $(MUTANT_BUILD_DIR)/selftest/compare.log
+	@grep -E '^selftest_base_stale: FAIL, the patch does not apply' $(MUTANT_BUILD_DIR)/selftest/compare.log
+	@grep -E '^selftest_base_comment: FAIL, the patch changes nothing' $(MUTANT_BUILD_DIR)/selftest/compare.log
+	@echo "mutant-compare-selftest: the comparison failed on all four bad inputs"
+
 # LAYOUT PICTURE
 # doc/images/placed.png is this reduction of the dplace stage's picture.
 .PHONY: picture

@@ -359,12 +359,15 @@ Surviving mutants
 -----------------
 
 Five mutants of sign-off's draw survive the base testbench. None of them was killed by a better
-test, because none changes a port under the inputs that the interface specification allows. Each
-was simulated beside the unmutated design over all twelve runs and six more seeds, comparing every
-output in every cycle, and no output differed. That comparison was made on the RTL before the
-completion ports lost their hold registers (commit e6482b4), where mutants 104 and 106 were
-numbered 105 and 107; it has not been repeated since. The rows give the argument from the RTL for why
-this holds beyond those runs. It is an argument, not a formal proof. Mutants 5 and 104 change no
+test, because none changes a port under the inputs that the interface specification allows.
+``make mutant-compare`` simulates each beside the unmutated design (Verilator, two-state) over the
+twelve runs of the bench and six more seeds of the random test, and compares all 28 outputs at
+both edges of both clocks. The mutants are RTL patches in ``tests/cases/mutants``, each matched
+to sign-off's mutated cell with Yosys. On the current RTL no output differed, for the base's five
+and the drop's five, and ``make mutant-compare-selftest`` shows the comparison failing on a changed
+completion status. Mutant 18's stale entry never arose in those runs, because the queue never held
+19 entries at a core reset and every flop starts at 0, so for 18 the comparison shows nothing.
+The rows give the argument from the RTL for why this holds beyond those runs. It is an argument, not a formal proof. Mutants 5 and 104 change no
 port for any input, and the other three show only under an input that the interface
 specification excludes. The drop's bench on the patched RTL leaves the same five, numbered 6, 16,
 19, 106 and 108 in its draw.
