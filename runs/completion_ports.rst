@@ -233,3 +233,101 @@ and the path timed again) gave -5.4 ps with the capture flop in RVT and -4.5 ps 
 in LVT), and -8.4 and -9.6 ps with the AO21x1 in LVT and SLVT. No flavour mends them; a hold
 buffer needs a new route. Utilization 50.9%, 1,204 hold buffers, SLVT 8.5%, no slew or
 capacitance miss.
+
+Clock-pin slew and the drop's last hold misses
+----------------------------------------------
+
+Sign-off's clocks check holds every register clock pin to 60 ps at TT, a corner at which the flow
+built and repaired nothing. On the drop's final database of 3185335, 45 pins reached 63.9 ps, all
+behind three ICGx2 gates of ``u_cq_writer`` with 15 flops each. The flow's extraction and timer
+give sign-off's figure on every pin: a probe at TT on the 21,827 register clock pins (flow's
+``final.spef`` against sign-off's ``TT.spef``) found no pin that differs by 0.1 ps. An ICGx2 in
+SLVT in place of LVT drives the same net with a faster edge (63.9 to 57.3 ps).
+
+The two hold misses had no data cell left to slow, and their capture flops sit on a leaf 52 ps
+after the mean register arrival at FF. A faster leaf buffer brings that capture edge earlier at
+the 16 flops it drives; a probe on the second pass's database gave +3.8 ps for
+``clock_leaf_198`` in SLVT, with the setup into its flops at 137.8 ps and the hold out of them at
+13.0 ps.
+
+The swap stage (commit e17de25) therefore has a first session, ``flow/eco_swap_clock.tcl``, that
+loads TT alone, extracts the second pass's route and swaps the driver of each clock net with a
+pin over 60 ps one flavour faster. The timing session reads that SPEF and makes those swaps first.
+Where a hold endpoint has no data cell left, it tries the cells of the capture clock's path, up to
+three levels above the register, one flavour faster, and keeps a swap only where the setup paths
+into the registers below it (and the enables of clock gates there) and the hold paths out of them
+stay above the margins or do not fall. Both loops now pass over an endpoint with nothing left to
+try, where they stopped before. On the drop (``reports/swap_clock.txt`` and ``swap.txt``)::
+
+   before: worst clock-pin slew 63.9 ps at typical (u_cq_writer.g_slot[6].record[72]$_DFF_P_/CLK), 45 pins over 60 ps
+   clock: u_cq_writer.g_slot\[6\].u_gate.u_cell ICGx2_ASAP7_75t_L to SL, worst pin on its net 63.9 ps to 57.3
+   clock: u_cq_writer.g_slot\[19\].u_gate.u_cell ICGx2_ASAP7_75t_L to SL, worst pin on its net 62.0 ps to 55.6
+   clock: u_cq_writer.g_slot\[0\].u_gate.u_cell ICGx2_ASAP7_75t_L to SL, worst pin on its net 61.4 ps to 55.0
+   after: worst clock-pin slew 59.2 ps at typical (u_cq_writer.g_slot[5].record[138]$_DFF_P_/CLK), 0 pins over 60 ps
+   before: setup -0.9 ps at slow, hold -8.6 ps at fast, 1 setup and 2 hold endpoints under 0
+   hold: clock clock_leaf_198 BUFx4_ASAP7_75t_L to SL, u_ingress.u_slice.hold_data[570]$_DFFE_PP_/D -4.6 ps +3.8, setup into its 16 registers 137.8 ps, hold out of them 13.0 ps
+   hold: clock clock_leaf_195 BUFx4_ASAP7_75t_L to SL, u_ingress.u_slice.hold_data[569]$_DFFE_PP_/D -2.0 ps +3.6, setup into its 16 registers 140.1 ps, hold out of them 14.7 ps
+   hold: clock clock_tree_0_71 BUFx12_ASAP7_75t_L to SL, u_ingress.u_slice.hold_data[570]$_DFFE_PP_/D -0.8 ps +2.1, setup into its 221 registers 55.2 ps, hold out of them 13.1 ps
+   hold: clock clock_tree_1_72 BUFx12_ASAP7_75t_L to SL, u_ingress.u_slice.hold_data[570]$_DFFE_PP_/D 1.2 ps +1.1, setup into its 403 registers 26.5 ps, hold out of them 7.0 ps
+   after: setup 3.9 ps at slow, hold 2.3 ps at fast, 0 setup and 0 hold endpoints under 0
+
+The data-cell swaps of the earlier form (one setup, two hold) are made as before, and the loop,
+which no longer stops at an endpoint with no cell left, goes on to one more (``input22997`` to
+RVT, ``hold_data[84]`` at +1.5 ps, +3.6). Eleven swaps in all are made on the second pass's
+database as the router left it. ``make final-slack`` on the new final
+database:
+
+====== ====== ============== ============== ==============
+Mode   Corner Setup          Hold           Hold before
+====== ====== ============== ============== ==============
+func   SS     +3.9 ps        +3.1 ps        +3.1 ps
+func   TT     +135.7 ps      +10.1 ps       -0.3 ps
+func   FF     +186.3 ps      +2.5 ps        -4.4 ps
+shift  SS     +27.0 ps       +3.1 ps        +3.1 ps
+shift  TT     +302.5 ps      +10.1 ps       -0.3 ps
+shift  FF     +454.6 ps      +2.5 ps        -4.4 ps
+====== ====== ============== ============== ==============
+
+The base's swap stage ran again with the new scripts: its worst clock pin is 59.4 ps at TT, so
+the first session swaps nothing, and the timing session makes the same three swaps. Its final
+DEF, netlist, GDS and SPEF have the checksums of 3185335's, so its sign-off run stands.
+
+Own checks on the drop's new final database (``scripts/own_checks.sh rxd_em``): utilization
+50.9%, SLVT 9.1%, SRAM pins at least 55.3 ps ahead of the flop mean at FF and 13.1 ps apart, port
+registers -14.6 to +10.9 ps from the flop mean at FF, 16 scan chains shift, no control output
+unknown after reset, and the 20 macros stand where the base's do: all passed.
+
+Sign-off's whole run on the drop's new final database (``signoff run signoff/rxd_em.toml -j 7
+--record``, 13:55 to 15:25 UTC, the pending list without the drop's rows): SIGNOFF PASS rxd_em,
+29 passed. Slack 48 of 48 (hold +2.5 ps at FF, +10.1 ps at TT), clocks 16 of 16 (clock-pin slew
+59.2 ps at TT at most), drc 3 of 3, lvs 7 of 7, routing 5 of 5, IR drop 1.19% (8.32 mV) at
+158.8 mW (``runs/signoff_completion_ports.txt``). A first start of the run was stopped after its
+slack check had failed the four hold rows of the pending list as stale ("nothing fails under the
+pending row"), and the rows were removed.
+
+Views and mutants
+-----------------
+
+``make views`` and ``make em-views`` (4 threads) wrote the views of both final databases; the
+abstract and the three timing models of each are committed in ``views/``, and
+``signoff run --only rebuilt`` passed 4 of 4 items for each revision.
+
+``make mutant-compare`` ran each surviving mutant beside the unmutated design over the bench's
+twelve runs and six more random seeds (Verilator, 6 jobs, 11.6 minutes, of which 10.2 for the
+builds):
+
+========== ================= ================================
+Revision   Mutants           Runs the same as the design
+========== ================= ================================
+base       5, 15, 18, 104,   18 of 18 each
+           106
+drop       6, 16, 19, 106,   18 of 18 each
+           108
+========== ================= ================================
+
+``make mutant-compare-selftest`` failed as it must: a changed completion status differed in 18 of
+18 runs, SLVERR reported as DECERR differed in the errors run (clk cycle 2346, ``cq0_data``), and
+a patch that does not apply and one that changes only a comment were refused. Probes added to a
+scratch copy of the base's benches showed that mutants 5, 15, 104 and 106 change internal state in
+these runs and mutant 18 never does, so the comparison says nothing about 18 (and, unprobed,
+presumably about the drop's 19). The comparison is two-state, so power-up unknowns are not seen.

@@ -23,10 +23,10 @@ rxd_em,core_area_um2,52671.7
 rxd_em,die_area_um2,54730.4
 rxd_em,excepted_endpoints,768
 rxd_em,exceptions,17
-rxd_em,hold_slack_ns,-0.004447
+rxd_em,hold_slack_ns,0.002475
 rxd_em,max_delays_ns,0.943
 rxd_em,period_ns,0.943
-rxd_em,power_mw,158.792
+rxd_em,power_mw,158.797
 rxd_em,setup_slack_ns,0.003948
 rxd_em,synth_cells,92056
 rxd_em,timed_endpoints,121625

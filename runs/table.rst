@@ -131,6 +131,8 @@ drop, completion ports and      4826524    eco         -13.4    -13        -6.9 
 P_Key, ECO first pass
 drop, completion ports and      3185335    final       +3.9     0          -4.4      0          0     16,228
 P_Key, flavour swaps, final
+drop, completion ports and      e17de25    final       +3.9     0          +2.5      0          0     16,228
+P_Key, clock-cell swaps, final
 =============================== ========== =========== ======== ========== ========= ========== ===== ================
 
 Slack is at the slow corner for setup and the fast corner for hold, with ideal clocks before the
