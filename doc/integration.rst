@@ -94,9 +94,10 @@ has no M8 or M9 shapes.
 The static IR-drop limit is 3% on each rail from the bumps to the cells, and the drops of the chip's
 grid and the block's grid add. The block takes 1.5% of it, counted from the crossings of the chip's
 M8 straps with the block's M7 straps, and the chip's grid must hold the other 1.5% at those
-crossings. Sign-off measured 1.14% on VDD and 1.15% on VSS on the base at commit be0a350
-(``runs/make_signoff.rst``), with 3 mW for each active SRAM and 162.9 mW in all at TT. The revision
-with event moderation has not yet been measured.
+crossings. Sign-off measured 1.06% on VDD and 1.15% on VSS on the base's final database of
+3185335, and 1.19% and 1.15% on the final database of the revision with event moderation of
+e17de25 (``runs/signoff_completion_ports.txt``), with 3 mW for each active SRAM and 157.8 and
+158.8 mW in all at TT.
 
 Test
 ----
