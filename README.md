@@ -87,7 +87,11 @@ Open work, in order:
 - `make signoff` of both revisions from a clean checkout on the current RTL: the layouts above
   were made stage by stage in the build cache, and sign-off's whole runs were made on them there.
   At the stage times of this layout the flow takes about six hours a revision to GDS, and the two
-  routes can't run side by side, so the whole command takes about 15 hours.
+  routes can't run side by side, so the whole command takes about 15 hours. A clean clone of
+  20ffcfb, started as `make signoff NUM_THREADS=8` in an empty build folder, remade synthesis
+  through the clock tree with checkpoints equal byte for byte to the build cache's; its global
+  route gave the same log and summary, but its checkpoint differs in bytes from the cache's, and
+  the run was stopped in the detailed route.
 - Release 1.0 (`signoff run --release`), which needs the utilization above closed.
 - The global-route stage's SRAM trims chase the latest macro: a trim on a pin 5 to 10 ps ahead
   puts it past the others, and the next round trims every other pin to it
