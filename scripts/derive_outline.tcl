@@ -17,11 +17,28 @@ lassign [box_microns [$block getCoreArea]] x0 y0 x1 y1
 set taken [expr {($x1 - $x0) * ($y1 - $y0) - $free_area}]
 
 # DROP
+# Estimated from NUM_CQ, or measured on the drop's routed database (DROP_DB).
 set package [open rtl/rxd_pkg.sv]
 regexp {NUM_CQ\s*=\s*([0-9]+)} [read $package] -> queues
 close $package
-set drop_cells [expr {62.5 * $queues}]
-set drop_area [expr {$drop_cells * $cell_area / $cells}]
+if {[info exists ::env(DROP_DB)]} {
+  set drop_db [odb::dbDatabase_create]
+  odb::read_db $drop_db $::env(DROP_DB)
+  set drop_block [[$drop_db getChip] getBlock]
+  set drop_cells [expr {-$cells}]
+  set drop_area [expr {-$cell_area}]
+  foreach inst [$drop_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} continue
+    incr drop_cells
+    set drop_area [expr {$drop_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set drop_label "drop cells (measured)"
+} else {
+  set drop_cells [expr {62.5 * $queues}]
+  set drop_area [expr {$drop_cells * $cell_area / $cells}]
+  set drop_label [format "drop cells (62.5 x %d)" $queues]
+}
 
 # OUTLINE
 # Free area for 56% with the drop, plus macros and keep-outs, on a die 1.6 tall
@@ -42,7 +59,7 @@ set free [expr {$core_area - $taken}]
 puts [format "OUTLINE base cells                %8d" $cells]
 puts [format "OUTLINE base cell area            %10.1f um2" $cell_area]
 puts [format "OUTLINE mean cell area            %10.4f um2" [expr {$cell_area / $cells}]]
-puts [format "OUTLINE drop cells (62.5 x %d)    %8.0f" $queues $drop_cells]
+puts [format "OUTLINE %-26s%8.0f" $drop_label $drop_cells]
 puts [format "OUTLINE drop cell area            %10.1f um2" $drop_area]
 puts [format "OUTLINE macros and keep-outs      %10.1f um2" $taken]
 puts [format "OUTLINE free area for 56%%         %10.1f um2" $free_needed]
