@@ -19,20 +19,16 @@ red on the west, east, north and south edges.
 ## Status
 
 RTL freeze: commit 1846479. Later RTL changes need a reason from a report, a review or a failing
-test. Since the freeze two faults against the interface specification were mended, each with tests
-that fail on the earlier RTL: the completion ports (e6482b4), which now take a completion only
-while they present none, so that no completion waits unseen behind a stalled one, and the P_Key
-check (eced407), in which a key portion of 0 now matches nothing. The shift mode times `scan_en`
-since 43291bb. The die is 184.95 x 295.92 um (width by height), derived in the plan (section
-Outline on the routed base) from the first pass's routed base.
+test. The RTL differs from the freeze in the completion ports, which take a completion only while
+they present none, and in the P_Key check, in which a key portion of 0 matches nothing
+(`runs/completion_ports.rst`). The die is 184.95 x 295.92 um (width by height), derived in the plan
+(section Outline on the routed base).
 
-Both revisions of the current RTL were laid out again from synthesis, with the flow of 43291bb to
-the detailed route, the ECO stage of 4826524 and the flavour swaps of e17de25
-(`runs/completion_ports.rst`). The final databases are the base's of 3185335, which the flow of
-e17de25 makes again with the same checksums, and the drop's of e17de25, and the rows below that
-name a layout come from them. The swap stage of e17de25 also mends the clock-pin slew at TT and the hold misses that no data cell
-can mend, which changes only the drop's database. Every ECO script of the flow is part of this layout, and no ECO script or
-metal-change patch was left unneeded by it.
+The final databases are the base's of 3185335, which the flow of e17de25 makes again with the same
+checksums, and the drop's of e17de25 (`runs/completion_ports.rst`). Both were laid out from
+synthesis with the flow of 43291bb to the detailed route, the ECO stage of 4826524 and the flavour
+swaps of e17de25, and the rows below that name a layout come from them. Every ECO script of the flow
+is part of this layout.
 
 Both final databases give SIGNOFF PASS in sign-off's whole runs (`runs/signoff_completion_ports.txt`),
 made on the databases in the build cache: the base with the configuration of 4464ff7 (28 checks
@@ -50,14 +46,14 @@ the current RTL.
 |---|---|---|
 | 1 beat per cycle sustained | 1.0 beats per cycle, both revisions | `bench_rx_beats_per_cycle`, sign-off's goals |
 | 1 datagram every 2 cycles | 0.5 datagrams per cycle, both revisions | `bench_datagrams_per_cycle`, same |
-| At most 16 cycles header to first write | 15 (IPv6; 14 for IPv4 at commit 1846479) | `bench_header_to_write_cycles`, sign-off's goal |
+| At most 16 cycles header to first write | 15 (IPv6), both revisions | `bench_header_to_write_cycles`, sign-off's goal |
 | Completions in datagram order at the pins | checked in every run of both revisions, and by `order_held` and `order_port1` | the testbench |
 | Core clock 1.06 GHz at SS, 30 ps setup uncertainty | met on both final databases: base +3.9 ps at SS (TT +139.3 ps, FF +185.7 ps), drop +3.9 ps at SS (TT +135.7 ps, FF +186.3 ps), by the flow's final slack; sign-off's slack check passes every setup item of both | sign-off's slack check, `make final-slack` (`runs/completion_ports.rst`) |
 | Hold at every corner, 8 ps uncertainty | estimate, with typical-only SRAM views. Base: met at every corner in both modes on its final database of 3185335 (+4.1, +7.3 and +2.9 ps at SS, TT and FF by the flow's final slack; sign-off's slack check passes 48 of 48). Drop: met at every corner in both modes on its final database of e17de25 (+3.1, +10.1 and +2.5 ps at SS, TT and FF by the flow's final slack; sign-off's slack check passes 48 of 48) | sign-off's slack check, `make final-slack` |
 | `reg_clk` 200 MHz, asynchronous | constrained; crossings pass in both modes, both revisions (the reset synchronizers listed in the shift mode too) | sign-off's crossings, constrained and sdc checks |
-| Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz (since 43291bb); on both final databases `shift` meets setup at every corner (+45.4 ps for the base and +27.0 ps for the drop at SS, by the flow's final slack) | sign-off's slack check, `runs/completion_ports.rst` |
+| Modes `func` and `shift` (100 MHz) | both timed at every corner. `shift` times `scan_en` against its 2.5 ns budget to every scan enable and clock-gate test enable, and the capture paths at 100 MHz; on both final databases `shift` meets setup at every corner (+45.4 ps for the base and +27.0 ps for the drop at SS, by the flow's final slack) | sign-off's slack check, `runs/completion_ports.rst` |
 | Port budgets (380, 425, 470 ps, 2.0 ns) | in the SDC against the mean clock arrival; every port register inside its window at every corner on both final databases (sign-off's clocks check: 16 of 16 items each) | sign-off's clocks check |
-| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on either final database, by sign-off's clocks check: at most 59.4 ps for the base and 59.2 ps for the drop, whose swap stage took three clock gates to SLVT (63.9 ps on 45 pins before) | sign-off's clocks check |
+| Clock-pin slew at most 60 ps at TT | no clock pin over 60 ps at TT on either final database, by sign-off's clocks check: at most 59.4 ps for the base and 59.2 ps for the drop | sign-off's clocks check |
 | Liberty slew and capacitance limits | no pin over the slew or capacitance limit at any corner on both final databases, by sign-off's electrical check (13 of 13 items each) | sign-off's electrical check |
 | Outline 1.6 tall to 1 wide, 52% base and 56% with the drop | 1.6000 tall to wide. Base 48.8% of the free core on its final database of 3185335, under the window of 50 to 54% (about 1,800 cells fewer than the RTL that set the outline): open, listed; drop 50.9% | `make measure-utilization`, `doc/plan.rst` |
 | Pin edges | ingress west, host write and completions east, fetch north, register port south | floorplan check in CI |
@@ -81,9 +77,11 @@ the port registers' arrivals only.
 
 Open work, in order:
 
-- Utilization: the base fills 48.8% on its final database, under the plan's window of 50 to 54%,
-  since the completion ports lost their hold registers; the drop fills 50.9%. The outline stays,
-  because the drop shares it and its pins; a smaller outline means laying out both revisions again.
+- Utilization: in this outline the base fills 48.8% and the drop 50.9% of the free core, against
+  the requirements' 52% and 56%. The derivation on both final databases
+  (`DB=build/rxd/final.odb DROP_DB=build/rxd_em/final.odb openroad -exit scripts/derive_outline.tcl`)
+  gives a die of 180.90 x 289.44 um, where the base would sit at 52.6% and the drop at 54.9%. Both
+  revisions must be laid out again in it, with the same pins on each.
 - `make signoff` of both revisions from a clean checkout on the current RTL: the layouts above
   were made stage by stage in the build cache, and sign-off's whole runs were made on them there.
   At the stage times of this layout the flow takes about six hours a revision to GDS, and the two
