@@ -118,9 +118,9 @@ rebuilt around the flow's own flop tree, against the specification.
        FF and within 15 ps of each other. About 2,000 hold buffers are budgeted.
      - clock tree trials (``runs/clock_tree.rst``), the clock script's SRAM arrivals at each
        corner on the clock-tree and routed databases, and sign-off's hold at FF on the routed
-       block (``runs/first_pass.rst``, ``runs/make_signoff.rst``). On the routed base in the derived
-       outline the pins lead by 57.2 ps or more and spread over 20.7 ps at FF, so the spread is
-       not met yet; ``signoff/pending`` lists it
+       block (``runs/first_pass.rst``, ``runs/make_signoff.rst``). On the final databases of
+       both revisions the pins lead by 54.6 ps (base) and 55.3 ps (drop) or more and spread over
+       11.2 ps and 13.1 ps at FF (``make measure-clock``, ``runs/completion_ports.rst``)
    * - R11
      - A 158 x 253 um die left 1,635 um² for keep-outs that need about 2,400 um², so the base sat
        at 54% and the drop at 58.5%.
